@@ -1,0 +1,383 @@
+Fleabane-TLB interface
+======================
+
+Fleabane-TLB is the second-level translation cache of one core. It takes
+lookups from two load-store ports and one fetch port, answers each with a
+hit or a miss a fixed 8 cycles later, sends misses to the page walker,
+installs the walker's fills and carries out invalidation, context-switch and
+configuration commands. Everything here is seen at the ports of
+``fleabane_tlb`` (the top) and ``tlb_bank`` (the partition, eight instances).
+Every port is synchronous to ``clk``, sampled on its rising edge.
+
+The encodings are given once in ``rtl/tlb_pkg.sv`` and repeated here as
+numbers. Cycle numbers count rising edges: a transfer "in cycle n" is a
+handshake seen at the edge that ends cycle n.
+
+Top ports
+---------
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+===================== ===== ====== ================================================
+port                  dir   width  meaning
+===================== ===== ====== ================================================
+``clk``               in    1      core clock, 900 ps
+``rst_n``             in    1      synchronous reset of the core's clock domain, low
+``scan_en``           in    1      scan shift enable, 0 in functional mode
+``scan_in``           in    20     scan chain inputs
+``scan_out``          out   20     scan chain outputs, 0 in the RTL
+===================== ===== ====== ================================================
+
+Chains 0 to 3 are the top's own. Chains 4 + 2i and 5 + 2i run through
+``u_bank_i``.
+
+Lookup ports
+~~~~~~~~~~~~
+
+Each of ``ls0_``, ``ls1_`` and ``if_`` has the same three channels. ``P`` stands
+for the prefix.
+
+======================= ===== ====== ==============================================
+port                    dir   width  meaning
+======================= ===== ====== ==============================================
+``P_req_valid``         in    1      lookup request
+``P_req_ready``         out   1      request accepted when both are high
+``P_req_addr``          in    52     guest-linear (bits 47:0, 51:48 ignored) or guest-physical address
+``P_req_type``          in    1      0 linear, 1 guest-physical
+``P_req_tag``           in    6      requester's tag, returned with the response
+``P_rsp_valid``         out   1      response, cannot be stalled
+``P_rsp_tag``           out   6      tag of the request
+``P_rsp_status``        out   2      0 hit, 1 miss with a walk outstanding, 2 miss with no walk slot free
+``P_rsp_walk``          out   4      walk ID, with status 1
+``P_rsp_frame``         out   40     host frame of the looked-up 4 KB page, HPA[51:12]
+``P_rsp_perm``          out   5      permissions (bit 0 read, 1 write, 2 user, 3 execute supervisor, 4 execute user)
+``P_rsp_memtype``       out   3      memory type
+``P_rsp_size``          out   2      0 4 KB, 1 2 MB, 2 1 GB
+``P_cpl_valid``         out   1      walk completion, cannot be stalled
+``P_cpl_walk``          out   4      walk ID
+``P_cpl_status``        out   2      0 filled, 1 fault, 2 retry
+``P_cpl_frame``         out   40     host frame as filled (base of a large page)
+``P_cpl_perm``          out   5      permissions as filled
+``P_cpl_memtype``       out   3      memory type as filled
+``P_cpl_size``          out   2      page size as filled
+======================= ===== ====== ==============================================
+
+On a miss the frame, permission, memory-type and size fields are zero. On a
+hit the walk field is zero. The response frame of a large page is the frame
+of the 4 KB page that holds the address: ``{frame[39:9], addr[20:12]}`` for
+2 MB and ``{frame[39:18], addr[29:12]}`` for 1 GB.
+
+Walker ports
+~~~~~~~~~~~~
+
+======================= ===== ====== ==============================================
+port                    dir   width  meaning
+======================= ===== ====== ==============================================
+``wk_req_valid``        out   1      walk request
+``wk_req_ready``        in    1      walker takes the request
+``wk_req_walk``         out   4      walk ID
+``wk_req_addr``         out   52     address of the missing lookup
+``wk_req_type``         out   1      0 linear, 1 guest-physical
+``wk_req_vpid``         out   16     context of the lookup
+``wk_req_pcid``         out   12
+``wk_req_ept_en``       out   1
+``wk_req_slot``         out   4      EPT-root slot
+``wk_req_eptp``         out   40     EPT root, EPTP[51:12]
+``wk_fill_valid``       in    1      walk result
+``wk_fill_ready``       out   1      result taken
+``wk_fill_walk``        in    4      walk ID
+``wk_fill_status``      in    2      0 entry, 1 fault (2 and 3 are taken as fault)
+``wk_fill_size``        in    2      0 4 KB, 1 2 MB, 2 1 GB
+``wk_fill_data``        in    128    entry in the stored format: tag in 127:64, payload in 63:0
+======================= ===== ====== ==============================================
+
+The walker builds the entry from the request: page bits from the address,
+context fields from ``wk_req_vpid``, ``wk_req_pcid`` and ``wk_req_slot``, and
+both parity bits. The block stores the entry exactly as given, parity
+included. A fill for a walk ID that is not outstanding is taken and ignored.
+
+Command ports
+~~~~~~~~~~~~~
+
+======================= ===== ====== ==============================================
+port                    dir   width  meaning
+======================= ===== ====== ==============================================
+``cmd_valid``           in    1      command beat
+``cmd_ready``           out   1      beat taken
+``cmd_data``            in    64     command word
+``cmd_ack``             out   1      one-cycle pulse, one for each command, in order
+======================= ===== ====== ==============================================
+
+Partition ports
+---------------
+
+========================= ===== ====== ============================================
+port                      dir   width  meaning
+========================= ===== ====== ============================================
+``clk``                   in    1      clock, delivered early by the clock-port latency
+``rst_n``                 in    1      reset, pipelined from the top
+``scan_en``               in    1
+``scan_in``               in    2
+``scan_out``              out   2      0 in the RTL
+``op_valid``              in    1      one operation per cycle, never stalled
+``op_kind``               in    2      0 lookup, 1 fill, 2 sweep
+``op_set``                in    6      set
+``op_tag``                in    64     lookup key, fill tag or sweep key, stored tag format
+``op_data``               in    64     fill payload
+``op_rule``               in    3      sweep rule
+``cfg_valid``             in    1      load way enables, clear disabled ways
+``cfg_way_en``            in    16     way enables (bits at and above WAYS are ignored)
+``rsp_valid``             out   1      lookup result
+``rsp_hit``               out   1      exactly one way matched
+``rsp_data``              out   64     payload of the matching way, zero on a miss
+========================= ===== ====== ============================================
+
+An operation presented in cycle n has its result at the ``rsp_`` ports in
+cycle n + 3. Only lookups give a result. A fill presented in cycle n reads its
+set at the end of cycle n and writes the SRAM at the end of cycle n + 2, so
+the top presents no operation to that bank in cycle n + 2.
+
+Formats
+-------
+
+Stored tag (64 bits)
+~~~~~~~~~~~~~~~~~~~~
+
+======== ============================== ==============================
+bits     linear and combined entries    guest-physical entries
+======== ============================== ==============================
+26:0     VA[47:21]                      GPA[51:21] in 30:0
+42:27    VPID                           (30:27 are GPA[51:48]), 42:31 zero
+54:43    PCID                           zero
+58:55    EPT-root slot (combined only)  EPT-root slot
+60:59    type (1 linear, 2 combined)    type 3
+61       global                         zero
+62       splintered                     zero
+63       parity, even over 62:0         parity
+======== ============================== ==============================
+
+Fields that a type does not use are zero. A large-page entry keeps the page
+field of its size: for 1 GB, page bits 8:0 are zero and are not compared.
+
+Payload (64 bits)
+~~~~~~~~~~~~~~~~~
+
+======== ===========================================
+bits     field
+======== ===========================================
+39:0     host frame, HPA[51:12]
+44:40    permissions
+47:45    memory type
+49:48    page size (0 in the 4 KB banks)
+62:50    zero
+63       parity, even over 62:0
+======== ===========================================
+
+Address split
+~~~~~~~~~~~~~
+
+The bank is address bits 14:12 and the set is bits 20:15, for both lookup
+types. The tag page field takes the bits above 20.
+
+Commands
+~~~~~~~~
+
+Bits 63:60 hold the opcode and bits 59:58 the beat: 0 a single-beat command,
+1 the first beat of a two-beat command, 2 its second beat.
+
+====== ======================== ===== =================================================
+code   command                  beats fields
+====== ======================== ===== =================================================
+1      INVVPID individual addr  1     VPID in 55:40, VA[47:12] in 35:0
+2      INVVPID single context   1     VPID in 55:40
+3      INVVPID all contexts     1
+4      INVVPID single, globals  1     VPID in 55:40
+5      INVEPT single context    1     EPTP[51:12] in 39:0
+6      INVEPT all contexts      1
+7      VM entry                 2     first: VPID in 55:40, PCID in 27:16, EPT enable in 0;
+                                      second: EPTP[51:12] in 39:0
+8      VM exit                  1     host PCID in 27:16
+9      PCID switch              1     PCID in 27:16
+10     configuration            1     way enables in 15:0
+====== ======================== ===== =================================================
+
+Other codes are acknowledged and do nothing. A second beat that does not
+follow a first beat is taken and dropped without an acknowledge. A first
+beat followed by anything but a second beat is dropped without an
+acknowledge, and the new beat is processed as it stands.
+
+What each command removes, in the banks and the large-page array alike:
+
+====================== ==========================================================
+command                entries cleared
+====================== ==========================================================
+INVVPID individual     linear and combined entries of the VPID with the page of
+                       the address, every PCID, global or not; and splintered
+                       ones of the VPID whose VA[47:30] matches. In the
+                       large-page array, entries of the VPID whose VA[47:30]
+                       matches.
+INVVPID single         linear and combined entries of the VPID
+INVVPID all            linear and combined entries of every VPID but 0
+INVVPID single, global linear and combined entries of the VPID that are not global
+INVEPT single          combined and guest-physical entries of the EPTP's slot,
+                       none if the EPTP holds no slot
+INVEPT all             every combined and guest-physical entry
+VM entry               none, unless a root slot is recycled: then the combined and
+                       guest-physical entries of that slot
+VM exit, PCID switch   none
+configuration          every entry of a disabled way
+====================== ==========================================================
+
+Operation
+---------
+
+Lookups
+~~~~~~~
+
+A lookup compares its address with the entries that the current context can
+use:
+
+- a linear lookup with EPT off matches linear entries of the current VPID
+  whose PCID is the current one or which are global;
+- a linear lookup with EPT on matches combined entries of the current VPID
+  and slot whose PCID is the current one or which are global;
+- a guest-physical lookup matches guest-physical entries of the current slot.
+  With EPT off it matches nothing and starts a walk.
+
+An entry matches only if its way is enabled, it is valid, and both its parity
+bits are right. A way whose parity is wrong is cleared by the next operation
+that reads its set.
+
+A lookup accepted in cycle 0 has its response in cycle 8 when no other port
+uses its bank in cycle 1. Each bank takes one lookup per cycle, so three
+lookups per cycle to distinct banks are all accepted and answered every
+cycle. Responses of one port come back in request order.
+
+The result is chosen as follows:
+
+1. If exactly one large-page entry matches, the lookup hits on it, whatever
+   the banks hold.
+2. Otherwise, if exactly one entry of the bank's set matches, it hits.
+3. If several entries match in the bank or in the large-page array, those
+   entries are cleared and that structure counts as missing.
+4. A miss merges into an outstanding walk of the same page (4 KB page
+   number), type and context that is not stale, and reports that walk's ID
+   with status 1. Otherwise it allocates a free walk ID and reports status 1,
+   or status 2 when all 16 walk IDs are in use.
+
+Lookups from several ports in one cycle that miss on one page share one new
+walk.
+
+Walks and completions
+~~~~~~~~~~~~~~~~~~~~~
+
+Walk requests leave in the order the walks were allocated. A walk ID stays
+in use from its allocation until its completion. Every port that got a
+status-1 response naming a walk gets exactly one completion for it on its
+``P_cpl_`` channel. The completion is sent at most 16 cycles after the fill
+handshake, and no response names that walk after its completion. A lookup
+accepted after the cycle of a completion with status filled sees the fill.
+
+A fill is installed and its completion says filled when the walk is not
+stale and the status is entry. A 4 KB fill goes to its bank and set, a 2 MB
+or 1 GB fill to the large-page array. A fault installs nothing and completes
+with status fault. A stale walk installs nothing and completes with status
+retry. When no way of the set is enabled a 4 KB fill is not installed, but
+it still completes as filled, with its translation.
+
+Replacement
+~~~~~~~~~~~
+
+A 4 KB fill takes, in order: a valid enabled way whose tag equals the fill's
+tag, parity aside; the lowest-numbered invalid enabled way; the pseudo-LRU
+way among the enabled ones. The pseudo-LRU tree of a set has WAYS - 1 bits
+in heap order (node 1 the root, node n with children 2n and 2n + 1, leaf
+node WAYS + w being way w). A node at 0 points at its lower half. A hit or a
+fill on way w sets every node on w's path to point away from w. The victim
+follows the pointers from the root, but turns to the other half wherever the
+pointed half holds no enabled way. Tags, valid bits, pseudo-LRU bits and way
+enables are all taken at the edge that samples the operation, and its own
+update is seen by every operation sampled at a later edge.
+
+The large-page array uses the same three choices over its 16 entries, with
+its own 15-bit tree, updated by the hits of ``ls0``, ``ls1`` and ``if`` in that
+order and then by the fill of the same cycle.
+
+Commands
+~~~~~~~~
+
+One command is processed at a time. A command is presented in cycle c, the
+first cycle in which ``cmd_valid`` is high with no earlier command waiting for
+its acknowledge. Lookups accepted in cycle c or before are ordered ahead of
+the command and answered with the old context and old entries. From cycle
+c + 1 until the cycle after ``cmd_ack``, every ``P_req_ready`` and
+``wk_fill_ready`` is low. Before its first bank operation, a command waits
+until the SRAM writes and valid updates of all fills already issued are done,
+so its sweeps see them.
+
+``cmd_ack`` comes at most 80 cycles after cycle c, for a VM entry counted from
+its first beat, and after the last entry it removes is cleared. A lookup
+accepted after ``cmd_ack`` sees every entry it removed as gone and uses the new
+context. Every walk allocated before ``cmd_ack`` is stale, so its fill installs
+nothing and completes with status retry. A miss never merges into a stale
+walk.
+
+Context
+~~~~~~~
+
+The current context is a VPID, a PCID, an EPT enable, an EPT-root slot and
+that slot's EPTP. VM entry loads VPID, PCID, EPT enable and, with EPT on,
+the slot of its EPTP. VM exit loads VPID 0, EPT off and the host PCID. PCID
+switch loads the PCID alone. All three take effect at the acknowledge.
+
+The EPT-root table has 16 slots. A VM entry with EPT on uses the slot that
+holds its EPTP, else the lowest free slot, else the least recently used
+slot, which is recycled: its combined and guest-physical entries are cleared
+first. A VM entry that uses or takes a slot makes it the most recently used.
+INVEPT frees no slot.
+
+Configuration
+~~~~~~~~~~~~~
+
+The way-enable register holds 16 bits, bit w for way w; bits at and above
+WAYS are ignored. A configuration clears the valid bits of every disabled way
+in every set of every bank before its acknowledge. No lookup hits a
+disabled way, and no fill takes one. With no way enabled every 4 KB fill is
+dropped.
+
+Meeting on one resource
+~~~~~~~~~~~~~~~~~~~~~~~
+
+========================================== ===================================================
+case                                       outcome
+========================================== ===================================================
+two or three ports to one bank, one cycle  one is granted, round-robin between ports; the
+                                           others wait in their ingress; the order is free,
+                                           each result is correct
+lookup k cycles behind a fill to its set   k = 1: misses (sees the set before the fill);
+(presented at the bank)                    k = 2: never issued (write slot); k >= 3: sees the fill
+fill against an invalidation               a fill issued before the command is cleared by it;
+                                           a fill of a walk allocated before ``cmd_ack`` is
+                                           dropped
+context switch against lookups in flight   lookups accepted up to cycle c use the old context
+lookup in the cycle after ``cmd_ack``      accepted only from the cycle after ``cmd_ack``, with
+                                           the new state
+duplicate misses                           merged into one walk
+large-page and 4 KB hit on one address     the large-page entry is returned
+two matching entries in one structure      miss, and both are cleared
+========================================== ===================================================
+
+Reset
+-----
+
+``rst_n`` resets the whole core clock domain: the load-store unit, fetch, the
+walker and the command sender are reset with the block. It must be held low
+for at least 16 cycles. A handshake at the edge that first samples ``rst_n``
+low counts on neither side. From the cycle after that edge until the block
+has left reset, every ``P_req_ready``, ``wk_fill_ready``, ``cmd_ready`` and
+``cmd_ack`` is low, and no ``P_rsp_valid``, ``P_cpl_valid`` or ``wk_req_valid`` is
+high. The readies rise at most 8 cycles after the first edge that samples
+``rst_n`` high. Reset leaves every entry invalid, every walk ID and root slot
+free, the pseudo-LRU bits at zero, all ways enabled and the host context
+(VPID 0, PCID 0, EPT off). A two-beat command cut by reset is forgotten.
