@@ -1,0 +1,67 @@
+{
+  "top": "fleabane_tlb",
+  "files": [
+    "rtl/tlb_pkg.sv",
+    "rtl/tlb_clock_gate.sv",
+    "rtl/tlb_sram.sv",
+    "rtl/tlb_bank_state.sv",
+    "rtl/tlb_bank_compare.sv",
+    "rtl/tlb_bank_ctrl.sv",
+    "rtl/tlb_bank.sv",
+    "rtl/tlb_reset_pipe.sv",
+    "rtl/tlb_ingress.sv",
+    "rtl/tlb_dispatch.sv",
+    "rtl/tlb_large_page.sv",
+    "rtl/tlb_ept_root.sv",
+    "rtl/tlb_inval_seq.sv",
+    "rtl/tlb_fill_order.sv",
+    "rtl/tlb_miss_queue.sv",
+    "rtl/tlb_station.sv",
+    "rtl/tlb_egress.sv",
+    "rtl/fleabane_tlb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9,
+      "target_ns": 0.9
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tlb_tb",
+    "files": [],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/tlb_ref_model.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "tlb_bank"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fleabane_tlb/setup.tcl",
+    "sdc": [
+      "constraints/fleabane_tlb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
