@@ -1,0 +1,668 @@
+Fleabane-TLB specification
+==========================
+
+Fleabane-TLB is the second-level TLB of one x86 server core. It holds 8,192
+translations of 4 KB pages in eight set-interleaved banks and 16 translations
+of 2 MB and 1 GB pages in a fully associative array. Two load-store ports and
+one fetch port send lookups, misses go to the page walker, and a command
+channel carries INVVPID, INVEPT, VM entry and exit, PCID switches and
+configuration. Entries are tagged with VPID, PCID and an EPT-root slot, so a
+context switch removes nothing.
+
+The block is built in ASAP7 for a 900 ps clock at the slow corner (SS, 0.63 V,
+100 C), with hold also closed at the fast corner. It has two levels. Each bank
+is one hardened partition (``tlb_bank``, instances ``u_bank_0`` to
+``u_bank_7``) with 64 sets of 16 ways held in eight 64x256 SRAMs. The top
+(``fleabane_tlb``) holds the crossbar and its four spine stations, the
+large-page array, the EPT-root table, the invalidation sequencer and the fill
+ordering. There is one clock (``clk``) and one synchronous reset (``rst_n``).
+
+What is seen at the ports, with the encodings, is fixed in Fleabane-TLB
+interface. This note describes how the block meets it. The chip-level rules
+are in Fleabane-TLB integration notes.
+
+Units
+-----
+
+The top has about 34,000 cells and each partition about 28,000 (estimates,
+until the first synthesis).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - unit
+     - level
+     - job
+   * - ``tlb_ingress``
+     - top, one per port
+     - 2-entry skid buffer with registered ready. Load enables come from
+       registered state only. The fetch ingress is placed at the west end of
+       the spine beside its pins, the load-store ingresses at the centre.
+   * - ``tlb_dispatch``
+     - top
+     - Bank decode, round-robin arbitration between ports for each bank, the
+       bank slot scoreboard for fills and sweeps, current-context registers.
+   * - ``tlb_large_page``
+     - top
+     - 16 entries in flops, three lookups per cycle, pseudo-LRU.
+   * - ``tlb_ept_root``
+     - top
+     - 16-slot table from EPTP to slot, LRU recycling.
+   * - ``tlb_inval_seq``
+     - top
+     - Command decode, drain, sweeps, acknowledge.
+   * - ``tlb_fill_order``
+     - top
+     - 16-entry walk table, stale marking, fill acceptance and drop,
+       completions.
+   * - ``tlb_miss_queue``
+     - top
+     - Walk requests, merging of misses to a page already being walked.
+   * - ``tlb_station``
+     - top, four
+     - Operation and return registers of one partition pair.
+   * - ``tlb_egress``
+     - top
+     - Response merge for each port, tag delay line.
+   * - ``tlb_reset_pipe``
+     - top
+     - Reset registers from the centre to the stations.
+   * - ``tlb_bank_ctrl``
+     - partition
+     - Operation decode, fill read-modify-write, sweep match rules.
+   * - ``tlb_bank_state``
+     - partition
+     - 64 x WAYS valid flops and 64 x (WAYS - 1) pseudo-LRU flops, clock
+       gated per set.
+   * - ``tlb_bank_compare``
+     - partition, one per SRAM
+     - Tag compare of two ways, parity, payload select.
+   * - ``tlb_sram``
+     - partition, eight
+     - Wrapper of ``fakeram7_64x256``.
+
+SRAMs sit behind ``tlb_sram`` and clock gates behind ``tlb_clock_gate``, so
+the RTL instantiates kit cells only in those two wrappers.
+
+State
+~~~~~
+
+An entry is a 64-bit tag and a 64-bit payload in the stored format, and two
+ways share one 256-bit SRAM word. The bank is bits 14:12 of the address and
+the set is bits 20:15 (Fleabane-TLB interface, section Formats).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 18 24
+
+   * - state
+     - size
+     - reset
+     - changed by
+   * - current context
+     - VPID 16, PCID 12, EPT enable 1, slot 4, EPTP 40 bits
+     - host (VPID 0, PCID 0, EPT off)
+     - VM entry, VM exit, PCID switch, at the acknowledge
+   * - way enables
+     - 16 bits
+     - all ways enabled
+     - configuration
+   * - EPT-root table
+     - 16 slots of EPTP and valid, LRU order
+     - all free
+     - VM entry
+   * - walk table
+     - 16 walk IDs with page, type, context, stale mark and waiting ports
+     - all free
+     - misses, fills, commands
+   * - large-page array
+     - 16 entries of 128 bits, valid, 15 pseudo-LRU bits
+     - invalid, LRU bits 0
+     - large-page fills, commands, multiple matches
+   * - bank valid bits
+     - 64 x WAYS per bank (1,024)
+     - invalid
+     - fills, sweeps, configuration, parity errors, multiple matches
+   * - bank pseudo-LRU bits
+     - 64 x (WAYS - 1) per bank (960)
+     - 0
+     - hits and fills
+
+Size parameter
+~~~~~~~~~~~~~~
+
+``WAYS`` is the number of ways per bank. We plan 16 and accept any even value
+from 8 to 16, since two ways share one SRAM. Capacity scales with ``WAYS``,
+but every bank still takes one lookup per cycle, so the lookup rate does not.
+
+====== ======= ============== ==================
+WAYS   entries SRAMs (total)  lookups per cycle
+====== ======= ============== ==================
+16     8,192   64             3
+12     6,144   48             3
+8      4,096   32             3
+====== ======= ============== ==================
+
+The value is counted at the first synthesis and then set to the one that
+comes nearest 260,000 cells and 64 SRAMs. Only 16 gives 64 SRAMs, so a miss
+on the cell count first corrects the planned size of the logic, not the ways.
+
+Pipeline
+--------
+
+A lookup accepted in cycle 0 is held in eight registers on its way to the
+response port. Edge n is the rising edge that starts cycle n.
+
+==== ===== ============================== =============================================
+edge stage where                          work
+==== ===== ============================== =============================================
+1    IN    top centre (fetch: west end)   ingress register
+2    DS    top centre                     bank decode, arbitration, large-page compare,
+                                          context attach
+3    ST    station of the pair            operation register of each bank, drives the
+                                          partition ports
+4    P0    partition                      SRAM address and control, operation registers,
+                                          snapshot of valid, LRU and way-enable bits
+5    P1    partition                      SRAM read, 16 tag compares, parity, payload
+                                          select
+6    P2    partition                      hit, miss and error resolution, valid and LRU
+                                          update, output register
+7    SR    station                        return register
+8    EG    top centre                     merge with the large-page result, response
+                                          register
+==== ===== ============================== =============================================
+
+The response is valid in cycle 8. The count is one ingress register, one
+dispatch register, two station registers (out and back), three partition
+registers and one egress register, which gives 8 against the
+specification's bound of 9. The partition sees an operation presented in
+cycle n and returns its result in cycle n + 3.
+
+The ninth cycle is kept in reserve, and it can be spent once. It goes either
+to a second partition stage, if the lookup's P1 path fails, or to a fetch
+return register at the west end, if the fetch response path fails (see
+`Timing budgets`_). Spending it on both would take fetch to 10 cycles.
+
+Latency does not depend on the bank, so the responses of one port come back
+in request order and never meet at EG. The partition never stalls, because
+the top schedules every bank slot. When two or three ports want one bank in
+one cycle, one is granted by round-robin and the others wait in their
+ingress. Three lookups to distinct banks are all granted.
+
+The spine carries the three port streams, one maintenance stream (fills and
+sweeps), the grants and the context. Each station picks the operation of
+each of its two banks from these streams, so the spine does not carry eight
+separate bank operations.
+
+Fills
+~~~~~
+
+A 4 KB fill is a read-modify-write of one SRAM. Its read takes the bank slot
+at ST like a lookup. At P1 the bank finds a duplicate entry or picks the
+victim and captures the 128 bits of the partner way, and at P2 it writes the
+victim's SRAM with the merged 256 bits. For a fill presented in cycle n the
+write is at the end of cycle n + 2, and the scoreboard keeps that slot free of
+other operations to the bank. One fill per bank is in flight, so fills to one
+bank are three slots apart.
+
+The fill's P1 path is the longest in the partition (about 820 ps, an
+estimate). If it does not fit, the write moves one slot later and the
+scoreboard reserves cycle n + 3 instead. The lookup latency stays at 8.
+
+Every operation compares against tags, valid bits and way enables that were
+all taken at its own P0 edge, and its P2 update is seen by every operation
+with a later P0. A lookup one slot behind a fill therefore misses
+consistently instead of matching an old tag with a new valid bit. The
+outcome for each slot offset is listed in Fleabane-TLB interface, section
+Meeting on one resource.
+
+The victim is chosen among enabled ways only, in this order: a valid way
+holding the same tag, the lowest invalid way, the pseudo-LRU way with the
+tree masked by the enables. The pseudo-LRU flops are reset, so the choice is
+known from the first fill. With no way enabled the fill is not installed but
+still completes as filled. Large-page fills are compared against the 16
+entries and overwrite a match, so the array never holds one tag twice.
+
+An entry with bad parity in its tag or payload does not match, and the next
+operation that reads its set clears it at P2.
+
+Lookups
+~~~~~~~
+
+A lookup matches the entries that the current context may use (Fleabane-TLB
+interface, section Lookups). Two entries can legally match one lookup. In a
+bank this happens with a non-global entry and a global one filled under
+another PCID, and in the large-page array with a 2 MB and a 1 GB entry that
+cover one address. The result is resolved as follows:
+
+- A single match in the large-page array is a hit, whatever the bank holds.
+- Otherwise a single match in the bank is a hit.
+- Several matches in one structure count as a miss there, and all of the
+  matching entries are cleared. The walk that follows installs one entry.
+
+The bank resolves its matches at P2 and clears them with the same valid
+update. The large-page array resolves at DS, and EG merges the two results.
+
+Walks and completions
+~~~~~~~~~~~~~~~~~~~~~
+
+A miss merges into an outstanding walk of the same 4 KB page number, type and
+context that is not stale, and the response names that walk (status 1).
+Otherwise the miss allocates a free walk ID, or reports status 2 when all 16
+are in use, and the requester retries. Misses from several ports in one
+cycle to one page share one new walk. Walk requests leave in allocation
+order.
+
+The walk table records which ports were given each walk ID. When the fill
+returns, every one of those ports gets one completion on its ``cpl_``
+channel, with status filled, fault or retry and the translation. A fault or a
+stale walk installs nothing, and the requester learns of it from the
+completion instead of retrying blindly.
+
+A walk ID stays in use until its completion, and it stays matchable for
+merging until every lookup that passed DS before the fill became visible has
+left the pipeline. This keeps lookups in flight from starting a second walk
+for the page. With a fill handshake in cycle 0 and the fill issued at DS on
+edge 2, its write is at edge 6, the last lookup that missed it leaves EG in
+cycle 9, and the completion can go out in cycle 10. That leaves six cycles of
+the 16 allowed for a fill that waits for its bank slot.
+
+Commands
+--------
+
+One command is processed at a time. A command at the head of the channel
+stops new lookups and fills at once, so every ``P_req_ready`` and
+``wk_fill_ready`` is low from the cycle after it is presented until the cycle
+after its ``cmd_ack``. Lookups accepted up to the cycle of presentation are
+answered with the old context and the old entries.
+
+The sequencer then works in this order:
+
+1. It waits until the lookups already accepted have passed DS. Each bank
+   handles its slots in order, so the command's operations can follow
+   directly behind them.
+2. It waits until the SRAM write and valid update of every fill already
+   issued are done, at most three cycles, so that its sweeps see those fills.
+   A way-disable clear waits in the same way.
+3. For a context-wide scope or a recycled root slot, it issues 64 sweep
+   operations to all banks together, one set per cycle, and clears the
+   matching large-page entries in one cycle.
+4. It raises ``cmd_ack`` after the last valid bit is cleared.
+
+Every walk allocated before the acknowledge is stale. Its fill installs
+nothing and completes with status retry, and no miss merges into it. A fill
+that was taken from the walker but not yet issued is covered too, because
+the stale check is made at issue.
+
+The individual-address scope clears the entry of the address and, because a
+guest page larger than 4 KB can be split into 4 KB entries held in every bank
+and set, also sweeps all 64 sets for splintered entries of the VPID whose
+VA[47:30] matches. The large-page array uses the same rule. This removes more
+than asked, which the architecture allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - command
+     - sweep rule (``op_rule``)
+     - bank operations
+   * - INVVPID individual address
+     - ``SWEEP_ADDRESS``
+     - 64
+   * - INVVPID single context
+     - ``SWEEP_VPID``
+     - 64
+   * - INVVPID single context, globals kept
+     - ``SWEEP_VPID_LOCAL``
+     - 64
+   * - INVVPID all contexts
+     - ``SWEEP_ALL_GUESTS``
+     - 64
+   * - INVEPT single context
+     - ``SWEEP_SLOT``
+     - 64, or none if no slot holds the EPTP
+   * - INVEPT all contexts
+     - ``SWEEP_ALL_SLOTS``
+     - 64
+   * - VM entry recycling a root slot
+     - ``SWEEP_SLOT``
+     - 64
+   * - VM entry, VM exit, PCID switch
+     - none
+     - none
+   * - configuration
+     - none
+     - one way-enable clear on the ``cfg_`` ports
+
+Context switches
+~~~~~~~~~~~~~~~~
+
+VM entry loads VPID, PCID and EPT enable and, with EPT on, the slot of its
+EPTP. It takes two beats, and the first is marked as such. VM exit carries
+the host PCID and loads VPID 0 with EPT off. A PCID switch loads the PCID
+alone. It is needed because software can load CR3 without a VM exit, and
+without it lookups would go on hitting the previous process's translations.
+The current-context registers change at the acknowledge, and DS attaches the
+context to each lookup, so every lookup accepted before the switch uses the
+old context.
+
+A VM entry whose EPTP holds no slot takes the lowest free slot, or recycles
+the least recently used slot after sweeping its combined and guest-physical
+entries. INVEPT frees no slot.
+
+Configuration
+~~~~~~~~~~~~~
+
+A configuration that disables ways clears their valid bits in all 64 sets of
+every bank in one cycle (``cfg_valid``), after the fill wait of step 2 and
+before its acknowledge. From then on no lookup hits a disabled way and no
+fill takes one.
+
+Command length
+~~~~~~~~~~~~~~
+
+The bound is 80 cycles from presentation (cycle 0) to ``cmd_ack``, for a VM
+entry from its first beat. For a sweeping command we count edges as follows.
+
+1. The beat is taken at edge 1. The second beat of a VM entry is taken at
+   edge 2 when the sender presents it in the next cycle.
+2. The EPT-root lookup takes one edge after the beat that carries the EPTP.
+3. The lookups accepted up to cycle 0 have passed DS by edge D.
+4. The last fill issued before the command went through DS by edge 2, and
+   the first sweep must follow it by three edges, at edge 5 or later.
+5. The first sweep goes through DS at edge F, the largest of D + 1, 5 (with
+   a fill in flight) and the root result plus one.
+6. The 64 sweeps go through DS at edges F to F + 63.
+7. The last valid clear is made at P2, four edges later, at F + 67.
+8. ``cmd_ack`` is registered one edge after that and is high in cycle
+   F + 68.
+
+In the worst case each of the three ingresses holds two lookups, all six for
+one bank, and a fill issued at edge 2 to that bank takes slot 2 and blocks
+slot 4 for its write. The lookups then pass DS at edges 3 and 5 to 9, so
+D = 9 and F = 10.
+
+=================================== ====== ====== ============ ============
+command                             root   F idle F worst case cmd_ack
+                                    result                     worst case
+=================================== ====== ====== ============ ============
+INVVPID (all scopes), INVEPT all    none   2      10           78
+INVEPT single context               edge 2 3      10           78
+VM entry recycling a root slot      edge 3 4      10           78
+=================================== ====== ====== ============ ============
+
+With idle ports the acknowledge comes in cycles 70 to 72, and with one
+lookup and one fill in flight in cycle 73. The worst case of 78 leaves two
+cycles to the bound. Commands that
+issue no sweep wait only for the drain (and a VM entry for its root lookup),
+and are acknowledged by cycle 10. A configuration adds its clear, two edges
+behind F, and is acknowledged by cycle 13.
+
+Reset
+-----
+
+``rst_n`` is the reset of the core's clock domain, so the load-store unit,
+fetch, the walker and the command sender are reset with the block. It is
+registered at the top centre, passed through the stations and registered
+once more in each partition, three registers in all. Every ready flop also
+takes the raw ``rst_n`` at its input, so every ready is low from the cycle
+after the edge that first samples ``rst_n`` low. A handshake at that edge
+counts on neither side.
+
+The minimum assertion is 16 cycles. Reset reaches every partition register
+within three cycles and clears the valid bit of each stage on the way, so
+the block is fully reset well inside that length. Until every stage has left
+reset,
+every ready and ``cmd_ack`` is low and no response, completion or walk
+request is valid. Reset leaves the host context, all ways enabled, every
+entry invalid, and every walk ID and root slot free.
+
+Reset of the walker with the block is what keeps the walk IDs consistent. A
+fill for a walk issued before reset would otherwise install a translation of
+the old guest under a new walk of the same ID. A lone second beat of a VM
+entry after reset is refused without an acknowledge, because the first beat
+is marked.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition outline is set so that standard cells, taps and SRAMs fill 62%
+of its core. The SRAM size is taken from the kit's LEF, and the cell area is
+an estimate until the first synthesis.
+
+===================================== ==================================
+item                                  area
+===================================== ==================================
+one SRAM, 33.25 x 46.8 um             1,556 um2
+eight SRAMs                           12,448 um2
+standard cells and taps (estimate)    28,000 cells x 0.15 um2 = 4,200 um2
+core at 62%                           (12,448 + 4,200) / 0.62 = 26,850 um2
+chosen outline, 216 x 125 um          27,000 um2 (61.7%)
+===================================== ==================================
+
+The SRAMs also fix the shape. They stand in two rows of four, unrotated. In
+each row they form two facing pairs (MY then R0), so the pin edges of four
+SRAMs face each of two logic channels of about 37 um that run the height of
+both rows. Each channel holds the compare and select logic of the eight ways
+beside it. A strip of about 25 um along the port edge holds the operation
+and output registers and the valid and LRU state.
+
+- The width is 4 x 33.25 + 2 x 37 = 207 um, which leaves 9 um of 216 for
+  halos at the ends and between the pairs.
+- The height is 2 x 46.8 + 25 = 118.6 um, which leaves 6.4 um of 125 for
+  halos between and above the rows.
+
+When the first synthesis gives the real cell area A, we keep the height and
+set the width to (12,448 + A) / (0.62 x 125), so the change goes into the two
+logic channels. The outline is kept on the top's track grid so that mirrored
+copies keep their pins on track.
+
+The port edge is the partition's south edge in its own coordinates. All
+signal pins are on M5 within the middle 150 um, with ``clk`` at the centre.
+The partition has 230 pins (``op_`` 140, ``cfg_`` 17, ``rsp_`` 66, clock,
+reset and scan 7), against about 3,100 M5 tracks in 150 um. Partitions route
+M1 to M6.
+
+Top
+~~~
+
+Four partition pairs stand on an east-west spine. North partitions are placed
+R0 and south partitions MX, so every port edge faces the spine.
+
+- The width is 4 x 216 + 3 x 12 + 2 x 8 = 916 um, for four partitions,
+  three channels of 12 um and margins of 8 um at the ends.
+- The height is 2 x 125 + 45 + 2 x 5 = 305 um, for two partitions, the
+  45 um spine and margins of 5 um at the long edges.
+
+The outline is 916 x 305 um, 3.0 to 1. Columns start at x = 8, 236, 464 and
+692 um, the south row spans y = 5 to 130 um, the spine 130 to 175 um and the
+north row 175 to 300 um. The centre channel runs from x = 452 to 464 um, so
+the centre logic sits in the spine around x = 458 um. The top's cells (about
+5,100 um2 at 0.15 um2 each, an estimate) take a small part of the spine's
+40,000 um2, so the outline is set by the partitions and not by the top logic.
+
+Each pair's station sits in the spine between its two partitions, in front of
+their pins. The top routes M7, and its signals cross the partitions only on
+M7, which runs north-south, so all east-west traffic stays in the spine. Long
+spine buses are routed on M6 (about 50 ps per 100 um with repeaters), since
+M4 is about 1.4 times slower. The channels and the spine need tap cells of
+their own, because rows under 14 um beside a macro get none from the stock
+tap script.
+
+The pin sides are given in Fleabane-TLB integration notes, section Pins.
+
+Clock
+-----
+
+The top owns the whole distribution. The root at ``clk`` on the north edge
+drives a trunk down the centre channel to the spine centre, about 150 um.
+From there an H-tree in the spine gives equal wire length to the four
+stations, about 340 um each (228 um to the middle of each half and 114 um on
+to a station). At each station the branch feeds the station registers and
+the clock ports of its two partitions. The centre logic has its own branch,
+delay-matched to the stations.
+
+The partition has one clock-port latency, the mean insertion from its clock
+port to its flops and SRAM clock pins. It is measured after the first clock
+tree of the partition and then fixed in this specification (measured after
+the first clock tree). The top delivers every partition clock port early by
+that latency, so station registers and partition registers share one mean
+arrival in all eight instance contexts, mirrored ones included. SRAM clock
+pins and flops sit at different depths in every bank, so the partition tree
+balances them explicitly.
+
+============================================ ========
+target                                       limit
+============================================ ========
+insertion to any flop or SRAM clock pin      640 ps
+skew across both levels                      120 ps
+skew inside a partition                      60 ps
+============================================ ========
+
+The insertion was estimated at about 460 ps on the plan's tree. Clock gates
+gate the per-set state, the pipeline registers on their valid, and the
+large-page, EPT-root and walk-table entries. Every gate opens with
+``scan_en`` during shift.
+
+Power
+-----
+
+Partitions carry M1 and M2 rails and M5 and M6 straps, with M5 straps over
+the M4 supply pins of each SRAM and the partition supply pins on M6. The top
+carries the same grid in the spine and channels, and an M8 and M9 mesh over
+the whole die that reaches the partitions' M6 pins through stacked vias. The
+top is fed at points on each M9 strap every 50 um, where the chip grid above
+crosses it, and not along whole straps.
+
+The IR-drop limit of 2% per rail is shared between the levels, since their
+drops add. At the typical supply of 0.7 V:
+
+============ ====== =========
+level        share  drop
+============ ====== =========
+partition    0.5%   3.5 mV
+top          1.5%   10.5 mV
+total        2.0%   14 mV
+============ ====== =========
+
+Each SRAM counts 3 mW, so the SRAMs of one partition draw 24 mW (about
+34 mA) and those of the block 192 mW. This figure rests on an abstract model
+and is an estimate. The strap pitch over the SRAMs is set from the first IR
+run, since the partition's share is only about 3.5 mV.
+
+Timing budgets
+--------------
+
+Top ports
+~~~~~~~~~
+
+The port delays of the top, counted from the mean clock arrival, are listed
+in Fleabane-TLB integration notes, section Port timing. The fetch ingress
+shows why it stands at the west end. Placed at the centre, a fetch input
+would take 495 ps outside, about 240 ps of wire to the centre and 105 ps to
+the skid load enable, and with setup, uncertainty and derate about 913 ps
+against 900. At the west end the wire moves to the IN-to-DS path, which is
+register to register.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port has a register on both sides, a station register at the
+top and a partition register or SRAM pin inside. The station stands in front
+of the pins, so the top's half of each crossing is short, and the budgets
+give most of the cycle to the partition.
+
+========= ====== ====== =============================================
+direction max    min    inside the partition (900 ps - 27 ps - max)
+========= ====== ====== =============================================
+input     300 ps 20 ps  573 ps from pin to register setup
+output    400 ps 0 ps   473 ps from clock pin to output pin
+========= ====== ====== =============================================
+
+Both are counted from the partition's mean clock arrival. The minimum input
+delay of 20 ps stands for the shortest clock-to-output of a station
+register, and the partition closes hold against it. With a minimum output
+delay of 0 ps the hold of the return register is left to the top, which
+checks it in flat timing. The budgets are set once
+and hold in all eight contexts, because the clock-port latency puts station
+and partition registers on one mean arrival. The first budgets are fixed
+after the first clock tree.
+
+Longest paths
+~~~~~~~~~~~~~
+
+These are planned estimates at SS with 27 ps uncertainty and 5% derate on
+data and on the capture clock, against 900 ps. The SRAM read is 218 ps in the
+kit's model, which is abstract and typical-only, so it is budgeted at 240 ps
+(10% more) and every path that crosses an SRAM is an estimate until an SS
+model exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - path
+     - estimate
+     - margin
+   * - fill at P1 (SRAM read, compare, victim choice, partner select across
+       both channels)
+     - 820 ps
+     - 80 ps
+   * - fetch EG at the centre to the fetch pins on the west edge (450 ps out)
+     - 800 ps
+     - 100 ps
+   * - lookup at P1 (SRAM read, compare, payload select)
+     - 710 ps
+     - 190 ps
+   * - fetch IN at the west end to DS at the centre (458 um on M6, then
+       decode, arbitration, large-page compare)
+     - 700 ps
+     - 200 ps
+   * - DS register to the farthest station (350 um of spine)
+     - 380 ps
+     - 520 ps
+   * - farthest station return to EG
+     - 350 ps
+     - 550 ps
+
+If the fill path fails, the fill's write moves one slot later (see
+`Fills`_). If the fetch response path fails, a fetch return register at the
+west end takes the fetch latency to 9. Cells are RVT and LVT, and SLVT is
+used only on paths that need it, within 35% of cells.
+
+Further targets
+~~~~~~~~~~~~~~~
+
+======================================= =============
+target                                  limit
+======================================= =============
+SLVT cells                              35% at most
+hold buffers                            7% of cell area at most
+partition utilization                   62%
+channels between partitions             12 um at most
+======================================= =============
+
+Estimates and open figures
+--------------------------
+
+No synthesis, placement or clock tree has been run for these figures, so all
+of them are planning values. The records of the runs that replace them are
+kept in runs/.
+
+- Cell counts (28,000 per partition, 34,000 at the top) and the cell area
+  behind the outlines.
+- Every path delay above, and the SRAM read and power, which rest on the
+  kit's abstract, typical-only SRAM model.
+- Clock insertion of about 460 ps and hold buffers of 1 to 4% of cell area.
+- The clock-port latency, which is measured after the first clock tree.
+- The strap pitch over the SRAMs, which waits for the first IR run.
+
+The ordering rules of commands, walks and fills are model-checked before the
+RTL of ``tlb_inval_seq``, ``tlb_fill_order`` and ``tlb_bank_ctrl`` is
+written. The models and what they found are described in Fleabane-TLB
+protocol models.
