@@ -7,7 +7,7 @@ of 2 MB and 1 GB pages in a fully associative array. Two load-store ports and
 one fetch port send lookups, misses go to the page walker, and a command
 channel carries INVVPID, INVEPT, VM entry and exit, PCID switches and
 configuration. Entries are tagged with VPID, PCID and an EPT-root slot, so a
-context switch removes nothing.
+context switch removes entries only when it recycles a root slot.
 
 The block is built in ASAP7 for a 900 ps clock at the slow corner (SS, 0.63 V,
 100 C), with hold also closed at the fast corner. It has two levels. Each bank
@@ -144,15 +144,17 @@ WAYS   entries SRAMs (total)  lookups per cycle
 8      4,096   32             3
 ====== ======= ============== ==================
 
-The value is counted at the first synthesis and then set to the one that
-comes nearest 260,000 cells and 64 SRAMs. Only 16 gives 64 SRAMs, so a miss
-on the cell count first corrects the planned size of the logic, not the ways.
+Cells are counted at the first synthesis, and ``WAYS`` is then set to the
+value that comes nearest 260,000 cells and 64 SRAMs. Only 16 gives 64 SRAMs,
+so if the count misses 260,000 we first correct the cell estimates and only
+then the ways.
 
 Pipeline
 --------
 
-A lookup accepted in cycle 0 is held in eight registers on its way to the
-response port. Edge n is the rising edge that starts cycle n.
+A lookup accepted in cycle 0, with no other port on its bank, passes eight
+registers on its way to the response port. Edge n is the rising edge that
+starts cycle n.
 
 ==== ===== ============================== =============================================
 edge stage where                          work
@@ -202,8 +204,8 @@ A 4 KB fill is a read-modify-write of one SRAM. Its read takes the bank slot
 at ST like a lookup. At P1 the bank finds a duplicate entry or picks the
 victim and captures the 128 bits of the partner way, and at P2 it writes the
 victim's SRAM with the merged 256 bits. For a fill presented in cycle n the
-write is at the end of cycle n + 2, and the scoreboard keeps that slot free of
-other operations to the bank. One fill per bank is in flight, so fills to one
+write is at the end of cycle n + 2, and the scoreboard presents nothing else
+to that bank in cycle n + 2. One fill per bank is in flight, so fills to one
 bank are three slots apart.
 
 The fill's P1 path is the longest in the partition (about 820 ps, an
@@ -264,8 +266,8 @@ A walk ID stays in use until its completion, and it stays matchable for
 merging until every lookup that passed DS before the fill became visible has
 left the pipeline. This keeps lookups in flight from starting a second walk
 for the page. With a fill handshake in cycle 0 and the fill issued at DS on
-edge 2, its write is at edge 6, the last lookup that missed it leaves EG in
-cycle 9, and the completion can go out in cycle 10. That leaves six cycles of
+edge 2, its write is at edge 6, the last lookup that missed it has its
+response in cycle 9, and the completion can go out in cycle 10. That leaves six cycles of
 the 16 allowed for a fill that waits for its bank slot.
 
 Commands
@@ -285,7 +287,7 @@ The sequencer then works in this order:
 2. It waits until the SRAM write and valid update of every fill already
    issued are done, at most three cycles, so that its sweeps see those fills.
    A way-disable clear waits in the same way.
-3. For a context-wide scope or a recycled root slot, it issues 64 sweep
+3. For an invalidation or a recycled root slot, it issues 64 sweep
    operations to all banks together, one set per cycle, and clears the
    matching large-page entries in one cycle.
 4. It raises ``cmd_ack`` after the last valid bit is cleared.
@@ -384,20 +386,39 @@ one bank, and a fill issued at edge 2 to that bank takes slot 2 and blocks
 slot 4 for its write. The lookups then pass DS at edges 3 and 5 to 9, so
 D = 9 and F = 10.
 
-=================================== ====== ====== ============ ============
-command                             root   F idle F worst case cmd_ack
-                                    result                     worst case
-=================================== ====== ====== ============ ============
-INVVPID (all scopes), INVEPT all    none   2      10           78
-INVEPT single context               edge 2 3      10           78
-VM entry recycling a root slot      edge 3 4      10           78
-=================================== ====== ====== ============ ============
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 12 12 12 12
+
+   * - command
+     - root result
+     - F, idle
+     - ``cmd_ack``, idle
+     - F, worst case
+     - ``cmd_ack``, worst case
+   * - INVVPID (every scope), INVEPT all contexts
+     - none
+     - 2
+     - 70
+     - 10
+     - 78
+   * - INVEPT single context
+     - edge 2
+     - 3
+     - 71
+     - 10
+     - 78
+   * - VM entry recycling a root slot
+     - edge 3
+     - 4
+     - 72
+     - 10
+     - 78
 
 With idle ports the acknowledge comes in cycles 70 to 72, and with one
 lookup and one fill in flight in cycle 73. The worst case of 78 leaves two
-cycles to the bound. Commands that
-issue no sweep wait only for the drain (and a VM entry for its root lookup),
-and are acknowledged by cycle 10. A configuration adds its clear, two edges
+cycles to the bound. Commands that issue no sweep wait only for the drain
+(and a VM entry for its root lookup), and are acknowledged by cycle 10. A configuration adds its clear, two edges
 behind F, and is acknowledged by cycle 13.
 
 Reset
@@ -413,10 +434,9 @@ counts on neither side.
 
 The minimum assertion is 16 cycles. Reset reaches every partition register
 within three cycles and clears the valid bit of each stage on the way, so
-the block is fully reset well inside that length. Until every stage has left
-reset,
-every ready and ``cmd_ack`` is low and no response, completion or walk
-request is valid. Reset leaves the host context, all ways enabled, every
+the block is fully reset well inside that length. Until every stage has
+left reset, every ready and ``cmd_ack`` is low and no response, completion
+or walk request is valid. Reset leaves the host context, all ways enabled, every
 entry invalid, and every walk ID and root slot free.
 
 Reset of the walker with the block is what keeps the walk IDs consistent. A
@@ -457,8 +477,10 @@ and output registers and the valid and LRU state.
 - The height is 2 x 46.8 + 25 = 118.6 um, which leaves 6.4 um of 125 for
   halos between and above the rows.
 
-When the first synthesis gives the real cell area A, we keep the height and
-set the width to (12,448 + A) / (0.62 x 125), so the change goes into the two
+When the first synthesis gives the real cell area A (um2, taps included),
+we keep the height and set the width to (12,448 + A) / (0.62 x 125) um, but
+no less than the 207 um that the SRAMs and channels need. The estimate gives
+214.8 um, which is rounded up to 216 um, and any change goes into the two
 logic channels. The outline is kept on the top's track grid so that mirrored
 copies keep their pins on track.
 
@@ -484,7 +506,7 @@ The outline is 916 x 305 um, 3.0 to 1. Columns start at x = 8, 236, 464 and
 north row 175 to 300 um. The centre channel runs from x = 452 to 464 um, so
 the centre logic sits in the spine around x = 458 um. The top's cells (about
 5,100 um2 at 0.15 um2 each, an estimate) take a small part of the spine's
-40,000 um2, so the outline is set by the partitions and not by the top logic.
+40,500 um2, so the outline is set by the partitions and not by the top logic.
 
 Each pair's station sits in the spine between its two partitions, in front of
 their pins. The top routes M7, and its signals cross the partitions only on
@@ -508,10 +530,16 @@ the clock ports of its two partitions. The centre logic has its own branch,
 delay-matched to the stations.
 
 The partition has one clock-port latency, the mean insertion from its clock
-port to its flops and SRAM clock pins. It is measured after the first clock
-tree of the partition and then fixed in this specification (measured after
-the first clock tree). The top delivers every partition clock port early by
-that latency, so station registers and partition registers share one mean
+port to its flops and SRAM clock pins. It is fixed after the first clock
+tree of the partition and written here.
+
+================================== ====================================
+figure                             value
+================================== ====================================
+clock-port latency of ``tlb_bank`` measured after the first clock tree
+================================== ====================================
+
+The top delivers every partition clock port early by that latency, so station registers and partition registers share one mean
 arrival in all eight instance contexts, mirrored ones included. SRAM clock
 pins and flops sit at different depths in every bank, so the partition tree
 balances them explicitly.
@@ -524,7 +552,7 @@ skew across both levels                      120 ps
 skew inside a partition                      60 ps
 ============================================ ========
 
-The insertion was estimated at about 460 ps on the plan's tree. Clock gates
+The planned tree gives an estimated insertion of about 460 ps. Clock gates
 gate the per-set state, the pipeline registers on their valid, and the
 large-page, EPT-root and walk-table entries. Every gate opens with
 ``scan_en`` during shift.
@@ -563,10 +591,10 @@ Top ports
 
 The port delays of the top, counted from the mean clock arrival, are listed
 in Fleabane-TLB integration notes, section Port timing. The fetch ingress
-shows why it stands at the west end. Placed at the centre, a fetch input
-would take 495 ps outside, about 240 ps of wire to the centre and 105 ps to
-the skid load enable, and with setup, uncertainty and derate about 913 ps
-against 900. At the west end the wire moves to the IN-to-DS path, which is
+stands at the west end because of its input budget. Placed at the centre, a
+fetch input would take 495 ps outside, about 240 ps of wire to the centre and
+105 ps to the skid load enable, and with setup, uncertainty and derate about
+913 ps against 900. At the west end the wire moves to the IN-to-DS path, which is
 register to register.
 
 Partition ports
@@ -588,10 +616,12 @@ Both are counted from the partition's mean clock arrival. The minimum input
 delay of 20 ps stands for the shortest clock-to-output of a station
 register, and the partition closes hold against it. With a minimum output
 delay of 0 ps the hold of the return register is left to the top, which
-checks it in flat timing. The budgets are set once
-and hold in all eight contexts, because the clock-port latency puts station
-and partition registers on one mean arrival. The first budgets are fixed
-after the first clock tree.
+checks it in flat timing.
+
+These are the first budgets. They are fixed after the first clock tree,
+together with the clock-port latency, and one set then holds in all eight
+contexts, because the latency puts station and partition registers on one
+mean arrival.
 
 Longest paths
 ~~~~~~~~~~~~~
