@@ -92,4 +92,8 @@ package tlb_pkg;
   localparam logic [3:0] CMD_PCID_SWITCH = 4'h9;
   localparam logic [3:0] CMD_CONFIG = 4'hA;
 
+  // BANK TAG COMPARE
+  localparam int TAG_LINEAR_PAGE_MSB = 26;       // VA[47:21]
+  localparam int TAG_REGION_LSB = 9;             // VA[47:30], matched for splintered entries
+
 endpackage
