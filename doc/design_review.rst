@@ -3,16 +3,16 @@ Fleabane-TLB design review
 
 The plan of Fleabane-TLB was reviewed against the requirements before any
 design work. The review worked concrete cases through the plan step by step,
-recomputed its budgets, and kept only faults that it could show with a
-failing case. Every fault below is fixed in Fleabane-TLB specification, and
-each row names the testbench case or the run that covers it. A later change
-to the architecture gets the same review and adds its rows here.
+recomputed its budgets, and kept only faults that it could show with a failing
+case. Each fault below is fixed in Fleabane-TLB specification, and each row
+names the testbench case or the run that covers it. A later change to the
+architecture gets the same review and adds its rows here.
 
-Severity is high where the fault returns a wrong or stale translation, loses
-a request or livelocks a requester, and medium where it costs extra walks,
-breaks a check or misses timing with a fallback at hand. Bench cases are
-named by their test (workload, latency, commands, random, resets, review).
-The records of placed timing runs in runs/ are to follow.
+Severity is high where the fault returns a wrong or stale translation, loses a
+request or livelocks a requester, and medium where it costs extra walks,
+breaks a check or misses timing with a fallback at hand. Bench cases are named
+by their test (workload, latency, commands, random, resets, review). The
+records of placed timing runs in runs/ are to follow.
 
 Findings
 --------
@@ -44,7 +44,7 @@ Findings
        passes, and F2 then writes the stale translation.
      - high
      - A walk ID stays in use until its completion, after its fill is
-       issued or dropped. Every walk in use is marked stale when the command
+       issued or dropped. All walks in use are marked stale when the command
        is accepted, and the stale check is made at issue.
      - Bench case review (two fills to one bank with an invalidation
        between them, for 4 KB and large-page fills and for slot
@@ -119,15 +119,15 @@ Findings
        same page, checking that a new walk is issued).
    * - 9
      - The individual-address INVVPID leaves splintered entries. A guest
-       2 MB page mapped by 4 KB EPT pages is held as 4 KB entries in every
-       bank. INVVPID of address G clears only the set of G, and G + 4 KB
+       2 MB page mapped by 4 KB EPT pages is held as 4 KB entries in all
+       banks. INVVPID of address G clears only the set of G, and G + 4 KB
        still hits the old frame after the acknowledge.
      - high
      - A spare tag bit marks splintered entries. The individual-address
        scope also sweeps all sets for splintered entries of the VPID whose
        VA[47:30] matches, and the large-page array likewise.
      - Bench case commands (splintered fills across banks, INVVPID of one
-       address, lookups to every 4 KB page of the region after the
+       address, lookups to each 4 KB page of the region after the
        acknowledge).
    * - 10
      - The fetch ingress at the centre misses setup. 495 ps outside, 240 ps
@@ -156,7 +156,7 @@ Findings
        acknowledge.
      - high
      - A command's first bank operation and any way-disable clear wait
-       until the SRAM write and valid update of every fill already issued
+       until the SRAM write and valid update of all fills already issued
        are done (at most three cycles).
      - Bench case review (a fill followed by an invalidation of its page at
        each slot offset). Bank pipeline model.
@@ -172,7 +172,7 @@ Findings
      - A page fault or a fill that cannot be cached never reaches the
        requester, which then retries forever.
      - high
-     - A miss returns its walk ID, and every port waiting on a walk gets one
+     - A miss returns its walk ID, and each port waiting on a walk gets one
        completion (filled, fault or retry) with the translation.
      - Bench case review (faults, stale fills and fills with no way
        enabled, one completion for each waiting port within 16 cycles).
@@ -195,8 +195,8 @@ Cases that did not fail
 These were worked through without a failure:
 
 - the 8-cycle latency and in-order responses
-- three lookups per cycle to distinct banks, and fills to one bank three
-  slots apart
+- three lookups per cycle to distinct banks, and fills to one bank three slots
+  apart
 - the sweep length, the tag widths, and the partition and top areas
 - pin capacity, and spine tracks at 60 to 76% at the centre cut
 - clock insertion (about 460 ps) and hold-buffer area (1 to 4%), both

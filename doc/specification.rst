@@ -134,7 +134,7 @@ Size parameter
 
 ``WAYS`` is the number of ways per bank. We plan 16 and accept any even value
 from 8 to 16, since two ways share one SRAM. Capacity scales with ``WAYS``,
-but every bank still takes one lookup per cycle, so the lookup rate does not.
+but each bank still takes one lookup per cycle, so the lookup rate does not.
 
 ====== ======= ============== ==================
 WAYS   entries SRAMs (total)  lookups per cycle
@@ -177,24 +177,24 @@ edge stage where                          work
 
 The response is valid in cycle 8. The count is one ingress register, one
 dispatch register, two station registers (out and back), three partition
-registers and one egress register, which gives 8 against the
-specification's bound of 9. The partition sees an operation presented in
-cycle n and returns its result in cycle n + 3.
+registers and one egress register, which gives 8 against the specification's
+bound of 9. The partition sees an operation presented in cycle n and returns
+its result in cycle n + 3.
 
 The ninth cycle is kept in reserve, and it can be spent once. It goes either
 to a second partition stage, if the lookup's P1 path fails, or to a fetch
-return register at the west end, if the fetch response path fails (see
-`Timing budgets`_). Spending it on both would take fetch to 10 cycles.
+return register at the west end, if the fetch response path fails (see `Timing
+budgets`_). Spending it on both would take fetch to 10 cycles.
 
-Latency does not depend on the bank, so the responses of one port come back
-in request order and never meet at EG. The partition never stalls, because
-the top schedules every bank slot. When two or three ports want one bank in
-one cycle, one is granted by round-robin and the others wait in their
-ingress. Three lookups to distinct banks are all granted.
+Latency does not depend on the bank, so the responses of one port come back in
+request order and do not collide at EG. The partition has no stall, because
+the top schedules all bank slots. When two or three ports want one bank in one
+cycle, one is granted by round-robin and the others wait in their ingress.
+Three lookups to distinct banks are all granted.
 
 The spine carries the three port streams, one maintenance stream (fills and
-sweeps), the grants and the context. Each station picks the operation of
-each of its two banks from these streams, so the spine does not carry eight
+sweeps), the grants and the context. Each station picks the operation of each
+of its two banks from these streams, so the spine does not carry eight
 separate bank operations.
 
 Fills
@@ -212,19 +212,18 @@ The fill's P1 path is the longest in the partition (about 820 ps, an
 estimate). If it does not fit, the write moves one slot later and the
 scoreboard reserves cycle n + 3 instead. The lookup latency stays at 8.
 
-Every operation compares against tags, valid bits and way enables that were
-all taken at its own P0 edge, and its P2 update is seen by every operation
-with a later P0. A lookup one slot behind a fill therefore misses
-consistently instead of matching an old tag with a new valid bit. The
-outcome for each slot offset is listed in Fleabane-TLB interface, section
-Meeting on one resource.
+An operation compares against tags, valid bits and way enables that were all
+taken at its P0 edge, and its P2 update is seen by all operations with a later
+P0. A lookup one slot behind a fill therefore misses consistently instead of
+matching an old tag with a new valid bit. The outcome for each slot offset is
+listed in Fleabane-TLB interface, section Meeting on one resource.
 
 The victim is chosen among enabled ways only, in this order: a valid way
-holding the same tag, the lowest invalid way, the pseudo-LRU way with the
-tree masked by the enables. The pseudo-LRU flops are reset, so the choice is
-known from the first fill. With no way enabled the fill is not installed but
-still completes as filled. Large-page fills are compared against the 16
-entries and overwrite a match, so the array never holds one tag twice.
+holding the same tag, the lowest invalid way, the pseudo-LRU way with the tree
+masked by the enables. The pseudo-LRU flops are reset, so the choice is known
+from the first fill. With no way enabled the fill is not installed but still
+completes as filled. Large-page fills are compared against the 16 entries and
+overwrite a match, so the array holds no tag twice.
 
 An entry with bad parity in its tag or payload does not match, and the next
 operation that reads its set clears it at P2.
@@ -252,53 +251,52 @@ Walks and completions
 A miss merges into an outstanding walk of the same 4 KB page number, type and
 context that is not stale, and the response names that walk (status 1).
 Otherwise the miss allocates a free walk ID, or reports status 2 when all 16
-are in use, and the requester retries. Misses from several ports in one
-cycle to one page share one new walk. Walk requests leave in allocation
-order.
+are in use, and the requester retries. Misses from several ports in one cycle
+to one page share one new walk. Walk requests leave in allocation order.
 
 The walk table records which ports were given each walk ID. When the fill
-returns, every one of those ports gets one completion on its ``cpl_``
-channel, with status filled, fault or retry and the translation. A fault or a
-stale walk installs nothing, and the requester learns of it from the
-completion instead of retrying blindly.
+returns, each of those ports gets one completion on its ``cpl_`` channel, with
+status filled, fault or retry and the translation. A fault or a stale walk
+installs nothing, and the requester learns of it from the completion instead
+of retrying blindly.
 
 A walk ID stays in use until its completion, and it stays matchable for
-merging until every lookup that passed DS before the fill became visible has
+merging until all lookups that passed DS before the fill became visible have
 left the pipeline. This keeps lookups in flight from starting a second walk
 for the page. With a fill handshake in cycle 0 and the fill issued at DS on
 edge 2, its write is at edge 6, the last lookup that missed it has its
-response in cycle 9, and the completion can go out in cycle 10. That leaves six cycles of
-the 16 allowed for a fill that waits for its bank slot.
+response in cycle 9, and the completion can go out in cycle 10. That leaves
+six cycles of the 16 allowed for a fill that waits for its bank slot.
 
 Commands
 --------
 
-One command is processed at a time. A command at the head of the channel
-stops new lookups and fills at once, so every ``P_req_ready`` and
-``wk_fill_ready`` is low from the cycle after it is presented until the cycle
-after its ``cmd_ack``. Lookups accepted up to the cycle of presentation are
-answered with the old context and the old entries.
+One command is processed at a time. A command at the head of the channel stops
+new lookups and fills at once, so ``P_req_ready`` and ``wk_fill_ready`` are
+low from the cycle after it is presented until the cycle after its
+``cmd_ack``. Lookups accepted up to the cycle of presentation are answered
+with the old context and the old entries.
 
 The sequencer then works in this order:
 
 1. It waits until the lookups already accepted have passed DS. Each bank
-   handles its slots in order, so the command's operations can follow
-   directly behind them.
-2. It waits until the SRAM write and valid update of every fill already
-   issued are done, at most three cycles, so that its sweeps see those fills.
-   A way-disable clear waits in the same way.
-3. For an invalidation or a recycled root slot, it issues 64 sweep
-   operations to all banks together, one set per cycle, and clears the
-   matching large-page entries in one cycle.
+   handles its slots in order, so the command's operations can follow directly
+   behind them.
+2. It waits until the SRAM write and valid update of all fills already issued
+   are done, at most three cycles, so that its sweeps see those fills. A
+   way-disable clear waits in the same way.
+3. For an invalidation or a recycled root slot, it issues 64 sweep operations
+   to all banks together, one set per cycle, and clears the matching
+   large-page entries in one cycle.
 4. It raises ``cmd_ack`` after the last valid bit is cleared.
 
-Every walk allocated before the acknowledge is stale. Its fill installs
-nothing and completes with status retry, and no miss merges into it. A fill
-that was taken from the walker but not yet issued is covered too, because
-the stale check is made at issue.
+All walks allocated before the acknowledge are stale. Their fills install
+nothing and complete with status retry, and no miss merges into them. A fill
+that was taken from the walker but not yet issued is covered too, because the
+stale check is made at issue.
 
 The individual-address scope clears the entry of the address and, because a
-guest page larger than 4 KB can be split into 4 KB entries held in every bank
+guest page larger than 4 KB can be split into 4 KB entries held in any bank
 and set, also sweeps all 64 sets for splintered entries of the VPID whose
 VA[47:30] matches. The large-page array uses the same rule. This removes more
 than asked, which the architecture allows.
@@ -342,13 +340,13 @@ Context switches
 ~~~~~~~~~~~~~~~~
 
 VM entry loads VPID, PCID and EPT enable and, with EPT on, the slot of its
-EPTP. It takes two beats, and the first is marked as such. VM exit carries
-the host PCID and loads VPID 0 with EPT off. A PCID switch loads the PCID
-alone. It is needed because software can load CR3 without a VM exit, and
-without it lookups would go on hitting the previous process's translations.
-The current-context registers change at the acknowledge, and DS attaches the
-context to each lookup, so every lookup accepted before the switch uses the
-old context.
+EPTP. It takes two beats, and the first is marked as such. VM exit carries the
+host PCID and loads VPID 0 with EPT off. A PCID switch loads the PCID alone.
+It is needed because software can load CR3 without a VM exit, and without it
+lookups would go on hitting the previous process's translations. The
+current-context registers change at the acknowledge, and DS attaches the
+context to each lookup, so the lookups accepted before the switch use the old
+context.
 
 A VM entry whose EPTP holds no slot takes the lowest free slot, or recycles
 the least recently used slot after sweeping its combined and guest-physical
@@ -358,9 +356,9 @@ Configuration
 ~~~~~~~~~~~~~
 
 A configuration that disables ways clears their valid bits in all 64 sets of
-every bank in one cycle (``cfg_valid``), after the fill wait of step 2 and
-before its acknowledge. From then on no lookup hits a disabled way and no
-fill takes one.
+all banks in one cycle (``cfg_valid``), after the fill wait of step 2 and
+before its acknowledge. From then on no lookup hits a disabled way and no fill
+takes one.
 
 Command length
 ~~~~~~~~~~~~~~
@@ -368,23 +366,22 @@ Command length
 The bound is 80 cycles from presentation (cycle 0) to ``cmd_ack``, for a VM
 entry from its first beat. For a sweeping command we count edges as follows.
 
-1. The beat is taken at edge 1. The second beat of a VM entry is taken at
-   edge 2 when the sender presents it in the next cycle.
+1. The beat is taken at edge 1. The second beat of a VM entry is taken at edge
+   2 when the sender presents it in the next cycle.
 2. The EPT-root lookup takes one edge after the beat that carries the EPTP.
 3. The lookups accepted up to cycle 0 have passed DS by edge D.
-4. The last fill issued before the command went through DS by edge 2, and
-   the first sweep must follow it by three edges, at edge 5 or later.
-5. The first sweep goes through DS at edge F, the largest of D + 1, 5 (with
-   a fill in flight) and the root result plus one.
+4. The last fill issued before the command went through DS by edge 2, and the
+   first sweep must follow it by three edges, at edge 5 or later.
+5. The first sweep goes through DS at edge F, the largest of D + 1, 5 (with a
+   fill in flight) and the root result plus one.
 6. The 64 sweeps go through DS at edges F to F + 63.
 7. The last valid clear is made at P2, four edges later, at F + 67.
-8. ``cmd_ack`` is registered one edge after that and is high in cycle
-   F + 68.
+8. ``cmd_ack`` is registered one edge after that and is high in cycle F + 68.
 
 In the worst case each of the three ingresses holds two lookups, all six for
 one bank, and a fill issued at edge 2 to that bank takes slot 2 and blocks
-slot 4 for its write. The lookups then pass DS at edges 3 and 5 to 9, so
-D = 9 and F = 10.
+slot 4 for its write. The lookups then pass DS at edges 3 and 5 to 9, so D = 9
+and F = 10.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +393,7 @@ D = 9 and F = 10.
      - ``cmd_ack``, idle
      - F, worst case
      - ``cmd_ack``, worst case
-   * - INVVPID (every scope), INVEPT all contexts
+   * - INVVPID (any scope), INVEPT all contexts
      - none
      - 2
      - 70
@@ -415,35 +412,35 @@ D = 9 and F = 10.
      - 10
      - 78
 
-With idle ports the acknowledge comes in cycles 70 to 72, and with one
-lookup and one fill in flight in cycle 73. The worst case of 78 leaves two
-cycles to the bound. Commands that issue no sweep wait only for the drain
-(and a VM entry for its root lookup), and are acknowledged by cycle 10. A configuration adds its clear, two edges
-behind F, and is acknowledged by cycle 13.
+With idle ports the acknowledge comes in cycles 70 to 72, and with one lookup
+and one fill in flight in cycle 73. The worst case of 78 leaves two cycles to
+the bound. Commands that issue no sweep wait only for the drain (and a VM
+entry for its root lookup), and are acknowledged by cycle 10. A configuration
+adds its clear, two edges behind F, and is acknowledged by cycle 13.
 
 Reset
 -----
 
 ``rst_n`` is the reset of the core's clock domain, so the load-store unit,
 fetch, the walker and the command sender are reset with the block. It is
-registered at the top centre, passed through the stations and registered
-once more in each partition, three registers in all. Every ready flop also
-takes the raw ``rst_n`` at its input, so every ready is low from the cycle
-after the edge that first samples ``rst_n`` low. A handshake at that edge
-counts on neither side.
+registered at the top centre, passed through the stations and registered once
+more in each partition, three registers in all. The ready flops also take the
+raw ``rst_n`` at their inputs, so all readies are low from the cycle after the
+edge that first samples ``rst_n`` low. A handshake at that edge counts on
+neither side.
 
-The minimum assertion is 16 cycles. Reset reaches every partition register
-within three cycles and clears the valid bit of each stage on the way, so
-the block is fully reset well inside that length. Until every stage has
-left reset, every ready and ``cmd_ack`` is low and no response, completion
-or walk request is valid. Reset leaves the host context, all ways enabled, every
-entry invalid, and every walk ID and root slot free.
+The minimum assertion is 16 cycles. Reset reaches all partition registers
+within three cycles and clears the valid bit of each stage on the way, so the
+block is fully reset well inside that length. Until all stages have left
+reset, the readies and ``cmd_ack`` are low and no response, completion or walk
+request is valid. Reset leaves the host context, all ways enabled, all entries
+invalid, and all walk IDs and root slots free.
 
 Reset of the walker with the block is what keeps the walk IDs consistent. A
 fill for a walk issued before reset would otherwise install a translation of
 the old guest under a new walk of the same ID. A lone second beat of a VM
-entry after reset is refused without an acknowledge, because the first beat
-is marked.
+entry after reset is refused without an acknowledge, because the first beat is
+marked.
 
 Floorplan
 ---------
@@ -469,22 +466,22 @@ The SRAMs also fix the shape. They stand in two rows of four, unrotated. In
 each row they form two facing pairs (MY then R0), so the pin edges of four
 SRAMs face each of two logic channels of about 37 um that run the height of
 both rows. Each channel holds the compare and select logic of the eight ways
-beside it. A strip of about 25 um along the port edge holds the operation
-and output registers and the valid and LRU state.
+beside it. A strip of about 25 um along the port edge holds the operation and
+output registers and the valid and LRU state.
 
-- The width is 4 x 33.25 + 2 x 37 = 207 um, which leaves 9 um of 216 for
-  halos at the ends and between the pairs.
-- The height is 2 x 46.8 + 25 = 118.6 um, which leaves 6.4 um of 125 for
-  halos between and above the rows.
+- The width is 4 x 33.25 + 2 x 37 = 207 um, which leaves 9 um of 216 for halos
+  at the ends and between the pairs.
+- The height is 2 x 46.8 + 25 = 118.6 um, which leaves 6.4 um of 125 for halos
+  between and above the rows.
 
-When the first synthesis gives the real cell area A (um2, taps included),
-we keep the height and set the width to (12,448 + A) / (0.62 x 125) um, but
-no less than the 207 um that the SRAMs and channels need. The estimate gives
+When the first synthesis gives the real cell area A (um2, taps included), we
+keep the height and set the width to (12,448 + A) / (0.62 x 125) um, but no
+less than the 207 um that the SRAMs and channels need. The estimate gives
 214.8 um, which is rounded up to 216 um, and any change goes into the two
 logic channels. The outline is kept on the top's track grid so that mirrored
 copies keep their pins on track.
 
-The port edge is the partition's south edge in its own coordinates. All
+The port edge is the south edge of the partition in its own coordinates. All
 signal pins are on M5 within the middle 150 um, with ``clk`` at the centre.
 The partition has 230 pins (``op_`` 140, ``cfg_`` 17, ``rsp_`` 66, clock,
 reset and scan 7), against about 3,100 M5 tracks in 150 um. Partitions route
@@ -494,12 +491,12 @@ Top
 ~~~
 
 Four partition pairs stand on an east-west spine. North partitions are placed
-R0 and south partitions MX, so every port edge faces the spine.
+R0 and south partitions MX, so all port edges face the spine.
 
-- The width is 4 x 216 + 3 x 12 + 2 x 8 = 916 um, for four partitions,
-  three channels of 12 um and margins of 8 um at the ends.
-- The height is 2 x 125 + 45 + 2 x 5 = 305 um, for two partitions, the
-  45 um spine and margins of 5 um at the long edges.
+- The width is 4 x 216 + 3 x 12 + 2 x 8 = 916 um, for four partitions, three
+  channels of 12 um and margins of 8 um at the ends.
+- The height is 2 x 125 + 45 + 2 x 5 = 305 um, for two partitions, the 45 um
+  spine and margins of 5 um at the long edges.
 
 The outline is 916 x 305 um, 3.0 to 1. Columns start at x = 8, 236, 464 and
 692 um, the south row spans y = 5 to 130 um, the spine 130 to 175 um and the
@@ -511,10 +508,10 @@ the centre logic sits in the spine around x = 458 um. The top's cells (about
 Each pair's station sits in the spine between its two partitions, in front of
 their pins. The top routes M7, and its signals cross the partitions only on
 M7, which runs north-south, so all east-west traffic stays in the spine. Long
-spine buses are routed on M6 (about 50 ps per 100 um with repeaters), since
-M4 is about 1.4 times slower. The channels and the spine need tap cells of
-their own, because rows under 14 um beside a macro get none from the stock
-tap script.
+spine buses are routed on M6 (about 50 ps per 100 um with repeaters), since M4
+is about 1.4 times slower. Tap cells are placed separately in the channels and
+the spine, because rows under 14 um beside a macro get none from the stock tap
+script.
 
 The pin sides are given in Fleabane-TLB integration notes, section Pins.
 
@@ -522,16 +519,16 @@ Clock
 -----
 
 The top owns the whole distribution. The root at ``clk`` on the north edge
-drives a trunk down the centre channel to the spine centre, about 150 um.
-From there an H-tree in the spine gives equal wire length to the four
-stations, about 340 um each (228 um to the middle of each half and 114 um on
-to a station). At each station the branch feeds the station registers and
-the clock ports of its two partitions. The centre logic has its own branch,
+drives a trunk down the centre channel to the spine centre, about 150 um. From
+there an H-tree in the spine gives equal wire length to the four stations,
+about 340 um each (228 um to the middle of each half and 114 um on to a
+station). At each station the branch feeds the station registers and the clock
+ports of its two partitions. The centre logic has a separate branch,
 delay-matched to the stations.
 
 The partition has one clock-port latency, the mean insertion from its clock
-port to its flops and SRAM clock pins. It is fixed after the first clock
-tree of the partition and written here.
+port to its flops and SRAM clock pins. It is fixed after the first clock tree
+of the partition and written here.
 
 ================================== ====================================
 figure                             value
@@ -539,10 +536,10 @@ figure                             value
 clock-port latency of ``tlb_bank`` measured after the first clock tree
 ================================== ====================================
 
-The top delivers every partition clock port early by that latency, so station registers and partition registers share one mean
-arrival in all eight instance contexts, mirrored ones included. SRAM clock
-pins and flops sit at different depths in every bank, so the partition tree
-balances them explicitly.
+The top delivers each partition clock port early by that latency, so station
+registers and partition registers share one mean arrival in all eight instance
+contexts, mirrored ones included. SRAM clock pins and flops sit at different
+depths in each bank, so the partition tree balances them explicitly.
 
 ============================================ ========
 target                                       limit
@@ -554,20 +551,20 @@ skew inside a partition                      60 ps
 
 The planned tree gives an estimated insertion of about 460 ps. Clock gates
 gate the per-set state, the pipeline registers on their valid, and the
-large-page, EPT-root and walk-table entries. Every gate opens with
-``scan_en`` during shift.
+large-page, EPT-root and walk-table entries. The gates open with ``scan_en``
+during shift.
 
 Power
 -----
 
-Partitions carry M1 and M2 rails and M5 and M6 straps, with M5 straps over
-the M4 supply pins of each SRAM and the partition supply pins on M6. The top
+Partitions carry M1 and M2 rails and M5 and M6 straps, with M5 straps over the
+M4 supply pins of each SRAM and the partition supply pins on M6. The top
 carries the same grid in the spine and channels, and an M8 and M9 mesh over
 the whole die that reaches the partitions' M6 pins through stacked vias. The
 top is fed at points on each M9 strap every 50 um, where the chip grid above
 crosses it, and not along whole straps.
 
-The IR-drop limit of 2% per rail is shared between the levels, since their
+The IR-drop limit of 2% per rail is split between the levels, since their
 drops add. At the typical supply of 0.7 V:
 
 ============ ====== =========
@@ -578,10 +575,10 @@ top          1.5%   10.5 mV
 total        2.0%   14 mV
 ============ ====== =========
 
-Each SRAM counts 3 mW, so the SRAMs of one partition draw 24 mW (about
-34 mA) and those of the block 192 mW. This figure rests on an abstract model
-and is an estimate. The strap pitch over the SRAMs is set from the first IR
-run, since the partition's share is only about 3.5 mV.
+Each SRAM counts 3 mW, so the SRAMs of one partition draw 24 mW (about 34 mA)
+and those of the block 192 mW. This figure rests on an abstract model and is
+an estimate. The strap pitch over the SRAMs is set from the first IR run,
+since the partition's share is only about 3.5 mV.
 
 Timing budgets
 --------------
@@ -589,21 +586,21 @@ Timing budgets
 Top ports
 ~~~~~~~~~
 
-The port delays of the top, counted from the mean clock arrival, are listed
-in Fleabane-TLB integration notes, section Port timing. The fetch ingress
-stands at the west end because of its input budget. Placed at the centre, a
-fetch input would take 495 ps outside, about 240 ps of wire to the centre and
-105 ps to the skid load enable, and with setup, uncertainty and derate about
-913 ps against 900. At the west end the wire moves to the IN-to-DS path, which is
+The port delays of the top, counted from the mean clock arrival, are listed in
+Fleabane-TLB integration notes, section Port timing. The fetch ingress stands
+at the west end because of its input budget. Placed at the centre, a fetch
+input would take 495 ps outside, about 240 ps of wire to the centre and 105 ps
+to the skid load enable, and with setup, uncertainty and derate about 913 ps
+against 900. At the west end the wire moves to the IN-to-DS path, which is
 register to register.
 
 Partition ports
 ~~~~~~~~~~~~~~~
 
-Every partition port has a register on both sides, a station register at the
+Each partition port has a register on both sides, a station register at the
 top and a partition register or SRAM pin inside. The station stands in front
-of the pins, so the top's half of each crossing is short, and the budgets
-give most of the cycle to the partition.
+of the pins, so the top's half of each crossing is short, and the budgets give
+most of the cycle to the partition.
 
 ========= ====== ====== =============================================
 direction max    min    inside the partition (900 ps - 27 ps - max)
@@ -612,25 +609,25 @@ input     300 ps 20 ps  573 ps from pin to register setup
 output    400 ps 0 ps   473 ps from clock pin to output pin
 ========= ====== ====== =============================================
 
-Both are counted from the partition's mean clock arrival. The minimum input
-delay of 20 ps stands for the shortest clock-to-output of a station
+Both are counted from the mean clock arrival of the partition. The minimum
+input delay of 20 ps stands for the shortest clock-to-output of a station
 register, and the partition closes hold against it. With a minimum output
-delay of 0 ps the hold of the return register is left to the top, which
-checks it in flat timing.
+delay of 0 ps the hold of the return register is left to the top, which checks
+it in flat timing.
 
 These are the first budgets. They are fixed after the first clock tree,
 together with the clock-port latency, and one set then holds in all eight
-contexts, because the latency puts station and partition registers on one
-mean arrival.
+contexts, because the latency puts station and partition registers on one mean
+arrival.
 
 Longest paths
 ~~~~~~~~~~~~~
 
-These are planned estimates at SS with 27 ps uncertainty and 5% derate on
-data and on the capture clock, against 900 ps. The SRAM read is 218 ps in the
-kit's model, which is abstract and typical-only, so it is budgeted at 240 ps
-(10% more) and every path that crosses an SRAM is an estimate until an SS
-model exists.
+These are planned estimates at SS with 27 ps uncertainty and 5% derate on data
+and on the capture clock, against 900 ps. The SRAM read is 218 ps in the kit's
+model, which is abstract and typical-only, so it is budgeted at 240 ps (10%
+more) and any path that crosses an SRAM is an estimate until an SS model
+exists.
 
 .. list-table::
    :header-rows: 1
@@ -660,10 +657,10 @@ model exists.
      - 350 ps
      - 550 ps
 
-If the fill path fails, the fill's write moves one slot later (see
-`Fills`_). If the fetch response path fails, a fetch return register at the
-west end takes the fetch latency to 9. Cells are RVT and LVT, and SLVT is
-used only on paths that need it, within 35% of cells.
+If the fill path fails, the fill's write moves one slot later (see `Fills`_).
+If the fetch response path fails, a fetch return register at the west end
+takes the fetch latency to 9. Cells are RVT and LVT, and SLVT is used only on
+paths that need it, within 35% of cells.
 
 Further targets
 ~~~~~~~~~~~~~~~
@@ -686,13 +683,12 @@ kept in runs/.
 
 - Cell counts (28,000 per partition, 34,000 at the top) and the cell area
   behind the outlines.
-- Every path delay above, and the SRAM read and power, which rest on the
-  kit's abstract, typical-only SRAM model.
+- The path delays above, and the SRAM read and power, which rest on the kit's
+  abstract, typical-only SRAM model.
 - Clock insertion of about 460 ps and hold buffers of 1 to 4% of cell area.
 - The clock-port latency, which is measured after the first clock tree.
 - The strap pitch over the SRAMs, which waits for the first IR run.
 
 The ordering rules of commands, walks and fills are model-checked before the
-RTL of ``tlb_inval_seq``, ``tlb_fill_order`` and ``tlb_bank_ctrl`` is
-written. The models and what they found are described in Fleabane-TLB
-protocol models.
+RTL of ``tlb_inval_seq``, ``tlb_fill_order`` and ``tlb_bank_ctrl`` is written.
+The models and what they found are described in Fleabane-TLB protocol models.
