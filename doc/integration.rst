@@ -31,13 +31,13 @@ south     ``rst_n``, ``scan_en``, ``scan_in``,  42     over the two centre pairs
 Clock
 -----
 
-``clk`` is the only clock, with a 900 ps period in functional mode and 10 ns
-in shift mode. The block owns its whole distribution from the pin, and the
-specification's limit on its insertion to any flop or SRAM clock pin is 640
-ps. The port budgets below count from the block's mean clock arrival, so the
-chip should balance the registers that face these ports to that arrival. The
-arrival at each partition and the earliest and latest sinks are given in the
-flat-timing clock table, which is measured after the clock tree.
+``clk`` is the only clock, with a 900 ps period in functional mode. The block
+owns its whole distribution from the pin, and the specification's limit on its
+insertion to any flop or SRAM clock pin is 640 ps. The port budgets below
+count from the block's mean clock arrival, so the chip should balance the
+registers that face these ports to that arrival. The arrival at each partition
+and the earliest and latest sinks are given in the flat-timing clock table,
+which is measured after the clock tree.
 
 Reset
 -----
@@ -56,7 +56,8 @@ completion, walk request or ``cmd_ack`` is asserted. The readies rise at most
 Requesters
 ----------
 
-The load-store unit and fetch each drive one or two lookup ports and must:
+The load-store unit drives ``ls0_`` and ``ls1_``, and fetch drives ``if_``.
+Each requester must:
 
 - own the 6-bit tag space of each port, and never have two lookups with one
   tag outstanding on one port
@@ -74,8 +75,8 @@ responses on one port come in request order.
 Walker
 ------
 
-The walker takes walk requests in the order they are issued and answers each
-walk ID with one fill. It must:
+The walker answers each walk request with one fill that carries the walk ID of
+the request. It must:
 
 - build the entry in the stored format (Fleabane-TLB interface, section
   Formats), with the page bits from the request address and type
@@ -141,11 +142,11 @@ Supplies
 
 The block has one supply and one ground (VDD and VSS). M8 and M9 carry its
 power mesh, and the chip grid feeds it at points on each M9 strap every 50 um,
-not along whole straps. The block's IR-drop limit of 2% per rail (14 mV of the
-0.7 V typical supply) is counted from those feed points, so the drop of the
-chip grid down to them belongs to the budget of the chip. The SRAMs alone are
-expected to draw 192 mW, an estimate on an abstract model, and the logic's
-power follows from the sustained-workload activity.
+not along whole straps. The block's IR-drop limit of 2% per rail is counted
+from those feed points, so the drop of the chip grid down to them belongs to
+the budget of the chip. The SRAM power is an estimate on an abstract model
+(Fleabane-TLB specification, section Power), and the power of the logic
+follows from the activity of the sustained workload.
 
 Hand-off views
 --------------
