@@ -159,8 +159,8 @@ view                         contents
 ============================ ==================================================
 GDS                          the top with the eight partitions merged in
 LEF                          abstract of ``fleabane_tlb``, and of ``tlb_bank``
-Liberty                      timing views of both levels at the slow and fast
-                             corners
+Liberty                      timing views of both levels at the slow, typical
+                             and fast corners
 netlist                      Verilog of both levels, scan stitched
 SPEF                         extracted parasitics of both levels
 SDC                          constraints of both levels in func and shift mode
