@@ -29,7 +29,7 @@ module tlb_bank
 );
 
   logic                    bank_reset_n;
-  logic                    scan_unused;
+  logic                    inputs_unused;
 
   // SNAPSHOT
   logic [WAYS-1:0]         snap_valid;
@@ -71,10 +71,10 @@ module tlb_bank
     bank_reset_n <= rst_n;
   end
 
-  // SCAN
-  // Chains are stitched after placement.
+  // SCAN AND SPARE INPUTS
+  // Chains are stitched after placement. Enable bits at and above WAYS are ignored.
   assign scan_out = '0;
-  assign scan_unused = ^scan_in;
+  assign inputs_unused = ^{scan_in, cfg_way_en};
 
   // VALID AND PSEUDO-LRU STATE
   tlb_bank_state u_state (

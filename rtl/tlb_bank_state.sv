@@ -47,8 +47,8 @@ module tlb_bank_state
   end
 
   // SHARED NEXT-STATE TERMS
-  // A configuration and a P2 update can meet at one edge, so both are masked by the
-  // enables that hold after that edge. No disabled way is ever left valid.
+  // A configuration and a P2 update can meet at one edge. Both are masked by the enables
+  // that hold after it, to avoid a fill setting a way that the configuration disables.
   assign keep_ways = cfg_valid ? cfg_way_en : way_en_q;
   assign target_keep = keep_ways & ~clear_ways & {WAYS{reset_n}};
   assign target_set = keep_ways & set_ways & {WAYS{reset_n}};
