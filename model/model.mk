@@ -4,24 +4,32 @@ MODEL_SECONDS := 300
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck
 MODEL_CFLAGS := -std=gnu11 -O2 -mcx16
 
-MODELS := tlb_messages
+# MODELS, AND COPIES WITH ONE CONSTANT SET TRUE
+MODELS := tlb_messages tlb_bank_pipeline
+MODEL_OPTIONS := tlb_bank_pipeline.LATE_WRITE
 
 # FAULTS AND THE FAILURE EACH MUST GIVE
-tlb_messages.LARGE_CLEAR := lookup hit a removed entry
-tlb_messages.BORN_STALE := fill of a stale walk installed
-tlb_messages.STALE_MERGE := miss merged into a stale walk
-tlb_messages.SINGLE_COMPLETION := every status-1 miss gets exactly one completion
-tlb_messages.EARLY_FREE := walk ID held twice
-tlb_messages.DRAIN_WALKS := deadlock
-tlb_messages.EARLY_COMPLETION := second walk for a translation already filled
-tlb_messages.STATUS_AT_ISSUE := filled completion of a walk older than an acknowledge
+tlb_messages.FAULT_LARGE_CLEAR := lookup hit a removed entry
+tlb_messages.FAULT_BORN_STALE := fill of a stale walk installed
+tlb_messages.FAULT_STALE_MERGE := miss merged into a stale walk
+tlb_messages.FAULT_SINGLE_COMPLETION := every status-1 miss gets exactly one completion
+tlb_messages.FAULT_EARLY_FREE := walk ID held twice
+tlb_messages.FAULT_DRAIN_WALKS := deadlock
+tlb_messages.FAULT_EARLY_COMPLETION := second walk for a translation already filled
+tlb_messages.FAULT_STATUS_AT_ISSUE := filled completion of a walk older than an acknowledge
+tlb_bank_pipeline.FAULT_SNAPSHOT_BYPASS := lookup result differs from the set at its P0 edge
+tlb_bank_pipeline.FAULT_SWEEP_EARLY := fill issued before the command survived its sweep
+tlb_bank_pipeline.FAULT_CONFIG_EARLY := fill into a disabled way
+tlb_bank_pipeline.FAULT_UNMASKED_VICTIM := fill into a disabled way
+tlb_bank_pipeline.FAULT_WRITE_SLOT := SRAM written and read in the same slot
+tlb_bank_pipeline.FAULT_TWO_FILLS := a valid way holds the tag last filled into it
+tlb_bank_pipeline.FAULT_CONFIG_KEEPS_VALID := no valid entry in a disabled way
 
-MODEL_FAULTS := $(addprefix tlb_messages.,LARGE_CLEAR BORN_STALE STALE_MERGE \
-  SINGLE_COMPLETION EARLY_FREE DRAIN_WALKS EARLY_COMPLETION STATUS_AT_ISSUE)
+MODEL_FAULTS := $(sort $(filter tlb_messages.FAULT_% tlb_bank_pipeline.FAULT_%,$(.VARIABLES)))
 
-model: $(addprefix model-run-,$(MODELS)) $(addprefix model-fault-,$(MODEL_FAULTS))
+model: $(addprefix model-run-,$(MODELS) $(MODEL_OPTIONS)) $(addprefix model-fault-,$(MODEL_FAULTS))
 
-# MODELS AS WRITTEN
+# RUNS THAT MUST PASS
 model-run-%: $(MODEL_BUILD)/%
 	@echo "model $*"
 	timeout $(MODEL_SECONDS) $< > $(MODEL_BUILD)/$*.log 2>&1; \
@@ -30,36 +38,36 @@ model-run-%: $(MODEL_BUILD)/%
 	grep -q 'No error found' $(MODEL_BUILD)/$*.log
 	! grep -q '^[[:space:]]*0 states' $(MODEL_BUILD)/$*.log
 
-$(MODELS:%=$(MODEL_BUILD)/%): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
+# RUNS THAT MUST FAIL, EACH ON ITS OWN CHECK
+model-fault-%: $(MODEL_BUILD)/%
+	@echo "fault $* must fail with: $($*)"
+	timeout $(MODEL_SECONDS) $< > $(MODEL_BUILD)/$*.log 2>&1; \
+	  status=$$?; test $$status -eq 1 || { echo "fault $* gave exit $$status"; exit 1; }
+	grep -q '$($*)' $(MODEL_BUILD)/$*.log || { echo "fault $* failed for another reason"; exit 1; }
+
+# BUILD
+$(addprefix $(MODEL_BUILD)/,$(MODELS) $(MODEL_OPTIONS) $(MODEL_FAULTS)): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
 
 $(MODEL_BUILD)/%.c: model/%.m
 	mkdir -p $(MODEL_BUILD)
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
-# BROKEN COPIES, EACH EXPECTED TO FAIL
-model-fault-%: $(MODEL_BUILD)/%.c
-	@echo "fault $* must fail with: $($*)"
-	$(CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$* $< -lpthread
-	timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1; \
-	  status=$$?; test $$status -eq 1 || { echo "fault $* gave exit $$status"; exit 1; }
-	grep -q '$($*)' $(MODEL_BUILD)/$*.log || { echo "fault $* failed for another reason"; exit 1; }
-
-define fault_copy
-	mkdir -p $(MODEL_BUILD)
-	sed 's/^\(  FAULT_$*:\) false;/\1 true;/' $< > $@
-	grep -q '^  FAULT_$*: true;' $@ || { rm -f $@; echo "no fault $* in $<"; exit 1; }
-endef
-
-$(MODEL_BUILD)/tlb_messages.%.m: model/tlb_messages.m
-	$(fault_copy)
-
-$(MODEL_BUILD)/tlb_bank_pipeline.%.m: model/tlb_bank_pipeline.m
-	$(fault_copy)
-
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
+define model_copy
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^\(  $*:\) false;/\1 true;/' $< > $@
+	grep -q '^  $*: true;' $@ || { rm -f $@; echo "no constant $* in $<"; exit 1; }
+endef
+
+$(MODEL_BUILD)/tlb_messages.%.m: model/tlb_messages.m
+	$(model_copy)
+
+$(MODEL_BUILD)/tlb_bank_pipeline.%.m: model/tlb_bank_pipeline.m
+	$(model_copy)
+
 .PHONY: model
-.SECONDARY: $(MODELS:%=$(MODEL_BUILD)/%) $(MODELS:%=$(MODEL_BUILD)/%.c) \
-  $(MODEL_FAULTS:%=$(MODEL_BUILD)/%.m) $(MODEL_FAULTS:%=$(MODEL_BUILD)/%.c)
+.SECONDARY: $(foreach name,$(MODELS) $(MODEL_OPTIONS) $(MODEL_FAULTS),$(MODEL_BUILD)/$(name) $(MODEL_BUILD)/$(name).c) \
+  $(foreach name,$(MODEL_OPTIONS) $(MODEL_FAULTS),$(MODEL_BUILD)/$(name).m)
