@@ -1,0 +1,133 @@
+# SCAN FLOPS
+# Each plain flop becomes the scan flop of the same drive, with its scan enable on the enable
+# port. The scan inputs stay open until the chains are stitched after global placement.
+proc swap_scan_flops {pairs enable_port} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm $enable_port] getNet]
+    set masters {}
+    foreach {plain scan} $pairs {
+        dict set masters ${plain}_ASAP7_75t_R [$db findMaster ${scan}_ASAP7_75t_R]
+        dict set masters ${plain}_ASAP7_75t_L [$db findMaster ${scan}_ASAP7_75t_L]
+        dict set masters ${plain}_ASAP7_75t_SL [$db findMaster ${scan}_ASAP7_75t_SL]
+    }
+    # swapMaster refuses masters with more pins, so each flop is made anew under its own name.
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $masters $master]} continue
+        set name [$inst getName]
+        set nets [lmap pin {D CLK QN} { [$inst findITerm $pin] getNet }]
+        odb::dbInst_destroy $inst
+        set flop [odb::dbInst_create $block [dict get $masters $master] $name]
+        foreach pin {D CLK QN} net $nets {
+            if {$net ne "NULL"} {
+                [$flop findITerm $pin] connect $net
+            }
+        }
+        [$flop findITerm SE] connect $enable
+        incr swapped
+    }
+    puts "swap_scan_flops: $swapped flops swapped"
+    return $swapped
+}
+
+# CHAINS
+# The scan flops are split into one group a chain by x. Each chain climbs the west half of its
+# group and comes back down the east half, in bands of band_height, so that it starts and ends
+# near the port edge.
+proc stitch_scan_chains {inputs outputs {band_height 5.4}} {
+    set block [ord::get_db_block]
+    set units [$block getDefUnits]
+    set band [expr {round($band_height * $units)}]
+
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+        set box [$inst getBBox]
+        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set flops [lsort -integer -index 1 $flops]
+    set count [llength $inputs]
+    set size [expr {([llength $flops] + $count - 1) / $count}]
+
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set group [lrange $flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+        set half [expr {[llength $group] / 2}]
+        set order [concat [scan_snake [lrange $group 0 [expr {$half - 1}]] $band increasing] \
+                          [scan_snake [lrange $group $half end] $band decreasing]]
+
+        set previous [scan_port_net $block [lindex $inputs $chain]]
+        foreach inst $order {
+            [$inst findITerm SI] connect $previous
+            set output [$inst findITerm QN]
+            if {[$output getNet] eq "NULL"} {
+                $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
+            }
+            set previous [$output getNet]
+        }
+        scan_drive_output $block [lindex $outputs $chain] $previous
+        puts "stitch_scan_chains: [lindex $inputs $chain] to [lindex $outputs $chain], [llength $order] flops"
+    }
+}
+
+# Orders flops band by band, turning at the end of each band.
+proc scan_snake {flops band direction} {
+    set bands {}
+    foreach flop $flops {
+        lassign $flop inst x y
+        dict lappend bands [expr {$y / $band}] [list $inst $x]
+    }
+    set keys [lsort -integer [dict keys $bands]]
+    if {$direction eq "decreasing"} {
+        set keys [lreverse $keys]
+    }
+    set order {}
+    set east 1
+    foreach key $keys {
+        set row [lsort -integer -index 1 [dict get $bands $key]]
+        if {!$east} {
+            set row [lreverse $row]
+        }
+        foreach item $row {
+            lappend order [lindex $item 0]
+        }
+        set east [expr {!$east}]
+    }
+    return $order
+}
+
+proc scan_port_net {block port} {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $port]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# The RTL ties each scan output low. The tie cell goes, and the port joins the last flop's output.
+proc scan_drive_output {block port net} {
+    set bterm [$block findBTerm $port]
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+        $bterm disconnect
+        set loads 0
+        set drivers {}
+        foreach iterm [$old getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+            foreach inst $drivers {
+                odb::dbInst_destroy $inst
+            }
+            odb::dbNet_destroy $old
+        }
+    }
+    $bterm connect $net
+}

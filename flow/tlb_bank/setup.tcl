@@ -1,0 +1,40 @@
+# KIT
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(BLOCK_BUILD)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
+set corner_tag [dict get {ss SS ff FF tt TT} $corner]
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_64x256.lef
+
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner_tag]
+    }
+}
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+
+# CELLS
+# Plain flops other than DFFHQN have no scan twin, so repair must not bring them back. SLVT is
+# held back until the last setup repair, which frees it for the paths still failing.
+set slvt_cells *_ASAP7_75t_SL
+set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* ICG* $slvt_cells]
+set tap_cell TAPCELL_ASAP7_75t_R
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# WIRES
+source $platform/setRC.tcl
+set routing_layers M2-M6
+
+# FLOORPLAN
+set macro_halo 2.0
+set pin_span 150.0
+
+# PLACEMENT
+set place_density 0.62
+set setup_margin 20
+set hold_margin 5
