@@ -17,6 +17,7 @@ tlb_messages.FAULT_EARLY_FREE := walk ID held twice
 tlb_messages.FAULT_DRAIN_WALKS := deadlock
 tlb_messages.FAULT_EARLY_COMPLETION := second walk for a translation already filled
 tlb_messages.FAULT_STATUS_AT_ISSUE := filled completion of a walk older than an acknowledge
+tlb_messages.FAULT_NO_DRAIN := lookup hit an entry of another context
 tlb_bank_pipeline.FAULT_SNAPSHOT_BYPASS := lookup result differs from the set at its P0 edge
 tlb_bank_pipeline.FAULT_SWEEP_EARLY := fill issued before the command survived its sweep
 tlb_bank_pipeline.FAULT_CONFIG_EARLY := fill into a disabled way

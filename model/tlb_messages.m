@@ -19,6 +19,7 @@ const
   FAULT_DRAIN_WALKS: false;        -- command waits for every walk to finish
   FAULT_EARLY_COMPLETION: false;   -- completion ignores lookups still in flight
   FAULT_STATUS_AT_ISSUE: false;    -- completion status fixed when the fill issues
+  FAULT_NO_DRAIN: false;           -- command goes ahead of lookups still in ingress
 
 type
   port_t: 0..PORT_COUNT - 1;
@@ -545,7 +546,7 @@ end;
 
 rule "command operations issued"
   phase = PHASE_DRAIN
-  & forall p: port_t do lookup[p].state != LOOKUP_INGRESS endforall
+  & (FAULT_NO_DRAIN | forall p: port_t do lookup[p].state != LOOKUP_INGRESS endforall)
   & (!FAULT_DRAIN_WALKS | forall w: walk_id_t do walk[w].state = WALK_FREE endforall)
   & queue_count < QUEUE_DEPTH
 ==>
