@@ -1,0 +1,384 @@
+Fleabane-TLB protocol models
+============================
+
+Two Murphi models check the ordering rules of Fleabane-TLB before the RTL of
+``tlb_inval_seq``, ``tlb_fill_order`` and ``tlb_bank_ctrl`` is trusted. The
+message model follows lookups, walks, fills, completions and commands as
+messages between the ports, the walk table and one bank. The bank pipeline
+model follows one set of one bank clock edge by clock edge. Both are checked
+with rumur, and ``make model`` builds them, runs them and then runs a broken
+copy of each check, which must fail.
+
+Both models are cut to the smallest size at which a fill, a lookup and an
+invalidation meet on one set. Fields that a free walk, an invalid entry, an
+idle port or an empty queue slot does not use are undefined, so that they do
+not multiply the states.
+
+Message model
+-------------
+
+The model holds one page that falls into one set of one bank and can also be
+covered by a large-page entry. Its contexts are the host (VPID 0, EPT off) and
+one guest (VPID 1) that runs on EPTP A or EPTP B. With one root slot, a VM
+entry to the EPTP that does not hold the slot recycles it. Stored tags are
+physical, as in the design, so guest entries of A and B have the same tag
+(combined, VPID 1, slot 0) and only the sweep of a recycled slot keeps them
+apart. Each entry and each walk also carries the context whose walk produced
+it and whether an acknowledged command covers it. These fields are used only
+by the checks.
+
+================================ ==================================================
+item                             size in the model
+================================ ==================================================
+lookup ports                     2, one lookup in flight each, 2 lookups per port
+walk IDs                         2
+bank set                         2 ways, enough for one host and one guest entry
+large-page array                 2 entries
+root slots                       1
+commands                         3 in a run, from INVVPID single context (VPID 1),
+                                 VM entry to A, VM entry to B (two beats) and VM exit
+walker                           returns each walk in any order, 4 KB or large,
+                                 entry or fault
+================================ ==================================================
+
+A lookup is accepted, passes DS, where it takes the current context and
+compares the large-page array, and then waits its turn in the bank. The bank
+handles lookups, 4 KB fills and sweeps strictly in order. A miss is resolved
+when the lookup leaves the bank: it merges into a walk of the same context
+that is not stale, or takes the lowest free walk ID, or gets status 2. Walk
+requests leave in allocation order. A fill is taken from the walker only
+outside a command and is issued from the walk table only outside a command.
+At issue a stale walk is dropped, a fault installs nothing, a 4 KB fill joins
+the bank queue, and a large fill is written to the array at once. The
+completion goes to every port that was given the walk ID, with the status
+read from the walk at that moment, and then frees the ID.
+
+A command is presented in one step, or two for VM entry. From presentation to
+acknowledge no lookup and no fill is accepted. The sequencer waits for the
+lookups already accepted to pass DS, then issues one sweep and clears the
+combined entries of the large-page array for INVVPID or a recycled slot. It
+acknowledges once the sweep has left the bank, or at once for a command
+without bank operations. The context and the root slot change at the
+acknowledge.
+
+.. list-table:: Checks of the message model
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - check
+     - failure message
+     - broken copy that fails it
+   * - No lookup accepted after an acknowledge hits an entry that the command
+       removed
+     - lookup hit a removed entry
+     - ``FAULT_LARGE_CLEAR``
+   * - No lookup hits an entry of a context other than the one current when
+       the lookup was accepted
+     - lookup hit an entry of another context
+     - ``FAULT_NO_DRAIN``
+   * - A stale walk's fill is never installed
+     - fill of a stale walk installed
+     - ``FAULT_BORN_STALE``
+   * - A miss never merges into a stale walk
+     - miss merged into a stale walk
+     - ``FAULT_STALE_MERGE``
+   * - Every status-1 miss gets exactly one completion
+     - every status-1 miss gets exactly one completion, completion not
+       expected
+     - ``FAULT_SINGLE_COMPLETION``
+   * - A walk ID is never held twice, at the walker or by the ports
+     - walk ID held twice
+     - ``FAULT_EARLY_FREE``
+   * - A completion sent after a command was presented never says filled for
+       a walk allocated before its acknowledge
+     - filled completion of a walk older than an acknowledge
+     - ``FAULT_STATUS_AT_ISSUE``
+   * - A lookup that passed DS before a fill was issued does not start a
+       second walk for it
+     - second walk for a translation already filled
+     - ``FAULT_EARLY_COMPLETION``
+   * - No deadlock: every state that is not the quiet end of the run can
+       move
+     - deadlock
+     - ``FAULT_DRAIN_WALKS``
+
+An acknowledge, a completion or a walk request that its receiver does not
+expect stops the run with an error.
+
+Bank pipeline model
+-------------------
+
+The model holds one set of four ways in two SRAM words of two ways each, the
+valid bits, the three pseudo-LRU bits, the way enables and the operation
+registers between the P0, P1 and P2 edges. Each rule is one clock edge, at
+which the operation in the last stage does its P2 update, the others move one
+stage on, and the operation presented in that cycle takes its snapshot. The
+snapshot is taken from the state before the updates of the same edge.
+
+Tags are small numbers. Tag 0 is kept by the sweep and tags 1 and 2 are
+removed by it. Three tags in four ways never force an eviction with all ways
+enabled, so the way-enable masks (all ways, the lower half, the odd ways,
+none) are what make the masked pseudo-LRU tree choose. The SRAM keeps the tag
+of an invalid way, because the snapshot hazard depends on it, and it starts
+at tag 0.
+
+The top is reduced to the scoreboard. In each cycle it presents nothing, a
+lookup, a fill, a sweep or a way-enable load, under these rules:
+
+- nothing is presented in the cycle in which a fill writes (n + 2 for a fill
+  presented in cycle n);
+- one fill is in flight, so the next is presented in n + 3 at the earliest;
+- a command is accepted between edges, after which lookups ordered ahead of
+  it may still be presented, but no fill;
+- the sweep or the way-enable load of a command waits until no fill is in
+  flight;
+- lookups wait from the sweep until its P2 update, where the command is
+  acknowledged.
+
+A fill picks its victim from the P0 snapshot: a valid enabled way with its
+tag, then the lowest invalid enabled way, then the pseudo-LRU tree turned
+away from halves without an enabled way. It writes both ways of the SRAM word
+at P2, the partner with the data read at P0, and sets the valid bit and the
+pseudo-LRU path bit by bit on the live flops. A lookup qualifies its tag
+compare with the valid bits and enables of its snapshot. A sweep compares at
+P0 and clears at P2. A way-enable load clears the valid bits of disabled ways
+at its own edge.
+
+``LATE_WRITE`` moves the fill's write and valid update one edge later, which
+is the fallback of Fleabane-TLB specification, section Fills. The free slot
+moves to n + 3 and the command then waits until n + 4. make runs the model in
+both forms.
+
+.. list-table:: Checks of the bank pipeline model
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - check
+     - failure message
+     - broken copy that fails it
+   * - A lookup resolves as the set stood at its P0 edge, so a lookup one
+       slot behind a fill never pairs a new valid bit with an old tag
+     - lookup result differs from the set at its P0 edge
+     - ``FAULT_SNAPSHOT_BYPASS``
+   * - No fill issued before a command survives its sweep
+     - fill issued before the command survived its sweep
+     - ``FAULT_SWEEP_EARLY``
+   * - No fill into a disabled way
+     - fill into a disabled way
+     - ``FAULT_UNMASKED_VICTIM``, ``FAULT_CONFIG_EARLY``
+   * - No valid entry in a disabled way, so no hit on one
+     - no valid entry in a disabled way
+     - ``FAULT_CONFIG_KEEPS_VALID``
+   * - The SRAM is never written and read in the same slot
+     - SRAM written and read in the same slot
+     - ``FAULT_WRITE_SLOT``
+   * - A valid way holds the tag last filled into it
+     - a valid way holds the tag last filled into it
+     - ``FAULT_TWO_FILLS``
+   * - No tag is held twice in the set
+     - no tag held twice in the set
+     - none
+
+A hit needs the way to be valid and enabled in the snapshot, so a hit on a
+disabled way needs a valid bit on a disabled way first, and the invariant on
+valid bits is the check that can fail. The last check has no broken copy
+because duplicate tags cannot arise once fills are spaced and masked, and
+no broken copy in the list reaches it before another check.
+
+Runs
+----
+
+``make model`` generates each verifier with ``--threads 4 --deadlock-detection
+stuck``, compiles it with ``-O2 -mcx16`` and runs it under a limit of five
+minutes. A run passes only with exit 0, "No error found" and a non-zero state
+count. A broken copy is made by sed, which sets one constant of the model
+true, and it passes only with exit 1 and its own failure message. The whole
+target took 2 minutes 20 seconds.
+
+=================================== ============ ============= ======= ========
+run                                 states       rules fired   time    memory
+=================================== ============ ============= ======= ========
+message model                       27,333,882   79,132,691    76 s    1.6 GB
+bank pipeline model                 1,281,896    5,777,568     8 s     55 MB
+bank pipeline model, late write     2,722,580    9,592,602     13 s    112 MB
+=================================== ============ ============= ======= ========
+
+The 16 broken copies each fail in under a second, after between about 80
+and 600,000 states. Their counts and traces vary from run to run, because
+four threads share the search. A copy of the bank pipeline model with two ways was run once by
+hand (39,456 states, no error), and every broken copy failed it with the
+same message.
+
+What the models leave out
+-------------------------
+
+The message model has no PCID, global entries, guest-physical lookups,
+INVEPT, the individual-address and all-context scopes with their splintered
+entries, the PCID switch or configuration commands. It has one page, one set
+and one bank, so it shows nothing about walk requests to different pages or
+banks in one cycle. Way enables, parity and the multiple-match rule are not
+in it (two entries cannot match one lookup without PCIDs or global entries).
+It does not model reset, a lone second beat, a fill for an ID that is not
+outstanding, or any time bound, so the 80-cycle acknowledge and the 16-cycle
+completion are not checked.
+
+The bank pipeline model has one set, so it does not show the 64 sweeps of a
+command against fills to other sets. Payloads and parity are left out, and a
+tag stands for the whole entry. The top is a source of legal slots without
+ports, arbitration or the spine. A way-enable load takes a slot of its own,
+although the ports allow it beside a lookup. The model has no liveness check,
+because an idle cycle is always possible.
+
+Decisions the models forced
+---------------------------
+
+- Walks allocated while a command is in progress are stale from their
+  allocation. Marking the walks in use when the command is accepted is not
+  enough, because a lookup ordered ahead of the command can miss after the
+  acceptance. Fleabane-TLB interface, section Commands, already states the
+  rule as "every walk allocated before ``cmd_ack``".
+- With 16 root slots and LRU recycling the recycled slot is never that of
+  the current context, so the recycled-slot case of ``FAULT_BORN_STALE``
+  needs the one-slot table of the model. The previous rule is kept all the
+  same, so that every walk allocated before the acknowledge completes with
+  retry as stated.
+- A walk ID is freed by its completion, not by the issue or drop of its
+  fill. Otherwise a new walk can take the ID while a port still waits for
+  the completion of the old one.
+- The completion status is read from the walk when the completion is sent.
+  A walk whose fill was issued before a command was presented, and whose
+  completion goes out after it, completes with retry.
+- The completion waits until every lookup that had passed DS when the fill
+  was issued has left the bank. Otherwise such a lookup misses the large
+  fill and starts a second walk for the page.
+- A command must not wait for walks to finish, because fills are refused
+  from its presentation to its acknowledge.
+- The large-page array is cleared in the cycle that the command's
+  operations are issued at DS, behind the last lookup ordered ahead.
+- The acknowledge of a command without bank operations need not wait for
+  lookups ordered ahead to leave the bank. Their misses allocate walks after
+  the acknowledge with the old context in their tags, which is correct data,
+  and a later recycling sweep or stale mark covers them.
+- The sweep and the way-enable load of a command both wait for the write of
+  the fill in flight. A way-enable load one slot behind a fill lets the fill
+  write a way that has just been disabled.
+- Valid and pseudo-LRU updates at P2 are made bit by bit on the live flops,
+  never by writing back a vector taken at P0.
+- One fill per bank stays in flight because the fill writes both ways of
+  its SRAM word. A second fill one slot behind writes back the partner way
+  as it read it, before the first fill's write.
+
+Counterexamples
+---------------
+
+The models as written found no error. Every counterexample below comes from
+a broken copy that is the plan's wording, or an easy shortcut in the RTL, and
+each was settled by the rule in the right column, which the models keep.
+Each is written out cycle by cycle as a directed case in Protocol model
+counterexamples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - broken copy
+     - what the trace shows
+     - settled by
+   * - ``FAULT_LARGE_CLEAR``
+     - A guest 2 MB entry is filled, INVVPID of the guest's VPID sweeps the
+       bank, and the next guest lookup hits the 2 MB entry.
+     - The command clears the large-page array at issue.
+   * - ``FAULT_BORN_STALE``
+     - A lookup ordered ahead of INVVPID misses after the presentation, its
+       walk is not stale, and the fill is installed after the acknowledge.
+       In a copy run by hand with the fill and merge checks taken out and
+       INVVPID left out, a guest B lookup ahead of a VM entry to A that
+       recycles slot 0 misses, its 2 MB fill lands under slot 0 after the
+       acknowledge, and guest A hits it.
+     - Walks allocated during a command are stale.
+   * - ``FAULT_STALE_MERGE``
+     - A walk allocated during a VM entry is stale. After a VM exit a host
+       lookup to the same page merges into it and would get only a retry.
+     - Merging checks the stale bit.
+   * - ``FAULT_SINGLE_COMPLETION``
+     - Both ports miss on one page and share walk 0, and only port 0 gets
+       the completion.
+     - The completion goes to every port recorded in the walk table.
+   * - ``FAULT_EARLY_FREE``
+     - A held fill is dropped after a VM entry, the ID is freed at the drop,
+       and a lookup then gets walk 0 again while port 0 still waits for the
+       old completion.
+     - The ID is freed by the completion.
+   * - ``FAULT_DRAIN_WALKS``
+     - A second INVVPID waits for walk 0, whose fill the block refuses until
+       the acknowledge.
+     - The command does not wait for walks.
+   * - ``FAULT_EARLY_COMPLETION``
+     - A second lookup to a page passes DS, the 2 MB fill is issued and
+       completed, and the lookup then misses and starts walk 1 for the page
+       now in the array.
+     - The completion waits for lookups that were past DS at issue.
+   * - ``FAULT_STATUS_AT_ISSUE``
+     - A 4 KB fill is issued, a VM exit is presented and acknowledged, and
+       the completion then says filled.
+     - The status is read at completion.
+   * - ``FAULT_NO_DRAIN``
+     - A host lookup is accepted in the cycle a VM entry to B is presented
+       and stays in its ingress. The entry is acknowledged at once, a guest
+       B walk fills a 2 MB entry, and the host lookup then passes DS with
+       the guest context and hits it.
+     - The command's operations and acknowledge wait until the lookups
+       accepted before it have passed DS.
+   * - ``FAULT_SNAPSHOT_BYPASS``
+     - Tag 1 is filled into way 0 in cycle 0, whose SRAM still holds tag 0.
+       A lookup of tag 0 in cycle 1 reads tag 0, and with the live valid
+       bit at its P2 it hits.
+     - Valid bits and enables are taken at P0.
+   * - ``FAULT_SWEEP_EARLY``
+     - Tag 1 is filled in cycle 0 and the sweep is presented in cycle 1. It
+       reads the old tag, and tag 1 stays valid after the acknowledge.
+     - The sweep waits until cycle 3.
+   * - ``FAULT_CONFIG_EARLY``
+     - A fill chooses way 0 in cycle 0, the way-enable load in cycle 1
+       disables it, and the fill writes way 0 in cycle 2.
+     - The way-enable load waits until cycle 3.
+   * - ``FAULT_UNMASKED_VICTIM``
+     - With the odd ways enabled, a fill takes invalid way 0.
+     - The victim is chosen among enabled ways.
+   * - ``FAULT_WRITE_SLOT``
+     - A lookup is presented in cycle 2 behind a fill in cycle 0.
+     - Cycle n + 2 is kept free.
+   * - ``FAULT_TWO_FILLS``
+     - Way 0 holds tag 0. Tag 1 is filled into way 1 in cycle 0 and tag 0
+       again into way 0 in cycle 1. The second write restores way 1 to tag
+       0 with its valid bit set.
+     - One fill per bank in flight.
+   * - ``FAULT_CONFIG_KEEPS_VALID``
+     - Tag 0 is filled into way 0, and the odd ways are enabled without
+       clearing way 0.
+     - The way-enable load clears disabled ways.
+
+Proposed additions to the interface
+-----------------------------------
+
+The models found these cases that Fleabane-TLB interface does not settle.
+The interface is left unchanged, and these rules are proposed for it.
+
+- Partition ports. ``cfg_valid`` is not presented in cycles n + 1 and n + 2
+  after a fill presented in cycle n (n + 1 to n + 3 with the late write),
+  because the fill would then write a way that has just been disabled.
+- Section Meeting on one resource, lookup one slot behind a fill. The lookup
+  sees the set as it was before the fill. It misses unless the set already
+  held the fill's tag, in which case it hits the older copy.
+- Section Walks and completions. A walk stays matchable until its
+  completion, and the completion is sent only after every lookup that had
+  passed DS when the fill was issued has its response.
+- Section Walks and completions. A walk whose fill was issued before a
+  command was presented, and whose completion is sent after it, completes
+  with status retry. Its entry is installed and is left to the command's
+  sweep.
+- Section Meeting on one resource, duplicate misses. A lookup ordered ahead
+  of a command can miss after the presentation, when the walk of its page
+  is already stale. It then starts a second walk for the page even though
+  the first walk's fill may be installed. The duplicate is harmless, because
+  a 4 KB fill takes the duplicate way and a large fill overwrites its match.
