@@ -45,7 +45,8 @@ Findings
      - high
      - A walk ID stays in use until its completion, after its fill is
        issued or dropped. All walks in use are marked stale when the command
-       is accepted, and the stale check is made at issue.
+       is accepted, walks allocated until its acknowledge are stale from
+       allocation, and the stale check is made at issue.
      - Bench case review (two fills to one bank with an invalidation
        between them, for 4 KB and large-page fills and for slot
        recycling). Message model with a held fill.

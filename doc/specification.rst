@@ -205,8 +205,12 @@ at ST like a lookup. At P1 the bank finds a duplicate entry or picks the
 victim and captures the 128 bits of the partner way, and at P2 it writes the
 victim's SRAM with the merged 256 bits. For a fill presented in cycle n the
 write is at the end of cycle n + 2, and the scoreboard presents nothing else
-to that bank in cycle n + 2. One fill per bank is in flight, so fills to one
-bank are three slots apart.
+to that bank in cycle n + 2. Because the fill rewrites both ways of the SRAM
+word, a second fill one slot behind would write back the partner way as it
+read it before the first write. One fill per bank is therefore in flight, and
+fills to one bank are three slots apart. Valid and pseudo-LRU updates at P2
+are made bit by bit on the live flops and not by writing back a vector taken
+at P0.
 
 The fill's P1 path is the longest in the partition (about 820 ps, an
 estimate). If it does not fit, the write moves one slot later and the
@@ -260,13 +264,22 @@ status filled, fault or retry and the translation. A fault or a stale walk
 installs nothing, and the requester learns of it from the completion instead
 of retrying blindly.
 
-A walk ID stays in use until its completion, and it stays matchable for
-merging until all lookups that passed DS before the fill became visible have
-left the pipeline. This keeps lookups in flight from starting a second walk
-for the page. With a fill handshake in cycle 0 and the fill issued at DS on
-edge 2, its write is at edge 6, the last lookup that missed it has its
-response in cycle 9, and the completion can go out in cycle 10. That leaves
-six cycles of the 16 allowed for a fill that waits for its bank slot.
+A walk ID stays in use until its completion, so that no new walk takes the ID
+while a port still waits for the old one. The walk stays matchable for merging
+until its completion, and the completion is sent only after all lookups that
+passed DS before the fill became visible have their responses. For a 4 KB fill
+this includes the lookup one slot behind it, which still misses. This keeps
+lookups in flight from starting a second walk for the page.
+
+With a fill handshake in cycle 0 and the fill issued at DS on edge 2, its write
+is at edge 6, the last lookup that missed it has its response in cycle 9, and
+the completion can go out in cycle 10. That leaves six cycles of the 16
+allowed for a fill that waits for its bank slot.
+
+The completion status is read from the walk when the completion is sent. A
+walk whose fill was issued before a command, and whose completion leaves after
+the command was presented, therefore completes with retry, and its entry is
+left to the command's sweep.
 
 Commands
 --------
@@ -290,10 +303,12 @@ The sequencer then works in this order:
    large-page entries in one cycle.
 4. It raises ``cmd_ack`` after the last valid bit is cleared.
 
-All walks allocated before the acknowledge are stale. Their fills install
-nothing and complete with status retry, and no miss merges into them. A fill
-that was taken from the walker but not yet issued is covered too, because the
-stale check is made at issue.
+All walks allocated before the acknowledge are stale, including those
+allocated after the presentation by lookups ordered ahead of the command.
+Their fills install nothing and complete with status retry, and no miss merges
+into them. The command does not wait for walks to finish, because fills are
+refused until its acknowledge. A fill that was taken from the walker but not
+yet issued is covered too, because the stale check is made at issue.
 
 The individual-address scope clears the entry of the address and, because a
 guest page larger than 4 KB can be split into 4 KB entries held in any bank
@@ -413,10 +428,13 @@ and F = 10.
      - 78
 
 With idle ports the acknowledge comes in cycles 70 to 72, and with one lookup
-and one fill in flight in cycle 73. The worst case of 78 leaves two cycles to
-the bound. Commands that issue no sweep wait only for the drain (and a VM
-entry for its root lookup), and are acknowledged by cycle 10. A configuration
-adds its clear, two edges behind F, and is acknowledged by cycle 13.
+and one fill in flight in cycle 73. If the fill's write moves one slot later,
+the fill wait grows to four edges and that case takes 74 cycles, while the
+worst case stays at 78 because the blocked slot moves from 4 to 5. The worst
+case of 78 leaves two cycles to the bound. Commands that issue no sweep wait
+only for the drain (and a VM entry for its root lookup), and are acknowledged
+by cycle 10. A configuration adds its clear, two edges behind F, and is
+acknowledged by cycle 13.
 
 Reset
 -----
@@ -690,5 +708,7 @@ kept in runs/.
 - The strap pitch over the SRAMs, which waits for the first IR run.
 
 The ordering rules of commands, walks and fills are model-checked before the
-RTL of ``tlb_inval_seq``, ``tlb_fill_order`` and ``tlb_bank_ctrl`` is written.
-The models and what they found are described in Fleabane-TLB protocol models.
+RTL of ``tlb_inval_seq``, ``tlb_fill_order`` and ``tlb_bank_ctrl`` is trusted.
+The rules above include the decisions that the models forced, and the models,
+what they leave out and their counterexamples are described in Fleabane-TLB
+protocol models.
