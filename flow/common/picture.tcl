@@ -6,15 +6,11 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros on top of a faint power grid, without signal wires.
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible false
-
-set die [[ord::get_db_block] getDieArea]
-set width [expr {[$die dx] / double([[ord::get_db_block] getDefUnits])}]
-save_image -resolution [expr {$width / 1000.0}] [file normalize $::env(PICTURE_FILE)]
+# Cells, macros and pins only, about 1000 pixels wide.
+set block [ord::get_db_block]
+set width [expr {[[$block getDieArea] dx] / double([$block getDefUnits])}]
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -resolution [expr {$width / 1000.0}] {*}$hidden [file normalize $::env(PICTURE_FILE)]

@@ -131,3 +131,84 @@ proc scan_drive_output {block port net} {
     }
     $bterm connect $net
 }
+
+# CHECK
+# Walks every chain from its input port through buffers and inverters, and fails unless each
+# chain reaches its own output port and together they hold every scan flop exactly once, with
+# every scan enable pin fed from the enable port.
+proc check_scan_chains {inputs outputs enable_port} {
+    set block [ord::get_db_block]
+    set flops 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+            incr flops
+        }
+    }
+
+    set seen {}
+    set failures {}
+    foreach input $inputs output $outputs {
+        set net [[$block findBTerm $input] getNet]
+        set length 0
+        while 1 {
+            if {$net eq "NULL"} {
+                lappend failures "$input: chain broken after $length flops"
+                break
+            }
+            lassign [scan_next_sinks $net] scan_inputs ports
+            if {[llength $scan_inputs] == 0 && $output in $ports} {
+                break
+            }
+            if {[llength $scan_inputs] != 1} {
+                lappend failures "$input: [llength $scan_inputs] scan inputs follow flop $length"
+                break
+            }
+            set flop [[lindex $scan_inputs 0] getInst]
+            if {[dict exists $seen [$flop getName]]} {
+                lappend failures "$input: [$flop getName] is in two chains or a loop"
+                break
+            }
+            dict set seen [$flop getName] $input
+            incr length
+            set net [[$flop findITerm QN] getNet]
+        }
+        puts "check_scan_chains: $input has $length flops"
+    }
+    if {[dict size $seen] != $flops} {
+        lappend failures "[dict size $seen] of $flops scan flops are on a chain"
+    }
+
+    lassign [scan_next_sinks [[$block findBTerm $enable_port] getNet] SE] enables ports
+    if {[llength $enables] < $flops} {
+        lappend failures "$enable_port reaches [llength $enables] scan enable pins of $flops flops"
+    }
+
+    if {[llength $failures]} {
+        error "check_scan_chains: [join $failures {; }]"
+    }
+    puts "check_scan_chains: $flops flops on [llength $inputs] chains"
+}
+
+# Gives the pins named pin of the flops and the output ports that a net reaches, looking
+# through buffers and inverters.
+proc scan_next_sinks {net {pin SI}} {
+    set sinks {}
+    set ports [lmap bterm [$net getBTerms] { $bterm getName }]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq $pin && [[$inst getMaster] findMTerm SI] ne "NULL"} {
+            lappend sinks $iterm
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                    lassign [scan_next_sinks [$term getNet] $pin] more more_ports
+                    lappend sinks {*}$more
+                    lappend ports {*}$more_ports
+                }
+            }
+        }
+    }
+    return [list $sinks $ports]
+}

@@ -12,6 +12,7 @@ unset_case_analysis [get_ports scan_en]
 # SCAN FLOPS
 swap_scan_flops $scan_swap scan_en
 global_connect
+report_design_area
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
@@ -38,6 +39,7 @@ repair_timing -hold -hold_margin $hold_margin
 # DETAILED PLACEMENT
 detailed_placement
 check_placement
+check_scan_chains {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]} scan_en
 
 write_db $build/3_place.odb
 write_def $build/3_place.def

@@ -1,0 +1,5 @@
+run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
+001,tlb_bank,place,-54.7,-2397.1,16.7,,,2817.7,56.9
+002,tlb_bank,place,73.4,0.0,18.2,,,2720.3,65.6
+003,tlb_bank,place,48.7,0.0,16.2,,,2735.2,63.9
+004,tlb_bank,place,43.4,0.0,18.3,,,2898.9,64.6
