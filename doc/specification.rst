@@ -301,7 +301,7 @@ The sequencer then works in this order:
 3. For an invalidation or a recycled root slot, it issues 64 sweep operations
    to all banks together, one set per cycle, and clears the matching
    large-page entries in one cycle.
-4. It raises ``cmd_ack`` after the last valid bit is cleared.
+4. It raises ``cmd_ack`` once the last valid bit is cleared.
 
 All walks allocated before the acknowledge are stale, including those
 allocated after the presentation by lookups ordered ahead of the command.
@@ -383,15 +383,18 @@ entry from its first beat. For a sweeping command we count edges as follows.
 
 1. The beat is taken at edge 1. The second beat of a VM entry is taken at edge
    2 when the sender presents it in the next cycle.
-2. The EPT-root lookup takes one edge after the beat that carries the EPTP.
-3. The lookups accepted up to cycle 0 have passed DS by edge D.
-4. The last fill issued before the command went through DS by edge 2, and the
-   first sweep must follow it by three edges, at edge 5 or later.
-5. The first sweep goes through DS at edge F, the largest of D + 1, 5 (with a
-   fill in flight) and the root result plus one.
+2. The sequencer spends one cycle on decode and the EPT-root lookup, so the
+   first sweep can go through DS at edge 3 at the earliest, or edge 4 for a VM
+   entry.
+3. The lookups accepted up to cycle 0 have left their ingresses by edge D.
+4. A fill issued through DS at edge e holds the first sweep until edge e + 3.
+   The last fill can be issued at edge 2, which gives edge 5.
+5. The first sweep goes through DS at edge F, the largest of these.
 6. The 64 sweeps go through DS at edges F to F + 63.
-7. The last valid clear is made at P2, four edges later, at F + 67.
-8. ``cmd_ack`` is registered one edge after that and is high in cycle F + 68.
+7. The last valid clear is made at P2, four edges later, at F + 67. The
+   sequencer counts the pipeline depth and registers ``cmd_ack`` at that same
+   edge, so the acknowledge is high in cycle F + 67 with the clear already
+   done.
 
 In the worst case each of the three ingresses holds two lookups, all six for
 one bank, and a fill issued at edge 2 to that bank takes slot 2 and blocks
@@ -400,41 +403,34 @@ and F = 10.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 12 12 12 12
+   :widths: 40 15 15 15 15
 
    * - command
-     - root result
      - F, idle
      - ``cmd_ack``, idle
      - F, worst case
      - ``cmd_ack``, worst case
-   * - INVVPID (any scope), INVEPT all contexts
-     - none
-     - 2
+   * - INVVPID (any scope), INVEPT (either scope)
+     - 3
      - 70
      - 10
-     - 78
-   * - INVEPT single context
-     - edge 2
-     - 3
+     - 77
+   * - VM entry recycling a root slot
+     - 4
      - 71
      - 10
-     - 78
-   * - VM entry recycling a root slot
-     - edge 3
-     - 4
-     - 72
-     - 10
-     - 78
+     - 77
 
-With idle ports the acknowledge comes in cycles 70 to 72, and with one lookup
-and one fill in flight in cycle 73. If the fill's write moves one slot later,
-the fill wait grows to four edges and that case takes 74 cycles, while the
-worst case stays at 78 because the blocked slot moves from 4 to 5. The worst
-case of 78 leaves two cycles to the bound. Commands that issue no sweep wait
-only for the drain (and a VM entry for its root lookup), and are acknowledged
-by cycle 10. A configuration adds its clear, two edges behind F, and is
-acknowledged by cycle 13.
+With one lookup and one fill in flight the first sweep waits for the fill
+until edge 5, and the acknowledge comes in cycle 72. If the fill's write moves
+one slot later, that wait grows to four edges and the case takes 73 cycles,
+while the worst case stays at 77 because the blocked slot moves from 4 to 5.
+The worst case leaves three cycles to the bound.
+
+Commands without sweeps (VM entry without recycling, VM exit, PCID switch,
+configuration and INVEPT of an EPTP that holds no slot) wait for the same
+drain and fill wait, then for the lookups ahead of them to leave the pipeline.
+They are acknowledged in under 20 cycles.
 
 Reset
 -----
