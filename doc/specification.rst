@@ -61,13 +61,14 @@ until the first synthesis).
      - Walk requests, merging of misses to a page already being walked.
    * - ``tlb_station``
      - top, four
-     - Operation and return registers of one partition pair.
+     - Operation and return registers and the reset stage of one partition
+       pair.
    * - ``tlb_egress``
      - top
      - Response merge for each port, tag delay line.
    * - ``tlb_reset_pipe``
      - top
-     - Reset registers from the centre to the stations.
+     - Reset register at the top centre.
    * - ``tlb_bank_ctrl``
      - partition
      - Operation decode, fill read-modify-write, sweep match rules.
