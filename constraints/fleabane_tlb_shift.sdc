@@ -1,0 +1,29 @@
+# CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Shift mode: every scan flop takes SI, so only the chains and the clock gates' test enables are timed.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# The tester drives and samples every port at the same budget in shift.
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 2000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 2000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
