@@ -1,0 +1,610 @@
+set passed 0
+set failed 0
+
+proc report {ok item detail} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "PASS  $item: $detail"
+    } else {
+        incr failed
+        puts "FAIL  $item: $detail"
+    }
+}
+
+proc finish {} {
+    global passed failed
+    puts "$passed passed, $failed failed"
+    exit [expr {$failed > 0 ? 1 : 0}]
+}
+
+proc um {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc inside {value low high} {
+    expr {$value >= $low - 1e-6 && $value <= $high + 1e-6}
+}
+
+# TARGETS
+set utilization_range {0.60 0.64}
+set channel_limit 12.0
+set keep_out_least 0.5
+set bank_pin_span 150.0
+set clock_pin_offset 2.0
+set bank_chains 2
+set top_chains 4
+set top_chains_total 20
+
+# INPUTS
+foreach name {CHECK_LEVEL CHECK_DEF CHECK_SETTINGS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        report 0 inputs "$name is not set"
+        finish
+    }
+}
+set level $::env(CHECK_LEVEL)
+if {$level ni {tlb_bank fleabane_tlb}} {
+    report 0 inputs "unknown level $level"
+    finish
+}
+set limits_file signoff/$level.limits.toml
+foreach file [concat [list $::env(CHECK_DEF) $limits_file] $::env(CHECK_SETTINGS)] {
+    if {![file readable $file]} {
+        report 0 inputs "cannot read $file"
+        finish
+    }
+}
+
+set kit $::env(FLOW_HOME)/platforms/asap7/lef
+set lefs [list $kit/asap7_tech_1x_201209.lef $kit/asap7sc7p5t_28_R_1x_220121a.lef \
+    $kit/asap7sc7p5t_28_L_1x_220121a.lef $kit/asap7sc7p5t_28_SL_1x_220121a.lef $kit/fakeram7_64x256.lef]
+if {[info exists ::env(CHECK_LEFS)]} {
+    lappend lefs {*}$::env(CHECK_LEFS)
+}
+if {[catch {
+    foreach lef $lefs {
+        read_lef $lef
+    }
+    read_def $::env(CHECK_DEF)
+} message]} {
+    report 0 inputs "reading the layout failed: $message"
+    finish
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    report 0 inputs "$::env(CHECK_DEF) holds no design"
+    finish
+}
+report 1 inputs "$level from $::env(CHECK_DEF)"
+
+set die [$block getDieArea]
+set die_x0 [um [$die xMin]]
+set die_y0 [um [$die yMin]]
+set die_x1 [um [$die xMax]]
+set die_y1 [um [$die yMax]]
+
+# GEOMETRY
+proc box_of {inst} {
+    set box [$inst getBBox]
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set x0 [expr {max($ax0, $bx0)}]
+    set y0 [expr {max($ay0, $by0)}]
+    set x1 [expr {min($ax1, $bx1)}]
+    set y1 [expr {min($ay1, $by1)}]
+    if {$x1 - $x0 > 1e-6 && $y1 - $y0 > 1e-6} {
+        return [list $x0 $y0 $x1 $y1]
+    }
+    return {}
+}
+
+proc contains {outer inner} {
+    lassign $outer ox0 oy0 ox1 oy1
+    lassign $inner ix0 iy0 ix1 iy1
+    expr {$ix0 >= $ox0 - 1e-6 && $iy0 >= $oy0 - 1e-6 && $ix1 <= $ox1 + 1e-6 && $iy1 <= $oy1 + 1e-6}
+}
+
+# A macro has a keep-out when it carries a halo, or when no row comes within the least keep-out of its
+# outline except where a placement blockage covers the row.
+proc keep_out_missing {inst} {
+    global keep_out_least
+    if {[$inst getHalo] ne "NULL"} {
+        return {}
+    }
+    lassign [box_of $inst] x0 y0 x1 y1
+    set ring [list [expr {$x0 - $keep_out_least}] [expr {$y0 - $keep_out_least}] \
+        [expr {$x1 + $keep_out_least}] [expr {$y1 + $keep_out_least}]]
+    set blockages {}
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        set box [$blockage getBBox]
+        lappend blockages [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set shared [overlap $ring [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]]
+        if {$shared eq ""} continue
+        set covered 0
+        foreach blockage $blockages {
+            if {[contains $blockage $shared]} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            return [format "row %s reaches %.3f %.3f" [$row getName] [lindex $shared 0] [lindex $shared 1]]
+        }
+    }
+    return {}
+}
+
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# PINS
+# Each signal port gives its side of the die, its layers and the centre of its first shape.
+proc pin_places {} {
+    global die_x0 die_y0 die_x1 die_y1
+    set places {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set side unplaced
+        set layers {}
+        set centre {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend layers [[$box getTechLayer] getName]
+                set x0 [um [$box xMin]]
+                set y0 [um [$box yMin]]
+                set x1 [um [$box xMax]]
+                set y1 [um [$box yMax]]
+                if {$centre eq ""} {
+                    set centre [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+                    if {abs($y1 - $die_y1) < 1e-6} {
+                        set side north
+                    } elseif {abs($y0 - $die_y0) < 1e-6} {
+                        set side south
+                    } elseif {abs($x0 - $die_x0) < 1e-6} {
+                        set side west
+                    } elseif {abs($x1 - $die_x1) < 1e-6} {
+                        set side east
+                    } else {
+                        set side inside
+                    }
+                }
+            }
+        }
+        dict set places [$bterm getName] [list $side [lsort -unique $layers] $centre]
+    }
+    return $places
+}
+
+# Ports whose names match one of the patterns must all stand on the side, with x (north, south) or y (west,
+# east) inside the span.
+proc check_pins {item places patterns side low high} {
+    set count 0
+    set wrong {}
+    dict for {name place} $places {
+        set match 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set match 1
+            }
+        }
+        if {!$match} continue
+        incr count
+        lassign $place pin_side layers centre
+        lassign $centre x y
+        set along [expr {$side in {north south} ? $x : $y}]
+        if {$pin_side ne $side || $centre eq "" || ![inside $along $low $high]} {
+            lappend wrong "$name ($pin_side [format %.2f [expr {$along eq {} ? 0 : $along}]])"
+        }
+    }
+    set span [format "%s %.2f to %.2f um" $side $low $high]
+    if {$count == 0} {
+        report 0 $item "no port matches $patterns"
+    } elseif {[llength $wrong]} {
+        report 0 $item "[llength $wrong] of $count ports off $span, first [lindex $wrong 0]"
+    } else {
+        report 1 $item "$count ports on $span"
+    }
+}
+
+# ROUTING LAYERS
+proc layer_number {name} {
+    if {![regexp {^M([0-9]+)$} $name -> number]} {
+        return -1
+    }
+    return $number
+}
+
+proc limit_of {file key} {
+    set text [read [set channel [open $file]]]
+    close $channel
+    if {[regexp -line "^\\s*$key\\s*=\\s*\"(M\[0-9\]+)\"" $text -> layer]} {
+        return $layer
+    }
+    return {}
+}
+
+if {[catch {
+    set top_layer [limit_of $limits_file top_layer]
+    set top_supply_layer [limit_of $limits_file top_supply_layer]
+    if {$top_layer eq "" || $top_supply_layer eq ""} {
+        report 0 "routing limits" "$limits_file gives no top_layer or top_supply_layer"
+    } else {
+        # The settings may name the top layer as a variable of the flow, as a layer range or in set_routing_layers.
+        set found {}
+        foreach file $::env(CHECK_SETTINGS) {
+            set text [read [set channel [open $file]]]
+            close $channel
+            foreach {-> layer} [regexp -all -inline -line -nocase {^\s*set\s+(?:::)?(?:env\()?max_routing_layer\)?\s+"?(M[0-9]+)} $text] {
+                lappend found $layer
+            }
+            foreach {-> low layer} [regexp -all -inline -line {set_routing_layers\s.*-signal\s+"?(M[0-9]+)-(M[0-9]+)} $text] {
+                lappend found $layer
+            }
+            foreach {-> low layer} [regexp -all -inline -line {^\s*set\s+routing_layers\s+"?(M[0-9]+)-(M[0-9]+)} $text] {
+                lappend found $layer
+            }
+        }
+        if {![llength $found]} {
+            report 0 "routing layers in settings" "no top routing layer in $::env(CHECK_SETTINGS)"
+        } else {
+            set highest [lindex [lsort -integer [lmap layer $found {layer_number $layer}]] end]
+            report [expr {$highest <= [layer_number $top_layer]}] "routing layers in settings" \
+                "highest signal layer M$highest, limit $top_layer"
+        }
+
+        set highest 0
+        dict for {name place} [pin_places] {
+            foreach layer [lindex $place 1] {
+                set highest [expr {max($highest, [layer_number $layer])}]
+            }
+        }
+        report [expr {$highest > 0 && $highest <= [layer_number $top_layer]}] "pin layers" "highest M$highest, limit $top_layer"
+
+        set highest 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} continue
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia]} continue
+                    set highest [expr {max($highest, [layer_number [[$box getTechLayer] getName]])}]
+                }
+            }
+        }
+        report [expr {$highest > 0 && $highest <= [layer_number $top_supply_layer]}] "supply layers" \
+            "highest M$highest, limit $top_supply_layer"
+    }
+} message]} {
+    report 0 "routing layers" "check stopped: $message"
+}
+
+# SCAN CHAINS
+proc is_scan_flop {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && [$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"}
+}
+
+proc is_repeater {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+        return 0
+    }
+    expr {[regexp {^(BUF|INV|HB)} [$master getName]]}
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# From a net, the next step of a chain, looked for through up to eight repeaters. A scan output port comes
+# first, then a scan flop's SI, then a partition's scan input; any other port ends the chain where it is.
+proc next_hop {net visited_name} {
+    upvar $visited_name visited
+    set front [list $net]
+    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+        set found {}
+        set next {}
+        foreach current $front {
+            foreach bterm [$current getBTerms] {
+                if {[$bterm getIoType] ne "OUTPUT"} continue
+                set rank [expr {[string match scan_out* [$bterm getName]] ? 0 : 3}]
+                lappend found [list $rank port [$bterm getName]]
+            }
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {[[$inst getMaster] isBlock]} {
+                    if {[string match scan_in* $pin]} {
+                        lappend found [list 2 partition "[$inst getName]/$pin"]
+                    }
+                } elseif {$pin eq "SI" && [is_scan_flop $inst]} {
+                    if {![info exists visited([$inst getName])]} {
+                        lappend found [list 1 flop $inst]
+                    }
+                } elseif {[is_repeater $inst] && ![info exists visited(repeater:[$inst getName])]} {
+                    set visited(repeater:[$inst getName]) 1
+                    set out [output_net $inst]
+                    if {$out ne "NULL"} {
+                        lappend next $out
+                    }
+                }
+            }
+        }
+        if {[llength $found]} {
+            return [lrange [lindex [lsort -integer -index 0 $found] 0] 1 2]
+        }
+        set front $next
+    }
+    return [list none {}]
+}
+
+# Follows a chain from a net; returns where it ends and the number of flops on the way.
+proc trace {net visited_name} {
+    upvar $visited_name visited
+    set flops 0
+    while {1} {
+        lassign [next_hop $net visited] kind target
+        if {$kind ne "flop"} {
+            return [list $kind $target $flops]
+        }
+        set visited([$target getName]) 1
+        incr flops
+        set net [output_net $target]
+        if {$net eq "NULL"} {
+            return [list open [$target getName] $flops]
+        }
+    }
+}
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        return NULL
+    }
+    $bterm getNet
+}
+
+proc check_chain {chain visited_name} {
+    upvar $visited_name visited
+    set net [port_net "scan_in\[$chain\]"]
+    if {$net eq "NULL"} {
+        report 0 "scan chain $chain" "scan_in\[$chain\] is missing or unconnected"
+        return
+    }
+    lassign [trace $net visited] kind target flops
+    set ok [expr {$kind eq "port" && $target eq "scan_out\[$chain\]" && $flops > 0}]
+    report $ok "scan chain $chain" "scan_in\[$chain\] reaches $kind $target through $flops scan flops"
+}
+
+proc check_partition_chain {chain visited_name} {
+    upvar $visited_name visited
+    set number [expr {($chain - 4) / 2}]
+    set pin [expr {($chain - 4) % 2}]
+    set inst [[ord::get_db_block] findInst u_bank_$number]
+    set item "scan chain $chain"
+    if {$inst eq "NULL"} {
+        report 0 $item "u_bank_$number is missing"
+        return
+    }
+    set net [port_net "scan_in\[$chain\]"]
+    set entry [expr {$net eq "NULL" ? {none {} 0} : [trace $net visited]}]
+    set expected "u_bank_$number/scan_in\[$pin\]"
+    if {[lrange $entry 0 1] ne [list partition $expected]} {
+        report 0 $item "scan_in\[$chain\] reaches [lrange $entry 0 1], not $expected"
+        return
+    }
+    set out [$inst findITerm "scan_out\[$pin\]"]
+    set net [expr {$out eq "NULL" ? "NULL" : [$out getNet]}]
+    set exit [expr {$net eq "NULL" ? {none {} 0} : [trace $net visited]}]
+    if {[lrange $exit 0 1] ne [list port "scan_out\[$chain\]"]} {
+        report 0 $item "u_bank_$number/scan_out\[$pin\] reaches [lrange $exit 0 1], not scan_out\[$chain\]"
+        return
+    }
+    report 1 $item "through $expected and u_bank_$number/scan_out\[$pin\]"
+}
+
+proc check_all_flops_chained {visited_name} {
+    upvar $visited_name visited
+    set total 0
+    set missing {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_scan_flop $inst]} continue
+        incr total
+        if {![info exists visited([$inst getName])]} {
+            lappend missing [$inst getName]
+        }
+    }
+    report [expr {$total > 0 && ![llength $missing]}] "scan flops chained" \
+        "[expr {$total - [llength $missing]}] of $total[expr {[llength $missing] ? ", first left out [lindex $missing 0]" : ""}]"
+}
+
+# PARTITION
+if {$level eq "tlb_bank" && [catch {
+    set core [$block getCoreArea]
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+        set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set utilization [expr {$core_area > 0 ? $used / $core_area : 0}]
+    lassign $utilization_range low high
+    report [inside $utilization $low $high] utilization \
+        [format "%.1f%% of a %.1f um2 core, target %.0f%% to %.0f%%" [expr {100 * $utilization}] $core_area \
+            [expr {100 * $low}] [expr {100 * $high}]]
+
+    set srams [macros_of fakeram7_64x256]
+    report [expr {[llength $srams] == 8}] "SRAM count" "[llength $srams] of 8"
+
+    set missing {}
+    foreach sram $srams {
+        set reason [keep_out_missing $sram]
+        if {$reason ne ""} {
+            lappend missing "[$sram getName]: $reason"
+        }
+    }
+    report [expr {[llength $srams] && ![llength $missing]}] "SRAM keep-outs" \
+        [expr {[llength $missing] ? [lindex $missing 0] : "[llength $srams] SRAMs with halos or clear rows"}]
+
+    # Each row of four must read MY R0 MY R0 from the west, so that each pair faces its logic channel.
+    set rows {}
+    foreach sram $srams {
+        lassign [box_of $sram] x0 y0
+        dict lappend rows [format %.2f $y0] [list $x0 [$sram getOrient] [$sram getName]]
+    }
+    set orders {}
+    set ok [expr {[dict size $rows] == 2}]
+    dict for {y members} $rows {
+        set order [lmap member [lsort -real -index 0 $members] {lindex $member 1}]
+        lappend orders $order
+        if {$order ne {MY R0 MY R0}} {
+            set ok 0
+        }
+    }
+    report $ok "SRAM orientations" "rows read [join $orders {, }], expected MY R0 MY R0 in two rows"
+
+    set places [pin_places]
+    set centre [expr {($die_x0 + $die_x1) / 2}]
+    set low [expr {$centre - $bank_pin_span / 2}]
+    set high [expr {$centre + $bank_pin_span / 2}]
+    check_pins "pin side" $places {*} south $low $high
+    set wrong {}
+    dict for {name place} $places {
+        if {[lindex $place 1] ne {M5}} {
+            lappend wrong $name
+        }
+    }
+    report [expr {![llength $wrong]}] "pin layer" \
+        [expr {[llength $wrong] ? "[llength $wrong] ports off M5, first [lindex $wrong 0]" : "every signal port on M5"}]
+    check_pins "clock pin" $places clk south [expr {$centre - $clock_pin_offset}] [expr {$centre + $clock_pin_offset}]
+
+    array set visited {}
+    for {set chain 0} {$chain < $bank_chains} {incr chain} {
+        check_chain $chain visited
+    }
+    check_all_flops_chained visited
+} message]} {
+    report 0 partition "check stopped: $message"
+}
+
+# TOP
+if {$level eq "fleabane_tlb" && [catch {
+    set banks [macros_of tlb_bank]
+    report [expr {[llength $banks] == 8}] "partition count" "[llength $banks] of 8"
+
+    # Pair k stands in column k from the west: bank 2k north in R0 and bank 2k+1 south in MX.
+    set north {}
+    set south {}
+    set wrong {}
+    set die_middle [expr {($die_y0 + $die_y1) / 2}]
+    foreach inst $banks {
+        lassign [box_of $inst] x0 y0 x1 y1
+        set name [$inst getName]
+        if {![regexp {^u_bank_([0-7])$} $name -> number]} {
+            lappend wrong "$name is not named u_bank_N"
+            continue
+        }
+        set is_north [expr {$y0 > $die_middle}]
+        set expected [expr {$number % 2 ? "MX" : "R0"}]
+        if {$is_north == $number % 2} {
+            lappend wrong "$name is [expr {$is_north ? "north" : "south"}]"
+        }
+        if {[$inst getOrient] ne $expected} {
+            lappend wrong "$name is [$inst getOrient], not $expected"
+        }
+        if {$is_north} {
+            lappend north [list $x0 $y0 $x1 $y1 $number]
+        } else {
+            lappend south [list $x0 $y0 $x1 $y1 $number]
+        }
+    }
+    report [expr {[llength $banks] == 8 && ![llength $wrong]}] "partition orientations" \
+        [expr {[llength $wrong] ? [join $wrong {, }] : "even banks north in R0, odd banks south in MX"}]
+
+    set north [lsort -real -index 0 $north]
+    set south [lsort -real -index 0 $south]
+    set pairs_ok [expr {[llength $north] == 4 && [llength $south] == 4}]
+    for {set column 0} {$pairs_ok && $column < 4} {incr column} {
+        set upper [lindex $north $column]
+        set lower [lindex $south $column]
+        if {[lindex $upper 4] != 2 * $column || [lindex $lower 4] != 2 * $column + 1 ||
+                abs([lindex $upper 0] - [lindex $lower 0]) > 1e-6} {
+            set pairs_ok 0
+        }
+    }
+    report $pairs_ok "partition pairs" "column k holds u_bank_2k over u_bank_2k+1"
+
+    set gaps {}
+    set ok [expr {[llength $north] == 4 && [llength $south] == 4}]
+    foreach row [list $north $south] {
+        for {set i 1} {$i < [llength $row]} {incr i} {
+            set gap [expr {[lindex $row $i 0] - [lindex $row [expr {$i - 1}] 2]}]
+            lappend gaps [format %.3f $gap]
+            if {$gap <= 0 || $gap > $channel_limit + 1e-6} {
+                set ok 0
+            }
+        }
+    }
+    report $ok channels "gaps [join $gaps { }] um, at most $channel_limit"
+
+    set missing {}
+    foreach inst $banks {
+        set reason [keep_out_missing $inst]
+        if {$reason ne ""} {
+            lappend missing "[$inst getName]: $reason"
+        }
+    }
+    report [expr {[llength $banks] && ![llength $missing]}] "partition keep-outs" \
+        [expr {[llength $missing] ? [lindex $missing 0] : "[llength $banks] partitions with halos or clear rows"}]
+
+    if {[llength $north] == 4 && [llength $south] == 4} {
+        set spine_y0 [tcl::mathfunc::max {*}[lmap box $south {lindex $box 3}]]
+        set spine_y1 [tcl::mathfunc::min {*}[lmap box $north {lindex $box 1}]]
+        set centre_x0 [lindex $north 1 0]
+        set centre_x1 [lindex $north 2 2]
+        set channel_x0 [lindex $north 1 2]
+        set channel_x1 [lindex $north 2 0]
+        set places [pin_places]
+        check_pins "load-store pins" $places {ls0_* ls1_*} north $centre_x0 $centre_x1
+        check_pins "fetch pins" $places {if_*} west $spine_y0 $spine_y1
+        check_pins "walker pins" $places {wk_*} south $centre_x0 $centre_x1
+        check_pins "command, reset and scan pins" $places {cmd_* rst_n scan_*} south $centre_x0 $centre_x1
+        check_pins "clock pin" $places clk north $channel_x0 $channel_x1
+    } else {
+        report 0 "pin sides" "the partitions do not form two rows of four"
+    }
+
+    array set visited {}
+    for {set chain 0} {$chain < $top_chains} {incr chain} {
+        check_chain $chain visited
+    }
+    for {set chain $top_chains} {$chain < $top_chains_total} {incr chain} {
+        check_partition_chain $chain visited
+    }
+    check_all_flops_chained visited
+} message]} {
+    report 0 top "check stopped: $message"
+}
+
+finish
