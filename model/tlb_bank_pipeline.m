@@ -1,6 +1,3 @@
--- One set of one bank, clock edge by clock edge, with the operation
--- stages P0 to P2 and the scoreboard rules the top applies to the bank.
-
 const
   WAY_COUNT: 4;
   TAG_COUNT: 3;            -- tag 0 is kept by the sweep, the others are removed
@@ -100,7 +97,6 @@ begin
   return total;
 end;
 
--- Leaves of node n are the ways below it in heap order.
 function subtree_enabled(node: 1..2 * WAY_COUNT - 1; ways: way_set_t): boolean;
 var
   low: 1..2 * WAY_COUNT - 1;
@@ -240,6 +236,8 @@ begin
     error "SRAM written and read in the same slot";
   end;
 
+  -- The new operation samples the state before this edge's updates, as the
+  -- flops and the SRAM read do.
   incoming := sample(kind, key);
 
   -- late fill write
@@ -298,7 +296,7 @@ begin
     undefine command_kind;
   endswitch;
 
-  -- Way enables load at this edge, after the P2 update.
+  -- way-enable load
   if configure then
     for w: way_t do
       enable[w] := enabled_in(command_mask, w);

@@ -1,6 +1,3 @@
--- Lookups, walks, fills, completions and commands of the translation cache
--- at the level of the messages between the ports, the walk table and one bank.
-
 const
   PORT_COUNT: 2;
   WALK_COUNT: 2;
@@ -85,7 +82,7 @@ var
   lookup: array[port_t] of lookup_t;
   lookups_left: array[port_t] of 0..LOOKUP_BUDGET;
   owes: array[port_t] of array[walk_id_t] of boolean;
-  pending: array[port_t] of array[walk_id_t] of boolean;
+  pending: array[port_t] of array[walk_id_t] of boolean;    -- completions due after an early free
 
   walk: array[walk_id_t] of walk_t;
   request_queue: array[walk_id_t] of walk_id_t;
@@ -221,6 +218,8 @@ begin
     end;
   end;
 
+  -- A lookup that crossed a command may find its walk stale after the fill
+  -- was installed, and then starts a second walk, which is allowed.
   if !merged & !lookup[p].crossed then
     for e: large_t do
       if large[e].valid then
@@ -593,6 +592,8 @@ begin
   end;
 end;
 
+-- A command without bank operations does not wait for the bank queue,
+-- because lookups ordered ahead keep the context they took at DS.
 rule "command acknowledged"
   phase = PHASE_ACK | (phase = PHASE_SWEEP & queue_count = 0)
 ==>
