@@ -193,21 +193,22 @@ stuck``, compiles it with ``-O2 -mcx16`` and runs it under a limit of five
 minutes. A run passes only with exit 0, "No error found" and a non-zero state
 count. A broken copy is made by sed, which sets one constant of the model
 true, and it passes only with exit 1 and its own failure message. The whole
-target took 2 minutes 20 seconds.
+target took between 2 minutes 14 seconds and 2 minutes 28 seconds in
+three runs on four threads.
 
 =================================== ============ ============= ======= ========
 run                                 states       rules fired   time    memory
 =================================== ============ ============= ======= ========
-message model                       27,333,882   79,132,691    76 s    1.6 GB
+message model                       27,333,882   79,132,691    74-79 s 1.6 GB
 bank pipeline model                 1,281,896    5,777,568     8 s     55 MB
-bank pipeline model, late write     2,722,580    9,592,602     13 s    112 MB
+bank pipeline model, late write     2,722,580    9,592,602     12-14 s 112 MB
 =================================== ============ ============= ======= ========
 
 The 16 broken copies each fail in under a second, after between about 80
 and 600,000 states. Their counts and traces vary from run to run, because
-four threads share the search. A copy of the bank pipeline model with two ways was run once by
-hand (39,456 states, no error), and every broken copy failed it with the
-same message.
+four threads share the search. A copy of the bank pipeline model with two
+ways was run by hand (39,456 states, no error), and each of its seven broken
+copies failed with the same message as with four ways.
 
 What the models leave out
 -------------------------
