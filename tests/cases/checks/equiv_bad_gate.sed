@@ -1,0 +1,1 @@
+0,/\bXOR2\(x[12]\)_ASAP7_75t_/s//XNOR2\1_ASAP7_75t_/
