@@ -18,8 +18,12 @@ proc swap_scan_flops {pairs enable_port} {
         if {![dict exists $masters $master]} continue
         set name [$inst getName]
         set nets [lmap pin {D CLK QN} { [$inst findITerm $pin] getNet }]
+        set group [$inst getGroup]
         odb::dbInst_destroy $inst
         set flop [odb::dbInst_create $block [dict get $masters $master] $name]
+        if {$group ne "NULL"} {
+            $group addInst $flop
+        }
         foreach pin {D CLK QN} net $nets {
             if {$net ne "NULL"} {
                 [$flop findITerm $pin] connect $net

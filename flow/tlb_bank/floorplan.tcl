@@ -73,5 +73,7 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 source [file dirname [info script]]/pdn.tcl
 
 # CHECKS
+check_power_grid -net VDD
+check_power_grid -net VSS
 report_design_area
 write_db $build/2_floorplan.odb
