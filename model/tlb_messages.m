@@ -17,6 +17,7 @@ const
   FAULT_EARLY_COMPLETION: false;   -- completion ignores lookups still in flight
   FAULT_STATUS_AT_ISSUE: false;    -- completion status fixed when the fill issues
   FAULT_NO_DRAIN: false;           -- command goes ahead of lookups still in ingress
+  FAULT_CHECK_AT_HANDSHAKE: false; -- stale check made when the fill is taken
 
 type
   port_t: 0..PORT_COUNT - 1;
@@ -63,6 +64,7 @@ type
     ahead: array[port_t] of boolean;     -- lookup past DS when the fill issued
     size: page_size_t;
     fault: boolean;
+    stale_at_handshake: boolean;
     result: completion_t;
   end;
 
@@ -410,18 +412,28 @@ ruleset w: walk_id_t; size: page_size_t; fault: boolean do
     walk[w].state := WALK_HELD;
     walk[w].size := size;
     walk[w].fault := fault;
+    if FAULT_CHECK_AT_HANDSHAKE then
+      walk[w].stale_at_handshake := walk[w].stale;
+    end;
   end;
 endruleset;
 
 ruleset w: walk_id_t do
 
+  -- A stale fill is dropped even while a command runs, so that its
+  -- completion still comes within 16 cycles of the fill handshake.
   rule "fill issued"
-    walk[w].state = WALK_HELD & phase = PHASE_IDLE & queue_count < QUEUE_DEPTH
+    walk[w].state = WALK_HELD & (phase = PHASE_IDLE | walk[w].stale) & queue_count < QUEUE_DEPTH
   ==>
   var
     placed: boolean;
+    drop: boolean;
   begin
-    if walk[w].stale then
+    drop := walk[w].stale;
+    if FAULT_CHECK_AT_HANDSHAKE then
+      drop := walk[w].stale_at_handshake;
+    end;
+    if drop then
       walk[w].result := COMPLETE_RETRY;
     elsif walk[w].fault then
       walk[w].result := COMPLETE_FAULT;
