@@ -47,8 +47,8 @@ handles lookups, 4 KB fills and sweeps strictly in order. A miss is resolved
 when the lookup leaves the bank: it merges into a walk of the same context
 that is not stale, or takes the lowest free walk ID, or gets status 2. Walk
 requests leave in allocation order. A fill is taken from the walker only
-outside a command and is issued from the walk table only outside a command.
-At issue a stale walk is dropped, a fault installs nothing, a 4 KB fill joins
+outside a command. It is issued from the walk table outside a command, or at
+any time when its walk is stale. At issue a stale walk is dropped, a fault installs nothing, a 4 KB fill joins
 the bank queue, and a large fill is written to the array at once. The
 completion goes to every port that was given the walk ID, with the status
 read from the walk at that moment, and then frees the ID.
@@ -57,8 +57,8 @@ A command is presented in one step, or two for VM entry. From presentation to
 acknowledge no lookup and no fill is accepted. The sequencer waits for the
 lookups already accepted to pass DS, then issues one sweep and clears the
 combined entries of the large-page array for INVVPID or a recycled slot. It
-acknowledges once the sweep has left the bank, or at once for a command
-without bank operations. The context and the root slot change at the
+acknowledges once the sweep has left the bank, or, for a command without
+bank operations, as soon as the lookups have passed DS. The context and the root slot change at the
 acknowledge.
 
 .. list-table:: Checks of the message model
@@ -78,10 +78,10 @@ acknowledge.
      - ``FAULT_NO_DRAIN``
    * - A stale walk's fill is never installed
      - fill of a stale walk installed
-     - ``FAULT_BORN_STALE``
+     - ``FAULT_CHECK_AT_HANDSHAKE``
    * - A miss never merges into a stale walk
      - miss merged into a stale walk
-     - ``FAULT_STALE_MERGE``
+     - ``FAULT_STALE_MERGE``, ``FAULT_BORN_STALE``
    * - Every status-1 miss gets exactly one completion
      - every status-1 miss gets exactly one completion, completion not
        expected
@@ -89,12 +89,12 @@ acknowledge.
    * - A walk ID is never held twice, at the walker or by the ports
      - walk ID held twice
      - ``FAULT_EARLY_FREE``
-   * - A completion sent after a command was presented never says filled for
-       a walk allocated before its acknowledge
+   * - A completion sent after an acknowledge never says filled for a walk
+       allocated before it
      - filled completion of a walk older than an acknowledge
      - ``FAULT_STATUS_AT_ISSUE``
    * - A lookup that passed DS before a fill was issued does not start a
-       second walk for it
+       second walk for it, unless a command was presented meanwhile
      - second walk for a translation already filled
      - ``FAULT_EARLY_COMPLETION``
    * - No deadlock: every state that is not the quiet end of the run can
@@ -192,21 +192,21 @@ Runs
 stuck``, compiles it with ``-O2 -mcx16`` and runs it under a limit of five
 minutes. A run passes only with exit 0, "No error found" and a non-zero state
 count. A broken copy is made by sed, which sets one constant of the model
-true, and it passes only with exit 1 and its own failure message. The whole
-target took between 2 minutes 14 seconds and 2 minutes 28 seconds in
-three runs on four threads.
+true, and it passes only with exit 1 and its own failure message. Broken
+copies are generated with one thread, so that the search order and the
+first failure are the same in every run. The whole target took 2 minutes
+38 seconds.
 
 =================================== ============ ============= ======= ========
 run                                 states       rules fired   time    memory
 =================================== ============ ============= ======= ========
-message model                       27,333,882   79,132,691    74-79 s 1.6 GB
+message model                       33,023,970   106,107,583   91 s    1.7 GB
 bank pipeline model                 1,281,896    5,777,568     8 s     55 MB
-bank pipeline model, late write     2,722,580    9,592,602     12-14 s 112 MB
+bank pipeline model, late write     2,722,580    9,592,602     12 s    112 MB
 =================================== ============ ============= ======= ========
 
-The 16 broken copies each fail in under a second, after between about 80
-and 600,000 states. Their counts and traces vary from run to run, because
-four threads share the search. A copy of the bank pipeline model with two
+The 17 broken copies each fail in about a second or less, after 197 to
+259,907 states. A copy of the bank pipeline model with two
 ways was run by hand (39,456 states, no error), and each of its seven broken
 copies failed with the same message as with four ways.
 
@@ -254,6 +254,13 @@ Decisions the models forced
   fill and starts a second walk for the page.
 - A command must not wait for walks to finish, because fills are refused
   from its presentation to its acknowledge.
+- A held fill of a stale walk is dropped and completed while a command
+  runs. Held until the acknowledge, a fill taken in the cycle of
+  presentation would complete up to 80 cycles later, past the 16 cycles
+  allowed after the fill handshake.
+- The stale check is made at issue, not when the fill is taken from the
+  walker, so that a fill held behind another fill to its bank is covered by
+  a command presented meanwhile.
 - The large-page array is cleared in the cycle that the command's
   operations are issued at DS, behind the last lookup ordered ahead.
 - The acknowledge of a command without bank operations need not wait for
@@ -263,8 +270,9 @@ Decisions the models forced
 - The sweep and the way-enable load of a command both wait for the write of
   the fill in flight. A way-enable load one slot behind a fill lets the fill
   write a way that has just been disabled.
-- Valid and pseudo-LRU updates at P2 are made bit by bit on the live flops,
-  never by writing back a vector taken at P0.
+- Valid and pseudo-LRU updates at P2 are made bit by bit on the live flops.
+  Writing back a vector taken at P0 would undo the update of an operation
+  one slot ahead. The models assume this rule, and no broken copy tests it.
 - One fill per bank stays in flight because the fill writes both ways of
   its SRAM word. A second fill one slot behind writes back the partner way
   as it read it, before the first fill's write.
@@ -290,25 +298,33 @@ counterexamples.
        bank, and the next guest lookup hits the 2 MB entry.
      - The command clears the large-page array at issue.
    * - ``FAULT_BORN_STALE``
-     - A lookup ordered ahead of INVVPID misses after the presentation, its
-       walk is not stale, and the fill is installed after the acknowledge.
-       In a copy run by hand with the fill and merge checks taken out and
-       INVVPID left out, a guest B lookup ahead of a VM entry to A that
-       recycles slot 0 misses, its 2 MB fill lands under slot 0 after the
-       acknowledge, and guest A hits it.
+     - Both ports look up one page ahead of a VM exit. The first misses
+       while the exit runs and its walk is not marked stale. The second
+       misses after the acknowledge and merges into that walk, which was
+       allocated before the acknowledge. In a copy run by hand with the fill
+       and merge checks taken out and INVVPID left out, a guest B lookup
+       ahead of a VM entry to A that recycles slot 0 misses, its 2 MB fill
+       lands under slot 0 after the acknowledge, and guest A hits it.
      - Walks allocated during a command are stale.
+   * - ``FAULT_CHECK_AT_HANDSHAKE``
+     - A 4 KB fill is taken and held, a VM exit is presented and
+       acknowledged, and the fill, found fresh when it was taken, is then
+       installed.
+     - The stale check is made at issue.
    * - ``FAULT_STALE_MERGE``
-     - A walk allocated during a VM entry is stale. After a VM exit a host
-       lookup to the same page merges into it and would get only a retry.
+     - Port 0 misses and starts walk 0. A VM exit marks it stale, and after
+       the acknowledge port 1, whose lookup was ordered ahead of the exit,
+       misses and merges into walk 0, so it would get only a retry.
      - Merging checks the stale bit.
    * - ``FAULT_SINGLE_COMPLETION``
      - Both ports miss on one page and share walk 0, and only port 0 gets
        the completion.
      - The completion goes to every port recorded in the walk table.
    * - ``FAULT_EARLY_FREE``
-     - A held fill is dropped after a VM entry, the ID is freed at the drop,
-       and a lookup then gets walk 0 again while port 0 still waits for the
-       old completion.
+     - Both ports look up one page. Port 0 starts walk 0, its 4 KB fill is
+       issued and frees the ID, and port 1, whose lookup had passed DS
+       before the fill, then misses and is given walk 0 again while port 0
+       still waits for the old completion.
      - The ID is freed by the completion.
    * - ``FAULT_DRAIN_WALKS``
      - A second INVVPID waits for walk 0, whose fill the block refuses until
@@ -324,16 +340,18 @@ counterexamples.
        the completion then says filled.
      - The status is read at completion.
    * - ``FAULT_NO_DRAIN``
-     - A host lookup is accepted in the cycle a VM entry to B is presented
-       and stays in its ingress. The entry is acknowledged at once, a guest
-       B walk fills a 2 MB entry, and the host lookup then passes DS with
+     - Both ports accept a host lookup, and a VM entry to A is presented
+       while they are still in their ingress. The entry is acknowledged at
+       once. The port 0 lookup passes DS with the guest context, misses and
+       fills a 2 MB guest entry, and the port 1 lookup then passes DS with
        the guest context and hits it.
      - The command's operations and acknowledge wait until the lookups
        accepted before it have passed DS.
    * - ``FAULT_SNAPSHOT_BYPASS``
-     - Tag 1 is filled into way 0 in cycle 0, whose SRAM still holds tag 0.
-       A lookup of tag 0 in cycle 1 reads tag 0, and with the live valid
-       bit at its P2 it hits.
+     - Tag 0 is filled into invalid way 0 in cycle 0, whose SRAM already
+       holds tag 0 from reset. A lookup of tag 0 in cycle 1 reads the old
+       word, and with the live valid bit at its P2 it hits and would return
+       the old payload, where the set at its P0 edge held no valid entry.
      - Valid bits and enables are taken at P0.
    * - ``FAULT_SWEEP_EARLY``
      - Tag 1 is filled in cycle 0 and the sweep is presented in cycle 1. It
