@@ -2,6 +2,8 @@
 BANK_BUILD ?= build/tlb_bank
 BANK_FLOW := flow/tlb_bank
 BANK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tlb_bank.json"))["files"]))')
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 BANK_KIT := $(FLOW_HOME)/platforms/asap7
 BANK_SDC := constraints/tlb_bank_func.sdc
 BANK_SHIFT_SDC := constraints/tlb_bank_shift.sdc
@@ -26,7 +28,7 @@ endef
 # SYNTHESIS
 bank-synth: $(BANK_BUILD)/synth.v
 
-$(BANK_BUILD)/synth.v: $(BANK_RTL) $(BANK_SDC) tools/synth.tcl tools/tools.mk
+$(BANK_BUILD)/synth.v: $(BANK_RTL) designs/tlb_bank.json $(BANK_SDC) $(BANK_FLOW)/tlb_bank.mk tools/synth.tcl tools/tools.mk
 	mkdir -p $(BANK_BUILD)
 	$(call bank_run,$(SYNTH) -top tlb_bank -sdc $(BANK_SDC) -out $@ -report $(BANK_BUILD)/synth.rpt \
 		$(addprefix -lib ,$(BANK_LIBS)) -lef $(BANK_KIT)/lef/asap7_tech_1x_201209.lef \
@@ -48,7 +50,7 @@ $(BANK_BUILD)/3_place.odb: $(BANK_BUILD)/2_floorplan.odb $(BANK_SETUP) $(BANK_FL
 
 $(BANK_BUILD)/3_place.def: $(BANK_BUILD)/3_place.odb ;
 
-$(BANK_BUILD)/3_place_%.rpt: $(BANK_BUILD)/3_place.odb constraints/tlb_bank_%.sdc flow/common/report.tcl
+$(BANK_BUILD)/3_place_%.rpt: $(BANK_BUILD)/3_place.odb constraints/tlb_bank_%.sdc $(BANK_SETUP) flow/common/report.tcl
 	$(call bank_run,REPORT_STAGE=3_place REPORT_SDC=constraints/tlb_bank_$*.sdc REPORT_FILE=$@ \
 		$(PNR) flow/common/report.tcl,3_place_$*_report)
 
@@ -61,7 +63,7 @@ doc/images/tlb_bank_placed.png: $(BANK_BUILD)/3_place.def flow/common/picture.tc
 # ABSTRACT VIEWS
 bank-abstract: $(BANK_BUILD)/tlb_bank.lef $(foreach corner,ss ff tt,$(BANK_BUILD)/tlb_bank_$(corner).lib)
 
-$(BANK_BUILD)/tlb_bank_%.lib: $(BANK_BUILD)/3_place.odb $(BANK_FLOW)/abstract.tcl $(BANK_SDC)
+$(BANK_BUILD)/tlb_bank_%.lib: $(BANK_BUILD)/3_place.odb $(BANK_SETUP) $(BANK_FLOW)/abstract.tcl $(BANK_SDC)
 	$(call bank_run,CORNER=$* $(PNR) $(BANK_FLOW)/abstract.tcl,abstract_$*)
 
 $(BANK_BUILD)/tlb_bank.lef: $(BANK_BUILD)/tlb_bank_ss.lib ;
