@@ -65,6 +65,11 @@ add_missing_taps $tap_cell
 set pin_low [expr {($die_width - $pin_span) / 2}]
 set pin_high [expr {($die_width + $pin_span) / 2}]
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0.0] -force_to_die_boundary
+# The scan ports drive nothing until the chains are stitched, so they are fixed where the chains
+# will start and end: the west chain in the west half, the east chain in the east half.
+foreach {port share} {scan_in[0] 0.2 scan_out[0] 0.45 scan_in[1] 0.55 scan_out[1] 0.8} {
+    place_pin -pin_name $port -layer M5 -location [list [expr {$die_width * $share}] 0.0] -force_to_die_boundary
+}
 set_io_pin_constraint -direction input -region bottom:$pin_low-$pin_high
 set_io_pin_constraint -direction output -region bottom:$pin_low-$pin_high
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
