@@ -26,6 +26,7 @@ tlb_bank_pipeline.FAULT_UNMASKED_VICTIM := fill into a disabled way
 tlb_bank_pipeline.FAULT_WRITE_SLOT := SRAM written and read in the same slot
 tlb_bank_pipeline.FAULT_TWO_FILLS := a valid way holds the tag last filled into it
 tlb_bank_pipeline.FAULT_CONFIG_KEEPS_VALID := no valid entry in a disabled way
+tlb_bank_pipeline.FAULT_NO_DUPLICATE := no tag held twice in the set
 
 MODEL_FAULTS := $(sort $(filter tlb_messages.FAULT_% tlb_bank_pipeline.FAULT_%,$(.VARIABLES)))
 

@@ -11,6 +11,7 @@ const
   FAULT_WRITE_SLOT: false;        -- write slot n + 2 given to a lookup
   FAULT_TWO_FILLS: false;         -- second fill one slot behind the first
   FAULT_CONFIG_KEEPS_VALID: false; -- disabled ways keep their valid bits
+  FAULT_NO_DUPLICATE: false;       -- victim choice skips the duplicate way
 
 type
   way_t: 0..WAY_COUNT - 1;
@@ -166,7 +167,7 @@ begin
     found := false;
 
     for w: way_t do
-      if !found & valid[w] & enable[w] & sram[w] = key then
+      if !found & valid[w] & enable[w] & sram[w] = key & !FAULT_NO_DUPLICATE then
         stage.victim := w;
         found := true;
       end;
