@@ -177,13 +177,11 @@ both forms.
      - ``FAULT_TWO_FILLS``
    * - No tag is held twice in the set
      - no tag held twice in the set
-     - none
+     - ``FAULT_NO_DUPLICATE``
 
 A hit needs the way to be valid and enabled in the snapshot, so a hit on a
 disabled way needs a valid bit on a disabled way first, and the invariant on
-valid bits is the check that can fail. The last check has no broken copy
-because duplicate tags cannot arise once fills are spaced and masked, and
-no broken copy in the list reaches it before another check.
+valid bits is the check that can fail.
 
 Runs
 ----
@@ -195,19 +193,20 @@ count. A broken copy is made by sed, which sets one constant of the model
 true, and it passes only with exit 1 and its own failure message. Broken
 copies are generated with one thread, so that the search order and the
 first failure are the same in every run. The whole target took 2 minutes
-38 seconds.
+38 seconds and 2 minutes 51 seconds in two runs, while other jobs shared
+the machine.
 
 =================================== ============ ============= ======= ========
 run                                 states       rules fired   time    memory
 =================================== ============ ============= ======= ========
-message model                       33,023,970   106,107,583   91 s    1.7 GB
-bank pipeline model                 1,281,896    5,777,568     8 s     55 MB
-bank pipeline model, late write     2,722,580    9,592,602     12 s    112 MB
+message model                       33,023,970   106,107,583   91-98 s 1.7 GB
+bank pipeline model                 1,281,896    5,777,568     8-9 s   55 MB
+bank pipeline model, late write     2,722,580    9,592,602     12-14 s 112 MB
 =================================== ============ ============= ======= ========
 
-The 17 broken copies each fail in about a second or less, after 197 to
+The 18 broken copies each fail in about a second or less, after 197 to
 259,907 states. A copy of the bank pipeline model with two
-ways was run by hand (39,456 states, no error), and each of its seven broken
+ways was run by hand (39,456 states, no error), and each of its eight broken
 copies failed with the same message as with four ways.
 
 What the models leave out
@@ -376,6 +375,9 @@ counterexamples.
      - Tag 0 is filled into way 0, and the odd ways are enabled without
        clearing way 0.
      - The way-enable load clears disabled ways.
+   * - ``FAULT_NO_DUPLICATE``
+     - Tag 0 is filled twice, three cycles apart, and lands in ways 0 and 1.
+     - A valid enabled way with the fill's tag is taken first.
 
 Proposed additions to the interface
 -----------------------------------
