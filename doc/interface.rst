@@ -136,7 +136,8 @@ port                      dir   width  meaning
 An operation presented in cycle n has its result at the ``rsp_`` ports in
 cycle n + 3. Only lookups give a result. A fill presented in cycle n reads its
 set at the end of cycle n and writes the SRAM at the end of cycle n + 2, so
-the top presents no operation to that bank in cycle n + 2.
+the top presents no operation to that bank in cycle n + 2, and no
+``cfg_valid`` in cycle n + 1 or n + 2.
 
 Formats
 -------
@@ -273,7 +274,8 @@ Walks and completions
 ~~~~~~~~~~~~~~~~~~~~~
 
 Walk requests leave in the order the walks were allocated. A walk ID stays
-in use from its allocation until its completion. Every port that got a
+in use, and a miss can merge into it, from its allocation until its
+completion. Every port that got a
 status-1 response naming a walk gets exactly one completion for it on its
 ``P_cpl_`` channel. The completion is sent at most 16 cycles after the fill
 handshake, and no response names that walk after its completion. A lookup
@@ -284,7 +286,9 @@ stale and the status is entry. A 4 KB fill goes to its bank and set, a 2 MB
 or 1 GB fill to the large-page array. A fault installs nothing and completes
 with status fault. A stale walk installs nothing and completes with status
 retry. When no way of the set is enabled a 4 KB fill is not installed, but
-it still completes as filled, with its translation.
+it still completes as filled, with its translation. A fill issued before a
+command is presented completes as filled, ahead of that command's
+acknowledge.
 
 Replacement
 ~~~~~~~~~~~
@@ -355,7 +359,7 @@ case                                       outcome
 two or three ports to one bank, one cycle  one is granted, round-robin between ports; the
                                            others wait in their ingress; the order is free,
                                            each result is correct
-lookup k cycles behind a fill to its set   k = 1: misses (sees the set before the fill);
+lookup k cycles behind a fill to its set   k = 1: sees the set as it was before the fill;
 (presented at the bank)                    k = 2: never issued (write slot); k >= 3: sees the fill
 fill against an invalidation               a fill issued before the command is cleared by it;
                                            a fill of a walk allocated before ``cmd_ack`` is
