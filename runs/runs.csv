@@ -6,3 +6,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 005,tlb_bank,place,-165.7,-4082.0,39.0,,,2899.0,64.6
 006,tlb_bank,place,44.4,0.0,19.3,,,2864.9,64.4
 007,tlb_bank,place,32.9,0.0,18.0,,,2921.9,64.7
+008,tlb_bank,place,29.9,0.0,18.5,,,2914.8,64.9

@@ -10,8 +10,12 @@ read_sdc constraints/tlb_bank_func.sdc
 # the partition, mirrored or not, with its rows and tracks in step.
 set die_width 205.632
 set die_height 116.64
-initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" \
-    -site asap7sc7p5t
+
+# The core starts one row inside the die at the south and north edges. Rails on a core edge
+# are centred on it, and their via stacks would otherwise reach 23 nm outside the outline.
+set row_height 0.27
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+    -core_area "0 $row_height $die_width [expr {$die_height - $row_height}]" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $routing_layers -clock $routing_layers
 
