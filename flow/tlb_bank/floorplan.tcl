@@ -5,9 +5,9 @@ link_design tlb_bank
 read_sdc constraints/tlb_bank_func.sdc
 
 # OUTLINE
-# The outline is sized from synthesis so that cells, taps and SRAMs fill 62% of the core. Both
-# sides are whole multiples of the row height and of the M4 to M6 pitches, so the top can place
-# the partition, mirrored or not, with its rows and tracks in step.
+# The outline is sized from synthesis so that cells, taps and SRAMs fill 62% of the core. The
+# width is a whole number of sites and M5 tracks, and the height a whole number of rows and of
+# the M4 and M6 pitches, so the top can place the partition, mirrored or not, on its grid.
 set die_width 205.632
 set die_height 116.64
 
@@ -69,8 +69,8 @@ add_missing_taps $tap_cell
 set pin_low [expr {($die_width - $pin_span) / 2}]
 set pin_high [expr {($die_width + $pin_span) / 2}]
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0.0] -force_to_die_boundary
-# The scan ports drive nothing until the chains are stitched, so they are fixed where the chains
-# will start and end: the west chain in the west half, the east chain in the east half.
+# The scan ports drive nothing until the chains are stitched, so they are fixed beside the ends
+# of the chains, the west chain's ports in the west half and the east chain's in the east half.
 foreach {port share} {scan_in[0] 0.2 scan_out[0] 0.45 scan_in[1] 0.55 scan_out[1] 0.8} {
     place_pin -pin_name $port -layer M5 -location [list [expr {$die_width * $share}] 0.0] -force_to_die_boundary
 }
