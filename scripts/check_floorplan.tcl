@@ -315,12 +315,13 @@ proc output_net {inst} {
     return NULL
 }
 
-# From a net, the next step of a chain, looked for through up to eight repeaters. A scan output port comes
-# first, then a scan flop's SI, then a partition's scan input; any other port ends the chain where it is.
+# From a net, the next step of a chain, looked for through up to 64 repeaters in a row. A scan
+# output port comes first, then a scan flop's SI, then a partition's scan input. Any other port
+# is reported only when none of these is found.
 proc next_hop {net visited_name} {
     upvar $visited_name visited
     set front [list $net]
-    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $front]} {incr depth} {
         set found {}
         set next {}
         foreach current $front {
@@ -350,10 +351,17 @@ proc next_hop {net visited_name} {
                 }
             }
         }
-        if {[llength $found]} {
-            return [lrange [lindex [lsort -integer -index 0 $found] 0] 1 2]
+        set found [lsort -integer -index 0 $found]
+        if {[llength $found] && [lindex $found 0 0] < 3} {
+            return [lrange [lindex $found 0] 1 2]
+        }
+        if {[llength $found] && ![info exists other]} {
+            set other [lrange [lindex $found 0] 1 2]
         }
         set front $next
+    }
+    if {[info exists other]} {
+        return $other
     }
     return [list none {}]
 }
