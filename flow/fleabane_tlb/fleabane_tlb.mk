@@ -1,0 +1,92 @@
+# TOP SOURCES
+TOP_BUILD ?= build/fleabane_tlb
+TOP_FLOW := flow/fleabane_tlb
+TOP_BANK_VIEWS ?= build/tlb_bank
+TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fleabane_tlb.json"))["files"]))')
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_SDC := constraints/fleabane_tlb_func.sdc
+
+# The partitions are black boxes, timed by their slow view, which comes last among the Liberty files.
+TOP_LIBS := $(foreach vt,RVT LVT,\
+	$(TOP_KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(TOP_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(TOP_KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(TOP_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(TOP_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(TOP_BANK_VIEWS)/tlb_bank_ss.lib
+TOP_VIEWS := $(TOP_BANK_VIEWS)/tlb_bank.lef $(TOP_BANK_VIEWS)/tlb_bank_ss.lib
+
+TOP_ENV := BLOCK_BUILD=$(TOP_BUILD) BLOCK_FLOW=$(TOP_FLOW) BANK_BUILD=$(TOP_BANK_VIEWS)
+TOP_SETUP := $(TOP_FLOW)/setup.tcl
+
+# A failed step prints the end of its log.
+define top_run
+	$(TOP_ENV) $(1) > $(TOP_BUILD)/$(2).log 2>&1 || (tail -40 $(TOP_BUILD)/$(2).log; exit 1)
+endef
+
+# SYNTHESIS
+top-synth: $(TOP_BUILD)/synth.v
+
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_BANK_VIEWS)/tlb_bank_ss.lib tools/synth.tcl tools/tools.mk
+	mkdir -p $(TOP_BUILD)
+	$(call top_run,$(SYNTH) -top fleabane_tlb -sdc $(TOP_SDC) -out $@ -report $(TOP_BUILD)/synth.rpt \
+		$(addprefix -lib ,$(TOP_LIBS)) -lef $(TOP_KIT)/lef/asap7_tech_1x_201209.lef -blackbox tlb_bank \
+		$(addprefix -file ,$(TOP_RTL)),1_synth)
+
+# FLOORPLAN
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_VIEWS) $(TOP_SETUP) $(TOP_FLOW)/floorplan.tcl \
+		$(TOP_FLOW)/pdn.tcl flow/common/taps.tcl $(TOP_SDC)
+	$(call top_run,$(PNR) $(TOP_FLOW)/floorplan.tcl,2_floorplan)
+
+# PLACEMENT
+top-place: $(TOP_BUILD)/3_place.def $(TOP_BUILD)/3_place_func.rpt $(TOP_BUILD)/3_place_shift.rpt
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_VIEWS) $(TOP_SETUP) $(TOP_FLOW)/place.tcl \
+		flow/common/scan.tcl $(TOP_SDC)
+	$(call top_run,$(PNR) $(TOP_FLOW)/place.tcl,3_place)
+
+$(TOP_BUILD)/3_place.def: $(TOP_BUILD)/3_place.odb ;
+
+$(TOP_BUILD)/3_place_%.rpt: $(TOP_BUILD)/3_place.odb constraints/fleabane_tlb_%.sdc flow/common/report.tcl
+	$(call top_run,REPORT_STAGE=3_place REPORT_SDC=constraints/fleabane_tlb_$*.sdc REPORT_FILE=$@ \
+		$(PNR) flow/common/report.tcl,3_place_$*_report)
+
+top-picture: doc/images/fleabane_tlb_placed.png
+
+doc/images/fleabane_tlb_placed.png: $(TOP_BUILD)/3_place.def $(TOP_FLOW)/picture.tcl
+	mkdir -p doc/images
+	$(call top_run,PICTURE_DEF=$< PICTURE_BANK_LEF=$(TOP_BANK_VIEWS)/tlb_bank.lef \
+		PICTURE_FILE=$(TOP_BUILD)/picture_full.png $(OPENROAD) $(TOP_FLOW)/picture.tcl,picture)
+	convert $(TOP_BUILD)/picture_full.png -resize 1000x $@
+
+# FLOORPLAN AND SCAN TARGETS
+# Both levels are held to their targets, and both are reported before the target fails.
+check-floorplan: $(TOP_BANK_VIEWS)/3_place.def $(TOP_BUILD)/3_place.def
+	status=0; \
+	CHECK_LEVEL=tlb_bank CHECK_DEF=$(TOP_BANK_VIEWS)/3_place.def CHECK_SETTINGS="flow/tlb_bank/setup.tcl" \
+		$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	CHECK_LEVEL=fleabane_tlb CHECK_DEF=$(TOP_BUILD)/3_place.def CHECK_SETTINGS="$(TOP_SETUP)" \
+		CHECK_LEFS=$(TOP_BANK_VIEWS)/tlb_bank.lef $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# Each bad case must make the check fail on the item that the case breaks.
+FLOORPLAN_CASES := tests/cases/floorplan
+
+define floorplan_case
+	CHECK_LEVEL=fleabane_tlb CHECK_DEF=$(FLOORPLAN_CASES)/$(1) CHECK_SETTINGS="$(2)" \
+		CHECK_LEFS=$(FLOORPLAN_CASES)/tlb_bank.lef $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(TOP_BUILD)/selftest_$(3).log 2>&1; \
+	if [ $$? -eq 0 ]; then echo "selftest $(3): the check passed a bad case"; exit 1; fi; \
+	grep "^FAIL  $(4):" $(TOP_BUILD)/selftest_$(3).log || \
+		{ echo "selftest $(3): no failure of $(4)"; tail -20 $(TOP_BUILD)/selftest_$(3).log; exit 1; }
+endef
+
+check-floorplan-selftest:
+	mkdir -p $(TOP_BUILD)
+	$(call floorplan_case,top_orientation.def,$(TOP_SETUP),orientation,partition orientations)
+	$(call floorplan_case,top_channel.def,$(TOP_SETUP),channel,channels)
+	$(call floorplan_case,top_channel.def,$(FLOORPLAN_CASES)/settings_layer.tcl,layers,routing layers in settings)
+
+.PHONY: top-synth top-floorplan top-place top-picture check-floorplan check-floorplan-selftest
