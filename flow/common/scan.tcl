@@ -201,10 +201,9 @@ proc scan_next_sinks {net {pin SI}} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq $pin && [[$inst getMaster] findMTerm SI] ne "NULL"} {
             lappend sinks $iterm
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[scan_is_buffer [$inst getMaster]]} {
             foreach term [$inst getITerms] {
                 if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
                     lassign [scan_next_sinks [$term getNet] $pin] more more_ports
@@ -215,4 +214,18 @@ proc scan_next_sinks {net {pin SI}} {
         }
     }
     return [list $sinks $ports]
+}
+
+# Repair may buffer with any cell of one input and one output, clock inverters among them.
+proc scan_is_buffer {master} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        switch [$mterm getIoType] {
+            INPUT { incr inputs }
+            OUTPUT { incr outputs }
+        }
+    }
+    expr {$inputs == 1 && $outputs == 1}
 }
