@@ -7,3 +7,9 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 006,tlb_bank,place,44.4,0.0,19.3,,,2864.9,64.4
 007,tlb_bank,place,32.9,0.0,18.0,,,2921.9,64.7
 008,tlb_bank,place,29.9,0.0,18.5,,,2914.8,64.9
+101,fleabane_tlb,place,-180.6,-3102.7,28.8,,,6904.1,14.7
+102,fleabane_tlb,place,-163.0,-15528.1,26.4,,,,
+103,fleabane_tlb,place,-6926.2,-2226239.4,24.2,,,,
+104,fleabane_tlb,place,-55.4,-291.0,24.8,,,,
+105,fleabane_tlb,place,-188.4,-6167.5,25.7,,,,
+106,fleabane_tlb,place,-67.2,-1870.1,27.6,,,6976.0,14.8
