@@ -586,6 +586,31 @@ if {$level eq "fleabane_tlb" && [catch {
     report [expr {[llength $banks] && ![llength $missing]}] "partition keep-outs" \
         [expr {[llength $missing] ? [lindex $missing 0] : "[llength $banks] partitions with halos or clear rows"}]
 
+    # Every signal pin of every copy, mirrored or not, must stand on one of the top's M5 tracks.
+    set layer [[ord::get_db_tech] findLayer M5]
+    set grid [$block findTrackGrid $layer]
+    set off {}
+    set count 0
+    if {$grid ne "NULL"} {
+        set tracks {}
+        foreach x [$grid getGridX] {
+            dict set tracks $x 1
+        }
+        foreach inst $banks {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                incr count
+                set box [$iterm getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                if {![dict exists $tracks $x]} {
+                    lappend off "[$inst getName]/[[$iterm getMTerm] getName] at [format %.3f [um $x]]"
+                }
+            }
+        }
+    }
+    report [expr {$count > 0 && ![llength $off]}] "partition pins on track" \
+        [expr {$grid eq "NULL" ? "no M5 tracks in the layout" : [llength $off] ? "[llength $off] of $count off the M5 tracks, first [lindex $off 0]" : "$count pins on the M5 tracks"}]
+
     if {[llength $north] == 4 && [llength $south] == 4} {
         set spine_y0 [tcl::mathfunc::max {*}[lmap box $south {lindex $box 3}]]
         set spine_y1 [tcl::mathfunc::min {*}[lmap box $north {lindex $box 1}]]
