@@ -43,3 +43,12 @@ All figures are at placement, with ideal clocks, estimated wires and the
 partition's slow view written from its placed layout. Shift mode has no
 setup failure (worst +6618.6 ps). The top passes every item of the floorplan
 check on this layout, all 20 scan chains included.
+
+A global route of run 106, outside the flow, ended without overflow after
+seven extra passes. Its tightest spot is the spine centre:
+
+.. code-block:: text
+
+   [INFO GRT-9011] Tightest area (362.5, 158.5) (364.8, 160.7) um: 118% of what detailed routing can fill; 1.2% of the die is above 100%.
+   M6  Horizontal  1466168  252726  17.24%
+   M7  Vertical    6740398   80317   1.19%

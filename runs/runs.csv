@@ -12,4 +12,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 103,fleabane_tlb,place,-6926.2,-2226239.4,24.2,,,,
 104,fleabane_tlb,place,-55.4,-291.0,24.8,,,,
 105,fleabane_tlb,place,-188.4,-6167.5,25.7,,,,
-106,fleabane_tlb,place,-67.2,-1870.1,27.6,,,6976.0,14.8
+106,fleabane_tlb,place,-67.2,-1870.1,27.6,0,,6976.0,14.8
