@@ -7,6 +7,13 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Functional mode: scan shift is off, so the scan muxes pass functional data only.
 set_case_analysis 0 [get_ports scan_en]
 
+# SCAN PORTS
+# scan_in feeds only scan inputs and partition scan pins, which act only while shifting, and the
+# shift mode times them at 10 ns.
+set_false_path -from [get_ports scan_in*]
+# Nothing samples scan_out in functional mode. The shift mode times it at 10 ns.
+set_false_path -to [get_ports scan_out*]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
