@@ -1,0 +1,113 @@
+# STAGES
+# Each level is measured at the latest stage that its flow has saved, with the SPEF written beside
+# that database once routing gives one. Without it, the parasitics are estimated from the placement.
+MEASURE_BUILD := build/measure
+MEASURE_KIT := $(FLOW_HOME)/platforms/asap7
+measure_stage = $(firstword $(wildcard $(addprefix build/$(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)) \
+	build/$(1)/3_place.odb)
+MEASURE_BANK_DB ?= $(call measure_stage,tlb_bank)
+MEASURE_TOP_DB ?= $(call measure_stage,fleabane_tlb)
+MEASURE_BANK_SPEF ?= $(wildcard $(MEASURE_BANK_DB:.odb=.spef))
+MEASURE_TOP_SPEF ?= $(wildcard $(MEASURE_TOP_DB:.odb=.spef))
+MEASURE_BANK_DEF = $(MEASURE_BANK_DB:.odb=.def)
+MEASURE_TOP_DEF = $(MEASURE_TOP_DB:.odb=.def)
+MEASURE_BANK_LEF = $(patsubst %/,%,$(dir $(MEASURE_BANK_DB)))/tlb_bank.lef
+MEASURE_CORNERS := ss ff
+MEASURE_MODES := func shift
+MEASURE_FLAT := $(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(MEASURE_BUILD)/flat_$(corner)_$(mode).rpt))
+
+# Targets listed here may stand as NOT MEASURED without failing check-targets, for example
+# "insertion skew_levels skew_partition" before the clock trees exist.
+MEASURE_OPEN ?=
+
+# A failed step prints the end of its log.
+define measure_run
+	$(1) > $(MEASURE_BUILD)/$(2).log 2>&1 || (tail -30 $(MEASURE_BUILD)/$(2).log; exit 1)
+endef
+
+# INPUT STAMPS
+# The flow's databases are read as they stand, so measuring never starts a flow stage. Each stamp
+# holds the content hashes of what it covers and changes only with them. A missing file fails here.
+MEASURE_STAMP_bank_db = $(MEASURE_BANK_DB) $(MEASURE_BANK_SPEF)
+MEASURE_STAMP_top_db = $(MEASURE_TOP_DB) $(MEASURE_TOP_SPEF)
+MEASURE_STAMP_bank_def = $(MEASURE_BANK_DEF)
+MEASURE_STAMP_top_def = $(MEASURE_TOP_DEF) $(MEASURE_BANK_LEF)
+
+$(MEASURE_BUILD)/%.stamp: measure-always
+	mkdir -p $(@D)
+	sha256sum $(MEASURE_STAMP_$*) > $@.new || (rm -f $@.new; exit 1)
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# LEVEL NETLISTS
+$(MEASURE_BUILD)/tlb_bank.parasitics: $(MEASURE_BUILD)/bank_db.stamp flow/tlb_bank/setup.tcl scripts/flat_timing.tcl
+	$(call measure_run,FLAT_LEVEL=tlb_bank FLAT_DB=$(MEASURE_BANK_DB) FLAT_SPEF="$(MEASURE_BANK_SPEF)" MEASURE_BUILD=$(MEASURE_BUILD) \
+		BLOCK_BUILD=$(patsubst %/,%,$(dir $(MEASURE_BANK_DB))) BLOCK_FLOW=flow/tlb_bank $(PNR) scripts/flat_timing.tcl,tlb_bank_netlist)
+
+$(MEASURE_BUILD)/fleabane_tlb.parasitics: $(MEASURE_BUILD)/top_db.stamp $(MEASURE_BUILD)/bank_db.stamp \
+		flow/fleabane_tlb/setup.tcl scripts/flat_timing.tcl
+	$(call measure_run,FLAT_LEVEL=fleabane_tlb FLAT_DB=$(MEASURE_TOP_DB) FLAT_SPEF="$(MEASURE_TOP_SPEF)" MEASURE_BUILD=$(MEASURE_BUILD) \
+		BLOCK_BUILD=$(patsubst %/,%,$(dir $(MEASURE_TOP_DB))) BLOCK_FLOW=flow/fleabane_tlb BANK_BUILD=$(patsubst %/,%,$(dir $(MEASURE_BANK_DB))) \
+		$(PNR) scripts/flat_timing.tcl,fleabane_tlb_netlist)
+
+# FLAT TIMING
+# One session for each corner and mode. The functional sessions also write the clock table.
+$(MEASURE_BUILD)/flat_%.rpt: $(MEASURE_BUILD)/tlb_bank.parasitics $(MEASURE_BUILD)/fleabane_tlb.parasitics \
+		constraints/fleabane_tlb_func.sdc constraints/fleabane_tlb_shift.sdc scripts/flat_timing.tcl scripts/clock_table.tcl
+	$(call measure_run,FLAT_CORNER=$(word 1,$(subst _, ,$*)) FLAT_MODE=$(word 2,$(subst _, ,$*)) MEASURE_BUILD=$(MEASURE_BUILD) \
+		$(PNR) scripts/flat_timing.tcl,flat_$*)
+
+$(MEASURE_BUILD)/flat_%.csv: $(MEASURE_BUILD)/flat_%.rpt ;
+
+$(MEASURE_BUILD)/clock_%.csv: $(MEASURE_BUILD)/flat_%_func.rpt ;
+
+flat-timing: $(MEASURE_FLAT)
+	echo "corner,mode,scope,setup_wns_ps,setup_tns_ps,setup_endpoints,hold_wns_ps,hold_tns_ps,hold_endpoints" \
+		> $(MEASURE_BUILD)/flat_timing.csv
+	cat $(MEASURE_FLAT:.rpt=.csv) >> $(MEASURE_BUILD)/flat_timing.csv
+	for report in $(MEASURE_FLAT); do sed -n '1,/^$$/p;/^scope/,/^$$/p' $$report; done
+
+clock-table: $(foreach corner,$(MEASURE_CORNERS),$(MEASURE_BUILD)/clock_$(corner).csv)
+	cat $(foreach corner,$(MEASURE_CORNERS),$(MEASURE_BUILD)/clock_$(corner).rpt)
+
+# TARGETS
+# Utilization and channels are judged by the floorplan check, whose log is read here.
+MEASURE_LEFS := $(MEASURE_KIT)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(MEASURE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(MEASURE_KIT)/lef/fakeram7_64x256.lef
+
+$(MEASURE_BUILD)/floorplan_tlb_bank.log: $(MEASURE_BUILD)/bank_def.stamp scripts/check_floorplan.tcl
+	-CHECK_LEVEL=tlb_bank CHECK_DEF=$(MEASURE_BANK_DEF) CHECK_SETTINGS="flow/tlb_bank/setup.tcl" \
+		$(OPENROAD) scripts/check_floorplan.tcl > $@ 2>&1
+
+$(MEASURE_BUILD)/floorplan_fleabane_tlb.log: $(MEASURE_BUILD)/top_def.stamp scripts/check_floorplan.tcl
+	-CHECK_LEVEL=fleabane_tlb CHECK_DEF=$(MEASURE_TOP_DEF) CHECK_SETTINGS="flow/fleabane_tlb/setup.tcl" \
+		CHECK_LEFS=$(MEASURE_BANK_LEF) $(OPENROAD) scripts/check_floorplan.tcl > $@ 2>&1
+
+# $(1) partition DEF, $(2) top DEF, $(3) floorplan logs, $(4) clock tables, $(5) flat timing tables,
+# $(6) targets expected open.
+measure_targets = tclsh scripts/check_targets.tcl -bank_def $(1) -top_def $(2) $(addprefix -lef ,$(MEASURE_LEFS)) \
+	$(addprefix -floorplan ,$(3)) $(addprefix -clock ,$(4)) $(addprefix -flat ,$(5)) -open "$(6)"
+
+check-targets: $(MEASURE_BUILD)/floorplan_tlb_bank.log $(MEASURE_BUILD)/floorplan_fleabane_tlb.log $(MEASURE_FLAT)
+	$(call measure_targets,$(MEASURE_BANK_DEF),$(MEASURE_TOP_DEF) -lef $(MEASURE_BANK_LEF),$(filter %.log,$^),\
+		$(foreach corner,$(MEASURE_CORNERS),$(MEASURE_BUILD)/clock_$(corner).csv),$(MEASURE_FLAT:.rpt=.csv),$(MEASURE_OPEN))
+
+# The bad partition has too many SLVT cells and hold buffers, the bad clock table too much insertion
+# and skew, and the bad flat table a failing partition context. The top's layout, the floorplan logs
+# and the fast corner's clock table are left out. Each item must fail on its own line.
+MEASURE_CASES := tests/cases/measure
+MEASURE_SELFTEST_ITEMS := "SLVT tlb_bank" "hold buffers tlb_bank" "SLVT fleabane_tlb" "utilization" "insertion ss" \
+	"skew across levels ss" "skew within a partition ss" "clock table ff" "flat setup ss func"
+
+check-targets-selftest:
+	mkdir -p $(MEASURE_BUILD)
+	$(call measure_targets,$(MEASURE_CASES)/bank_slvt.def,$(MEASURE_CASES)/no_such_top.def,,$(MEASURE_CASES)/clock_ss.csv,\
+		$(MEASURE_CASES)/flat_ss_func.csv,) > $(MEASURE_BUILD)/selftest.log 2>&1; \
+	status=$$?; cat $(MEASURE_BUILD)/selftest.log; \
+	if [ $$status -eq 0 ]; then echo "selftest: the check passed a bad case"; exit 1; fi; \
+	for item in $(MEASURE_SELFTEST_ITEMS); do \
+		grep -q "^FAIL *$$item:" $(MEASURE_BUILD)/selftest.log || { echo "selftest: no failure of $$item"; exit 1; }; \
+	done; \
+	echo "selftest: every bad item failed"
+
+.PHONY: flat-timing clock-table check-targets check-targets-selftest measure-always
