@@ -11,7 +11,7 @@ global_connect
 report_design_area
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density -skip_io
+global_placement -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS
 # The top's four chains are cut by x along the spine. Chains 4 to 19 pass through the partitions
