@@ -13,3 +13,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 104,fleabane_tlb,place,-55.4,-291.0,24.8,,,,
 105,fleabane_tlb,place,-188.4,-6167.5,25.7,,,,
 106,fleabane_tlb,place,-67.2,-1870.1,27.6,0,,6976.0,14.8
+107,fleabane_tlb,place,-3.5,-3.5,26.7,0,,6980.5,14.8
