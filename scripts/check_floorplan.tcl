@@ -37,7 +37,7 @@ set top_chains 4
 set top_chains_total 20
 
 # INPUTS
-foreach name {CHECK_LEVEL CHECK_DEF CHECK_SETTINGS} {
+foreach name {FLOW_HOME CHECK_LEVEL CHECK_DEF CHECK_SETTINGS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         report 0 inputs "$name is not set"
         finish
