@@ -58,6 +58,21 @@ foreach name $srams index {0 1 2 3 4 5 6 7} {
     place_macro -macro_name $name -location [list $x [lindex $sram_rows $row]] -orientation $orientation -exact
 }
 
+# HALOS
+# The halo around each SRAM holds no rows, and a placement blockage over it keeps global
+# placement from parking cells there, between SRAM backs in particular, for legalization to
+# carry 35 um away.
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set halo [expr {round($macro_halo * $units)}]
+set die [$block getDieArea]
+foreach name $srams {
+    set box [[$block findInst $name] getBBox]
+    odb::dbBlockage_create $block [expr {max([$box xMin] - $halo, [$die xMin])}] \
+        [expr {max([$box yMin] - $halo, [$die yMin])}] [expr {min([$box xMax] + $halo, [$die xMax])}] \
+        [expr {min([$box yMax] + $halo, [$die yMax])}]
+}
+
 # TAPS
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -27,6 +27,11 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 report_net scan_en
+
+# Buffers that the timing-driven placer adds can sit in SRAM halos, and legalizing them moves
+# some 35 um. Timing is repaired only on the legal placement, so those moves are seen.
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
 # SLVT is offered only to the endpoints that RVT and LVT left failing.
