@@ -27,7 +27,8 @@ endef
 
 # INPUT STAMPS
 # The flow's databases are read as they stand, so measuring never starts a flow stage. Each stamp
-# holds the content hashes of what it covers and changes only with them. A missing file fails here.
+# holds the content hashes of what it covers and changes only with them. A missing file is noted in
+# the stamp and fails in the step that reads it.
 MEASURE_STAMP_bank_db = $(MEASURE_BANK_DB) $(MEASURE_BANK_SPEF)
 MEASURE_STAMP_top_db = $(MEASURE_TOP_DB) $(MEASURE_TOP_SPEF)
 MEASURE_STAMP_bank_def = $(MEASURE_BANK_DEF)
@@ -35,7 +36,7 @@ MEASURE_STAMP_top_def = $(MEASURE_TOP_DEF) $(MEASURE_BANK_LEF)
 
 $(MEASURE_BUILD)/%.stamp: measure-always
 	mkdir -p $(@D)
-	sha256sum $(MEASURE_STAMP_$*) > $@.new || (rm -f $@.new; exit 1)
+	sha256sum $(MEASURE_STAMP_$*) > $@.new 2>&1 || true
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # LEVEL NETLISTS
