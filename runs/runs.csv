@@ -15,3 +15,5 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 106,fleabane_tlb,place,-67.2,-1870.1,27.6,0,,6976.0,14.8
 107,fleabane_tlb,place,-3.5,-3.5,26.7,0,,6980.5,14.8
 009,tlb_bank,place,49.2,0.0,18.0,,,2955.3,65.1
+201,flat,place,-67.2,-1879.9,10.3,,,30294.4,
+202,flat,place,-3.5,-3.5,-2.5,,,30622.8,

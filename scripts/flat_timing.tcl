@@ -273,13 +273,12 @@ if {[llength $missing]} {
     puts $report "No paths found for: [join $missing {, }]"
 }
 
-puts $report ""
-puts $report [with_output_to_variable text {
-    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
-}]
-puts $report [with_output_to_variable text {
-    report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
-}]
+foreach delay {max min} {
+    with_output_to_variable text {
+        report_checks -path_delay $delay -group_path_count 3 -fields {slew cap fanout} -digits 1
+    }
+    puts $report "\n$text"
+}
 close $report
 
 # CLOCK TABLE

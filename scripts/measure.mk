@@ -91,7 +91,9 @@ measure_targets = tclsh scripts/check_targets.tcl -bank_def $(1) -top_def $(2) $
 
 check-targets: $(MEASURE_BUILD)/floorplan_tlb_bank.log $(MEASURE_BUILD)/floorplan_fleabane_tlb.log $(MEASURE_FLAT)
 	$(call measure_targets,$(MEASURE_BANK_DEF),$(MEASURE_TOP_DEF) -lef $(MEASURE_BANK_LEF),$(filter %.log,$^),\
-		$(foreach corner,$(MEASURE_CORNERS),$(MEASURE_BUILD)/clock_$(corner).csv),$(MEASURE_FLAT:.rpt=.csv),$(MEASURE_OPEN))
+		$(foreach corner,$(MEASURE_CORNERS),$(MEASURE_BUILD)/clock_$(corner).csv),$(MEASURE_FLAT:.rpt=.csv),$(MEASURE_OPEN)) \
+		> $(MEASURE_BUILD)/targets.log 2>&1; \
+	status=$$?; cat $(MEASURE_BUILD)/targets.log; exit $$status
 
 # The bad partition has too many SLVT cells and hold buffers, the bad clock table too much insertion
 # and skew, and the bad flat table a failing partition context. The top's layout, the floorplan logs
