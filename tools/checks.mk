@@ -79,7 +79,9 @@ comma := ,
 
 # $(1) level, $(2) black boxes, $(3) pass or fail, $(4) folder, $(5) sed script that breaks the netlist.
 # The checker refuses inputs in its own folder and paths through the build link, so it runs in the
-# real folder with its inputs in in/.
+# real folder with its inputs in in/. The stage netlists of a synthesis guide its search: the flow's
+# where it keeps them, else those of our trial synthesis of the same RTL. Without them the top's
+# proof ran out of time (no answer after 500 s), and with them it took 12 s.
 define check_equiv
 	rm -rf $(4)
 	mkdir -p $(4)/in $(4)/out
@@ -89,11 +91,11 @@ define check_equiv
 		> $(4)/ref.log 2>&1 || (tail -20 $(4)/ref.log; exit 1)
 	python3 scripts/drop_port.py $(4)/netlist.v $(4)/in/net.v --top $(1) --port scan_out
 	$(if $(5),cp $(4)/in/net.v $(4)/intact.v && sed -i -f $(5) $(4)/in/net.v && ! cmp -s $(4)/intact.v $(4)/in/net.v)
-	$(if $(wildcard $(dir $(call check_source,$(1)))stages),cp -r $(dir $(call check_source,$(1)))stages $(4)/in/stages)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_BUILD)/$(1)/synth.v
+	cp -r $(firstword $(wildcard $(dir $(call check_source,$(1)))stages) $(CHECK_BUILD)/$(1)/stages) $(4)/in/stages
 	sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
-		-e "s|@HINTS@|$(if $(wildcard $(dir $(call check_source,$(1)))stages),'in/stages')|" \
 		tools/equiv/job.yaml.in > $(4)/job.yaml
-	cd "$$(realpath $(4))" && $(CURDIR)/scripts/run_check.sh $(3) run.log \
+	cd "$$(realpath $(4))" && $(CURDIR)/scripts/run_check.sh $(3) "$$(pwd)/run.log" \
 		'Verdict: $(if $(filter pass,$(3)),EQUIVALENT,NOT-EQUIVALENT)' $(EQUIV_JOB) job.yaml
 endef
 
