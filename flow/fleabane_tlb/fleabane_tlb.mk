@@ -57,9 +57,8 @@ top-picture: doc/images/fleabane_tlb_placed.png
 
 doc/images/fleabane_tlb_placed.png: $(TOP_BUILD)/3_place.def $(TOP_FLOW)/picture.tcl
 	mkdir -p doc/images
-	$(call top_run,PICTURE_DEF=$< PICTURE_BANK_LEF=$(TOP_BANK_VIEWS)/tlb_bank.lef \
-		PICTURE_FILE=$(TOP_BUILD)/picture_full.png $(OPENROAD) $(TOP_FLOW)/picture.tcl,picture)
-	convert $(TOP_BUILD)/picture_full.png -resize 1000x $@
+	$(call top_run,PICTURE_DEF=$< PICTURE_BANK_LEF=$(TOP_BANK_VIEWS)/tlb_bank.lef PICTURE_FILE=$@ \
+		$(OPENROAD) $(TOP_FLOW)/picture.tcl,picture)
 
 # FLOORPLAN AND SCAN TARGETS
 # Both levels are held to their targets, and both are reported before the target fails.

@@ -6,14 +6,13 @@ foreach vt {R L SL} {
 read_lef $::env(PICTURE_BANK_LEF)
 read_def $::env(PICTURE_DEF)
 
-# At a thousand pixels across the die a cell is under a pixel and is not drawn, so the picture
-# is drawn four times wider and scaled down afterwards. Supply nets and the layers above M6 are
-# hidden so that the cells in the spine and channels show.
-set block [ord::get_db_block]
-set width [expr {[[$block getDieArea] dx] / double([$block getDefUnits])}]
+# At a thousand pixels across the die a cell is under a pixel and is not drawn, so the spine and
+# channels are shown by their placement density instead. The supply nets and the layers above M6
+# are hidden.
 set hidden {}
 foreach layer {M7 M8 M9} {
     lappend hidden -display_option [list Layers/$layer false]
 }
 lappend hidden -display_option {Nets/Power false} -display_option {Nets/Ground false}
-save_image -resolution [expr {$width / 4000.0}] {*}$hidden [file normalize $::env(PICTURE_FILE)]
+save_image -width 1000 {*}$hidden -display_option {{Heat Maps/Placement Density} true} \
+    [file normalize $::env(PICTURE_FILE)]
