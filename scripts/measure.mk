@@ -2,7 +2,7 @@
 # Each level is measured at the latest stage that its flow has saved, with the SPEF written beside
 # that database once routing gives one. Without it, the parasitics are estimated from the placement.
 MEASURE_BUILD := build/measure
-MEASURE_KIT := $(FLOW_HOME)/platforms/asap7
+MEASURE_KIT = $(FLOW_HOME)/platforms/asap7
 measure_stage = $(firstword $(wildcard $(addprefix build/$(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)) \
 	build/$(1)/3_place.odb)
 MEASURE_BANK_DB ?= $(call measure_stage,tlb_bank)
@@ -20,9 +20,10 @@ MEASURE_FLAT := $(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MOD
 # "insertion skew_levels skew_partition" before the clock trees exist.
 MEASURE_OPEN ?=
 
-# A failed step prints the end of its log.
+# A failed step prints the end of its log and removes its target, which may have been written
+# before the failure.
 define measure_run
-	$(1) > $(MEASURE_BUILD)/$(2).log 2>&1 || (tail -30 $(MEASURE_BUILD)/$(2).log; exit 1)
+	$(1) > $(MEASURE_BUILD)/$(2).log 2>&1 || (rm -f $@; tail -30 $(MEASURE_BUILD)/$(2).log; exit 1)
 endef
 
 # INPUT STAMPS
@@ -72,15 +73,17 @@ clock-table: $(foreach corner,$(MEASURE_CORNERS),$(MEASURE_BUILD)/clock_$(corner
 
 # TARGETS
 # Utilization and channels are judged by the floorplan check, whose log is read here.
-MEASURE_LEFS := $(MEASURE_KIT)/lef/asap7_tech_1x_201209.lef \
+MEASURE_LEFS = $(MEASURE_KIT)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(MEASURE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(MEASURE_KIT)/lef/fakeram7_64x256.lef
 
-$(MEASURE_BUILD)/floorplan_tlb_bank.log: $(MEASURE_BUILD)/bank_def.stamp scripts/check_floorplan.tcl
+$(MEASURE_BUILD)/floorplan_tlb_bank.log: $(MEASURE_BUILD)/bank_def.stamp scripts/check_floorplan.tcl \
+		flow/tlb_bank/setup.tcl signoff/tlb_bank.limits.toml
 	-CHECK_LEVEL=tlb_bank CHECK_DEF=$(MEASURE_BANK_DEF) CHECK_SETTINGS="flow/tlb_bank/setup.tcl" \
 		$(OPENROAD) scripts/check_floorplan.tcl > $@ 2>&1
 
-$(MEASURE_BUILD)/floorplan_fleabane_tlb.log: $(MEASURE_BUILD)/top_def.stamp scripts/check_floorplan.tcl
+$(MEASURE_BUILD)/floorplan_fleabane_tlb.log: $(MEASURE_BUILD)/top_def.stamp scripts/check_floorplan.tcl \
+		flow/fleabane_tlb/setup.tcl signoff/fleabane_tlb.limits.toml
 	-CHECK_LEVEL=fleabane_tlb CHECK_DEF=$(MEASURE_TOP_DEF) CHECK_SETTINGS="flow/fleabane_tlb/setup.tcl" \
 		CHECK_LEFS=$(MEASURE_BANK_LEF) $(OPENROAD) scripts/check_floorplan.tcl > $@ 2>&1
 
