@@ -1,1 +1,1 @@
-0,/\bXOR2\(x[12]\)_ASAP7_75t_/s//XNOR2\1_ASAP7_75t_/
+0,/\bAND2\(x[246]\)_ASAP7_75t_/s//OR2\1_ASAP7_75t_/
