@@ -28,7 +28,7 @@ set open_targets [dict get $options -open]
 
 # VERDICTS
 set failed 0
-proc verdict {target item ok detail} {
+proc verdict {item ok detail} {
     global failed
     set status [expr {$ok ? "PASS" : "FAIL"}]
     if {!$ok} {
@@ -45,6 +45,13 @@ proc not_measured {target item reason} {
         incr failed
     }
     puts [format "%-13s %s: %s" "NOT MEASURED" $item $reason]
+}
+
+# Only the clock targets can wait for a layout stage, so only they may be listed as open.
+foreach target $open_targets {
+    if {$target ni {insertion skew_levels skew_partition}} {
+        verdict "open targets" 0 "$target cannot be left open, only insertion, skew_levels and skew_partition"
+    }
 }
 
 proc read_lines {file} {
@@ -69,7 +76,7 @@ proc read_table {file} {
 set masters [dict create]
 foreach file [dict get $options -lef] {
     if {![file readable $file]} {
-        verdict lef "LEF $file" 0 "missing or unreadable"
+        verdict "LEF $file" 0 "missing or unreadable"
         continue
     }
     set name {}
@@ -138,13 +145,13 @@ set counts [dict create]
 foreach level {tlb_bank fleabane_tlb} flag {-bank_def -top_def} {
     set file [dict get $options $flag]
     if {$file eq "" || ![file readable $file]} {
-        verdict slvt "SLVT $level" 0 "layout [expr {$file eq "" ? "not given" : "$file missing"}]"
-        verdict hold_buffers "hold buffers $level" 0 "layout [expr {$file eq "" ? "not given" : "$file missing"}]"
+        verdict "SLVT $level" 0 "layout [expr {$file eq "" ? "not given" : "$file missing"}]"
+        verdict "hold buffers $level" 0 "layout [expr {$file eq "" ? "not given" : "$file missing"}]"
         continue
     }
     if {[catch {count_cells $file} figures]} {
-        verdict slvt "SLVT $level" 0 "$file unreadable: $figures"
-        verdict hold_buffers "hold buffers $level" 0 "$file unreadable: $figures"
+        verdict "SLVT $level" 0 "$file unreadable: $figures"
+        verdict "hold buffers $level" 0 "$file unreadable: $figures"
         continue
     }
     dict set counts $level $figures
@@ -153,10 +160,10 @@ foreach level {tlb_bank fleabane_tlb} flag {-bank_def -top_def} {
 proc judge_cells {item cells slvt area hold_area} {
     global slvt_limit hold_buffer_limit
     set share [expr {100.0 * $slvt / $cells}]
-    verdict slvt "SLVT $item" [expr {$share <= $slvt_limit}] \
+    verdict "SLVT $item" [expr {$share <= $slvt_limit}] \
         [format "%.1f%% (%d of %d cells), limit %.0f%%" $share $slvt $cells $slvt_limit]
     set hold_share [expr {100.0 * $hold_area / $area}]
-    verdict hold_buffers "hold buffers $item" [expr {$hold_share < $hold_buffer_limit}] \
+    verdict "hold buffers $item" [expr {$hold_share < $hold_buffer_limit}] \
         [format "%.2f%% (%.1f of %.1f um2 of cells), limit under %.0f%%" $hold_share $hold_area $area $hold_buffer_limit]
 }
 
@@ -169,8 +176,8 @@ if {[dict size $counts] == 2} {
     judge_cells "both levels" [expr {8 * $cells + $top_cells}] [expr {8 * $slvt + $top_slvt}] \
         [expr {8 * $area + $top_area}] [expr {8 * $hold_area + $top_hold_area}]
 } else {
-    verdict slvt "SLVT both levels" 0 "a level's layout is missing"
-    verdict hold_buffers "hold buffers both levels" 0 "a level's layout is missing"
+    verdict "SLVT both levels" 0 "a level's layout is missing"
+    verdict "hold buffers both levels" 0 "a level's layout is missing"
 }
 
 # UTILIZATION AND CHANNELS
@@ -186,11 +193,11 @@ foreach target {utilization channels} {
         }
     }
     if {[llength $found] != 1} {
-        verdict $target $target 0 "[llength $found] verdicts in the floorplan check's logs, 1 expected"
+        verdict $target 0 "[llength $found] verdicts in the floorplan check's logs, 1 expected"
         continue
     }
     lassign [lindex $found 0] status detail
-    verdict $target $target [expr {$status eq "PASS"}] "$detail (floorplan check)"
+    verdict $target [expr {$status eq "PASS"}] "$detail (floorplan check)"
 }
 
 # CLOCK TABLES
@@ -199,7 +206,7 @@ foreach target {utilization channels} {
 set clock_tables [dict create]
 foreach file [dict get $options -clock] {
     if {![file readable $file]} {
-        verdict insertion "clock table $file" 0 "missing or unreadable"
+        verdict "clock table $file" 0 "missing or unreadable"
         continue
     }
     set rows [lassign [read_table $file] header]
@@ -215,14 +222,14 @@ foreach file [dict get $options -clock] {
 set ideal_clocks 0
 foreach corner $corners {
     if {![dict exists $clock_tables $corner]} {
-        verdict insertion "clock table $corner" 0 "missing"
+        verdict "clock table $corner" 0 "missing"
         continue
     }
     set table [dict get $clock_tables $corner]
     set scopes [concat $banks top]
     set absent [lmap scope $scopes {expr {[dict exists $table $scope] ? [continue] : $scope}}]
     if {[llength $absent]} {
-        verdict insertion "clock table $corner" 0 "no row for [join $absent {, }]"
+        verdict "clock table $corner" 0 "no row for [join $absent {, }]"
         continue
     }
     if {"ideal" in [lmap scope $scopes {dict get $table $scope clock}]} {
@@ -259,12 +266,12 @@ foreach corner $corners {
         }
     }
     lassign [lindex [lsort -real -decreasing -index 0 $latest] 0] insertion scope
-    verdict insertion "insertion $corner" [expr {$insertion <= $insertion_limit}] \
+    verdict "insertion $corner" [expr {$insertion <= $insertion_limit}] \
         [format "%.1f ps (%s), limit %.0f ps" $insertion $scope $insertion_limit]
     set skew [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]
-    verdict skew_levels "skew across levels $corner" [expr {$skew <= $skew_levels_limit}] \
+    verdict "skew across levels $corner" [expr {$skew <= $skew_levels_limit}] \
         [format "%.1f ps, limit %.0f ps" $skew $skew_levels_limit]
-    verdict skew_partition "skew within a partition $corner" [expr {$worst_skew <= $skew_partition_limit}] \
+    verdict "skew within a partition $corner" [expr {$worst_skew <= $skew_partition_limit}] \
         [format "%.1f ps (%s), limit %.0f ps" $worst_skew $worst_bank $skew_partition_limit]
 }
 
@@ -274,7 +281,7 @@ foreach corner $corners {
 set flat [dict create]
 foreach file [dict get $options -flat] {
     if {![file readable $file]} {
-        verdict flat_setup "flat timing table $file" 0 "missing or unreadable"
+        verdict "flat timing table $file" 0 "missing or unreadable"
         continue
     }
     foreach row [read_table $file] {
@@ -295,7 +302,7 @@ foreach check {setup hold} check_corners [list $setup_corners $hold_corners] {
         foreach mode $modes {
             set item "flat $check $corner $mode"
             if {![dict exists $flat $corner $mode]} {
-                verdict flat_$check $item 0 "no flat timing table"
+                verdict $item 0 "no flat timing table"
                 continue
             }
             set table [dict get $flat $corner $mode]
@@ -314,12 +321,12 @@ foreach check {setup hold} check_corners [list $setup_corners $hold_corners] {
                 }
             }
             if {[llength $absent]} {
-                verdict flat_$check $item 0 "no $check paths in [join $absent {, }]"
+                verdict $item 0 "no $check paths in [join $absent {, }]"
                 continue
             }
             lassign [dict get $table all $check] wns tns ends
             lassign [lindex [lsort -real -index 0 $worst] 0] scope_wns scope
-            verdict flat_$check $item [expr {$wns >= 0}] \
+            verdict $item [expr {$wns >= 0}] \
                 [format "WNS %.1f ps, TNS %.1f ps over %d endpoints, worst context %s%s, limit 0 ps" \
                     $wns $tns $ends $scope $clock_note]
         }
