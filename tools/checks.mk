@@ -27,8 +27,10 @@ $(CHECK_BUILD)/cells/%.v:
 		$(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_$(patsubst %_$(lastword $(subst _, ,$*)),%,$*).v > $@
 
 # NETLISTS
-# The flow's last netlist of a level: placement, else synthesis, else a trial synthesis of our own.
-check_source = $(firstword $(wildcard build/$(1)/3_place.def build/$(1)/synth.v) $(CHECK_BUILD)/$(1)/synth.v)
+# The flow's last netlist of a level: its latest layout, else synthesis, else a trial synthesis of our own.
+CHECK_LAYOUT_STAGES := final 5_route 4_cts 3_place
+check_layout = $(firstword $(wildcard $(foreach stage,$(CHECK_LAYOUT_STAGES),build/$(1)/$(stage).def)))
+check_source = $(firstword $(call check_layout,$(1)) $(wildcard build/$(1)/synth.v) $(CHECK_BUILD)/$(1)/synth.v)
 
 # Writes the netlist of a level's source ($(2)) as Verilog into $(3), with $(4) as extra LEF.
 define check_netlist
@@ -113,14 +115,16 @@ equiv-selftest:
 
 # SCAN SHIFT
 # $(1) level, $(2) chains, $(3) pass or fail, $(4) folder, $(5) sed script that cuts a chain.
-# The chain table comes from the netlist under test. The shift simulation decides, and an open chain
-# or a scan flop on no chain also fails the trace.
+# Chains exist only in a layout, so the latest layout of each level is taken, and a level that has none
+# fails. The chain table comes from the netlist under test. The shift simulation decides, and an open
+# chain or a scan flop on no chain also fails the trace.
+check_scan_layout = $(or $(call check_layout,$(1)),build/$(1)/3_place.def)
+
 define check_scan
 	rm -rf $(4)
 	mkdir -p $(4)
-	$(call check_netlist,tlb_bank,build/tlb_bank/3_place.def,$(4)/tlb_bank.v)
-	$(if $(filter fleabane_tlb,$(1)),\
-		$(call check_netlist,fleabane_tlb,build/fleabane_tlb/3_place.def,$(4)/fleabane_tlb.v,$(CHECK_BANK_LEF)))
+	$(call check_netlist,tlb_bank,$(call check_scan_layout,tlb_bank),$(4)/tlb_bank.v)
+	$(if $(filter fleabane_tlb,$(1)),$(call check_netlist,fleabane_tlb,$(call check_scan_layout,fleabane_tlb),$(4)/fleabane_tlb.v,$(CHECK_BANK_LEF)))
 	$(if $(5),cp $(4)/$(1).v $(4)/intact.v && sed -i -f $(5) $(4)/$(1).v && ! cmp -s $(4)/intact.v $(4)/$(1).v)
 	python3 scripts/scan_chains.py $(4)/tlb_bank.v $(if $(filter fleabane_tlb,$(1)),$(4)/fleabane_tlb.v) \
 		--top $(1) $(addprefix --lef ,$(CHECK_LEFS)) --out $(4)/chains.txt > $(4)/trace.log 2>&1; \
