@@ -73,7 +73,7 @@ reset-x-selftest:
 
 # EQUIVALENCE
 # The job file carries the thread count, since the checker takes no other option beside --config.
-REFERENCE := gatesyn ref
+EQUIV_REFERENCE := gatesyn ref
 EQUIV_JOB := $(firstword $(EQUIV)) --config
 EQUIV_BUDGET_S ?= 1800
 EQUIV_LIBERTY = $(subst $() $(),$(comma) ,$(patsubst %,'%',$(strip $(call check_libs,RVT LVT SLVT))))
@@ -88,7 +88,7 @@ define check_equiv
 	rm -rf $(4)
 	mkdir -p $(4)/in $(4)/out
 	$(call check_netlist,$(1),$(call check_source,$(1)),$(4)/netlist.v,$(if $(2),$(CHECK_BANK_LEF)))
-	$(REFERENCE) --top $(1) $(addprefix --lib ,$(call check_libs,RVT LVT SLVT)) $(addprefix --blackbox ,$(2)) \
+	$(EQUIV_REFERENCE) --top $(1) $(addprefix --lib ,$(call check_libs,RVT LVT SLVT)) $(addprefix --blackbox ,$(2)) \
 		--remove-port scan_out --findings $(4)/in/ref.findings -o $(4)/in/ref.v $(call check_files,$(1)) \
 		> $(4)/ref.log 2>&1 || (tail -20 $(4)/ref.log; exit 1)
 	python3 scripts/drop_port.py $(4)/netlist.v $(4)/in/net.v --top $(1) --port scan_out
