@@ -25,12 +25,13 @@ proc widen {range value} {
     list $low $high
 }
 
-# Each scope holds the ranges of its flops and SRAMs, their counts and the latest late arrival.
+# Ranges by scope
 set clock_rows [dict create]
 foreach scope [concat $banks top] {
     dict set clock_rows $scope [dict create flop {} sram {} flops 0 srams 0 late {} port {}]
 }
 
+# Flop and SRAM clock pins
 foreach pin [all_registers -clock_pins] {
     set scope [owner [get_full_name $pin]]
     set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram7_64x256" ? "sram" : "flop"}]

@@ -3,8 +3,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set banks {u_bank_0 u_bank_1 u_bank_2 u_bank_3 u_bank_4 u_bank_5 u_bank_6 u_bank_7}
 
 # LEVEL NETLISTS
-# Each level is written out once from its own database, with its parasitics: the extracted SPEF when
-# the flow gives one, else an estimate from the placement.
+# Without a SPEF from the flow, the parasitics are estimated from the placement.
 if {[info exists ::env(FLAT_LEVEL)]} {
     set level $::env(FLAT_LEVEL)
     source flow/$level/setup.tcl
@@ -48,6 +47,7 @@ read_verilog $measure_build/tlb_bank.v
 read_verilog $measure_build/fleabane_tlb.v
 link_design -hier fleabane_tlb
 
+# Partition copies
 # Linking gives each copy a module of its own, named after the instance.
 foreach bank $banks {
     set cell [get_cells -quiet $bank]
@@ -58,7 +58,7 @@ foreach bank $banks {
 
 # CLOCK TREES
 # A level has its tree once its clock port drives nothing but buffers and inverters. Until both
-# levels have one, the clock stays ideal: a propagated clock on the bare nets would only time their wire.
+# levels have one, the clock stays ideal, because a propagated clock on bare nets times only their wire.
 proc has_clock_tree {net} {
     set loads 0
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -114,7 +114,8 @@ read_parasitics
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
-# Drivers whose net has no load carry no wire, so they are counted apart from those that lack parasitics.
+# Annotation
+# Drivers without loads carry no wire, so they are counted apart from those that lack parasitics.
 proc has_load {name} {
     set object [get_pins -quiet $name]
     if {![llength $object]} {
@@ -143,8 +144,6 @@ set annotation "[llength $unannotated] loaded drivers without parasitics[expr {[
     " ([join [lrange $unannotated 0 4] {, }])" : ""}], $unloaded drivers without loads left out"
 
 # PATH SCOPES
-# Paths are sorted by where they start and end: inside one partition, into it from the top or
-# another partition, out of it, or within the top.
 proc owner {name} {
     if {[regexp {^(u_bank_[0-7])/} $name -> bank]} {
         return $bank
@@ -152,6 +151,7 @@ proc owner {name} {
     return top
 }
 
+# Startpoints by owner
 set starts [dict create top [all_inputs -no_clocks]]
 foreach pin [all_registers -clock_pins] {
     dict lappend starts [owner [get_full_name $pin]] $pin
@@ -174,7 +174,7 @@ proc scopes_of {from to} {
     return [list "out of $from" "into $to"]
 }
 
-# For each scope and check: endpoints, worst slack, total negative slack and the worst path.
+# Tally by scope
 proc tally {check from ends} {
     global results
     foreach end $ends {
@@ -201,6 +201,7 @@ proc tally {check from ends} {
     }
 }
 
+# Timing queries
 set results [dict create]
 set every 10000000
 foreach check {setup hold} delay {max min} {
@@ -236,6 +237,7 @@ proc figure {value} {
     expr {$value eq "Inf" ? "-" : [format %.1f $value]}
 }
 
+# Scope table
 set missing {}
 foreach scope [scopes_all] {
     set row [list $scope]
@@ -257,6 +259,7 @@ foreach scope [scopes_all] {
 }
 close $table
 
+# Worst paths
 puts $report ""
 puts $report "Worst path of each scope"
 foreach scope [scopes_all] {
@@ -273,6 +276,7 @@ if {[llength $missing]} {
     puts $report "No paths found for: [join $missing {, }]"
 }
 
+# Full paths
 foreach delay {max min} {
     with_output_to_variable text {
         report_checks -path_delay $delay -group_path_count 3 -fields {slew cap fanout} -digits 1
@@ -286,6 +290,7 @@ if {$mode eq "func"} {
     source [file dirname [info script]]/clock_table.tcl
 }
 
+# Summary
 puts "flat timing $corner $mode: clocks $clock_note"
 foreach scope {all top} {
     lassign [dict get $results [list $scope setup]] count setup_worst setup_total
