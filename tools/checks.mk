@@ -53,13 +53,16 @@ $(CHECK_BUILD)/fleabane_tlb/synth.v: $(call check_files,fleabane_tlb) constraint
 		$(addprefix -lib ,$(call check_libs,RVT LVT)) -lef $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
 		$(addprefix -file ,$(call check_files,fleabane_tlb)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
+# SIMULATION
+CHECK_SIM := $(SIM) --threads 4
+
 # FOUR-STATE RESET CHECK
 CHECK_RESET_MODELS := -v $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -v tb/models/fakeram7_64x256.sv
 CHECK_RESET_COPY := $(CHECK_BUILD)/reset_x_selftest
 
 reset-x:
 	scripts/run_check.sh pass $(CHECK_BUILD)/reset_x/sim.log '^RESET X CHECK PASS' \
-		$(SIM) $(CHECK_RESET_MODELS) $(call check_files,fleabane_tlb) tb/tlb_reset_x_tb.sv --top tlb_reset_x_tb --seed 1
+		$(CHECK_SIM) $(CHECK_RESET_MODELS) $(call check_files,fleabane_tlb) tb/tlb_reset_x_tb.sv --top tlb_reset_x_tb --seed 1
 
 # The copy of the RTL leaves one ingress ready without its reset.
 reset-x-selftest:
@@ -68,12 +71,12 @@ reset-x-selftest:
 	cp --parents $(call check_files,fleabane_tlb) $(CHECK_RESET_COPY)
 	patch -s -p1 -d $(CHECK_RESET_COPY) -i $(abspath tests/cases/checks/reset_x_unreset_ready.patch)
 	scripts/run_check.sh fail $(CHECK_RESET_COPY)/sim.log 'RESET X CHECK FAIL' \
-		$(SIM) $(CHECK_RESET_MODELS) $(addprefix $(CHECK_RESET_COPY)/,$(call check_files,fleabane_tlb)) \
+		$(CHECK_SIM) $(CHECK_RESET_MODELS) $(addprefix $(CHECK_RESET_COPY)/,$(call check_files,fleabane_tlb)) \
 		tb/tlb_reset_x_tb.sv --top tlb_reset_x_tb --seed 1
 
 # EQUIVALENCE
 # The job file carries the thread count, since the checker takes no other option beside --config.
-EQUIV_REFERENCE := gatesyn ref
+EQUIV_REFERENCE := gatesyn ref --threads 4
 EQUIV_JOB := $(firstword $(EQUIV)) --config
 EQUIV_BUDGET_S ?= 1800
 EQUIV_LIBERTY = $(subst $() $(),$(comma) ,$(patsubst %,'%',$(strip $(call check_libs,RVT LVT SLVT))))
@@ -130,7 +133,7 @@ define check_scan
 		--top $(1) $(addprefix --lef ,$(CHECK_LEFS)) --out $(4)/chains.txt > $(4)/trace.log 2>&1; \
 		echo $$? > $(4)/trace.status; cat $(4)/trace.log
 	scripts/run_check.sh $(3) $(4)/sim.log 'SCAN SHIFT $(if $(filter pass,$(3)),PASS,FAIL)' \
-		$(SIM) -nospecify $(addprefix -v ,$(CHECK_CELL_MODELS)) -v tb/models/fakeram7_64x256.sv \
+		$(CHECK_SIM) -nospecify $(addprefix -v ,$(CHECK_CELL_MODELS)) -v tb/models/fakeram7_64x256.sv \
 		$(4)/tlb_bank.v $(if $(filter fleabane_tlb,$(1)),$(4)/fleabane_tlb.v) tb/tlb_scan_shift_tb.sv \
 		-DSCAN_DUT=$(1) -DSCAN_CHAINS=$(2) --top tlb_scan_shift_tb --seed 1 +chains=$(4)/chains.txt
 	$(if $(filter pass,$(3)),test "$$(cat $(4)/trace.status)" = 0)
