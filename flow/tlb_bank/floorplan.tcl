@@ -5,11 +5,12 @@ link_design tlb_bank
 read_sdc constraints/tlb_bank_func.sdc
 
 # OUTLINE
-# The outline is sized from synthesis so that cells, taps and SRAMs fill 62% of the core. The
+# The outline is sized from synthesis so that cells, taps and SRAMs fill 62% of the core once
+# placed. Synthesis and the scan swap fill 60%, and placement repair adds about two points. The
 # width is a whole number of sites and M5 tracks, and the height a whole number of rows and of
 # the M4 and M6 pitches, so the top can place the partition, mirrored or not, on its grid.
 set die_width 205.632
-set die_height 116.64
+set die_height 120.96
 
 # The core starts one row inside the die at the south and north edges. Rails on a core edge
 # are centred on it, and their via stacks would otherwise reach 23 nm outside the outline.
