@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/scan.tcl
+source tools/pnr_hooks.tcl
 
 read_db $build/2_floorplan.odb
 read_sdc constraints/tlb_bank_func.sdc
@@ -34,14 +35,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
-# SLVT is offered only to the endpoints that RVT and LVT left short of the margin. Aimed at the
-# margin, that pass has been seen to leave a failing path untouched, so a design that still fails
-# gets a second pass aimed at zero slack.
+# SLVT is offered only to the endpoints that RVT and LVT left short of the margin.
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin $setup_margin -few_cells
-if {[worst_slack -max] < 0} {
-    repair_timing -setup -few_cells
-}
+repair_failing_setup $setup_margin
 set_dont_use $slvt_cells
 
 repair_timing -hold -hold_margin $hold_margin

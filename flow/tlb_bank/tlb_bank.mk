@@ -45,7 +45,7 @@ $(BANK_BUILD)/2_floorplan.odb: $(BANK_BUILD)/synth.v $(BANK_SETUP) $(BANK_FLOW)/
 bank-place: $(BANK_BUILD)/3_place.def $(BANK_BUILD)/3_place_func.rpt $(BANK_BUILD)/3_place_shift.rpt
 
 $(BANK_BUILD)/3_place.odb: $(BANK_BUILD)/2_floorplan.odb $(BANK_SETUP) $(BANK_FLOW)/place.tcl \
-		flow/common/scan.tcl $(BANK_SDC)
+		flow/common/scan.tcl tools/pnr_hooks.tcl $(BANK_SDC)
 	$(call bank_run,$(PNR) $(BANK_FLOW)/place.tcl,3_place)
 
 $(BANK_BUILD)/3_place.def: $(BANK_BUILD)/3_place.odb ;
