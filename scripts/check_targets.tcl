@@ -16,7 +16,7 @@ set hold_corners {ss ff}
 set hold_buffer_name {^hold[0-9]+$}
 
 # ARGUMENTS
-set options [dict create -bank_def {} -top_def {} -lef {} -floorplan {} -clock {} -flat {} -open {}]
+set options [dict create -bank_def {} -top_def {} -lef {} -floorplan {} -clock {} -flat {} -budget {} -bank_sdc {} -open {}]
 foreach {flag value} $argv {
     if {![dict exists $options $flag]} {
         puts "FAIL  arguments: unknown flag $flag"
@@ -329,6 +329,91 @@ foreach check {setup hold} check_corners [list $setup_corners $hold_corners] {
             verdict $item [expr {$wns >= 0}] \
                 [format "WNS %.1f ps, TNS %.1f ps over %d endpoints, worst context %s%s, limit 0 ps" \
                     $wns $tns $ends $scope $clock_note]
+        }
+    }
+}
+
+# PARTITION BUDGETS
+# Every copy's ports are held to the budgets in the partition's own constraints, which give a
+# delay for each port pattern, direction and bound.
+set budgets {}
+set sdc [dict get $options -bank_sdc]
+if {$sdc eq "" || ![file readable $sdc]} {
+    verdict "partition budgets" 0 "partition constraints [expr {$sdc eq "" ? "not given" : "$sdc missing"}]"
+} else {
+    foreach line [read_lines $sdc] {
+        if {[regexp {^\s*set_(input|output)_delay\s.*-(max|min)\s+([-0-9.]+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} \
+                $line -> direction bound value patterns]} {
+            lappend budgets [list $direction $bound $value $patterns]
+        }
+    }
+    if {![llength $budgets]} {
+        verdict "partition budgets" 0 "no port delays found in $sdc"
+    }
+}
+
+proc budget_of {direction bound port} {
+    global budgets
+    foreach entry $budgets {
+        lassign $entry entry_direction entry_bound value patterns
+        if {$entry_direction ne $direction || $entry_bound ne $bound} continue
+        foreach pattern $patterns {
+            if {[string match $pattern $port]} {
+                return $value
+            }
+        }
+    }
+    return {}
+}
+
+set budget_rows [dict create]
+foreach file [dict get $options -budget] {
+    if {![file readable $file]} {
+        verdict "budget table $file" 0 "missing or unreadable"
+        continue
+    }
+    foreach row [lrange [read_table $file] 1 end] {
+        dict lappend budget_rows [lindex $row 0] [lrange $row 1 end]
+    }
+}
+
+# Late figures must stay within the max budget, early ones at or above the min budget.
+foreach corner $corners {
+    if {![llength $budgets]} break
+    if {![dict exists $budget_rows $corner]} {
+        verdict "budget table $corner" 0 "missing"
+        continue
+    }
+    foreach direction {input output} {
+        foreach bound {max min} column {3 4} {
+            set worst {}
+            set unbudgeted {}
+            set ports 0
+            foreach row [dict get $budget_rows $corner] {
+                lassign $row instance port row_direction
+                if {$row_direction ne $direction} continue
+                set budget [budget_of $direction $bound $port]
+                if {$budget eq ""} {
+                    lappend unbudgeted $instance/$port
+                    continue
+                }
+                incr ports
+                set figure [lindex $row $column]
+                set margin [expr {$bound eq "max" ? $budget - $figure : $figure - $budget}]
+                if {$worst eq "" || $margin < [lindex $worst 0]} {
+                    set worst [list $margin $figure $budget $instance/$port]
+                }
+            }
+            set item "$direction budget $bound $corner"
+            if {[llength $unbudgeted]} {
+                verdict $item 0 "no budget for [llength $unbudgeted] ports, first [lindex $unbudgeted 0]"
+            } elseif {$worst eq ""} {
+                verdict $item 0 "no timed $direction ports"
+            } else {
+                lassign $worst margin figure budget port
+                verdict $item [expr {$margin >= 0}] [format "%.1f ps at %s, budget %s %s ps, over %d ports" \
+                    $figure $port [expr {$bound eq "max" ? "at most" : "at least"}] $budget $ports]
+            }
         }
     }
 }

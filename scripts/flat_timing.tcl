@@ -290,6 +290,82 @@ if {$mode eq "func"} {
     source [file dirname [info script]]/clock_table.tcl
 }
 
+# PARTITION BUDGETS
+# Each partition port is timed flat against the mean clock arrival at that copy's flops, as its
+# budgets count. Inputs are read at the first cells inside and outputs at the last, so the short
+# wire between those cells and the pin counts as outside the partition.
+proc pin_times {pin} {
+    set times {}
+    foreach name {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
+                  slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+        set value [get_property $pin $name]
+        if {![string is double -strict $value] || abs($value) > 1e6} {
+            return {}
+        }
+        dict set times $name $value
+    }
+    return $times
+}
+
+proc constraint_value {text pattern} {
+    if {![regexp $pattern $text -> value]} {
+        error "flat_timing: no match for $pattern in the constraints"
+    }
+    return $value
+}
+
+if {$mode eq "func"} {
+    set channel [open constraints/fleabane_tlb_$mode.sdc]
+    set text [read $channel]
+    close $channel
+    set setup_uncertainty [constraint_value $text {set_clock_uncertainty\s+-setup\s+([0-9.]+)}]
+    set hold_uncertainty [constraint_value $text {set_clock_uncertainty\s+-hold\s+([0-9.]+)}]
+    set period [get_property [get_clocks clk] period]
+
+    set budget [open $measure_build/budget_$corner.csv w]
+    puts $budget "corner,instance,port,direction,late_ps,early_ps"
+    set untimed 0
+    foreach bank $banks {
+        set mean [expr {[dict get $clock_rows $bank flop_sum] / [dict get $clock_rows $bank flops]}]
+        foreach port [get_pins $bank/*] {
+            set name [get_full_name $port]
+            set direction [get_property $port direction]
+            if {$name eq "$bank/clk"} continue
+            set side [expr {$direction eq "input" ? "input" : "output"}]
+            set late {}
+            set early {}
+            foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == $side"] {
+                set times [pin_times $pin]
+                if {$times eq ""} continue
+                dict with times {
+                    if {$side eq "input"} {
+                        set pin_late [expr {max($arrival_max_rise, $arrival_max_fall) - $mean}]
+                        set pin_early [expr {min($arrival_min_rise, $arrival_min_fall) - $mean}]
+                    } else {
+                        # Outside delays that the flat required times leave to the port.
+                        set required_late [expr {min($arrival_max_rise + $slack_max_rise,
+                                                     $arrival_max_fall + $slack_max_fall)}]
+                        set required_early [expr {max($arrival_min_rise - $slack_min_rise,
+                                                      $arrival_min_fall - $slack_min_fall)}]
+                        set pin_late [expr {$period + $mean - $setup_uncertainty - $required_late}]
+                        set pin_early [expr {$mean + $hold_uncertainty - $required_early}]
+                    }
+                }
+                set late [expr {$late eq "" ? $pin_late : max($late, $pin_late)}]
+                set early [expr {$early eq "" ? $pin_early : min($early, $pin_early)}]
+            }
+            if {$late eq ""} {
+                incr untimed
+                continue
+            }
+            puts $budget [join [list $corner $bank [string range $name [string length $bank/] end] $side \
+                [format %.1f $late] [format %.1f $early]] ,]
+        }
+    }
+    close $budget
+    puts "partition budgets $corner: $untimed ports untimed in this mode"
+}
+
 # Summary
 puts "flat timing $corner $mode: clocks $clock_note"
 foreach scope {all top} {

@@ -52,7 +52,8 @@ $(MEASURE_BUILD)/fleabane_tlb.parasitics: $(MEASURE_BUILD)/top_db.stamp $(MEASUR
 		$(PNR) scripts/flat_timing.tcl,fleabane_tlb_netlist)
 
 # FLAT TIMING
-# One session for each corner and mode. The functional sessions also write the clock table.
+# One session for each corner and mode. The functional sessions also write the clock table and
+# the partition ports' figures against their budgets.
 $(MEASURE_BUILD)/flat_%.rpt: $(MEASURE_BUILD)/tlb_bank.parasitics $(MEASURE_BUILD)/fleabane_tlb.parasitics \
 		constraints/fleabane_tlb_func.sdc constraints/fleabane_tlb_shift.sdc scripts/flat_timing.tcl scripts/clock_table.tcl
 	$(call measure_run,FLAT_CORNER=$(word 1,$(subst _, ,$*)) FLAT_MODE=$(word 2,$(subst _, ,$*)) MEASURE_BUILD=$(MEASURE_BUILD) \
@@ -60,7 +61,7 @@ $(MEASURE_BUILD)/flat_%.rpt: $(MEASURE_BUILD)/tlb_bank.parasitics $(MEASURE_BUIL
 
 $(MEASURE_BUILD)/flat_%.csv: $(MEASURE_BUILD)/flat_%.rpt ;
 
-$(MEASURE_BUILD)/clock_%.csv: $(MEASURE_BUILD)/flat_%_func.rpt ;
+$(MEASURE_BUILD)/clock_%.csv $(MEASURE_BUILD)/budget_%.csv: $(MEASURE_BUILD)/flat_%_func.rpt ;
 
 flat-timing: $(MEASURE_FLAT)
 	echo "corner,mode,scope,setup_wns_ps,setup_tns_ps,setup_endpoints,hold_wns_ps,hold_tns_ps,hold_endpoints" \
@@ -88,27 +89,32 @@ $(MEASURE_BUILD)/floorplan_fleabane_tlb.log: $(MEASURE_BUILD)/top_def.stamp scri
 		CHECK_LEFS=$(MEASURE_BANK_LEF) $(OPENROAD) scripts/check_floorplan.tcl > $@ 2>&1
 
 # $(1) partition DEF, $(2) top DEF, $(3) floorplan logs, $(4) clock tables, $(5) flat timing tables,
-# $(6) targets expected open.
+# $(6) budget tables, $(7) targets expected open.
 measure_targets = tclsh scripts/check_targets.tcl -bank_def $(1) -top_def $(2) $(addprefix -lef ,$(MEASURE_LEFS)) \
-	$(addprefix -floorplan ,$(3)) $(addprefix -clock ,$(4)) $(addprefix -flat ,$(5)) -open "$(6)"
+	$(addprefix -floorplan ,$(3)) $(addprefix -clock ,$(4)) $(addprefix -flat ,$(5)) $(addprefix -budget ,$(6)) \
+	-bank_sdc constraints/tlb_bank_func.sdc -open "$(7)"
 
-check-targets: $(MEASURE_BUILD)/floorplan_tlb_bank.log $(MEASURE_BUILD)/floorplan_fleabane_tlb.log $(MEASURE_FLAT)
+check-targets: $(MEASURE_BUILD)/floorplan_tlb_bank.log $(MEASURE_BUILD)/floorplan_fleabane_tlb.log $(MEASURE_FLAT) \
+		constraints/tlb_bank_func.sdc
 	$(call measure_targets,$(MEASURE_BANK_DEF),$(MEASURE_TOP_DEF) -lef $(MEASURE_BANK_LEF),$(filter %.log,$^),\
-		$(foreach corner,$(MEASURE_CORNERS),$(MEASURE_BUILD)/clock_$(corner).csv),$(MEASURE_FLAT:.rpt=.csv),$(MEASURE_OPEN)) \
+		$(foreach corner,$(MEASURE_CORNERS),$(MEASURE_BUILD)/clock_$(corner).csv),$(MEASURE_FLAT:.rpt=.csv),\
+		$(foreach corner,$(MEASURE_CORNERS),$(MEASURE_BUILD)/budget_$(corner).csv),$(MEASURE_OPEN)) \
 		> $(MEASURE_BUILD)/targets.log 2>&1; \
 	status=$$?; cat $(MEASURE_BUILD)/targets.log; exit $$status
 
 # The bad partition has too many SLVT cells and hold buffers, the bad clock table too much insertion
-# and skew, and the bad flat table a failing partition context. The top's layout, the floorplan logs
-# and the fast corner's clock table are left out. Each item must fail on its own line.
+# and skew, the bad flat table a failing partition context and the bad budget table a late input.
+# The top's layout, the floorplan logs and the fast corner's tables are left out. Each item must
+# fail on its own line.
 MEASURE_CASES := tests/cases/measure
 MEASURE_SELFTEST_ITEMS := "SLVT tlb_bank" "hold buffers tlb_bank" "SLVT fleabane_tlb" "utilization" "insertion ss" \
-	"skew across levels ss" "skew within a partition ss" "clock table ff" "flat setup ss func"
+	"skew across levels ss" "skew within a partition ss" "clock table ff" "flat setup ss func" \
+	"input budget max ss" "budget table ff"
 
 check-targets-selftest:
 	mkdir -p $(MEASURE_BUILD)
 	$(call measure_targets,$(MEASURE_CASES)/bank_slvt.def,$(MEASURE_CASES)/no_such_top.def,,$(MEASURE_CASES)/clock_ss.csv,\
-		$(MEASURE_CASES)/flat_ss_func.csv,) > $(MEASURE_BUILD)/selftest.log 2>&1; \
+		$(MEASURE_CASES)/flat_ss_func.csv,$(MEASURE_CASES)/budget_ss.csv,) > $(MEASURE_BUILD)/selftest.log 2>&1; \
 	status=$$?; cat $(MEASURE_BUILD)/selftest.log; \
 	if [ $$status -eq 0 ]; then echo "selftest: the check passed a bad case"; exit 1; fi; \
 	for item in $(MEASURE_SELFTEST_ITEMS); do \
