@@ -28,7 +28,7 @@ proc widen {range value} {
 # Ranges by scope
 set clock_rows [dict create]
 foreach scope [concat $banks top] {
-    dict set clock_rows $scope [dict create flop {} sram {} flops 0 srams 0 late {} port {}]
+    dict set clock_rows $scope [dict create flop {} sram {} flops 0 srams 0 late {} port {} flop_sum 0.0]
 }
 
 # Flop and SRAM clock pins
@@ -40,6 +40,9 @@ foreach pin [all_registers -clock_pins] {
         set $kind [widen [set $kind] $middle]
         incr ${kind}s
         set late [lindex [widen $late $pin_late] 1]
+        if {$kind eq "flop"} {
+            set flop_sum [expr {$flop_sum + $middle}]
+        }
     }
 }
 
