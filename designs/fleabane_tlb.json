@@ -8,6 +8,8 @@
     "rtl/tlb_bank_compare.sv",
     "rtl/tlb_bank_ctrl.sv",
     "rtl/tlb_bank.sv",
+    "rtl/tlb_top_gated_reg.sv",
+    "rtl/tlb_top_lookup_key.sv",
     "rtl/tlb_reset_pipe.sv",
     "rtl/tlb_ingress.sv",
     "rtl/tlb_dispatch.sv",
