@@ -7,6 +7,8 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/tlb_bank/tlb_bank.mk
 -include flow/fleabane_tlb/fleabane_tlb.mk
+-include tools/checks.mk
+-include scripts/measure.mk
 
 LEVELS := tlb_bank fleabane_tlb
 SIGNOFF_JOBS ?= 8
