@@ -3,7 +3,7 @@
 # that database once routing gives one. Without it, the parasitics are estimated from the placement.
 MEASURE_BUILD := build/measure
 MEASURE_KIT = $(FLOW_HOME)/platforms/asap7
-measure_stage = $(firstword $(wildcard $(addprefix build/$(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)) \
+measure_stage = $(firstword $(wildcard $(addprefix build/$(1)/,final.odb 5_route.odb 4_cts.odb 3_place.odb)) \
 	build/$(1)/3_place.odb)
 MEASURE_BANK_DB ?= $(call measure_stage,tlb_bank)
 MEASURE_TOP_DB ?= $(call measure_stage,fleabane_tlb)
