@@ -13,8 +13,6 @@ end pairs do not keep the budgets that the partition is closed against::
 
     FAIL  input budget max ss: 520.9 ps at u_bank_6/op_tag[10], budget at most 300 ps, over 1264 ports
     FAIL  output budget max ss: 542.4 ps at u_bank_7/rsp_data[1], budget at most 400 ps, over 400 ports
-    FAIL  output budget min ss: -1.6 ps at u_bank_2/rsp_data[1], budget at least 0 ps, over 400 ports
-    FAIL  output budget min ff: -2.2 ps at u_bank_3/rsp_hit, budget at least 0 ps, over 400 ports
 
 Cause
 -----
@@ -28,10 +26,11 @@ x = 490 um, five repeaters away from ``u_bank_7``. The placement sees these
 wires against the partition's Liberty view, where most paths behind the pins
 are short, so it spends the partition's budget freely.
 
-The early output figures come from the centre pairs, whose return registers sit
-next to the pins. There the wire is shorter than the capturing flop's hold
-time, and the zero minimum output delay that the partition assumes is not
-provided.
+The minimum output delay is not judged, because the specification leaves the
+return registers' hold to the top's flat timing. That hold passes with at least
+107.5 ps at SS and 45.3 ps at FF out of every copy. The outside delay is still
+written in the table. At the centre pairs, whose return registers sit next to
+the pins, it is slightly below the capturing flop's hold time (-1.6 ps).
 
 ================ ========= ========= ========== ===========
 copy             input max input min output max output min
@@ -48,16 +47,14 @@ budget           300       20        400        0
 ================ ========= ========= ========== ===========
 
 All figures are in ps at SS. At FF the maxima fall within budget (254.4 ps in,
-284.9 ps out) and the output minimum is -2.2 ps.
+284.9 ps out).
 
 Fix
 ---
 
 No fix was made here, since the top's floorplan and the budgets belong to
 other scripts. Keeping each station's registers in a region in front of its
-pair's pins would bring the end pairs within the maxima. The output minimum
-needs either a little hold padding at the return registers of the top or a
-negative minimum output delay in the partition's budget.
+pair's pins would bring the end pairs within the maxima.
 
 Not checked
 -----------

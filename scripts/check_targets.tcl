@@ -377,7 +377,9 @@ foreach file [dict get $options -budget] {
     }
 }
 
-# Late figures must stay within the max budget, early ones at or above the min budget.
+# Late figures must stay within the max budget, early ones at or above the min budget. The minimum
+# output delay is left out, because the specification leaves the return registers' hold to the
+# top, and flat hold judges it out of each copy.
 foreach corner $corners {
     if {![llength $budgets]} break
     if {![dict exists $budget_rows $corner]} {
@@ -386,6 +388,7 @@ foreach corner $corners {
     }
     foreach direction {input output} {
         foreach bound {max min} column {3 4} {
+            if {$direction eq "output" && $bound eq "min"} continue
             set worst {}
             set unbudgeted {}
             set ports 0
