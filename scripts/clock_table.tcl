@@ -28,7 +28,7 @@ proc widen {range value} {
 # Ranges by scope
 set clock_rows [dict create]
 foreach scope [concat $banks top] {
-    dict set clock_rows $scope [dict create flop {} sram {} flops 0 srams 0 late {} port {} flop_sum 0.0]
+    dict set clock_rows $scope [dict create flop {} sram {} flops 0 srams 0 late {} port {} flop_sum 0.0 sink_sum 0.0]
 }
 
 # Flop and SRAM clock pins
@@ -40,6 +40,7 @@ foreach pin [all_registers -clock_pins] {
         set $kind [widen [set $kind] $middle]
         incr ${kind}s
         set late [lindex [widen $late $pin_late] 1]
+        set sink_sum [expr {$sink_sum + $middle}]
         if {$kind eq "flop"} {
             set flop_sum [expr {$flop_sum + $middle}]
         }
@@ -63,25 +64,28 @@ foreach bank $banks {
 dict set clock_rows top port 0.0
 
 # TABLE
+# A copy's clock-port latency is the mean arrival at its flops and SRAM clock pins, less the
+# arrival at its port.
 proc shown {range index} {
     expr {$range eq "" ? "-" : [format %.1f [lindex $range $index]]}
 }
 
 set clock_text [open $measure_build/clock_$corner.rpt w]
 set clock_csv [open $measure_build/clock_$corner.csv w]
-puts $clock_csv "corner,scope,clock,port_ps,flop_min_ps,flop_max_ps,sram_min_ps,sram_max_ps,late_max_ps,flops,srams"
+puts $clock_csv "corner,scope,clock,port_ps,latency_ps,flop_min_ps,flop_max_ps,sram_min_ps,sram_max_ps,late_max_ps,flops,srams"
 puts $clock_text "Clock arrivals at corner $corner (ps), clocks $clock_note"
-puts $clock_text [format "%-9s %7s %9s %9s %9s %9s %9s %6s %6s" scope port "flop min" "flop max" \
+puts $clock_text [format "%-9s %7s %8s %9s %9s %9s %9s %9s %6s %6s" scope port latency "flop min" "flop max" \
     "SRAM min" "SRAM max" "late max" flops SRAMs]
 dict for {scope row} $clock_rows {
     dict with row {
         if {$flops == 0} {
             error "clock_table: $scope has no clocked flops"
         }
-        set line [list $scope [format %.1f $port] [shown $flop 0] [shown $flop 1] [shown $sram 0] [shown $sram 1] \
-            [format %.1f $late] $flops $srams]
+        set latency [expr {$sink_sum / ($flops + $srams) - $port}]
+        set line [list $scope [format %.1f $port] [format %.1f $latency] [shown $flop 0] [shown $flop 1] \
+            [shown $sram 0] [shown $sram 1] [format %.1f $late] $flops $srams]
     }
-    puts $clock_text [format "%-9s %7s %9s %9s %9s %9s %9s %6d %6d" {*}$line]
+    puts $clock_text [format "%-9s %7s %8s %9s %9s %9s %9s %9s %6d %6d" {*}$line]
     puts $clock_csv [join [concat $corner [lindex $line 0] [expr {$propagated ? "propagated" : "ideal"}] \
         [lrange $line 1 end]] ,]
 }
