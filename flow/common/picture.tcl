@@ -6,11 +6,13 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and pins only, about 1000 pixels wide.
+# Cells, macros and pins only, about 1000 pixels wide. PICTURE_WIRES keeps the routing layers.
 set block [ord::get_db_block]
 set width [expr {[[$block getDieArea] dx] / double([$block getDefUnits])}]
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-    lappend hidden -display_option [list Layers/$layer false]
+if {![info exists ::env(PICTURE_WIRES)]} {
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+        lappend hidden -display_option [list Layers/$layer false]
+    }
 }
 save_image -resolution [expr {$width / 1000.0}] {*}$hidden [file normalize $::env(PICTURE_FILE)]

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $build/3_place.odb
+read_db $build/final.odb
+set ::clock_tree_built 1
 
 # The view is written from the functional constraints without the port drivers, because a
 # driver on the clock port would be counted into every arc of the model.
@@ -14,8 +15,7 @@ read_sdc $build/abstract_$corner.sdc
 
 # The scan enable stays free, so that the model keeps the scan arcs for the top's shift mode.
 unset_case_analysis [get_ports scan_en]
-set_routing_layers -signal $routing_layers -clock $routing_layers
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $rc_rules
 
 # VIEWS
 write_timing_model -library_name tlb_bank_$corner -cell_name tlb_bank $build/tlb_bank_$corner.lib

@@ -10,13 +10,23 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/fakeram7_64x256.lef
 
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner_tag]
-    }
+# The clock tree and routing stages time SS and FF in one session (CORNERS="ss ff"), so that
+# hold is repaired at both. The SRAM has one typical view, which serves every corner.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+foreach scene $corners {
+    set scene_option [expr {[llength $corners] > 1 ? [list -corner $scene] : {}}]
+    set scene_tag [dict get {ss SS ff FF tt TT} $scene]
+    foreach vt {RVT LVT SLVT} {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                       SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+            read_liberty {*}$scene_option $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $scene_tag]
+        }
+    }
+    read_liberty {*}$scene_option $platform/lib/NLDM/fakeram7_64x256.lib
+}
 
 # CELLS
 # Plain flops other than DFFHQN have no scan twin, so repair must not bring them back. SLVT is
@@ -38,3 +48,21 @@ set pin_span 150.0
 set place_density 0.62
 set setup_margin 20
 set hold_margin 5
+
+# CLOCK TREE
+# Tree wires are estimated on M5, where the router puts the trunks, instead of the platform's
+# clock value, which is closer to M2.
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+
+# ROUTING
+set clock_route_layers M4-M6
+set route_adjustment 0.15
+set route_setup_margin 10
+set rc_rules $platform/rcx_patterns.rules
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}

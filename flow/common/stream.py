@@ -1,0 +1,48 @@
+import os
+import re
+
+import pya
+
+environment = os.environ
+technology = pya.Technology()
+technology.load(environment["STREAM_TECH"])
+options = technology.load_layout_options
+options.lefdef_config.lef_files = environment["STREAM_LEFS"].split()
+
+# CELL NAMES
+# Only the cells that the LEF files define are taken from the kit's GDS. Via cells that the DEF
+# reader makes stay as they are.
+macros = set()
+for path in options.lefdef_config.lef_files:
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) == 2 and words[0] == "MACRO":
+                macros.add(words[1])
+
+# LAYOUT FROM THE DEF
+layout = pya.Layout()
+layout.read(environment["STREAM_DEF"], options)
+top = layout.top_cell()
+
+# CELLS FROM THE KIT
+# A cell named in STREAM_BLACK_BOXES has no layout in the kit and is written empty.
+for cell in layout.each_cell():
+    if cell.name in macros:
+        cell.clear()
+for library in environment["STREAM_GDS"].split():
+    layout.read(library)
+
+black_boxes = re.compile(environment.get("STREAM_BLACK_BOXES", "^$"))
+missing = sorted(cell.name for cell in layout.each_cell()
+                 if cell.name in macros and cell.is_empty() and not black_boxes.match(cell.name))
+if missing:
+    raise RuntimeError("stream: no layout for " + ", ".join(missing))
+
+# Kit cells that the design does not use are dropped.
+for index in list(layout.each_top_cell()):
+    if index != top.cell_index():
+        layout.delete_cell_rec(index)
+
+layout.write(environment["STREAM_OUT"])
+print("stream: %s, %d cells" % (environment["STREAM_OUT"], layout.cells()))
