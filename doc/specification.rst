@@ -548,7 +548,7 @@ of the partition and written here.
 ================================== ====================================
 figure                             value
 ================================== ====================================
-clock-port latency of ``tlb_bank`` measured after the first clock tree
+clock-port latency of ``tlb_bank`` 283 ps at SS
 ================================== ====================================
 
 The top delivers each partition clock port early by that latency, so station
