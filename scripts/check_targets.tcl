@@ -232,9 +232,19 @@ foreach corner $corners {
         verdict "clock table $corner" 0 "no row for [join $absent {, }]"
         continue
     }
-    if {"ideal" in [lmap scope $scopes {dict get $table $scope clock}]} {
+    set states [lsort -unique [lmap scope $scopes {dict get $table $scope clock}]]
+    set reasons {
+        ideal-no-trees "clocks are ideal, neither level has a clock tree yet"
+        ideal-no-top-tree "clocks are ideal, the top has no clock tree yet"
+        ideal-no-partition-tree "clocks are ideal, the partition has no clock tree yet"
+    }
+    if {[llength $states] != 1 || ($states ne "propagated" && ![dict exists $reasons $states])} {
+        verdict "clock table $corner" 0 "clock states [join $states {, }] in one table"
+        continue
+    }
+    if {$states ne "propagated"} {
         set ideal_clocks 1
-        set reason "clocks are ideal, no clock tree in the measured layouts"
+        set reason [dict get $reasons $states]
         not_measured insertion "insertion $corner" $reason
         not_measured skew_levels "skew across levels $corner" $reason
         not_measured skew_partition "skew within a partition $corner" $reason

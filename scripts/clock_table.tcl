@@ -70,6 +70,10 @@ proc shown {range index} {
     expr {$range eq "" ? "-" : [format %.1f [lindex $range $index]]}
 }
 
+# Clock state
+set clock_state [expr {$propagated ? "propagated" : $top_tree ? "ideal-no-partition-tree" :
+    $bank_tree ? "ideal-no-top-tree" : "ideal-no-trees"}]
+
 set clock_text [open $measure_build/clock_$corner.rpt w]
 set clock_csv [open $measure_build/clock_$corner.csv w]
 puts $clock_csv "corner,scope,clock,port_ps,latency_ps,flop_min_ps,flop_max_ps,sram_min_ps,sram_max_ps,late_max_ps,flops,srams"
@@ -86,8 +90,7 @@ dict for {scope row} $clock_rows {
             [shown $sram 0] [shown $sram 1] [format %.1f $late] $flops $srams]
     }
     puts $clock_text [format "%-9s %7s %8s %9s %9s %9s %9s %9s %6d %6d" {*}$line]
-    puts $clock_csv [join [concat $corner [lindex $line 0] [expr {$propagated ? "propagated" : "ideal"}] \
-        [lrange $line 1 end]] ,]
+    puts $clock_csv [join [concat $corner [lindex $line 0] $clock_state [lrange $line 1 end]] ,]
 }
 close $clock_csv
 close $clock_text
