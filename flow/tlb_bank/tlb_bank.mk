@@ -115,7 +115,7 @@ bank-routed-picture: doc/images/tlb_bank_routed.png
 
 doc/images/tlb_bank_routed.png: $(BANK_BUILD)/final.def flow/common/picture.tcl
 	mkdir -p doc/images
-	$(call bank_run,PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIRES=1 $(OPENROAD) flow/common/picture.tcl,routed_picture)
+	$(call bank_run,PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIRES="M3 M4" $(OPENROAD) flow/common/picture.tcl,routed_picture)
 
 # ABSTRACT VIEWS
 # The LEF and the Liberty views come from the routed database, one corner a session.
