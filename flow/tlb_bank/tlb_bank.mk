@@ -28,11 +28,18 @@ endef
 # SYNTHESIS
 bank-synth: $(BANK_BUILD)/synth.v
 
-$(BANK_BUILD)/synth.v: $(BANK_RTL) designs/tlb_bank.json $(BANK_SDC) $(BANK_FLOW)/tlb_bank.mk tools/synth.tcl tools/tools.mk
-	mkdir -p $(BANK_BUILD)
-	$(call bank_run,$(SYNTH) -top tlb_bank -sdc $(BANK_SDC) -out $@ -report $(BANK_BUILD)/synth.rpt \
-		$(addprefix -lib ,$(BANK_LIBS)) -lef $(BANK_KIT)/lef/asap7_tech_1x_201209.lef \
-		$(addprefix -file ,$(BANK_RTL)),1_synth)
+BANK_SYNTH := $(SYNTH) -top tlb_bank -sdc $(BANK_SDC) -out $(BANK_BUILD)/synth.v -report $(BANK_BUILD)/synth.rpt \
+	$(addprefix -lib ,$(BANK_LIBS)) -lef $(BANK_KIT)/lef/asap7_tech_1x_201209.lef $(addprefix -file ,$(BANK_RTL))
+
+# The command line is kept in a file that changes only with it, so that other edits of this
+# file do not start the whole flow again.
+$(BANK_BUILD)/synth.command: bank-always
+	mkdir -p $(@D)
+	echo '$(BANK_SYNTH)' > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BANK_BUILD)/synth.v: $(BANK_BUILD)/synth.command $(BANK_RTL) designs/tlb_bank.json $(BANK_SDC) tools/synth.tcl
+	$(call bank_run,$(BANK_SYNTH),1_synth)
 
 # FLOORPLAN
 bank-floorplan: $(BANK_BUILD)/2_floorplan.odb
@@ -133,5 +140,5 @@ bank-final: bank-cts $(BANK_FINAL) $(BANK_FINAL_REPORTS) $(BANK_BUILD)/final.gds
 bank-signoff: bank-final
 	$(SIGNOFF) run signoff/tlb_bank.toml -j $(SIGNOFF_JOBS) --out build/signoff/tlb_bank
 
-.PHONY: bank-synth bank-floorplan bank-place bank-picture bank-abstract bank-cts bank-route bank-gds \
+.PHONY: bank-always bank-synth bank-floorplan bank-place bank-picture bank-abstract bank-cts bank-route bank-gds \
 	bank-routed-picture bank-final bank-signoff
