@@ -232,23 +232,26 @@ foreach corner $corners {
         verdict "clock table $corner" 0 "no row for [join $absent {, }]"
         continue
     }
-    set states [lsort -unique [lmap scope $scopes {dict get $table $scope clock}]]
     set reasons {
         ideal-no-trees "clocks are ideal, neither level has a clock tree yet"
         ideal-no-top-tree "clocks are ideal, the top has no clock tree yet"
         ideal-no-partition-tree "clocks are ideal, the partition has no clock tree yet"
     }
-    if {[llength $states] != 1 || ($states ne "propagated" && ![dict exists $reasons $states])} {
-        verdict "clock table $corner" 0 "clock states [join $states {, }] in one table"
+    set top_state [dict get $table top clock]
+    set bank_states [lsort -unique [lmap scope $banks {dict get $table $scope clock}]]
+    if {[llength $bank_states] != 1 || ($top_state ne "propagated" && ![dict exists $reasons $top_state]) ||
+            $bank_states ni [list $top_state partition-tree]} {
+        verdict "clock table $corner" 0 "clock states [lsort -unique [concat $top_state $bank_states]] in one table"
         continue
     }
-    if {$states ne "propagated"} {
+    if {$top_state ne "propagated"} {
         set ideal_clocks 1
-        set reason [dict get $reasons $states]
+        set reason [dict get $reasons $top_state]
         not_measured insertion "insertion $corner" $reason
         not_measured skew_levels "skew across levels $corner" $reason
+    }
+    if {$bank_states ni {propagated partition-tree}} {
         not_measured skew_partition "skew within a partition $corner" $reason
-        continue
     }
 
     set latest {}
@@ -275,14 +278,19 @@ foreach corner $corners {
             set worst_bank $scope
         }
     }
-    lassign [lindex [lsort -real -decreasing -index 0 $latest] 0] insertion scope
-    verdict "insertion $corner" [expr {$insertion <= $insertion_limit}] \
-        [format "%.1f ps (%s), limit %.0f ps" $insertion $scope $insertion_limit]
-    set skew [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]
-    verdict "skew across levels $corner" [expr {$skew <= $skew_levels_limit}] \
-        [format "%.1f ps, limit %.0f ps" $skew $skew_levels_limit]
-    verdict "skew within a partition $corner" [expr {$worst_skew <= $skew_partition_limit}] \
-        [format "%.1f ps (%s), limit %.0f ps" $worst_skew $worst_bank $skew_partition_limit]
+    if {$top_state eq "propagated"} {
+        lassign [lindex [lsort -real -decreasing -index 0 $latest] 0] insertion scope
+        verdict "insertion $corner" [expr {$insertion <= $insertion_limit}] \
+            [format "%.1f ps (%s), limit %.0f ps" $insertion $scope $insertion_limit]
+        set skew [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]
+        verdict "skew across levels $corner" [expr {$skew <= $skew_levels_limit}] \
+            [format "%.1f ps, limit %.0f ps" $skew $skew_levels_limit]
+    }
+    if {$bank_states in {propagated partition-tree}} {
+        set alone [expr {$bank_states eq "partition-tree" ? ", each tree timed alone from its root" : ""}]
+        verdict "skew within a partition $corner" [expr {$worst_skew <= $skew_partition_limit}] \
+            [format "%.1f ps (%s), limit %.0f ps%s" $worst_skew $worst_bank $skew_partition_limit $alone]
+    }
 }
 
 # FLAT TIMING

@@ -288,6 +288,16 @@ close $report
 # CLOCK TABLE
 if {$mode eq "func"} {
     source [file dirname [info script]]/clock_table.tcl
+    set clock_timed [expr {$propagated ? [concat $banks top] : {}}]
+    set clock_offsets [dict create]
+    set clock_states [dict create]
+    set state [expr {$propagated ? "propagated" : $top_tree ? "ideal-no-partition-tree" :
+        $bank_tree ? "ideal-no-top-tree" : "ideal-no-trees"}]
+    foreach scope [concat $banks top] {
+        dict set clock_offsets $scope {0.0 0.0}
+        dict set clock_states $scope $state
+    }
+    set clock_rows [clock_rows_of [concat $banks top]]
 }
 
 # PARTITION BUDGETS
@@ -364,6 +374,15 @@ if {$mode eq "func"} {
     }
     close $budget
     puts "partition budgets $corner: $untimed ports untimed in this mode"
+
+    if {!$propagated && $bank_tree} {
+        dict for {scope row} [partition_clock_rows] {
+            dict set clock_rows $scope $row
+            dict set clock_states $scope partition-tree
+        }
+        set clock_note "$clock_note, each partition's tree timed alone from its root"
+    }
+    write_clock_table $clock_rows $clock_states $clock_note
 }
 
 # Summary
