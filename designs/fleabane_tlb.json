@@ -37,12 +37,26 @@
   },
   "bench": {
     "top": "tlb_tb",
-    "files": [],
-    "inc": [],
+    "files": [
+      "tb/tlb_ref_model.sv",
+      "tb/tlb_tb_agents.sv",
+      "tb/tlb_tb_scoreboard.sv",
+      "tb/tlb_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=commands",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=resets",
+      "+test=fills",
+      "+test=contexts"
     ]
   },
   "spec": "doc/specification.rst",

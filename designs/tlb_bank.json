@@ -24,12 +24,39 @@
   },
   "bench": {
     "top": "tlb_tb",
-    "files": [],
-    "inc": [],
+    "files": [
+      "rtl/tlb_top_gated_reg.sv",
+      "rtl/tlb_top_lookup_key.sv",
+      "rtl/tlb_reset_pipe.sv",
+      "rtl/tlb_ingress.sv",
+      "rtl/tlb_dispatch.sv",
+      "rtl/tlb_large_page.sv",
+      "rtl/tlb_ept_root.sv",
+      "rtl/tlb_inval_seq.sv",
+      "rtl/tlb_fill_order.sv",
+      "rtl/tlb_miss_queue.sv",
+      "rtl/tlb_station.sv",
+      "rtl/tlb_egress.sv",
+      "rtl/fleabane_tlb.sv",
+      "tb/tlb_ref_model.sv",
+      "tb/tlb_tb_agents.sv",
+      "tb/tlb_tb_scoreboard.sv",
+      "tb/tlb_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=commands",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=resets",
+      "+test=fills",
+      "+test=contexts"
     ],
     "instance": "dut.u_bank_0"
   },

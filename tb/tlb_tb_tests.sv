@@ -1,0 +1,678 @@
+// Tests of the bench, included into tlb_tb.
+
+  localparam logic [39:0] EPTP_BASE = 40'h00_0010_0000;
+
+  function automatic logic [39:0] eptp_of(int index);
+    return EPTP_BASE + 40'(index * 40'h1000);
+  endfunction
+
+  function automatic void plain_pages_only();
+    pages.percent_1g = 0;
+    pages.percent_2m = 0;
+    pages.percent_splintered = 0;
+    pages.percent_global = 0;
+    pages.percent_fault = 0;
+  endfunction
+
+  // Pages for background traffic: one hot set, scattered pages and a few shared regions.
+  function automatic void build_pool();
+    pool_pages.delete();
+    for (int k = 0; k < 24; k++) begin
+      logic [63:0] bits = random.next();
+      pool_pages.push_back({bits[30:0], 6'd20, 3'd5});
+    end
+    for (int k = 0; k < 48; k++) begin
+      logic [63:0] bits = random.next();
+      pool_pages.push_back(bits[39:0]);
+    end
+    for (int region = 0; region < 6; region++) begin
+      logic [63:0] bits = random.next();
+      for (int k = 0; k < 4; k++) pool_pages.push_back({bits[30:0], 9'(random.below(512))});
+    end
+  endfunction
+
+  // Waits until the walker holds the walk of a page and returns its ID.
+  task automatic walk_for(logic [51:0] addr, logic req_type, output int walk);
+    int spent = 0;
+    walk = walk_of(addr, req_type);
+    while (walk < 0 && spent < 40) begin
+      tick();
+      spent++;
+      walk = walk_of(addr, req_type);
+    end
+    if (walk < 0) sb.fail($sformatf("no walk request reached the walker for addr %h", addr));
+  endtask
+
+  task automatic settle_one(int port, logic [51:0] addr, logic req_type, int expect_result = EXPECT_ANY);
+    lookup(port, addr, req_type, expect_result);
+    wait_settled();
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    tlb_context_t guest = context_for(16'd1, 12'd1, 1'b1, eptp_of(0));
+    walker.min_delay = 3;
+    walker.max_delay = 8;
+    pages.percent_1g = 3;
+    pages.percent_2m = 8;
+    pages.percent_splintered = 0;
+    pages.percent_global = 10;
+    wait_cycles(20);
+    vm_entry(16'd1, 12'd1, 1'b1, eptp_of(0));
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int k = 0; k < WORKLOAD_DEPTH; k++) begin
+        tlb_request_t r;
+        r.req_type = k % 3 == 2 ? REQ_GUEST_PHYSICAL : REQ_LINEAR;
+        r.addr = plain_page(bank, r.req_type, guest);
+        r.expect_result = EXPECT_ANY;
+        workload_pages.push_back(r);
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      tlb_request_t r;
+      r.req_type = k % 2 == 1 ? REQ_GUEST_PHYSICAL : REQ_LINEAR;
+      r.addr = large_page(r.req_type, guest);
+      r.expect_result = EXPECT_ANY;
+      workload_large.push_back(r);
+    end
+
+    // warm-up, then the measured window
+    traffic = TRAFFIC_WORKLOAD;
+    traffic_percent = 100;
+    wait_cycles(1500);
+    window_start = cycle + 1;
+    window_end = window_start + 2500;
+    while (cycle < window_end) tick();
+    traffic = TRAFFIC_NONE;
+    wait_quiet();
+    $display("FIGURE lookups_per_cycle %0.2f", real'(window_accepted) / real'(window_end - window_start));
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    tlb_context_t host = context_for(16'd0, 12'd0, 1'b0, 40'd0);
+    tlb_context_t guest = context_for(16'd2, 12'd3, 1'b1, eptp_of(4));
+    walker.min_delay = 4;
+    walker.max_delay = 6;
+    pages.percent_1g = 4;
+    pages.percent_2m = 10;
+    pages.percent_splintered = 0;
+    pages.percent_global = 0;
+    wait_cycles(20);
+
+    for (int phase = 0; phase < 2; phase++) begin
+      tlb_context_t c = phase == 0 ? host : guest;
+      if (phase == 1) vm_entry(16'd2, 12'd3, 1'b1, eptp_of(4));
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int port = 0; port < 3; port++) begin
+          logic req_type = phase == 1 && port == 2 ? REQ_GUEST_PHYSICAL : REQ_LINEAR;
+          logic [51:0] page = plain_page(bank, req_type, c);
+          wait_settled();
+          lookup(port, page | 52'h123, req_type, EXPECT_MISS);
+          wait_settled();
+          lookup(port, page | 52'h456, req_type, EXPECT_HIT);
+          wait_lookups();
+        end
+      end
+      for (int port = 0; port < 3; port++) begin
+        logic req_type = phase == 1 && port == 1 ? REQ_GUEST_PHYSICAL : REQ_LINEAR;
+        logic [51:0] page = large_page(req_type, c);
+        wait_settled();
+        lookup(port, page, req_type, EXPECT_MISS);
+        wait_settled();
+        lookup(port, page | 52'h7000, req_type, EXPECT_HIT);
+        wait_lookups();
+      end
+    end
+    wait_quiet();
+    expect_true(sb.max_uncontended_hit_latency > 0, "no uncontended hit was measured");
+    $display("FIGURE hit_latency_cycles %0d", sb.max_uncontended_hit_latency);
+  endtask
+
+  // COMMANDS
+  task automatic test_commands();
+    walker.min_delay = 3;
+    walker.max_delay = 30;
+    walker.percent_ready = 90;
+    pages.percent_1g = 4;
+    pages.percent_2m = 10;
+    pages.percent_splintered = 6;
+    pages.percent_global = 15;
+    build_pool();
+    traffic = TRAFFIC_POOL;
+    traffic_percent = 70;
+    wait_cycles(150);
+
+    vm_entry(16'd1, 12'd1, 1'b0, 40'd0);
+    wait_cycles(150);
+    command(command_invvpid_address(16'd1, {pool_pages[30][35:0], 12'h0}));
+    wait_cycles(120);
+    command(command_invvpid(CMD_INVVPID_CONTEXT, 16'd1));
+    wait_cycles(120);
+    command(command_invvpid(CMD_INVVPID_LOCAL, 16'd1));
+    wait_cycles(120);
+    command(command_plain(CMD_INVVPID_ALL));
+    wait_cycles(120);
+    command(command_pcid(CMD_PCID_SWITCH, 12'd2));
+    wait_cycles(120);
+    command(command_pcid(CMD_VM_EXIT, 12'd0));
+    wait_cycles(120);
+
+    vm_entry(16'd2, 12'd1, 1'b1, eptp_of(0), 1);
+    wait_cycles(150);
+    command(command_invept_context(eptp_of(0)));
+    wait_cycles(120);
+    command(command_invept_context(40'hF_FFFF_F000));
+    wait_cycles(60);
+    command(command_plain(CMD_INVEPT_ALL));
+    wait_cycles(120);
+
+    // every root slot in use, then two recycles
+    for (int k = 1; k < ROOT_SLOTS; k++) begin
+      vm_entry(16'(2 + k % 3), 12'(k % 4), 1'b1, eptp_of(k));
+      wait_cycles(40);
+    end
+    vm_entry(16'd3, 12'd2, 1'b1, eptp_of(16));
+    wait_cycles(120);
+    vm_entry(16'd2, 12'd1, 1'b1, eptp_of(0), 2);
+    wait_cycles(120);
+
+    command(command_config(16'h00FF));
+    wait_cycles(150);
+    command(command_config(16'hFFFF));
+    wait_cycles(100);
+    command(command_plain(4'hB));
+    wait_cycles(60);
+    vm_entry(16'd5, 12'd3, 1'b0, 40'd0);
+    wait_cycles(100);
+    command(command_pcid(CMD_VM_EXIT, 12'd0));
+    wait_cycles(100);
+    traffic = TRAFFIC_NONE;
+    wait_quiet();
+    $display("FIGURE sweep_cycles %0d", sb.max_sweep_cycles);
+  endtask
+
+  // RANDOM
+  task automatic random_command();
+    logic [39:0] page = pool_pages[random.below(pool_pages.size())];
+    logic [15:0] vpid = 16'(random.range(1, 3));
+    case (random.below(15))
+      0, 1: queue_command(command_invvpid_address(random.chance(50) ? sb.model.current_context().vpid : vpid,
+                                                  {page[35:0], 12'h0}));
+      2: queue_command(command_invvpid(CMD_INVVPID_CONTEXT, vpid));
+      3: queue_command(command_plain(CMD_INVVPID_ALL));
+      4: queue_command(command_invvpid(CMD_INVVPID_LOCAL, vpid));
+      5: queue_command(command_invept_context(eptp_of(random.below(20))));
+      6: queue_command(command_plain(CMD_INVEPT_ALL));
+      7, 8, 9: queue_command(command_entry_first(vpid, 12'(random.below(3) * 5 % 11), random.chance(70)),
+                             command_entry_second(eptp_of(random.below(20))), 2, 1, random.range(0, 2));
+      10: queue_command(command_pcid(CMD_VM_EXIT, 12'(random.below(4))));
+      11: queue_command(command_pcid(CMD_PCID_SWITCH, 12'(random.below(3) * 5 % 11)));
+      12: queue_command(command_plain(random.chance(50) ? 4'hB : 4'h0));
+      13: queue_command(command_entry_second(eptp_of(random.below(20))), '0, 1, 0);
+      default: queue_command(command_entry_first(vpid, 12'd5, 1'b1), '0, 1, 0);
+    endcase
+  endtask
+
+  task automatic test_random();
+    logic [15:0] enables[4] = '{16'h00FF, 16'h0001, 16'h0000, 16'hFFFF};
+    int round = 0;
+    walker.min_delay = 2;
+    walker.max_delay = 60;
+    walker.percent_ready = 80;
+    walker.percent_fault = 4;
+    walker.percent_bad_parity = 3;
+    pages.percent_1g = 6;
+    pages.percent_2m = 14;
+    pages.percent_splintered = 10;
+    pages.percent_global = 12;
+    pages.percent_fault = 2;
+    build_pool();
+    traffic = TRAFFIC_POOL;
+    traffic_percent = 60;
+    wait_cycles(100);
+    while (cycle < 7000) begin
+      wait_cycles(random.range(60, 220));
+      wait_commands();
+      round++;
+      if (round % 5 == 0 && round / 5 <= 4) queue_command(command_config(enables[round / 5 - 1]));
+      else random_command();
+    end
+    wait_commands();
+    traffic = TRAFFIC_NONE;
+    wait_quiet(1000);
+  endtask
+
+  // RESETS
+  task automatic wait_presented();
+    longint start = cycle;
+    while (sb.last_presentation <= start) tick();
+  endtask
+
+  task automatic test_resets();
+    walker.min_delay = 3;
+    walker.max_delay = 10;
+    plain_pages_only();
+    build_pool();
+
+    // a lookup on every port in the cycle the first reset ends
+    for (int p = 0; p < 3; p++) lookup_at_release(p, address(p, 10 + p, 27'h11_2233), REQ_LINEAR, EXPECT_MISS);
+    wait_quiet();
+
+    // mid-traffic, with walks out
+    walker.min_delay = 30;
+    walker.max_delay = 80;
+    traffic = TRAFFIC_POOL;
+    traffic_percent = 70;
+    vm_entry(16'd1, 12'd5, 1'b1, eptp_of(1));
+    wait_cycles(200);
+    expect_true(sb.walks_in_use() > 0, "no walk was outstanding when reset was applied");
+    for (int p = 0; p < 3; p++) lookup_at_release(p, address(p + 3, 20 + p, 27'h11_2233), REQ_LINEAR, EXPECT_MISS);
+    apply_reset(16);
+    wait_cycles(200);
+    traffic = TRAFFIC_NONE;
+    wait_quiet();
+
+    // in each cycle of a two-beat command
+    walker.min_delay = 3;
+    walker.max_delay = 10;
+    for (int offset = 0; offset < 10; offset++) begin
+      traffic = TRAFFIC_POOL;
+      traffic_percent = 50;
+      wait_cycles(40);
+      queue_command(command_entry_first(16'd2, 12'd7, 1'b1), command_entry_second(eptp_of(2)), 2, 1, 2);
+      wait_presented();
+      wait_cycles(offset);
+      lookup_at_release(offset % 3, address(offset % 8, 30 + offset, 27'h11_2234), REQ_LINEAR, EXPECT_MISS);
+      apply_reset(16);
+      queue_command(command_entry_second(eptp_of(3)), '0, 1, 0);
+      wait_cycles(40);
+      traffic = TRAFFIC_NONE;
+      wait_quiet();
+
+      // the host context is back, which the walk request shows
+      lookup(0, address(offset % 8, 40 + offset, 27'h11_2235), REQ_LINEAR, EXPECT_MISS);
+      wait_quiet();
+    end
+
+    // during a sweep
+    traffic = TRAFFIC_POOL;
+    traffic_percent = 70;
+    vm_entry(16'd1, 12'd5, 1'b0, 40'd0);
+    wait_cycles(100);
+    queue_command(command_plain(CMD_INVVPID_ALL));
+    wait_presented();
+    wait_cycles(20);
+    apply_reset(16);
+    wait_cycles(150);
+
+    // back to back
+    apply_reset(16);
+    wait_cycles(100);
+    traffic = TRAFFIC_NONE;
+    wait_quiet();
+  endtask
+
+  // FILLS AGAINST LOOKUPS AND COMMANDS
+  task automatic fills_slot_offsets();
+    tlb_context_t host = context_for(16'd0, 12'd0, 1'b0, 40'd0);
+    logic [51:0] page = address(2, 5, 27'h01_2345);
+    pages.set_override(REQ_LINEAR, host, page, translation(SIZE_4K, 40'h0_000A_0000));
+    settle_one(0, page, REQ_LINEAR, EXPECT_MISS);
+    settle_one(0, page, REQ_LINEAR, EXPECT_HIT);
+    for (int offset = 0; offset <= 6; offset++) begin
+      int walk;
+      longint at;
+      command(command_invvpid_address(16'd0, page[47:0]));
+      pages.set_override(REQ_LINEAR, host, page, translation(SIZE_4K, 40'h0_000A_0001 + 40'(offset)));
+      walker.hold = 1;
+      lookup(1, page, REQ_LINEAR, EXPECT_MISS);
+      wait_lookups();
+      walk_for(page, REQ_LINEAR, walk);
+      expect_true(walk >= 0, "no walk for the invalidated page");
+      at = cycle + 2;
+      release_at(at, walk);
+      lookup_at(at + offset, 2, page, REQ_LINEAR);
+      wait_quiet();
+      walker.hold = 0;
+      settle_one(0, page, REQ_LINEAR, EXPECT_HIT);
+    end
+  endtask
+
+  task automatic two_fills_one_bank(logic [51:0] first_page, logic [51:0] second_page, logic [63:0] invalidation);
+    int first_walk;
+    int second_walk;
+    longint at;
+
+    // the second fill races the command
+    walker.hold = 1;
+    lookup(0, first_page, REQ_LINEAR, EXPECT_MISS);
+    lookup(1, second_page, REQ_LINEAR, EXPECT_MISS);
+    wait_lookups();
+    walk_for(first_page, REQ_LINEAR, first_walk);
+    walk_for(second_page, REQ_LINEAR, second_walk);
+    queue_command(invalidation, '0, 1, 1, 0, 1);
+    at = cycle + 2;
+    release_at(at, first_walk);
+    release_at(at, second_walk);
+    wait_quiet();
+    walker.hold = 0;
+    lookup(0, first_page, REQ_LINEAR, EXPECT_MISS);
+    lookup(1, second_page, REQ_LINEAR, EXPECT_MISS);
+    wait_settled();
+    lookup(0, first_page, REQ_LINEAR, EXPECT_HIT);
+    lookup(1, second_page, REQ_LINEAR, EXPECT_HIT);
+    wait_settled();
+
+    // the second fill after the acknowledge
+    command(invalidation);
+    walker.hold = 1;
+    lookup(0, first_page, REQ_LINEAR, EXPECT_MISS);
+    lookup(1, second_page, REQ_LINEAR, EXPECT_MISS);
+    wait_lookups();
+    walk_for(first_page, REQ_LINEAR, first_walk);
+    walk_for(second_page, REQ_LINEAR, second_walk);
+    queue_command(invalidation, '0, 1, 1, 0, 1);
+    release_at(cycle + 2, first_walk);
+    wait_commands();
+    walker.release_walk(second_walk);
+    wait_quiet();
+    walker.hold = 0;
+    lookup(0, first_page, REQ_LINEAR, EXPECT_MISS);
+    lookup(1, second_page, REQ_LINEAR, EXPECT_MISS);
+    wait_settled();
+  endtask
+
+  task automatic fills_around_recycling();
+    logic [51:0] first_page = address(6, 12, 27'h03_3001);
+    logic [51:0] second_page = address(6, 44, 27'h03_3002);
+    int first_walk;
+    int second_walk;
+    vm_entry(16'd7, 12'd1, 1'b1, eptp_of(0));
+    walker.hold = 1;
+    lookup(0, first_page, REQ_LINEAR, EXPECT_MISS);
+    lookup(2, second_page, REQ_LINEAR, EXPECT_MISS);
+    wait_lookups();
+    walk_for(first_page, REQ_LINEAR, first_walk);
+    walk_for(second_page, REQ_LINEAR, second_walk);
+    for (int k = 1; k < ROOT_SLOTS; k++) vm_entry(16'd7, 12'd1, 1'b1, eptp_of(k));
+
+    // slot 0 is the least recently used and is recycled between the two fills
+    queue_command(command_entry_first(16'd7, 12'd1, 1'b1), command_entry_second(eptp_of(16)), 2, 1, 0, 1);
+    release_at(cycle + 2, first_walk);
+    wait_commands();
+    walker.release_walk(second_walk);
+    wait_quiet();
+    walker.hold = 0;
+    lookup(0, first_page, REQ_LINEAR, EXPECT_MISS);
+    lookup(2, second_page, REQ_LINEAR, EXPECT_MISS);
+    wait_settled();
+    lookup(0, first_page, REQ_LINEAR, EXPECT_HIT);
+    lookup(2, second_page, REQ_LINEAR, EXPECT_HIT);
+    wait_settled();
+
+    // back-to-back lookups on every port while a VM entry recycles a slot
+    traffic = TRAFFIC_POOL;
+    traffic_percent = 100;
+    wait_cycles(60);
+    vm_entry(16'd8, 12'd2, 1'b1, eptp_of(17));
+    wait_cycles(60);
+    vm_entry(16'd7, 12'd1, 1'b1, eptp_of(1), 1);
+    wait_cycles(60);
+    traffic = TRAFFIC_NONE;
+    wait_quiet();
+  endtask
+
+  task automatic fills_retried_page();
+    tlb_context_t c = sb.model.current_context();
+    logic [51:0] page = address(3, 40, 27'h04_4001);
+    logic [51:0] region = address(1, 17, 27'h04_4002);
+    int earlier;
+    walker.min_delay = 12;
+    walker.max_delay = 12;
+
+    // 4 KB: every port retries the page while its one walk is out
+    earlier = walker.requests_for(page, REQ_LINEAR);
+    for (int k = 0; k < 30; k++) for (int p = 0; p < 3; p++) lookup(p, page, REQ_LINEAR);
+    wait_quiet();
+    expect_true(walker.requests_for(page, REQ_LINEAR) == earlier + 1, "retries to one 4 KB page started more than one walk");
+    settle_one(0, page, REQ_LINEAR, EXPECT_HIT);
+
+    // 2 MB
+    pages.set_override(REQ_LINEAR, c, region, translation(SIZE_2M, 40'h0_0777_7000 & ~40'h1FF));
+    earlier = walker.requests_for(region, REQ_LINEAR);
+    for (int k = 0; k < 30; k++) for (int p = 0; p < 3; p++) lookup(p, region | 52'(k), REQ_LINEAR);
+    wait_quiet();
+    expect_true(walker.requests_for(region, REQ_LINEAR) == earlier + 1, "retries to one 2 MB page started more than one walk");
+    for (int k = 0; k < 6; k++) lookup(k % 3, region + 52'(k * 52'h9000), REQ_LINEAR, EXPECT_HIT);
+    wait_settled();
+    walker.min_delay = 4;
+    walker.max_delay = 10;
+  endtask
+
+  task automatic fills_stale_walk();
+    logic [51:0] page = address(0, 3, 27'h05_5001);
+    int old_walk;
+    int new_walk;
+    int spent = 0;
+    walker.hold = 1;
+    lookup(0, page, REQ_LINEAR, EXPECT_MISS);
+    wait_lookups();
+    walk_for(page, REQ_LINEAR, old_walk);
+    command(command_invvpid(CMD_INVVPID_CONTEXT, sb.model.current_context().vpid));
+    lookup(1, page, REQ_LINEAR, EXPECT_MISS);
+    wait_lookups();
+    while (walker.requests_for(page, REQ_LINEAR) < 2 && spent < 40) begin
+      tick();
+      spent++;
+    end
+    new_walk = walk_of(page, REQ_LINEAR);
+    expect_true(new_walk >= 0 && new_walk != old_walk, "a miss after the invalidation did not start a new walk");
+    walker.release_all();
+    walker.hold = 0;
+    wait_quiet();
+    settle_one(2, page, REQ_LINEAR, EXPECT_HIT);
+  endtask
+
+  task automatic fills_invalidation_behind_fill();
+    logic [51:0] page = address(5, 60, 27'h06_6001);
+    int walk;
+    walker.hold = 1;
+    lookup(2, page, REQ_LINEAR, EXPECT_MISS);
+    wait_lookups();
+    walk_for(page, REQ_LINEAR, walk);
+    queue_command(command_invvpid_address(sb.model.current_context().vpid, page[47:0]), '0, 1, 1, 0, 1);
+    release_at(cycle + 2, walk);
+    wait_quiet();
+    walker.hold = 0;
+    settle_one(0, page, REQ_LINEAR, EXPECT_MISS);
+    settle_one(0, page, REQ_LINEAR, EXPECT_HIT);
+  endtask
+
+  task automatic test_fills();
+    tlb_context_t host = context_for(16'd0, 12'd0, 1'b0, 40'd0);
+    walker.min_delay = 4;
+    walker.max_delay = 10;
+    plain_pages_only();
+    build_pool();
+    wait_cycles(20);
+    fills_slot_offsets();
+
+    two_fills_one_bank(address(4, 1, 27'h02_2222), address(4, 9, 27'h02_2223),
+                       command_invvpid(CMD_INVVPID_CONTEXT, 16'd0));
+    pages.set_override(REQ_LINEAR, host, address(4, 2, 27'h02_3000), translation(SIZE_2M, 40'h0_0123_4000 & ~40'h1FF));
+    pages.set_override(REQ_LINEAR, host, address(4, 3, 27'h02_3008), translation(SIZE_2M, 40'h0_0234_5000 & ~40'h1FF));
+    two_fills_one_bank(address(4, 2, 27'h02_3000), address(4, 3, 27'h02_3008),
+                       command_invvpid(CMD_INVVPID_CONTEXT, 16'd0));
+    fills_retried_page();
+    fills_stale_walk();
+    fills_invalidation_behind_fill();
+    fills_around_recycling();
+  endtask
+
+  // CONTEXTS, WAY ENABLES, MULTIPLE MATCHES
+  task automatic contexts_way_enables();
+    logic [51:0] page[20];
+    for (int k = 0; k < 20; k++) page[k] = address(6, 33, 27'h00_4000 + 27'(k));
+    command(command_config(16'h00FF));
+    for (int k = 0; k < 10; k++) settle_one(0, page[k], REQ_LINEAR, EXPECT_MISS);
+    for (int k = 0; k < 10; k++) settle_one(k % 3, page[k], REQ_LINEAR);
+    command(command_config(16'h0001));
+    for (int k = 0; k < 10; k++) settle_one(k % 3, page[k], REQ_LINEAR);
+    for (int k = 10; k < 13; k++) begin
+      settle_one(1, page[k], REQ_LINEAR, EXPECT_MISS);
+      settle_one(2, page[k], REQ_LINEAR, EXPECT_HIT);
+    end
+    command(command_config(16'h0000));
+    for (int k = 13; k < 15; k++) begin
+      settle_one(0, page[k], REQ_LINEAR, EXPECT_MISS);
+      settle_one(0, page[k], REQ_LINEAR, EXPECT_MISS);
+    end
+    command(command_config(16'hFFFF));
+    for (int k = 0; k < 20; k++) settle_one(k % 3, page[k], REQ_LINEAR);
+    for (int k = 0; k < 20; k++) settle_one(k % 3, page[k], REQ_LINEAR);
+  endtask
+
+  task automatic contexts_splintered();
+    tlb_context_t c = context_for(16'd3, 12'd0, 1'b0, 40'd0);
+    logic [51:0] region = {4'b0, 27'h01_5A5A, 21'h0};
+    logic [51:0] other = {4'b0, 27'h01_5A5B, 21'h0};
+    vm_entry(16'd3, 12'd0, 1'b0, 40'd0);
+    for (int k = 0; k < 12; k++) begin
+      logic [51:0] a = region + 52'((k * 37 % 512) * 4096);
+      pages.set_override(REQ_LINEAR, c, a, translation(SIZE_4K, 40'h0_0999_9000 + 40'(k * 37 % 512), 0, 1));
+      lookup(k % 3, a, REQ_LINEAR, EXPECT_MISS);
+    end
+    pages.set_override(REQ_LINEAR, c, other, translation(SIZE_4K, 40'h0_0888_8000));
+    lookup(0, other, REQ_LINEAR, EXPECT_MISS);
+    wait_settled();
+    for (int k = 0; k < 12; k++) lookup(k % 3, region + 52'((k * 37 % 512) * 4096), REQ_LINEAR, EXPECT_HIT);
+    wait_settled();
+
+    command(command_invvpid_address(16'd3, region[47:0]));
+    walker.hold = 1;
+    for (int k = 0; k < 512; k++) lookup(k % 3, region + 52'(k * 4096), REQ_LINEAR, EXPECT_MISS);
+    wait_lookups(2000);
+    lookup(0, other, REQ_LINEAR, EXPECT_HIT);
+    wait_lookups();
+    walker.release_all();
+    walker.hold = 0;
+    wait_quiet(2000);
+  endtask
+
+  task automatic contexts_pcid_switch();
+    tlb_context_t c = context_for(16'd4, 12'd5, 1'b0, 40'd0);
+    logic [51:0] local_page = address(1, 2, 27'h00_5001);
+    logic [51:0] global_page = address(1, 3, 27'h00_5002);
+    vm_entry(16'd4, 12'd5, 1'b0, 40'd0);
+    pages.set_override(REQ_LINEAR, c, local_page, translation(SIZE_4K, 40'h0_0050_0001));
+    pages.set_override(REQ_LINEAR, c, global_page, translation(SIZE_4K, 40'h0_0050_0002, 1));
+    lookup(0, local_page, REQ_LINEAR, EXPECT_MISS);
+    lookup(1, global_page, REQ_LINEAR, EXPECT_MISS);
+    wait_settled();
+    lookup(0, local_page, REQ_LINEAR, EXPECT_HIT);
+    lookup(1, global_page, REQ_LINEAR, EXPECT_HIT);
+    wait_settled();
+    command(command_pcid(CMD_PCID_SWITCH, 12'd7));
+    lookup(0, local_page, REQ_LINEAR, EXPECT_MISS);
+    lookup(1, global_page, REQ_LINEAR, EXPECT_HIT);
+    wait_settled();
+  endtask
+
+  task automatic contexts_fault();
+    tlb_context_t c = sb.model.current_context();
+    logic [51:0] page = address(5, 7, 27'h00_6001);
+    longint earlier = sb.completions[CPL_FAULT];
+    pages.set_override(REQ_LINEAR, c, page, translation(SIZE_4K, 40'd0, 0, 0, 1));
+    walker.min_delay = 10;
+    walker.max_delay = 10;
+    for (int p = 0; p < 3; p++) lookup(p, page | 52'(p * 8), REQ_LINEAR, EXPECT_MISS);
+    wait_quiet();
+    expect_true(sb.completions[CPL_FAULT] == earlier + 3, "a walker fault did not complete with status fault on every port");
+    walker.min_delay = 4;
+    walker.max_delay = 10;
+  endtask
+
+  task automatic contexts_two_matches();
+    tlb_context_t pcid5 = context_for(16'd4, 12'd5, 1'b0, 40'd0);
+    tlb_context_t pcid6 = context_for(16'd4, 12'd6, 1'b0, 40'd0);
+    logic [51:0] page = address(7, 50, 27'h00_7001);
+    logic [51:0] in_2m = {4'b0, 18'h0_0ABC, 9'h011, 9'h005, 12'h0};
+    logic [51:0] in_1g = {4'b0, 18'h0_0ABC, 9'h100, 9'h007, 12'h0};
+
+    // a non-global entry under PCID 5 and a global one under PCID 6
+    command(command_pcid(CMD_PCID_SWITCH, 12'd5));
+    pages.set_override(REQ_LINEAR, pcid5, page, translation(SIZE_4K, 40'h0_0051_0000));
+    pages.set_override(REQ_LINEAR, pcid6, page, translation(SIZE_4K, 40'h0_0061_0000, 1));
+    settle_one(0, page, REQ_LINEAR, EXPECT_MISS);
+    settle_one(0, page, REQ_LINEAR, EXPECT_HIT);
+    command(command_pcid(CMD_PCID_SWITCH, 12'd6));
+    settle_one(1, page, REQ_LINEAR, EXPECT_MISS);
+    settle_one(1, page, REQ_LINEAR, EXPECT_HIT);
+    command(command_pcid(CMD_PCID_SWITCH, 12'd5));
+    settle_one(2, page, REQ_LINEAR, EXPECT_MISS);
+    settle_one(2, page, REQ_LINEAR, EXPECT_HIT);
+
+    // a 2 MB and a 1 GB entry over one address
+    pages.set_override(REQ_LINEAR, pcid5, in_2m, translation(SIZE_2M, 40'h0_0070_0000));
+    pages.set_override(REQ_LINEAR, pcid5, in_1g, translation(SIZE_1G, 40'h0_0400_0000));
+    settle_one(0, in_2m, REQ_LINEAR, EXPECT_MISS);
+    settle_one(0, in_2m, REQ_LINEAR, EXPECT_HIT);
+    settle_one(1, in_1g, REQ_LINEAR, EXPECT_MISS);
+    settle_one(1, in_1g, REQ_LINEAR, EXPECT_HIT);
+    settle_one(2, in_2m, REQ_LINEAR, EXPECT_MISS);
+    settle_one(2, in_2m, REQ_LINEAR, EXPECT_HIT);
+    settle_one(0, in_1g, REQ_LINEAR, EXPECT_MISS);
+  endtask
+
+  task automatic contexts_large_wins();
+    tlb_context_t c = sb.model.current_context();
+    logic [51:0] small_address = {4'b0, 27'h02_0C0C, 9'h003, 12'h0};
+    logic [51:0] large_address = {4'b0, 27'h02_0C0C, 9'h007, 12'h0};
+    pages.set_override(REQ_LINEAR, c, small_address, translation(SIZE_4K, 40'h0_00C0_0003));
+    pages.set_override(REQ_LINEAR, c, large_address, translation(SIZE_2M, 40'h0_00D0_0000));
+    settle_one(0, small_address, REQ_LINEAR, EXPECT_MISS);
+    settle_one(0, small_address, REQ_LINEAR, EXPECT_HIT);
+    settle_one(1, large_address, REQ_LINEAR, EXPECT_MISS);
+    settle_one(1, large_address, REQ_LINEAR, EXPECT_HIT);
+    settle_one(2, small_address, REQ_LINEAR, EXPECT_HIT);
+  endtask
+
+  task automatic contexts_command_protocol();
+    tlb_context_t c = sb.model.current_context();
+    logic [51:0] page = address(2, 61, 27'h00_8001);
+    tlb_walk_request_t r = walk_request(page, REQ_LINEAR, c);
+    tlb_translation_t t = pages.translate(r);
+
+    // a fill for a walk that is not outstanding is taken and ignored
+    walker.present_spurious(5, {entry_tag(r, t), entry_payload(t)});
+    wait_quiet();
+    settle_one(0, page, REQ_LINEAR, EXPECT_MISS);
+    settle_one(0, page, REQ_LINEAR, EXPECT_HIT);
+
+    // codes without a command, a lone second beat and a first beat cut short
+    command(command_plain(4'hB));
+    command(command_plain(4'h0));
+    queue_command(command_entry_second(eptp_of(9)), '0, 1, 0);
+    wait_commands();
+    queue_command(command_entry_first(16'd9, 12'd9, 1'b1), '0, 1, 0);
+    queue_command(command_pcid(CMD_PCID_SWITCH, 12'd3));
+    wait_commands();
+    wait_cycles(20);
+    settle_one(1, address(2, 62, 27'h00_8002), REQ_LINEAR, EXPECT_MISS);
+  endtask
+
+  task automatic test_contexts();
+    walker.min_delay = 4;
+    walker.max_delay = 10;
+    plain_pages_only();
+    wait_cycles(20);
+    contexts_way_enables();
+    contexts_splintered();
+    contexts_pcid_switch();
+    contexts_fault();
+    contexts_two_matches();
+    contexts_large_wins();
+    contexts_command_protocol();
+  endtask
