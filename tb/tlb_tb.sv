@@ -350,6 +350,7 @@ module tlb_tb;
       sb.fail($sformatf("cmd_ack is %b", cmd_ack));
     end
     if (commander.presentation_due && cmd_valid) sb.command_presented(commander.current);
+    if (commander.dropped_due && cmd_valid) sb.dropped_beat_presented();
     if (cmd_valid && cmd_ready === 1'b1) begin
       if (trace) $display("%0d cmd beat %h", cycle, cmd_data);
       sb.command_beat(cmd_data);

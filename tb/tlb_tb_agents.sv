@@ -471,6 +471,7 @@ package tlb_tb_agents_pkg;
     bit           waiting_ack;
     int           cooldown;
     bit           presentation_due;    // first beat of an acknowledged command goes out now
+    bit           dropped_due;         // first beat of beats that must be dropped goes out now
 
     function new();
       reset();
@@ -486,6 +487,7 @@ package tlb_tb_agents_pkg;
       waiting_ack = 0;
       cooldown = 0;
       presentation_due = 0;
+      dropped_due = 0;
     endfunction
 
     function bit idle();
@@ -517,6 +519,7 @@ package tlb_tb_agents_pkg;
 
     function void step(bit fill_taken_now);
       presentation_due = 0;
+      dropped_due = 0;
       if (busy) begin
         if (!valid && !waiting_ack && gap_left > 0) begin
           gap_left--;
@@ -536,6 +539,7 @@ package tlb_tb_agents_pkg;
       valid = 1;
       data = current.first;
       presentation_due = current.acked;
+      dropped_due = !current.acked;
     endfunction
   endclass
 

@@ -401,11 +401,12 @@ package tlb_tb_scoreboard_pkg;
       logic [40:0] key = page_key(l.addr, l.req_type);
       case (walk_state[w])
         WALK_FREE: begin
+          // A command presented while the miss was in flight marks the walks stale before its acknowledge.
           for (int x = 0; x < WALKS; x++) begin
             if (x != w && walk_state[x] == WALK_ACTIVE && walk_epoch[x] == l.epoch && !walk_completion_seen[x] &&
-                page_key(walk_addr[x], walk_type[x]) == key)
-              fail($sformatf("%s_rsp_walk %0d allocates a second walk, walk %0d is outstanding for the page (%s), for the %s",
-                             port_name(port), w, x, walk_filled[x] ? $sformatf("fill taken in cycle %0d", walk_fill_cycle[x])
+                page_key(walk_addr[x], walk_type[x]) == key && last_presentation < l.accepted)
+              fail($sformatf("%s_rsp_walk %0d allocates a second walk, walk %0d is outstanding for addr %h (%s), for the %s",
+                             port_name(port), w, x, walk_addr[x], walk_filled[x] ? $sformatf("fill taken in cycle %0d", walk_fill_cycle[x])
                                                                    : "no fill yet", where));
           end
           walk_state[w] = WALK_ACTIVE;
@@ -555,6 +556,12 @@ package tlb_tb_scoreboard_pkg;
       r.beats_taken = 0;
       r.presented = now;
       commands.push_back(r);
+      commands_presented++;
+      last_presentation = now;
+    endfunction
+
+    // The block cannot tell a beat that it will drop from a command, so walks may go stale behind it too.
+    function void dropped_beat_presented();
       commands_presented++;
       last_presentation = now;
     endfunction

@@ -194,10 +194,16 @@
   endtask
 
   // RANDOM
+  // A lone second beat never follows a first beat cut short, since the two would make one command.
+  int last_random_choice = 0;
+
   task automatic random_command();
     logic [39:0] page = pool_pages[random.below(pool_pages.size())];
     logic [15:0] vpid = 16'(random.range(1, 3));
-    case (random.below(15))
+    int choice = random.below(15);
+    if (last_random_choice >= 13 && choice >= 13) choice = random.below(13);
+    last_random_choice = choice;
+    case (choice)
       0, 1: queue_command(command_invvpid_address(random.chance(50) ? sb.model.current_context().vpid : vpid,
                                                   {page[35:0], 12'h0}));
       2: queue_command(command_invvpid(CMD_INVVPID_CONTEXT, vpid));
@@ -334,8 +340,8 @@
       at = cycle + 2;
       release_at(at, walk);
       lookup_at(at + offset, 2, page, REQ_LINEAR);
-      wait_quiet();
       walker.hold = 0;
+      wait_quiet();
       settle_one(0, page, REQ_LINEAR, EXPECT_HIT);
     end
   endtask
@@ -356,8 +362,8 @@
     at = cycle + 2;
     release_at(at, first_walk);
     release_at(at, second_walk);
-    wait_quiet();
     walker.hold = 0;
+    wait_quiet();
     lookup(0, first_page, REQ_LINEAR, EXPECT_MISS);
     lookup(1, second_page, REQ_LINEAR, EXPECT_MISS);
     wait_settled();
@@ -377,8 +383,8 @@
     release_at(cycle + 2, first_walk);
     wait_commands();
     walker.release_walk(second_walk);
-    wait_quiet();
     walker.hold = 0;
+    wait_quiet();
     lookup(0, first_page, REQ_LINEAR, EXPECT_MISS);
     lookup(1, second_page, REQ_LINEAR, EXPECT_MISS);
     wait_settled();
@@ -403,8 +409,8 @@
     release_at(cycle + 2, first_walk);
     wait_commands();
     walker.release_walk(second_walk);
-    wait_quiet();
     walker.hold = 0;
+    wait_quiet();
     lookup(0, first_page, REQ_LINEAR, EXPECT_MISS);
     lookup(2, second_page, REQ_LINEAR, EXPECT_MISS);
     wait_settled();
@@ -484,8 +490,8 @@
     walk_for(page, REQ_LINEAR, walk);
     queue_command(command_invvpid_address(sb.model.current_context().vpid, page[47:0]), '0, 1, 1, 0, 1);
     release_at(cycle + 2, walk);
-    wait_quiet();
     walker.hold = 0;
+    wait_quiet();
     settle_one(0, page, REQ_LINEAR, EXPECT_MISS);
     settle_one(0, page, REQ_LINEAR, EXPECT_HIT);
   endtask
