@@ -21,3 +21,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 010,tlb_bank,place,45.2,0.0,18.8,,,2877.9,62.5
 203,flat,place,4.7,0.0,9.4,,,30033.5,
 204,flat,route+place,4.7,0.0,9.4,,,31598.1,
+109,fleabane_tlb,place,-7.9,-7.9,27.6,0,,6947.3,14.7
