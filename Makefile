@@ -40,11 +40,11 @@ function:
 	done
 
 # EARLY SIGN-OFF ON THE PLACED DESIGNS
-early: bank-place top-place
+early: bank-place bank-abstract top-place
 	signoff run signoff/tlb_bank.toml -j $(SIGNOFF_JOBS) --early build/tlb_bank/3_place.def --out build/signoff/tlb_bank.early
 	signoff run signoff/fleabane_tlb.toml -j $(SIGNOFF_JOBS) --early build/fleabane_tlb/3_place.def --out build/signoff/fleabane_tlb.early
 
 # CI
-ci: docs function early check-floorplan check-floorplan-selftest
+ci: docs function early check-floorplan check-floorplan-selftest checks checks-selftest
 
 .PHONY: help docs bench function early ci
