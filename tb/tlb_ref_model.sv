@@ -152,10 +152,14 @@ package tlb_ref_model_pkg;
     longint            stamp;
     int                next_fill_id;
     int                epoch_base;       // epoch of the last reset
+    longint            checks;
+    longint            loose_checks;     // lookups that met a fill of open timing
     string             detail;
 
     function new();
       foreach (banks[i]) banks[i] = new(WAYS);
+      checks = 0;
+      loose_checks = 0;
       large_array = new(LARGE_ENTRIES);
       context_of_epoch.delete();
       reset();
@@ -533,6 +537,7 @@ package tlb_ref_model_pkg;
       tlb_context_t c = context_of_epoch[lookup_epoch];
       tlb_entry_t work[$];
       int seen = 0;
+      bit pending_match = 0;
       work = s.entries;
       ambiguous = 0;
       definite.delete();
@@ -568,12 +573,25 @@ package tlb_ref_model_pkg;
         e.way = -1;
         e.maybe = rel != RELATION_AFTER || verdict == 2;
         e.bad = !parity_ok(p.tag) || !parity_ok(p.payload);
+        if (entry_matches(e, is_large, addr, req_type, c)) pending_match = 1;
         work.push_back(e);
       end
       foreach (work[k]) begin
         if (!entry_matches(work[k], is_large, addr, req_type, c)) continue;
         if (work[k].maybe) possible.push_back(work[k]);
         else definite.push_back(work[k]);
+      end
+
+      // pending fills that neither match nor evict a matching entry leave the outcome as it was
+      if (ambiguous && !pending_match) begin
+        int committed_definite = 0;
+        int committed_possible = 0;
+        foreach (s.entries[k]) begin
+          if (!entry_matches(s.entries[k], is_large, addr, req_type, c)) continue;
+          if (s.entries[k].maybe) committed_possible++;
+          else committed_definite++;
+        end
+        ambiguous = committed_definite != definite.size() || committed_possible != possible.size();
       end
     endfunction
 
@@ -610,6 +628,8 @@ package tlb_ref_model_pkg;
 
       candidates(0, set_index, addr, req_type, lookup_epoch, accepted, responded, bank_definite, bank_possible, bank_ambiguous);
       candidates(1, 0, addr, req_type, lookup_epoch, accepted, responded, large_definite, large_possible, large_ambiguous);
+      checks++;
+      if (bank_ambiguous || large_ambiguous || bank_possible.size() > 0 || large_possible.size() > 0) loose_checks++;
       outcomes(0, addr, bank_definite, bank_possible, bank_hits, bank_may_miss);
       outcomes(1, addr, large_definite, large_possible, large_hits, large_may_miss);
 
@@ -619,12 +639,11 @@ package tlb_ref_model_pkg;
       else allowed = large_may_miss && bank_may_miss;
 
       if (!allowed) begin
-        detail = $sformatf("%s, expected", hit ? {"hit ", result_text(observed)} : "miss");
-        if (large_may_miss && bank_may_miss) detail = {detail, " miss or"};
-        foreach (large_hits[k]) detail = {detail, " large ", result_text(large_hits[k]), ";"};
-        if (large_may_miss) foreach (bank_hits[k]) detail = {detail, " bank ", result_text(bank_hits[k]), ";"};
-        if (large_hits.size() == 0 && !(large_may_miss && bank_hits.size() > 0) && !(large_may_miss && bank_may_miss))
-          detail = {detail, " nothing"};
+        string options = "";
+        if (large_may_miss && bank_may_miss) options = " miss;";
+        foreach (large_hits[k]) options = {options, " large ", result_text(large_hits[k]), ";"};
+        if (large_may_miss) foreach (bank_hits[k]) options = {options, " bank ", result_text(bank_hits[k]), ";"};
+        detail = $sformatf("%s, expected%s", hit ? {"hit ", result_text(observed)} : "miss", options);
         return 0;
       end
 
@@ -640,12 +659,16 @@ package tlb_ref_model_pkg;
                         bit hit_here, bit missed_here, tlb_result_t observed, longint accepted, longint responded);
       int hit_count = 0;
       int hit_index = -1;
-      if (ambiguous) begin
+
+      // a hit moves the tree in an order against pending fills that is not known
+      if (!missed_here) begin
         foreach (pending[i]) begin
           if (same_structure(pending[i], is_large, set_index) &&
-              relation(pending[i], accepted, responded, lookup_epoch) != RELATION_BEFORE && !missed_here)
+              relation(pending[i], accepted, responded, lookup_epoch) != RELATION_BEFORE)
             pending[i].plru_ambiguous = 1;
         end
+      end
+      if (ambiguous) begin
         if (missed_here) begin
           foreach (s.entries[k]) if (entry_matches(s.entries[k], is_large, addr, req_type, c)) s.entries[k].maybe = 1;
         end else begin

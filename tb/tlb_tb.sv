@@ -208,6 +208,7 @@ module tlb_tb;
     $display("completions filled %0d, fault %0d, retry %0d; commands %0d; latency checked at 8: %0d, worst %0d",
              sb.completions[CPL_FILLED], sb.completions[CPL_FAULT], sb.completions[CPL_RETRY], sb.commands_acked,
              sb.exact_latency_checks, sb.max_latency);
+    $display("responses checked %0d, of which %0d allowed more than one outcome", sb.model.checks, sb.model.loose_checks);
     if (sb.errors > 0) $display("BENCH FAIL: %0d errors in test %s", sb.errors, test_name);
     else $display("BENCH PASS");
     $finish(0);
@@ -694,7 +695,7 @@ module tlb_tb;
     sb = new();
     if (!$value$plusargs("error_limit=%d", sb.error_limit)) sb.error_limit = 8;
     cycle = 0;
-    max_cycles = 60000;
+    max_cycles = 40000;
     reset_left = 16;
     in_reset = 0;
     reset_edge = 0;

@@ -225,20 +225,20 @@
     logic [15:0] enables[4] = '{16'h00FF, 16'h0001, 16'h0000, 16'hFFFF};
     int round = 0;
     walker.min_delay = 2;
-    walker.max_delay = 60;
+    walker.max_delay = 40;
     walker.percent_ready = 80;
     walker.percent_fault = 4;
     walker.percent_bad_parity = 3;
-    pages.percent_1g = 6;
-    pages.percent_2m = 14;
+    pages.percent_1g = 4;
+    pages.percent_2m = 10;
     pages.percent_splintered = 10;
     pages.percent_global = 12;
     pages.percent_fault = 2;
     build_pool();
     traffic = TRAFFIC_POOL;
-    traffic_percent = 60;
+    traffic_percent = 50;
     wait_cycles(100);
-    while (cycle < 7000) begin
+    while (cycle < 20000) begin
       wait_cycles(random.range(60, 220));
       wait_commands();
       round++;
@@ -565,6 +565,13 @@
     walker.release_all();
     walker.hold = 0;
     wait_quiet(2000);
+
+    // the individual-address scope leaves other 4 KB pages of the same 2 MB page alone
+    settle_one(0, other + 52'h5000, REQ_LINEAR, EXPECT_MISS);
+    settle_one(1, other + 52'h0A000, REQ_LINEAR, EXPECT_MISS);
+    command(command_invvpid_address(16'd3, other[47:0] + 48'h5000));
+    settle_one(2, other + 52'h0A000, REQ_LINEAR, EXPECT_HIT);
+    settle_one(2, other + 52'h5000, REQ_LINEAR, EXPECT_MISS);
   endtask
 
   task automatic contexts_pcid_switch();
