@@ -123,6 +123,8 @@ module fleabane_tlb
   logic [63:0]      spine_tag;
   logic [63:0]      spine_data;
   logic [2:0]       spine_rule;
+  logic [7:0]       spine_exact;
+  logic [7:0]       sweep_exact;
   logic             spine_cfg_valid;
   logic [15:0]      spine_cfg_way_en;
   logic [15:0]      ctx_vpid;
@@ -317,6 +319,7 @@ module fleabane_tlb
     .sweep_set        (sweep_set),
     .sweep_key        (sweep_key),
     .sweep_rule       (sweep_rule),
+    .sweep_exact      (sweep_exact),
     .config_valid     (config_valid),
     .config_way_en    (config_way_en),
     .context_load     (context_load),
@@ -334,6 +337,7 @@ module fleabane_tlb
     .spine_tag        (spine_tag),
     .spine_data       (spine_data),
     .spine_rule       (spine_rule),
+    .spine_exact      (spine_exact),
     .spine_cfg_valid  (spine_cfg_valid),
     .spine_cfg_way_en (spine_cfg_way_en),
     .ctx_vpid         (ctx_vpid),
@@ -386,6 +390,7 @@ module fleabane_tlb
     .spine_tag        (spine_tag),
     .spine_data       (spine_data),
     .spine_rule       (spine_rule),
+    .spine_exact      (spine_exact[1:0]),
     .spine_cfg_valid  (spine_cfg_valid),
     .spine_cfg_way_en (spine_cfg_way_en),
     .ctx_vpid         (ctx_vpid),
@@ -421,6 +426,7 @@ module fleabane_tlb
     .spine_tag        (spine_tag),
     .spine_data       (spine_data),
     .spine_rule       (spine_rule),
+    .spine_exact      (spine_exact[3:2]),
     .spine_cfg_valid  (spine_cfg_valid),
     .spine_cfg_way_en (spine_cfg_way_en),
     .ctx_vpid         (ctx_vpid),
@@ -456,6 +462,7 @@ module fleabane_tlb
     .spine_tag        (spine_tag),
     .spine_data       (spine_data),
     .spine_rule       (spine_rule),
+    .spine_exact      (spine_exact[5:4]),
     .spine_cfg_valid  (spine_cfg_valid),
     .spine_cfg_way_en (spine_cfg_way_en),
     .ctx_vpid         (ctx_vpid),
@@ -491,6 +498,7 @@ module fleabane_tlb
     .spine_tag        (spine_tag),
     .spine_data       (spine_data),
     .spine_rule       (spine_rule),
+    .spine_exact      (spine_exact[7:6]),
     .spine_cfg_valid  (spine_cfg_valid),
     .spine_cfg_way_en (spine_cfg_way_en),
     .ctx_vpid         (ctx_vpid),
@@ -912,6 +920,7 @@ module fleabane_tlb
     .sweep_set        (sweep_set),
     .sweep_key        (sweep_key),
     .sweep_rule       (sweep_rule),
+    .sweep_exact      (sweep_exact),
     .clear_valid      (clear_valid),
     .config_valid     (config_valid),
     .config_way_en    (config_way_en),

@@ -26,6 +26,7 @@ module tlb_dispatch
   input  logic [5:0]       sweep_set,
   input  logic [63:0]      sweep_key,
   input  logic [2:0]       sweep_rule,
+  input  logic [7:0]       sweep_exact,
   input  logic             config_valid,
   input  logic [15:0]      config_way_en,
 
@@ -47,6 +48,7 @@ module tlb_dispatch
   output logic [63:0]      spine_tag,
   output logic [63:0]      spine_data,
   output logic [2:0]       spine_rule,
+  output logic [7:0]       spine_exact,
   output logic             spine_cfg_valid,
   output logic [15:0]      spine_cfg_way_en,
   output logic [15:0]      ctx_vpid,
@@ -104,6 +106,7 @@ module tlb_dispatch
       fill_stage_1 <= '0;
       fill_stage_2 <= '0;
       spine_cfg_valid <= 1'b0;
+      spine_exact <= 8'd0;
       for (int b = 0; b < BANKS; b++) begin
         spine_grant[b] <= 4'b0000;
         last_grant[b] <= 3'b100;
@@ -112,6 +115,7 @@ module tlb_dispatch
       fill_stage_1 <= fill_take;
       fill_stage_2 <= fill_stage_1;
       spine_cfg_valid <= config_valid;
+      spine_exact <= sweep_valid ? sweep_exact : 8'd0;
       for (int b = 0; b < BANKS; b++) begin
         spine_grant[b] <= {fill_take[b] | sweep_valid, bank_win[b]};
         if (|bank_win[b]) begin

@@ -68,13 +68,12 @@ module tlb_fill_order
 
   localparam int CONTEXT_BITS = 16 + 12 + 1 + 4 + 40;
   localparam int RECORD_BITS = 4 + 2 + 50;   // walk, status, frame, permissions, memory type, size
-  localparam int DELAY = 7;
+  localparam int DELAY = 8;
 
   // WALK STATE
   logic [15:0]                    in_use;
   logic [15:0]                    stale;
   logic [15:0]                    filled;      // fill decided, completion pending
-  logic [15:0]                    closed;      // no longer matched by misses
   logic [15:0][2:0]               requesters;
   logic [15:0][CONTEXT_BITS-1:0]  walk_context;
   logic [15:0]                    alloc_hit;
@@ -98,9 +97,7 @@ module tlb_fill_order
   logic [DELAY:1]                 stage_valid;
   logic [DELAY:1][RECORD_BITS-1:0] stage_record;
   logic [RECORD_BITS-1:0]         record;
-  logic [3:0]                     closing_walk;
   logic [3:0]                     leaving_walk;
-  logic [2:0]                     closing_mask;
   logic [2:0]                     leaving_mask;
 
   // ALLOCATION DECODE
@@ -133,7 +130,7 @@ module tlb_fill_order
   end
 
   assign walk_free = ~in_use;
-  assign walk_matchable = in_use & ~stale & ~closed;
+  assign walk_matchable = in_use & ~stale;
   assign {request_vpid, request_pcid, request_ept_en, request_slot, request_eptp} = walk_context[request_walk];
 
   // FILL BUFFER
@@ -198,8 +195,9 @@ module tlb_fill_order
   end
 
   // COMPLETION DELAY LINE
-  // Misses keep merging into a filled walk until every lookup that passed DS before the fill was
-  // visible has resolved, six cycles after the decision; the completion leaves two cycles later.
+  // A decided walk stays matchable for eight cycles, which covers every lookup that passed DS before
+  // the fill was visible (it reaches SR seven cycles after the decision). The walk is then freed, and
+  // its completion leaves together with the response of the last miss that merged into it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stage_valid <= '0;
@@ -226,17 +224,8 @@ module tlb_fill_order
     );
   end
 
-  assign closing_walk = stage_record[DELAY - 1][RECORD_BITS-1 -: 4];
   assign leaving_walk = stage_record[DELAY][RECORD_BITS-1 -: 4];
-  assign closing_mask = requesters[closing_walk] | named_bits[closing_walk];
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      leaving_mask <= 3'b000;
-    end else if (stage_valid[DELAY - 1]) begin
-      leaving_mask <= closing_mask;
-    end
-  end
+  assign leaving_mask = requesters[leaving_walk] | named_bits[leaving_walk];
 
   // WALK STATE UPDATE
   always_ff @(posedge clk) begin
@@ -244,7 +233,6 @@ module tlb_fill_order
       in_use <= '0;
       stale <= '0;
       filled <= '0;
-      closed <= '0;
       requesters <= '0;
     end else begin
       for (int w = 0; w < WALKS; w++) begin
@@ -252,7 +240,6 @@ module tlb_fill_order
           in_use[w] <= 1'b1;
           stale[w] <= mark_stale | command_busy;
           filled[w] <= 1'b0;
-          closed[w] <= 1'b0;
           requesters[w] <= named_bits[w];
         end else begin
           if (mark_stale) begin
@@ -261,9 +248,6 @@ module tlb_fill_order
           requesters[w] <= requesters[w] | named_bits[w];
           if (complete & (buffer_walk == w[3:0])) begin
             filled[w] <= 1'b1;
-          end
-          if (stage_valid[DELAY - 1] & (closing_walk == w[3:0])) begin
-            closed[w] <= 1'b1;
           end
           if (stage_valid[DELAY] & (leaving_walk == w[3:0])) begin
             in_use[w] <= 1'b0;

@@ -36,6 +36,7 @@ module tlb_inval_seq
   output logic [5:0]  sweep_set,
   output logic [63:0] sweep_key,
   output logic [2:0]  sweep_rule,
+  output logic [7:0]  sweep_exact,      // bank that holds the address, at its set
   output logic        clear_valid,
   output logic        config_valid,
   output logic [15:0] config_way_en,
@@ -133,7 +134,8 @@ module tlb_inval_seq
     endcase
   end
 
-  assign hold_next = accept | (state_next != IDLE);
+  // A beat waiting in the acknowledge cycle may count as presented there, so the hold is kept for it.
+  assign hold_next = accept | (state_next != IDLE) | ((state == ACK) & cmd_valid);
   assign mark_stale = accept & !((state == IDLE) & (beat == BEAT_SECOND));
   assign busy = state != IDLE;
 
@@ -259,6 +261,17 @@ module tlb_inval_seq
     sweep_key[26:0] = word_low[35:9];
     sweep_key[TAG_VPID_LSB +: 16] = word_vpid;
     sweep_key[TAG_SLOT_LSB +: 4] = slot_choice;
+    sweep_key[TAG_SPLINTERED] = sweep_rule == SWEEP_ADDRESS;
+  end
+
+  // EXACT ENTRY
+  // An address sweep carries the splintered bit, which limits it to splintered entries, except in the
+  // bank and set of the address, where the station clears the bit so that the entry itself goes too.
+  always_comb begin
+    sweep_exact = 8'd0;
+    if ((sweep_rule == SWEEP_ADDRESS) & (set_count == word_low[8:3])) begin
+      sweep_exact[word_low[2:0]] = 1'b1;
+    end
   end
 
   // ACKNOWLEDGE UPDATES

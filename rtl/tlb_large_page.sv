@@ -38,6 +38,9 @@ module tlb_large_page
   localparam int ENTRY_BITS = 63 + 48 + 2 + 1;
 
   logic [ENTRIES-1:0]                 entry_valid;
+  logic [ENTRIES-1:0]                 valid_now;
+  logic [ENTRIES-1:0]                 clear_pending;     // lookup clears of the last cycle
+  logic [ENTRIES-1:0]                 clear_next;
   logic [ENTRIES-1:0][ENTRY_BITS-1:0] entry;
   logic [ENTRIES-1:0][62:0]           entry_tag;
   logic [ENTRIES-1:0][47:0]           entry_payload;
@@ -52,7 +55,9 @@ module tlb_large_page
   logic [ENTRIES-1:0]                 rule_hit;
   logic [ENTRIES-1:0]                 valid_next;
   logic [ENTRIES-1:1]                 tree;
-  logic [ENTRIES-1:1]                 tree_next;
+  logic [ENTRIES-1:1]                 tree_now;
+  logic [3:0]                         touch_pending;     // hits of the three ports, then the install
+  logic [3:0][3:0]                    touch_way;
   logic                               install_parity_good;
   logic                               any_read;
 
@@ -102,7 +107,7 @@ module tlb_large_page
   always_comb begin
     for (int p = 0; p < 3; p++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        match[p][e] = entry_valid[e]
+        match[p][e] = valid_now[e]
                     & entry_parity_good[e]
                     & (entry_tag[e][60:55] == key[p][60:55])
                     & (entry_tag[e][42:9] == key[p][42:9])
@@ -136,7 +141,7 @@ module tlb_large_page
   // A valid entry with the same tag first, then the lowest invalid entry, then the pseudo-LRU entry.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      duplicate[e] = entry_valid[e] & (entry_tag[e] == install_tag[62:0]);
+      duplicate[e] = valid_now[e] & (entry_tag[e] == install_tag[62:0]);
     end
   end
 
@@ -144,9 +149,9 @@ module tlb_large_page
     logic [3:0] node;
     node = 4'd1;
     for (int level = 0; level < 3; level++) begin
-      node = {node[2:0], tree[node]};
+      node = {node[2:0], tree_now[node]};
     end
-    victim = {node[2:0], tree[node]};
+    victim = {node[2:0], tree_now[node]};
   end
 
   always_comb begin
@@ -160,7 +165,7 @@ module tlb_large_page
       end
     end
     for (int e = 0; e < ENTRIES; e++) begin
-      if (!entry_valid[e] & !found) begin
+      if (!valid_now[e] & !found) begin
         install_select[e] = 1'b1;
         found = 1'b1;
       end
@@ -195,30 +200,9 @@ module tlb_large_page
     end
   end
 
-  // VALID BITS
-  // Entries that matched more than once and entries with bad parity are cleared; an install wins over a clear.
-  assign any_read = (|granted) | install_valid;
-
-  always_comb begin
-    valid_next = entry_valid;
-    for (int p = 0; p < 3; p++) begin
-      if (granted[p] & multiple[p]) begin
-        valid_next = valid_next & ~match[p];
-      end
-    end
-    if (any_read) begin
-      valid_next = valid_next & entry_parity_good;
-    end
-    if (clear_valid) begin
-      valid_next = valid_next & ~rule_hit;
-    end
-    if (install_valid) begin
-      valid_next = valid_next | install_select;
-    end
-  end
-
-  // PSEUDO-LRU
-  // Hits of the three ports in port order, then the install of the same cycle.
+  // DEFERRED UPDATES
+  // Lookup clears and pseudo-LRU touches are registered and applied at the start of the next cycle,
+  // which keeps them off the fetch path from the west end; every reader sees the state with them applied.
   function automatic logic [ENTRIES-1:1] touch(input logic [ENTRIES-1:1] state, input logic [3:0] way);
     logic [ENTRIES-1:1] updated;
     logic [3:0]         node;
@@ -242,25 +226,60 @@ module tlb_large_page
     return index;
   endfunction
 
+  assign valid_now = entry_valid & ~clear_pending;
+
   always_comb begin
-    tree_next = tree;
-    for (int p = 0; p < 3; p++) begin
-      if (granted[p] & hit[p]) begin
-        tree_next = touch(tree_next, encode(match[p]));
+    tree_now = tree;
+    for (int k = 0; k < 4; k++) begin
+      if (touch_pending[k]) begin
+        tree_now = touch(tree_now, touch_way[k]);
       end
     end
+  end
+
+  // LOOKUP CLEARS
+  // Entries that matched more than once and entries with bad parity go; an install wins over a clear.
+  assign any_read = (|granted) | install_valid;
+
+  always_comb begin
+    clear_next = '0;
+    for (int p = 0; p < 3; p++) begin
+      if (granted[p] & multiple[p]) begin
+        clear_next = clear_next | match[p];
+      end
+    end
+    if (any_read) begin
+      clear_next = clear_next | (valid_now & ~entry_parity_good);
+    end
     if (install_valid) begin
-      tree_next = touch(tree_next, encode(install_select));
+      clear_next = clear_next & ~install_select;
+    end
+  end
+
+  // VALID BITS
+  always_comb begin
+    valid_next = valid_now;
+    if (clear_valid) begin
+      valid_next = valid_next & ~rule_hit;
+    end
+    if (install_valid) begin
+      valid_next = valid_next | install_select;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       entry_valid <= '0;
+      clear_pending <= '0;
       tree <= '0;
+      touch_pending <= 4'b0000;
+      touch_way <= '0;
     end else begin
       entry_valid <= valid_next;
-      tree <= tree_next;
+      clear_pending <= clear_next;
+      tree <= tree_now;
+      touch_pending <= {install_valid, granted & hit};
+      touch_way <= {encode(install_select), encode(match[2]), encode(match[1]), encode(match[0])};
     end
   end
 

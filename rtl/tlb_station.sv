@@ -17,6 +17,7 @@ module tlb_station
   input  logic [63:0]      spine_tag,
   input  logic [63:0]      spine_data,
   input  logic [2:0]       spine_rule,
+  input  logic [1:0]       spine_exact,
   input  logic             spine_cfg_valid,
   input  logic [15:0]      spine_cfg_way_en,
   input  logic [15:0]      ctx_vpid,
@@ -49,6 +50,7 @@ module tlb_station
   logic [1:0][63:0] lookup_key;
   logic [1:0]       maint;
   logic [1:0]       issue;
+  logic [1:0][63:0] maint_tag;
 
   // RESET STAGE
   always_ff @(posedge clk) begin
@@ -71,6 +73,8 @@ module tlb_station
         end
       end
       maint[i] = spine_grant[i][3];
+      maint_tag[i] = spine_tag;
+      maint_tag[i][TAG_SPLINTERED] = spine_tag[TAG_SPLINTERED] & !spine_exact[i];
       issue[i] = |spine_grant[i];
     end
   end
@@ -110,7 +114,7 @@ module tlb_station
     .clk     (clk),
     .scan_en (scan_en),
     .load    (issue[0]),
-    .d       ({maint[0] ? spine_kind : OP_LOOKUP, maint[0] ? spine_maint_set : lookup_set[0], maint[0] ? spine_tag : lookup_key[0], spine_data, spine_rule}),
+    .d       ({maint[0] ? spine_kind : OP_LOOKUP, maint[0] ? spine_maint_set : lookup_set[0], maint[0] ? maint_tag[0] : lookup_key[0], spine_data, spine_rule}),
     .q       ({op_kind[0], op_set[0], op_tag[0], op_data[0], op_rule[0]})
   );
 
@@ -118,7 +122,7 @@ module tlb_station
     .clk     (clk),
     .scan_en (scan_en),
     .load    (issue[1]),
-    .d       ({maint[1] ? spine_kind : OP_LOOKUP, maint[1] ? spine_maint_set : lookup_set[1], maint[1] ? spine_tag : lookup_key[1], spine_data, spine_rule}),
+    .d       ({maint[1] ? spine_kind : OP_LOOKUP, maint[1] ? spine_maint_set : lookup_set[1], maint[1] ? maint_tag[1] : lookup_key[1], spine_data, spine_rule}),
     .q       ({op_kind[1], op_set[1], op_tag[1], op_data[1], op_rule[1]})
   );
 
