@@ -139,6 +139,11 @@ set at the end of cycle n and writes the SRAM at the end of cycle n + 2, so
 the top presents no operation to that bank in cycle n + 2, and no
 ``cfg_valid`` in cycle n + 1 or n + 2.
 
+An address sweep (rule 0) goes to every set of every bank. At the address's
+own bank and set its key has the splintered bit (62) clear, and it clears the
+exact page and the splintered entries of the region. Everywhere else the top
+sets that bit, and the sweep clears only splintered entries of the region.
+
 Formats
 -------
 

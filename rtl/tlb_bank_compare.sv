@@ -60,6 +60,8 @@ module tlb_bank_compare
     assign duplicate[side] = way_live[side] & tag_same & pcid_same & same[TAG_GLOBAL] & same[TAG_SPLINTERED];
 
     // SWEEP
+    // An address sweep with the splintered bit set in its key is not at the address's own set, so only
+    // splintered entries of the region go there.
     assign entry_type = stored_tag[TAG_GLOBAL-1:TAG_TYPE_LSB];
     assign linear_entry = entry_type[0] ^ entry_type[1];
     assign physical_entry = entry_type[1];
@@ -67,7 +69,7 @@ module tlb_bank_compare
     assign rule_type = (sweep_linear & linear_entry) | (sweep_physical & physical_entry);
     assign rule_hit = rule_type
                     & (~sweep_vpid | vpid_same)
-                    & (~sweep_address | (page_high_same & (page_low_same | stored_tag[TAG_SPLINTERED])))
+                    & (~sweep_address | (page_high_same & ((page_low_same & ~key[TAG_SPLINTERED]) | stored_tag[TAG_SPLINTERED])))
                     & ~(sweep_local & stored_tag[TAG_GLOBAL])
                     & (~sweep_guests | vpid_nonzero)
                     & (~sweep_slot | slot_same);
