@@ -22,3 +22,6 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 203,flat,place,4.7,0.0,9.4,,,30033.5,
 204,flat,route+place,4.7,0.0,9.4,,,31598.1,
 109,fleabane_tlb,place,-7.9,-7.9,27.6,0,,6947.3,14.7
+011,tlb_bank,cts,35.7,0.0,8.4,,,2968.1,63.0
+012,tlb_bank,route,27.2,0.0,9.5,0,0,3073.5,63.0
+013,tlb_bank,route,27.2,0.0,9.5,0,0,3073.5,63.0
