@@ -278,7 +278,8 @@ module fleabane_tlb
     .empty      (ingress_empty[1])
   );
 
-  tlb_ingress u_ingress_if (
+  // The fetch entries may stand far west of DS, so their ready takes the pops from a register.
+  tlb_ingress #(.REGISTERED_POP(1'b1)) u_ingress_if (
     .clk        (clk),
     .rst_n      (rst_n),
     .reset_n    (reset_n),
