@@ -1,5 +1,8 @@
 # FLOW GATE
 # The gate reads the reports of the latest stage that each level's flow has saved, and builds nothing.
+# A miss that may land stands in signoff/pending under the key LEVEL_flow_CHECK, where CHECK is one of
+# setup, hold, unconstrained_endpoints, unmatched_constraints, illegal_macros, unconnected_supplies,
+# open_supply_nets, unrouted_nets and drc. Unrouted nets and DRC are judged on routed stages only.
 FLOW_GATE := tclsh scripts/flow_gate.tcl
 FLOW_GATE_BUILD := build/flow_gate
 FLOW_GATE_LEVELS := tlb_bank fleabane_tlb
@@ -30,7 +33,7 @@ define flow_gate_case
 endef
 
 flow-gate-selftest:
-	$(call flow_gate_case,routed,pass,^flow gate tlb_bank at final: 8 passed. 0 open. 0 failed$$)
+	$(call flow_gate_case,routed,pass,^flow gate tlb_bank at final: 9 passed. 0 open. 0 failed$$)
 	$(call flow_gate_case,listed_slack,pass,^OPEN  tlb_bank setup: worst -12.5 ps)
 	$(call flow_gate_case,negative_slack,fail,^FAIL  tlb_bank setup: worst -12.5 ps)
 	$(call flow_gate_case,drc_violation,fail,^FAIL  tlb_bank router DRC: 1 in final_drc.rpt)

@@ -94,6 +94,7 @@ set checks {
     unmatched_constraints   {unmatched constraints}    highest positive
     illegal_macros          {illegal macros}           highest positive
     unconnected_supplies    {unconnected supply pins}  highest positive
+    open_supply_nets        {open supply nets}         highest positive
     unrouted_nets           {unrouted nets}            highest positive
 }
 set check_names [lmap {check label sense limit} $checks {set check}]

@@ -96,11 +96,21 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A supply net fails the grid check when any of its shapes or pins is cut off from the rest.
+set open_supply_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    if {[catch {check_power_grid -net [$net getName]} connected] || !$connected} {
+        incr open_supply_nets
+    }
+}
+
 set channel [open $report a]
 puts $channel "unconstrained endpoints $unconstrained_count"
 puts $channel "unmatched constraints $unmatched_count"
 puts $channel "illegal macros $illegal_macros"
 puts $channel "unconnected supply pins $unconnected_supplies"
+puts $channel "open supply nets $open_supply_nets"
 
 # Every signal net is open before routing, so unrouted nets are counted only on routed stages.
 if {[info exists ::env(REPORT_EXTRACT)]} {
