@@ -62,7 +62,7 @@ if {$stage eq ""} {
     }
 }
 if {$stage ni $stages} {
-    verdict FAIL "$level stage" "no saved stage in $dir"
+    verdict FAIL "$level stage" [expr {$stage eq "" ? "no saved stage in $dir" : "unknown stage $stage"}]
     puts "flow gate $level: [dict get $counts FAIL] failed"
     exit 1
 }
