@@ -36,9 +36,12 @@ until the first synthesis).
      - job
    * - ``tlb_ingress``
      - top, one per port
-     - 2-entry skid buffer with registered ready. Load enables come from
-       registered state only. The fetch ingress is placed at the west end of
-       the spine beside its pins, the load-store ingresses at the centre.
+     - Skid buffer with a registered ready, two entries at each load-store
+       port and three at the fetch port. The ready and the load enables come
+       from registered state only. The load-store ingresses stand at the
+       centre. The fetch ingress is split, with its entries and write select
+       toward its pins on the west edge and its read select and head select
+       beside the arbitration at the centre (see `Ingress buffers`_).
    * - ``tlb_dispatch``
      - top
      - Bank decode, round-robin arbitration between ports for each bank, the
@@ -192,6 +195,25 @@ request order and do not collide at EG. The partition has no stall, because
 the top schedules all bank slots. When two or three ports want one bank in one
 cycle, one is granted by round-robin and the others wait in their ingress.
 Three lookups to distinct banks are all granted.
+
+Ingress buffers
+~~~~~~~~~~~~~~~
+
+Each ingress is a ring of entries with a one-hot write select, a one-hot read
+select and a phase bit per entry on each side. A push toggles the write phase
+of its entry and a pop the read phase, so an entry holds a lookup while its
+two phases differ. An entry loads whenever the ready is high and the write
+select points at it, and the ready's next state counts a push in every cycle
+in which the ready is high. ``P_req_valid`` therefore reaches only the write
+select and the write phases.
+
+At the fetch port the push side stands toward the west pins and the pop side
+beside the arbitration at the centre. A pop changes only the read select and
+read phases, and the ready reads those flops, so it sees each pop one cycle
+late and no path runs from the arbitration back to the pins in one cycle.
+With two entries the port would then take two lookups in three cycles, so the
+fetch ingress has three. The head is still read from the entry that took the
+lookup, so the latency stays at 8.
 
 The spine carries the three port streams, one maintenance stream (fills and
 sweeps), the grants and the context. Each station picks the operation of each
@@ -397,10 +419,10 @@ entry from its first beat. For a sweeping command we count edges as follows.
    edge, so the acknowledge is high in cycle F + 67 with the clear already
    done.
 
-In the worst case each of the three ingresses holds two lookups, all six for
-one bank, and a fill issued at edge 2 to that bank takes slot 2 and blocks
-slot 4 for its write. The lookups then pass DS at edges 3 and 5 to 9, so D = 9
-and F = 10.
+In the worst case the load-store ingresses hold two lookups each and the
+fetch ingress three, all seven for one bank, and a fill issued at edge 2 to
+that bank takes slot 2 and blocks slot 4 for its write. The lookups then pass
+DS at edges 3 and 5 to 10, so D = 10 and F = 11.
 
 .. list-table::
    :header-rows: 1
@@ -414,19 +436,19 @@ and F = 10.
    * - INVVPID (any scope), INVEPT (either scope)
      - 3
      - 70
-     - 10
-     - 77
+     - 11
+     - 78
    * - VM entry recycling a root slot
      - 4
      - 71
-     - 10
-     - 77
+     - 11
+     - 78
 
 With one lookup and one fill in flight the first sweep waits for the fill
 until edge 5, and the acknowledge comes in cycle 72. If the fill's write moves
 one slot later, that wait grows to four edges and the case takes 73 cycles,
-while the worst case stays at 77 because the blocked slot moves from 4 to 5.
-The worst case leaves three cycles to the bound.
+while the worst case stays at 78 because the blocked slot moves from 4 to 5.
+The worst case leaves two cycles to the bound.
 
 Commands without sweeps (VM entry without recycling, VM exit, PCID switch,
 configuration and INVEPT of an EPTP that holds no slot) wait for the same
@@ -602,12 +624,13 @@ Top ports
 ~~~~~~~~~
 
 The port delays of the top, counted from the mean clock arrival, are listed in
-Fleabane-TLB integration notes, section Port timing. The fetch ingress stands
-at the west end because of its input budget. Placed at the centre, a fetch
-input would take 495 ps outside, about 240 ps of wire to the centre and 105 ps
-to the skid load enable, and with setup, uncertainty and derate about 913 ps
-against 900. At the west end the wire moves to the IN-to-DS path, which is
-register to register.
+Fleabane-TLB integration notes, section Port timing. The push side of the
+fetch ingress stands toward the west pins because of its input budget. Placed
+at the centre, a fetch input would take 495 ps outside, about 240 ps of wire
+to the centre and 105 ps to the skid load enable, and with setup, uncertainty
+and derate about 913 ps against 900. Toward the west end the wire moves to the
+IN-to-DS path, which is register to register, as is the return of the pops to
+the ready (see `Ingress buffers`_).
 
 Partition ports
 ~~~~~~~~~~~~~~~
