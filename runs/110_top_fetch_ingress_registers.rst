@@ -68,7 +68,9 @@ buffers, which is within the 35% limit. We did not find its cause. The top
 passes every item of the floorplan check on this layout (36 items).
 
 All figures are at placement with ideal clocks and estimated wires, and the
-global routes were run outside the flow. Clock trees, routing, hold repair,
-the early sign-off and flat timing were not run on this layout. The four-state
-reset check passes on the new RTL, but the self-test that breaks one ready
-reset applies a patch written for the old ingress, which no longer applies.
+global routes were run outside the flow. The placed netlist, with its scan
+outputs removed and scan_en held at 0, was proved equivalent to the RTL.
+Clock trees, routing, hold repair, the early sign-off, the scan shift
+simulation and flat timing were not run on this layout. The four-state reset
+check passes on the new RTL, but its self-test, which removes the reset of
+one ready, applies a patch written for the old ingress and no longer applies.
