@@ -12,7 +12,9 @@ unset_case_analysis [get_ports scan_en]
 # bound keeps the builder from spending skew on timing.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+unset_dont_use $clock_buffers
 clock_tree_synthesis -max_skew $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers
+set_dont_use $slvt_cells
 
 # BUDGETS AFTER THE TREE
 # The port delays now count from the registers' mean arrival.

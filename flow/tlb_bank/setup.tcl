@@ -51,11 +51,12 @@ set hold_margin 5
 
 # CLOCK TREE
 # Tree wires are estimated on M5, where the router puts the trunks, instead of the platform's
-# clock value, which is closer to M2.
+# clock value, which is closer to M2. The tree is built from SLVT buffers, because the partition's
+# latency adds to the top's insertion, which the specification limits to 640 ps at SS.
 set clock_wire_layer M5
 set clock_max_skew 40
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 
 # ROUTING
 set clock_route_layers M4-M6
