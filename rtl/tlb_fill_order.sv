@@ -136,10 +136,12 @@ module tlb_fill_order
   // FILL BUFFER
   assign buffer_take = fill_valid & fill_ready;
 
+  // The buffer loads in every cycle in which the port is ready, so that no input reaches its clock
+  // gate. The ready is low while the buffer holds a fill.
   tlb_top_gated_reg #(.WIDTH(136)) u_buffer (
     .clk     (clk),
     .scan_en (scan_en),
-    .load    (buffer_take),
+    .load    (fill_ready),
     .d       ({fill_walk, fill_status, fill_size, fill_data}),
     .q       ({buffer_walk, buffer_status, buffer_size, buffer_data})
   );
