@@ -56,7 +56,10 @@
       "+test=random +seed=2",
       "+test=resets",
       "+test=fills",
-      "+test=contexts"
+      "+test=contexts",
+      "+test=replacement",
+      "+test=roots",
+      "+test=large"
     ]
   },
   "spec": "doc/specification.rst",

@@ -712,13 +712,16 @@ module tlb_tb;
     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "workload": test_workload();
-      "latency":  test_latency();
-      "commands": test_commands();
-      "random":   test_random();
-      "resets":   test_resets();
-      "fills":    test_fills();
-      "contexts": test_contexts();
+      "workload":    test_workload();
+      "latency":     test_latency();
+      "commands":    test_commands();
+      "random":      test_random();
+      "resets":      test_resets();
+      "fills":       test_fills();
+      "contexts":    test_contexts();
+      "replacement": test_replacement();
+      "roots":       test_roots();
+      "large":       test_large();
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet(2000);

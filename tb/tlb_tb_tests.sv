@@ -515,6 +515,7 @@
     fills_stale_walk();
     fills_invalidation_behind_fill();
     fills_around_recycling();
+    fills_completion_ports();
   endtask
 
   // CONTEXTS, WAY ENABLES, MULTIPLE MATCHES
@@ -688,4 +689,303 @@
     contexts_two_matches();
     contexts_large_wins();
     contexts_command_protocol();
+  endtask
+
+  // REPLACEMENT, WAY ENABLES AND RESET OVER EVERY SET
+  // Bit 13 of the VPID is set, so the stored VPID bits are compared at both values in some test.
+  localparam logic [15:0] WIDE_VPID = 16'hA5C3;
+  localparam logic [11:0] WIDE_PCID = 12'h5A6;
+
+  function automatic logic [51:0] set_page(int set_index, int number);
+    return address(set_index / SETS, set_index % SETS, 27'h05_0000 + 27'(number));
+  endfunction
+
+  // Set indices ordered so that neighbours fall in different banks.
+  function automatic void interleaved_sets(output int order[$]);
+    order.delete();
+    for (int set = 0; set < SETS; set++)
+      for (int bank = 0; bank < BANKS; bank++) order.push_back(bank * SETS + set);
+  endfunction
+
+  // Lookups and walks that could still claim a walk ID.
+  function automatic int walks_claimed();
+    int claimed = sb.walks_in_use();
+    foreach (drivers[p]) claimed += drivers[p].waiting() + (drivers[p].valid ? 1 : 0) + sb.outstanding[p].size();
+    return claimed;
+  endfunction
+
+  // Sends lookups of pages that are not held, never more than the free walk IDs can take,
+  // so that every one starts a walk and none is answered with status 2.
+  task automatic stream_misses(logic [51:0] pages_in[$], logic req_type = REQ_LINEAR);
+    int next = 0;
+    int port = 0;
+    while (next < pages_in.size()) begin
+      for (int k = 0; k < 3 && next < pages_in.size(); k++) begin
+        if (walks_claimed() < WALKS - 1 && drivers[port].waiting() == 0) begin
+          lookup(port, pages_in[next], req_type, EXPECT_MISS);
+          next++;
+        end
+        port = (port + 1) % 3;
+      end
+      tick();
+    end
+    wait_lookups(2000);
+    wait_settled();
+  endtask
+
+  // The 4 KB pages that the model holds in a bank set.
+  function automatic void held_pages(int set_index, output logic [51:0] held[$]);
+    tlb_set_state s = sb.model.banks[set_index];
+    held.delete();
+    foreach (s.entries[k]) held.push_back(address(set_index / SETS, set_index % SETS, s.entries[k].tag[26:0]));
+  endfunction
+
+  // Looks up every page that the model holds, three ports at a time, and expects each to hit.
+  task automatic check_held();
+    int order[$];
+    int port = 0;
+    longint loose = sb.model.loose_checks;
+    interleaved_sets(order);
+    foreach (order[i]) begin
+      logic [51:0] held[$];
+      held_pages(order[i], held);
+      foreach (held[k]) begin
+        lookup(port, held[k] | 52'(random.below(4096)), REQ_LINEAR, EXPECT_HIT);
+        port = (port + 1) % 3;
+      end
+    end
+    wait_lookups(20000);
+    wait_settled();
+    expect_true(sb.model.loose_checks == loose, "the model lost the exact contents of a set during a check");
+  endtask
+
+  task automatic replacement_fill_all();
+    int order[$];
+    logic [51:0] fresh[$];
+    interleaved_sets(order);
+    for (int way = 0; way < WAYS; way++)
+      foreach (order[i]) fresh.push_back(set_page(order[i], way));
+    stream_misses(fresh);
+    foreach (order[i])
+      expect_true(sb.model.entries_in(0, order[i]) == WAYS, $sformatf("set %0d was not filled", order[i]));
+    check_held();
+  endtask
+
+  // Sixteen more pages per set, so that every pseudo-LRU node turns both ways.
+  task automatic replacement_victims();
+    int order[$];
+    interleaved_sets(order);
+    for (int round = 0; round < WAYS; round++) begin
+      logic [51:0] fresh[$];
+      foreach (order[i]) fresh.push_back(set_page(order[i], WAYS + round));
+      stream_misses(fresh);
+      if (round % 8 == 7) check_held();
+    end
+  endtask
+
+  // Disabling ways clears them in every set, and they stay empty when enabled again.
+  task automatic replacement_way_disable();
+    int order[$];
+    logic [51:0] held_before[$];
+    int port = 0;
+    interleaved_sets(order);
+    foreach (order[i]) begin
+      logic [51:0] held[$];
+      held_pages(order[i], held);
+      foreach (held[k]) held_before.push_back(held[k]);
+    end
+    command(command_config(16'h0001));
+    command(command_config(16'hFFFF));
+    walker.hold = 1;
+    foreach (held_before[k]) begin
+      lookup(port, held_before[k], REQ_LINEAR);
+      port = (port + 1) % 3;
+    end
+    wait_lookups(20000);
+    walker.release_all();
+    walker.hold = 0;
+    wait_settled();
+  endtask
+
+  // Reset leaves every entry invalid: the pages held before it all miss afterwards.
+  task automatic replacement_reset();
+    int order[$];
+    logic [51:0] held_before[$];
+    int port = 0;
+    interleaved_sets(order);
+    foreach (order[i]) begin
+      logic [51:0] held[$];
+      held_pages(order[i], held);
+      foreach (held[k]) held_before.push_back(held[k]);
+    end
+    apply_reset(16);
+    vm_entry(WIDE_VPID, WIDE_PCID, 1'b0, 40'd0);
+    walker.hold = 1;
+    foreach (held_before[k]) begin
+      lookup(port, held_before[k], REQ_LINEAR, EXPECT_MISS);
+      port = (port + 1) % 3;
+    end
+    wait_lookups(20000);
+    walker.release_all();
+    walker.hold = 0;
+    wait_settled();
+  endtask
+
+  // Two matching entries in one set, a non-global one under one PCID at way 0 and a global one under
+  // another PCID at way w, for every w from 1 to 15 in every bank.
+  task automatic replacement_double_matches();
+    tlb_context_t first_pcid = context_for(WIDE_VPID, WIDE_PCID, 1'b0, 40'd0);
+    tlb_context_t second_pcid = context_for(WIDE_VPID, WIDE_PCID + 12'd1, 1'b0, 40'd0);
+    logic [51:0] doubled[$];
+    logic [51:0] fillers[$];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int way = 1; way < WAYS; way++) begin
+        logic [51:0] page = address(bank, 16 + way, 27'h06_0000 + 27'(bank * WAYS + way));
+        pages.set_override(REQ_LINEAR, first_pcid, page, translation(SIZE_4K, 40'h0_0610_0000 + 40'(bank * WAYS + way)));
+        pages.set_override(REQ_LINEAR, second_pcid, page, translation(SIZE_4K, 40'h0_0620_0000 + 40'(bank * WAYS + way), 1));
+        doubled.push_back(page);
+        for (int k = 1; k < way; k++) fillers.push_back(address(bank, 16 + way, 27'h06_1000 + 27'(k)));
+      end
+    end
+    stream_misses(doubled);
+    stream_misses(fillers);
+    command(command_pcid(CMD_PCID_SWITCH, WIDE_PCID + 12'd1));
+    stream_misses(doubled);
+    command(command_pcid(CMD_PCID_SWITCH, WIDE_PCID));
+    stream_misses(doubled);
+    foreach (doubled[k]) lookup(k % 3, doubled[k], REQ_LINEAR, EXPECT_HIT);
+    wait_lookups(2000);
+    wait_settled();
+  endtask
+
+  task automatic test_replacement();
+    walker.min_delay = 1;
+    walker.max_delay = 3;
+    plain_pages_only();
+    max_cycles = 150000;
+    wait_cycles(20);
+    vm_entry(WIDE_VPID, WIDE_PCID, 1'b0, 40'd0);
+    replacement_fill_all();
+    replacement_victims();
+    replacement_way_disable();
+    replacement_reset();
+    replacement_double_matches();
+  endtask
+
+  // ROOT SLOTS
+  int root_visits = 0;
+
+  // Enters the guest of one EPT root, looks up the pages it filled before and starts one new walk,
+  // whose request shows the slot that the root holds now.
+  task automatic root_visit(int root);
+    logic [51:0] linear_page = address(root % BANKS, (root * 5) % SETS, 27'h07_0000 + 27'(root));
+    logic [51:0] physical_page = address((root + 3) % BANKS, (root * 7) % SETS, 27'h07_0400 + 27'(root)) | {4'h3, 48'h0};
+    logic [51:0] fresh_page = address(root_visits % BANKS, 60, 27'h07_1000 + 27'(root_visits));
+    root_visits++;
+    vm_entry(16'h2468, 12'd3, 1'b1, eptp_of(root));
+    lookup(root % 3, linear_page, REQ_LINEAR);
+    lookup((root + 1) % 3, physical_page, REQ_GUEST_PHYSICAL);
+    lookup((root + 2) % 3, fresh_page, REQ_LINEAR, EXPECT_MISS);
+    wait_settled();
+  endtask
+
+  task automatic test_roots();
+    walker.min_delay = 1;
+    walker.max_delay = 3;
+    plain_pages_only();
+    wait_cycles(20);
+
+    // every slot taken in turn, then every slot but 15 used again, so that 15 is the least recently used
+    for (int root = 0; root < ROOT_SLOTS; root++) root_visit(root);
+    for (int k = 0; k < ROOT_SLOTS - 1; k++) root_visit((k * 7) % (ROOT_SLOTS - 1));
+
+    // recycling, with roots that come back after their slot was taken
+    root_visit(ROOT_SLOTS);
+    for (int k = 0; k < 40; k++) root_visit(random.below(24));
+  endtask
+
+  // LARGE-PAGE REPLACEMENT
+  function automatic logic [51:0] large_region(int k);
+    if (k % 4 == 3) return {4'b0, 18'h2_0000 + 18'(k), 30'h0};
+    return {4'b0, 18'h1_0000 + 18'(k), 9'(k * 37), 21'h0};
+  endfunction
+
+  function automatic logic [39:0] large_frame(int k);
+    if (k % 4 == 3) return {22'h0_4000 + 22'(k), 18'h0};
+    return {31'h0_0080_0000 + 31'(k), 9'h0};
+  endfunction
+
+  function automatic bit large_held(int k);
+    tlb_context_t c = sb.model.current_context();
+    tlb_set_state s = sb.model.large_array;
+    foreach (s.entries[e]) if (sb.model.entry_matches(s.entries[e], 1, large_region(k), REQ_LINEAR, c)) return 1;
+    return 0;
+  endfunction
+
+  // Looks up every region that the model holds, in a random order and anywhere inside it.
+  task automatic check_large_held();
+    int order[$];
+    longint loose = sb.model.loose_checks;
+    for (int k = 0; k < 24; k++) if (large_held(k)) order.push_back(k);
+    for (int i = order.size() - 1; i > 0; i--) begin
+      int j = random.below(i + 1);
+      int swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    foreach (order[i]) begin
+      logic [51:0] target = large_region(order[i]);
+      if (order[i] % 4 == 3) target[29:12] = 18'(random.below(1 << 18));
+      else target[20:12] = 9'(random.below(512));
+      lookup(i % 3, target, REQ_LINEAR, EXPECT_HIT);
+    end
+    wait_settled();
+    expect_true(sb.model.loose_checks == loose, "the model lost the exact contents of the large-page array");
+  endtask
+
+  task automatic test_large();
+    tlb_context_t c = context_for(16'h0F0F, 12'h0A0, 1'b0, 40'd0);
+    logic [51:0] first[$];
+    int next = WAYS;
+    walker.min_delay = 1;
+    walker.max_delay = 3;
+    plain_pages_only();
+    wait_cycles(20);
+    vm_entry(16'h0F0F, 12'h0A0, 1'b0, 40'd0);
+    for (int k = 0; k < 24; k++)
+      pages.set_override(REQ_LINEAR, c, large_region(k), translation(k % 4 == 3 ? SIZE_1G : SIZE_2M, large_frame(k)));
+
+    // sixteen entries, then one region at a time, each taking the victim that the pseudo-LRU tree names
+    for (int k = 0; k < LARGE_ENTRIES; k++) first.push_back(large_region(k));
+    stream_misses(first);
+    check_large_held();
+    for (int step = 0; step < 40; step++) begin
+      while (large_held(next % 24)) next++;
+      settle_one(step % 3, large_region(next % 24), EXPECT_MISS);
+      next++;
+      check_large_held();
+    end
+  endtask
+
+  // COMPLETIONS GO ONLY TO THE PORTS NAMED
+  // Two ports look a page up under one PCID, then the third starts a walk of the same page under
+  // another, with 0 to 15 other walks out. The two whose last lookup was that page get no completion.
+  task automatic fills_completion_ports();
+    for (int others = 0; others < WALKS; others++) begin
+      for (int missing = 0; missing < 3; missing++) begin
+        int round = others * 3 + missing;
+        logic [51:0] page = address(others % BANKS, (round * 5) % SETS, 27'h09_0000 + 27'(round));
+        command(command_pcid(CMD_PCID_SWITCH, 12'h100 + 12'(round)));
+        for (int p = 0; p < 3; p++) if (p != missing) lookup(p, page, REQ_LINEAR, EXPECT_MISS);
+        wait_settled();
+        command(command_pcid(CMD_PCID_SWITCH, 12'h200 + 12'(round)));
+        walker.hold = 1;
+        for (int k = 0; k < others; k++) lookup(missing, address(k % BANKS, 50 + k, 27'h09_8000), REQ_LINEAR, EXPECT_MISS);
+        lookup(missing, page, REQ_LINEAR, EXPECT_MISS);
+        wait_lookups();
+        walker.release_all();
+        walker.hold = 0;
+        wait_settled();
+      end
+    end
   endtask
