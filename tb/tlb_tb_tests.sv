@@ -496,6 +496,28 @@
     settle_one(0, page, REQ_LINEAR, EXPECT_HIT);
   endtask
 
+  // Two ports look a page up under one PCID, then the third starts a walk of the same page under
+  // another, with 0 to 15 other walks out. The two whose last lookup was that page get no completion.
+  task automatic fills_completion_ports();
+    for (int others = 0; others < WALKS; others++) begin
+      for (int missing = 0; missing < 3; missing++) begin
+        int round = others * 3 + missing;
+        logic [51:0] page = address(others % BANKS, (round * 5) % SETS, 27'h09_0000 + 27'(round));
+        command(command_pcid(CMD_PCID_SWITCH, 12'h100 + 12'(round)));
+        for (int p = 0; p < 3; p++) if (p != missing) lookup(p, page, REQ_LINEAR, EXPECT_MISS);
+        wait_settled();
+        command(command_pcid(CMD_PCID_SWITCH, 12'h200 + 12'(round)));
+        walker.hold = 1;
+        for (int k = 0; k < others; k++) lookup(missing, address(k % BANKS, 50 + k, 27'h09_8000), REQ_LINEAR, EXPECT_MISS);
+        lookup(missing, page, REQ_LINEAR, EXPECT_MISS);
+        wait_lookups();
+        walker.release_all();
+        walker.hold = 0;
+        wait_settled();
+      end
+    end
+  endtask
+
   task automatic test_fills();
     tlb_context_t host = context_for(16'd0, 12'd0, 1'b0, 40'd0);
     walker.min_delay = 4;
@@ -862,7 +884,7 @@
     walker.min_delay = 1;
     walker.max_delay = 3;
     plain_pages_only();
-    max_cycles = 150000;
+    max_cycles = 100000;
     wait_cycles(20);
     vm_entry(WIDE_VPID, WIDE_PCID, 1'b0, 40'd0);
     replacement_fill_all();
@@ -964,28 +986,5 @@
       settle_one(step % 3, large_region(next % 24), EXPECT_MISS);
       next++;
       check_large_held();
-    end
-  endtask
-
-  // COMPLETIONS GO ONLY TO THE PORTS NAMED
-  // Two ports look a page up under one PCID, then the third starts a walk of the same page under
-  // another, with 0 to 15 other walks out. The two whose last lookup was that page get no completion.
-  task automatic fills_completion_ports();
-    for (int others = 0; others < WALKS; others++) begin
-      for (int missing = 0; missing < 3; missing++) begin
-        int round = others * 3 + missing;
-        logic [51:0] page = address(others % BANKS, (round * 5) % SETS, 27'h09_0000 + 27'(round));
-        command(command_pcid(CMD_PCID_SWITCH, 12'h100 + 12'(round)));
-        for (int p = 0; p < 3; p++) if (p != missing) lookup(p, page, REQ_LINEAR, EXPECT_MISS);
-        wait_settled();
-        command(command_pcid(CMD_PCID_SWITCH, 12'h200 + 12'(round)));
-        walker.hold = 1;
-        for (int k = 0; k < others; k++) lookup(missing, address(k % BANKS, 50 + k, 27'h09_8000), REQ_LINEAR, EXPECT_MISS);
-        lookup(missing, page, REQ_LINEAR, EXPECT_MISS);
-        wait_lookups();
-        walker.release_all();
-        walker.hold = 0;
-        wait_settled();
-      end
     end
   endtask
