@@ -8,3 +8,11 @@ proc repair_failing_setup {margin} {
         repair_timing -setup -few_cells
     }
 }
+
+# PRICE OF SPEED
+# laypnr's repair weighs each step's gain in period against its cost in cell area, and stops where
+# the step costs more area than the period is worth (RSZ-9933). The top's cells are a small share of
+# its die, so its repairs are allowed more area for each percent of period.
+proc set_repair_area_price {area_per_period} {
+    set_opt_config -area_per_period $area_per_period
+}
