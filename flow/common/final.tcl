@@ -1,8 +1,8 @@
-source [file dirname [info script]]/setup.tcl
+source $::env(BLOCK_FLOW)/setup.tcl
 
 read_db $build/5_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/tlb_bank_func.sdc
+read_sdc $::env(FINAL_SDC)
 
 # CHECKS
 check_placement

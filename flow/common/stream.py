@@ -33,6 +33,14 @@ for cell in layout.each_cell():
 for library in environment["STREAM_GDS"].split():
     layout.read(library)
 
+# HARDENED BLOCKS
+# A block's own GDS replaces its empty cell, and its copies of the kit's cells and vias replace the
+# same cells, which they equal.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for block in environment.get("STREAM_BLOCK_GDS", "").split():
+    layout.read(block, block_options)
+
 black_boxes = re.compile(environment.get("STREAM_BLACK_BOXES", "^$"))
 missing = sorted(cell.name for cell in layout.each_cell()
                  if cell.name in macros and cell.is_empty() and not black_boxes.match(cell.name))

@@ -91,8 +91,8 @@ $(BANK_BUILD)/5_route.odb: $(BANK_BUILD)/4_cts.odb $(BANK_SETUP) $(BANK_FLOW)/ro
 # FINAL DATABASE, NETLIST AND PARASITICS
 BANK_FINAL := $(addprefix $(BANK_BUILD)/final.,odb def v spef sdc)
 
-$(BANK_BUILD)/final.odb: $(BANK_BUILD)/5_route.odb $(BANK_SETUP) $(BANK_FLOW)/final.tcl $(BANK_SDC)
-	$(call bank_run,$(PNR) $(BANK_FLOW)/final.tcl,final)
+$(BANK_BUILD)/final.odb: $(BANK_BUILD)/5_route.odb $(BANK_SETUP) flow/common/final.tcl $(BANK_SDC)
+	$(call bank_run,FINAL_SDC=$(BANK_SDC) $(PNR) flow/common/final.tcl,final)
 
 $(filter-out %.odb,$(BANK_FINAL)): $(BANK_BUILD)/final.odb ;
 
