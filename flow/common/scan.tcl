@@ -229,3 +229,67 @@ proc scan_is_buffer {master} {
     }
     expr {$inputs == 1 && $outputs == 1}
 }
+
+# CHAINS AFTER THE CLOCK TREE
+# Once the tree is built, each chain is stitched again in its own flops, grouped by the net that
+# clocks them and with the groups in falling order of clock arrival. A link inside a group sees no
+# skew, and a link between groups goes to an earlier clock, so that shifting needs few hold cells.
+proc restitch_scan_chains_by_clock {inputs outputs scene} {
+    set block [ord::get_db_block]
+    foreach input $inputs output $outputs {
+        set flops [scan_chain_flops $block $input]
+        set groups {}
+        foreach inst $flops {
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set ranked {}
+        dict for {net members} $groups {
+            set pin [get_full_name [get_pins [[lindex $members 0] getName]/CLK]]
+            with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+            if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                error "restitch_scan_chains_by_clock: no clock arrival at $pin"
+            }
+            set members [lsort -command scan_compare_places $members]
+            lappend ranked [list [expr {($early + $late) / 2}] $members]
+        }
+        set order {}
+        foreach entry [lsort -real -decreasing -index 0 $ranked] {
+            lappend order {*}[lindex $entry 1]
+        }
+
+        set previous [[$block findBTerm $input] getNet]
+        foreach inst $order {
+            set scan_in [$inst findITerm SI]
+            $scan_in disconnect
+            $scan_in connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+        set port [$block findBTerm $output]
+        $port disconnect
+        $port connect $previous
+        puts "restitch_scan_chains_by_clock: $input to $output, [llength $order] flops in [llength $ranked] clock groups"
+    }
+}
+
+# Gives the flops of one chain in their present order.
+proc scan_chain_flops {block input} {
+    set flops {}
+    set net [[$block findBTerm $input] getNet]
+    while 1 {
+        lassign [scan_next_sinks $net] scan_inputs
+        if {[llength $scan_inputs] != 1} break
+        set flop [[lindex $scan_inputs 0] getInst]
+        lappend flops $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+    return $flops
+}
+
+proc scan_compare_places {first second} {
+    lassign [[$first getBBox] xMin] first_x
+    lassign [[$second getBBox] xMin] second_x
+    if {$first_x != $second_x} {
+        return [expr {$first_x < $second_x ? -1 : 1}]
+    }
+    expr {[[$first getBBox] yMin] - [[$second getBBox] yMin]}
+}

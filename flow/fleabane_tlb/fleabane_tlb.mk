@@ -89,3 +89,67 @@ check-floorplan-selftest:
 	$(call floorplan_case,top_channel.def,$(FLOORPLAN_CASES)/settings_layer.tcl,layers,routing layers in settings)
 
 .PHONY: top-synth top-floorplan top-place top-picture check-floorplan check-floorplan-selftest
+
+# CLOCK TREE
+# The tree, routing and final stages repair and time SS and FF in one session.
+TOP_CORNERS := CORNERS="ss ff"
+TOP_ALL_VIEWS := $(TOP_VIEWS) $(TOP_BANK_VIEWS)/tlb_bank_ff.lib
+
+top-cts: $(TOP_BUILD)/4_cts.odb
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_ALL_VIEWS) $(TOP_SETUP) $(TOP_FLOW)/clock.tcl \
+		flow/common/latency.tcl tools/pnr_hooks.tcl $(TOP_SDC)
+	$(call top_run,$(TOP_CORNERS) $(PNR) $(TOP_FLOW)/clock.tcl,4_cts)
+
+# ROUTING
+top-route: $(TOP_BUILD)/5_route.odb
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SETUP) $(TOP_FLOW)/route.tcl flow/common/latency.tcl $(TOP_SDC)
+	$(call top_run,$(TOP_CORNERS) $(PNR) $(TOP_FLOW)/route.tcl,5_route)
+
+# FINAL DATABASE, NETLIST AND PARASITICS
+TOP_FINAL := $(addprefix $(TOP_BUILD)/final.,odb def v spef sdc)
+TOP_SHIFT_SDC := constraints/fleabane_tlb_shift.sdc
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_route.odb $(TOP_SETUP) flow/common/final.tcl $(TOP_SDC)
+	$(call top_run,FINAL_SDC=$(TOP_SDC) $(PNR) flow/common/final.tcl,final)
+
+$(filter-out %.odb,$(TOP_FINAL)): $(TOP_BUILD)/final.odb ;
+
+# Final timing is reported at SS and FF in both modes, each partition by its view of that corner.
+TOP_FINAL_REPORTS := $(foreach mode,func shift,$(foreach corner,ss ff,$(TOP_BUILD)/final_$(mode)_$(corner).rpt))
+
+$(TOP_BUILD)/final_func_%.rpt $(TOP_BUILD)/final_shift_%.rpt: $(TOP_BUILD)/final.odb $(TOP_SDC) $(TOP_SHIFT_SDC) \
+		$(TOP_SETUP) flow/common/report.tcl
+	$(call top_run,CORNER=$* REPORT_STAGE=final REPORT_CLOCKED=1 REPORT_EXTRACT=1 REPORT_SDC=$(TOP_SDC) \
+		REPORT_FILE=$(TOP_BUILD)/final_func_$*.rpt $(PNR) flow/common/report.tcl,final_func_$*_report)
+	$(call top_run,CORNER=$* REPORT_STAGE=final REPORT_CLOCKED=1 REPORT_EXTRACT=1 REPORT_SDC=$(TOP_SHIFT_SDC) \
+		REPORT_FILE=$(TOP_BUILD)/final_shift_$*.rpt $(PNR) flow/common/report.tcl,final_shift_$*_report)
+
+# GDS
+# The partitions' own GDS takes the place of their abstracts.
+top-gds: $(TOP_BUILD)/final.gds
+
+TOP_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(TOP_BANK_VIEWS)/tlb_bank.lef
+TOP_CELL_GDS := $(foreach vt,R L SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BANK_VIEWS)/final.gds flow/common/stream.py
+	$(call top_run,STREAM_TECH=$(TOP_KIT)/KLayout/asap7.lyt STREAM_LEFS="$(TOP_LEFS)" STREAM_GDS="$(TOP_CELL_GDS)" \
+		STREAM_BLOCK_GDS=$(TOP_BANK_VIEWS)/final.gds STREAM_DEF=$< STREAM_OUT=$@ klayout -zz -r flow/common/stream.py,gds)
+
+top-routed-picture: doc/images/fleabane_tlb_routed.png
+
+doc/images/fleabane_tlb_routed.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
+	mkdir -p doc/images
+	$(call top_run,PICTURE_DEF=$< PICTURE_BANK_LEF=$(TOP_BANK_VIEWS)/tlb_bank.lef PICTURE_FILE=$@ PICTURE_WIRES="M6 M7" \
+		$(OPENROAD) $(TOP_FLOW)/picture.tcl,routed_picture)
+
+# ALL OUTPUTS
+top-final: top-cts $(TOP_FINAL) $(TOP_FINAL_REPORTS) $(TOP_BUILD)/final.gds
+
+# SIGN-OFF
+top-signoff: top-final
+	$(SIGNOFF) run signoff/fleabane_tlb.toml -j $(SIGNOFF_JOBS) --out build/signoff/fleabane_tlb
+
+.PHONY: top-cts top-route top-gds top-routed-picture top-final top-signoff

@@ -10,6 +10,35 @@ swap_scan_flops $scan_swap scan_en
 global_connect
 report_design_area
 
+# FETCH INGRESS
+# The push side of the fetch ingress (entries, write selects and phases) is held at the west
+# end of the spine beside the fetch pins, so that the valid input reaches it within its budget. The
+# pop side stays free, and its head select lands by the arbitration at the centre.
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set core [$block getCoreArea]
+set spine_box {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tlb_bank" && [$inst getOrient] eq "R0"} {
+        set spine_top [[$inst getBBox] yMin]
+    }
+    if {[[$inst getMaster] getName] eq "tlb_bank" && [$inst getOrient] eq "MX"} {
+        set spine_bottom [[$inst getBBox] yMax]
+    }
+}
+set region [odb::dbRegion_create $block fetch_push]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] $spine_bottom [expr {[$core xMin] + int($fetch_push_width * $units)}] $spine_top
+set group [odb::dbGroup_create $region fetch_push]
+set held 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_ingress_if\.(g_entry|write_phase|write_select)} [$inst getName]]} {
+        $group addInst $inst
+        incr held
+    }
+}
+puts "fetch ingress: $held cells held at the west end"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 

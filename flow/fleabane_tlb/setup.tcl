@@ -9,14 +9,25 @@ foreach vt {R L SL} {
 }
 read_lef $bank_build/tlb_bank.lef
 
-# Placement repairs setup at the slow corner alone, and hold waits for the clock tree.
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                   SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
-    }
+# Placement repairs setup at the slow corner alone. The clock tree and routing stages time SS and FF
+# in one session (CORNERS="ss ff"), so that hold is repaired at both, and each partition is timed by
+# its view of the same corner.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-read_liberty $bank_build/tlb_bank_ss.lib
+foreach scene $corners {
+    set scene_option [expr {[llength $corners] > 1 ? [list -corner $scene] : {}}]
+    set scene_tag [dict get {ss SS ff FF tt TT} $scene]
+    foreach vt {RVT LVT SLVT} {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                       SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+            read_liberty {*}$scene_option $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $scene_tag]
+        }
+    }
+    read_liberty {*}$scene_option $bank_build/tlb_bank_$scene.lib
+}
 
 # CELLS
 # Plain flops other than DFFHQN have no scan twin, and the fractional drives are barred as in the
@@ -52,6 +63,28 @@ set pin_layers_vertical {M7}
 
 # PLACEMENT
 set place_density 0.60
+set fetch_push_width 40.0   ;# west end of the spine that holds the fetch push side
 set setup_margin 20
+set repair_area_price 20      ;# percent of area that one percent of period may cost in repair
 set scan_chains {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+set hold_margin 5
+
+# CLOCK TREE
+# The top's tree is built from SLVT buffers, since at SS an RVT stage over the spine costs twice as
+# much, and the partition latency leaves little of the insertion limit to the top.
+set clock_cell BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_delay_cell BUFx2_ASAP7_75t_SL
+set clock_max_skew 40
+set clock_repeater_spacing 55.0
+set clock_route_layers M5-M7
+
+# ROUTING
+set route_adjustment 0.15
+set route_setup_margin 10
+set rc_rules $platform/rcx_patterns.rules
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}

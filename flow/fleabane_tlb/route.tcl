@@ -1,0 +1,60 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/latency.tcl
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/fleabane_tlb_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [all_inputs -no_clocks]
+
+# CLOCK WIRES
+# The hand-built trunk and H-tree nets get double width and spacing, as the tree builder gives its
+# own upper levels.
+create_ndr -name clock_double -width *2 -spacing *2
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getName] eq "clk" || [string match clk_* [$net getName]]} {
+        assign_ndr -ndr clock_double -net [$net getName]
+    }
+}
+
+# GLOBAL ROUTE
+set_routing_layers -signal $routing_layers -clock $clock_route_layers
+set_global_routing_layer_adjustment $routing_layers $route_adjustment
+global_route -congestion_report_file $build/5_global_route_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+# Setup is repaired with the scan enable held at 0 and hold with it free, as after the tree.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $route_setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_global_route_congestion.rpt
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+foreach scene $corners {
+    puts [format "global route slack %s: setup %.1f ps, hold %.1f ps" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
+write_db $build/5_1_grt.odb
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build/5_route_antenna.rpt
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $build/5_route.odb
+write_def $build/5_route.def
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -for_timing -ext_model_file $rc_rules
+foreach scene $corners {
+    puts [format "routed slack %s: setup %.1f ps, hold %.1f ps" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    report_clock_sinks clk $scene
+}
