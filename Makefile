@@ -9,6 +9,7 @@ include tools/tools.mk
 -include flow/fleabane_tlb/fleabane_tlb.mk
 -include tools/checks.mk
 -include scripts/measure.mk
+-include scripts/flow_gate.mk
 
 LEVELS := tlb_bank fleabane_tlb
 SIGNOFF_JOBS ?= 8
@@ -20,6 +21,7 @@ help:
 	@echo "make top-place      top to placement"
 	@echo "make check-floorplan"
 	@echo "make ci             what CI runs"
+	@echo "make signoff        both levels to GDS, the sign-off command and own measurements"
 
 # DOCUMENTS
 docs:
@@ -36,7 +38,7 @@ bench:
 
 function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$$level.function || exit 1; \
 	done
 
 # EARLY SIGN-OFF ON THE PLACED DESIGNS
@@ -45,6 +47,20 @@ early: bank-place bank-abstract top-place
 	signoff run signoff/fleabane_tlb.toml -j $(SIGNOFF_JOBS) --early build/fleabane_tlb/3_place.def --out build/signoff/fleabane_tlb.early
 
 # CI
-ci: docs function early check-floorplan check-floorplan-selftest checks checks-selftest
+# The flow runs at full size through detailed routing at both levels, and the gate then holds both
+# levels' last reports to the pending list.
+ci: docs function bank-final top-final early check-floorplan check-floorplan-selftest checks checks-selftest \
+	flow-gate flow-gate-selftest
 
-.PHONY: help docs bench function early ci
+# SIGN-OFF
+# Both levels are built to GDS and judged whole, one level at a time, and the project's own scripts
+# measure what the command does not. Every level is judged before the target fails.
+signoff: bank-final top-final
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks flat-timing clock-table check-targets || status=1; \
+	exit $$status
+
+.PHONY: help docs bench function early ci signoff
