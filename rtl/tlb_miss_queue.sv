@@ -5,6 +5,7 @@ module tlb_miss_queue
   input  logic              clk,
   input  logic              rst_n,            // reset pin, taken by wk_req_valid
   input  logic              reset_n,
+  input  logic              scan_en,
 
   // MISSES AT SR
   input  logic [2:0]        miss,
@@ -42,6 +43,8 @@ module tlb_miss_queue
   output logic [39:0]       wk_req_eptp
 );
 
+  localparam int REQUEST_BITS = 4 + 52 + 1 + 16 + 12 + 1 + 4 + 40;   // walk, address, type, context
+
   logic [2:0][15:0] merge_hit;
   logic [2:0]       merged;
   logic [2:0][3:0]  merged_walk;
@@ -64,6 +67,19 @@ module tlb_miss_queue
   logic [3:0]       queue_tail;
   logic [4:0]       queue_count;
   logic             send;
+
+  logic                         buffer_full;
+  logic [REQUEST_BITS-1:0]      request;
+  logic [1:0][REQUEST_BITS-1:0] entry;
+  logic [REQUEST_BITS-1:0]      head;
+  logic [1:0]                   write_select;      // one-hot, entry that the next send loads
+  logic [1:0]                   write_phase;       // toggled by every send into the entry
+  logic [1:0]                   write_phase_next;
+  logic [1:0]                   read_select;       // one-hot, entry at the port
+  logic [1:0]                   read_select_next;
+  logic [1:0]                   read_phase;        // toggled by every pop from the entry
+  logic [1:0]                   read_phase_next;
+  logic                         pop;
 
   // PAGE COMPARE
   // Bits 51:48 of a linear address are ignored.
@@ -157,8 +173,10 @@ module tlb_miss_queue
   end
 
   // REQUEST QUEUE
-  // New walks enter in port order, which is their allocation order.
-  assign send = (queue_count != 5'd0) & (!wk_req_valid | wk_req_ready);
+  // New walks enter in port order, which is their allocation order. A walk moves on to the output
+  // buffer whenever the buffer has room, as the buffer's registered phases show it.
+  assign buffer_full = &(write_phase ^ read_phase);
+  assign send = (queue_count != 5'd0) & !buffer_full;
   assign request_walk = queue[queue_head];
 
   always_ff @(posedge clk) begin
@@ -180,31 +198,55 @@ module tlb_miss_queue
     end
   end
 
-  // REQUEST REGISTER
-  always_ff @(posedge clk) begin
-    wk_req_valid <= rst_n & reset_n & (send | (wk_req_valid & !wk_req_ready));
+  // OUTPUT BUFFER
+  // wk_req_ready moves only the read select, the read phases and wk_req_valid, so that these few
+  // flops can stand by the walker pins. The entries load on the write select and the queue's send,
+  // which depend on registered state only, and the queue sees each pop one cycle late.
+  assign request = {request_walk, walk_addr[request_walk], walk_type[request_walk], request_vpid,
+                    request_pcid, request_ept_en, request_slot, request_eptp};
+
+  for (genvar i = 0; i < 2; i++) begin : g_request
+    tlb_top_gated_reg #(.WIDTH(REQUEST_BITS)) u_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (send & write_select[i]),
+      .d       (request),
+      .q       (entry[i])
+    );
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      wk_req_walk <= 4'd0;
-      wk_req_addr <= 52'd0;
-      wk_req_type <= 1'b0;
-      wk_req_vpid <= 16'd0;
-      wk_req_pcid <= 12'd0;
-      wk_req_ept_en <= 1'b0;
-      wk_req_slot <= 4'd0;
-      wk_req_eptp <= 40'd0;
+      write_select <= 2'b01;
+      write_phase <= 2'b00;
     end else if (send) begin
-      wk_req_walk <= request_walk;
-      wk_req_addr <= walk_addr[request_walk];
-      wk_req_type <= walk_type[request_walk];
-      wk_req_vpid <= request_vpid;
-      wk_req_pcid <= request_pcid;
-      wk_req_ept_en <= request_ept_en;
-      wk_req_slot <= request_slot;
-      wk_req_eptp <= request_eptp;
+      write_select <= {write_select[0], write_select[1]};
+      write_phase <= write_phase ^ write_select;
     end
   end
+
+  assign pop = wk_req_valid & wk_req_ready;
+  assign write_phase_next = send ? write_phase ^ write_select : write_phase;
+  assign read_phase_next = pop ? read_phase ^ read_select : read_phase;
+  assign read_select_next = pop ? {read_select[0], read_select[1]} : read_select;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_select <= 2'b01;
+      read_phase <= 2'b00;
+    end else begin
+      read_select <= read_select_next;
+      read_phase <= read_phase_next;
+    end
+  end
+
+  // REQUEST PORT
+  always_ff @(posedge clk) begin
+    wk_req_valid <= rst_n & reset_n & ((read_select_next & (write_phase_next ^ read_phase_next)) != 2'b00);
+  end
+
+  assign head = (read_select[0] ? entry[0] : '0) | (read_select[1] ? entry[1] : '0);
+  assign {wk_req_walk, wk_req_addr, wk_req_type, wk_req_vpid, wk_req_pcid, wk_req_ept_en, wk_req_slot,
+          wk_req_eptp} = head;
 
 endmodule
