@@ -44,6 +44,7 @@ module tlb_miss_queue
 );
 
   localparam int REQUEST_BITS = 4 + 52 + 1 + 16 + 12 + 1 + 4 + 40;   // walk, address, type, context
+  localparam int SELECT_COPIES = 8;
 
   logic [2:0][15:0] merge_hit;
   logic [2:0]       merged;
@@ -80,6 +81,9 @@ module tlb_miss_queue
   logic [1:0]                   read_phase;        // toggled by every pop from the entry
   logic [1:0]                   read_phase_next;
   logic                         pop;
+  logic                         valid_if_pop;
+  logic                         valid_if_kept;
+  logic [SELECT_COPIES-1:0]     head_second;       // copies of read_select[1]
 
   // PAGE COMPARE
   // Bits 51:48 of a linear address are ignored.
@@ -199,8 +203,8 @@ module tlb_miss_queue
   end
 
   // OUTPUT BUFFER
-  // wk_req_ready moves only the read select, the read phases and wk_req_valid, so that these few
-  // flops can stand by the walker pins. The entries load on the write select and the queue's send,
+  // wk_req_ready moves only the read select, the read phases, the output select copies and
+  // wk_req_valid, so that these few flops can stand by the walker pins. The entries load on the write select and the queue's send,
   // which depend on registered state only, and the queue sees each pop one cycle late.
   assign request = {request_walk, walk_addr[request_walk], walk_type[request_walk], request_vpid,
                     request_pcid, request_ept_en, request_slot, request_eptp};
@@ -241,11 +245,31 @@ module tlb_miss_queue
   end
 
   // REQUEST PORT
+  // The next valid is prepared for both outcomes from registered state and the send, so that the
+  // late walker ready only picks one of them.
+  assign valid_if_pop = (({read_select[0], read_select[1]} & (write_phase_next ^ read_phase ^ read_select)) != 2'b00);
+  assign valid_if_kept = ((read_select & (write_phase_next ^ read_phase)) != 2'b00);
+
   always_ff @(posedge clk) begin
-    wk_req_valid <= rst_n & reset_n & ((read_select_next & (write_phase_next ^ read_phase_next)) != 2'b00);
+    wk_req_valid <= rst_n & reset_n & (pop ? valid_if_pop : valid_if_kept);
   end
 
-  assign head = (read_select[0] ? entry[0] : '0) | (read_select[1] ? entry[1] : '0);
+  // The output select is kept in several copies, each driving a share of the request bits, because
+  // the outputs cross a partition to their pins and cannot also carry a buffer tree for one select.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_second <= '0;
+    end else begin
+      head_second <= {SELECT_COPIES{read_select_next[1]}};
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < REQUEST_BITS; b++) begin
+      head[b] = head_second[b * SELECT_COPIES / REQUEST_BITS] ? entry[1][b] : entry[0][b];
+    end
+  end
+
   assign {wk_req_walk, wk_req_addr, wk_req_type, wk_req_vpid, wk_req_pcid, wk_req_ept_en, wk_req_slot,
           wk_req_eptp} = head;
 
