@@ -232,9 +232,9 @@ proc scan_is_buffer {master} {
 
 # CHAINS AFTER THE CLOCK TREE
 # Once the tree is built, each chain is stitched again in its own flops, grouped by the net that
-# clocks them and with the groups in falling order of clock arrival. A link inside a group sees no
-# skew, and a link between groups goes to an earlier clock, so that shifting needs few hold cells.
-proc restitch_scan_chains_by_clock {inputs outputs scene} {
+# clocks them, so that a link inside a group sees no skew. The groups follow each other along the
+# spine by their mean x, which keeps the links between groups short.
+proc restitch_scan_chains_by_clock {inputs outputs} {
     set block [ord::get_db_block]
     foreach input $inputs output $outputs {
         set flops [scan_chain_flops $block $input]
@@ -244,16 +244,14 @@ proc restitch_scan_chains_by_clock {inputs outputs scene} {
         }
         set ranked {}
         dict for {net members} $groups {
-            set pin [get_full_name [get_pins [[lindex $members 0] getName]/CLK]]
-            with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-            if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-                error "restitch_scan_chains_by_clock: no clock arrival at $pin"
+            set total 0.0
+            foreach inst $members {
+                set total [expr {$total + [[$inst getBBox] xMin]}]
             }
-            set members [lsort -command scan_compare_places $members]
-            lappend ranked [list [expr {($early + $late) / 2}] $members]
+            lappend ranked [list [expr {$total / [llength $members]}] [lsort -command scan_compare_places $members]]
         }
         set order {}
-        foreach entry [lsort -real -decreasing -index 0 $ranked] {
+        foreach entry [lsort -real -index 0 $ranked] {
             lappend order {*}[lindex $entry 1]
         }
 

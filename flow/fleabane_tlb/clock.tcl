@@ -225,7 +225,7 @@ foreach role [lsort [array names head]] {
 report_clock_sinks clk [lindex $corners 0]
 
 # SCAN CHAINS
-restitch_scan_chains_by_clock $scan_chains $scan_outputs [lindex $corners 0]
+restitch_scan_chains_by_clock $scan_chains $scan_outputs
 check_scan_chains $scan_chains $scan_outputs scan_en
 
 # BUDGETS AFTER THE TREE

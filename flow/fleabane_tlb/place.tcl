@@ -11,9 +11,9 @@ global_connect
 report_design_area
 
 # FETCH INGRESS
-# The push side of the fetch ingress (entries, write selects and phases) is held at the west
-# end of the spine beside the fetch pins, so that the valid input reaches it within its budget. The
-# pop side stays free, and its head select lands by the arbitration at the centre.
+# The write selects and phases of the fetch ingress are held at the west end of the spine beside the
+# fetch pins, so that the valid input reaches them within its budget. Its entries stay free, since
+# held there too their 177 outputs would cross the spine to the head select at the centre.
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 set core [$block getCoreArea]
@@ -32,7 +32,7 @@ odb::dbBox_create $region [$core xMin] $spine_bottom [expr {[$core xMin] + int($
 set group [odb::dbGroup_create $region fetch_push]
 set held 0
 foreach inst [$block getInsts] {
-    if {[regexp {^u_ingress_if\.(g_entry|write_phase|write_select)} [$inst getName]]} {
+    if {[regexp {^u_ingress_if\.(write_phase|write_select)} [$inst getName]]} {
         $group addInst $inst
         incr held
     }
