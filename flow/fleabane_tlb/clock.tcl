@@ -185,18 +185,31 @@ proc registers_below {root} {
     }
     return $pins
 }
+# The placement estimate takes the trees' wires shorter than routing does, and by a different share
+# in each tree, so each tree's arrival is also read on global routes. The cells are added on the
+# placement estimate, aiming at the latest tree's routed arrival less the tree's own difference.
 foreach group {0 1 2 3 logic} {
     set root $tree([expr {$group eq "logic" ? "logic" : "station_$group"}])
     set group_pins($group) [registers_below $root]
     set natural($group) [mean_arrival $group_pins($group)]
-    puts [format "delay matching: group %s has %d registers at %.1f ps" $group [llength $group_pins($group)] $natural($group)]
 }
-set target [tcl::mathfunc::max {*}[lmap group {0 1 2 3 logic} {set natural($group)}]]
+set_routing_layers -signal $routing_layers -clock $clock_route_layers
+set_global_routing_layer_adjustment $routing_layers $route_adjustment
+global_route
+estimate_parasitics -global_routing
+foreach group {0 1 2 3 logic} {
+    set routed($group) [mean_arrival $group_pins($group)]
+    puts [format "delay matching: group %s has %d registers at %.1f ps, %.1f ps on global routes" $group \
+        [llength $group_pins($group)] $natural($group) $routed($group)]
+}
+set routed_target [tcl::mathfunc::max {*}[lmap group {0 1 2 3 logic} {set routed($group)}]]
+estimate_parasitics -placement
 foreach group {0 1 2 3 logic} {
     set root $tree([expr {$group eq "logic" ? "logic" : "station_$group"}])
     lassign [centre_of [[$block findInst $root] getBBox]] root_x root_y
     set added 0
     set arrival $natural($group)
+    set target [expr {$routed_target - ($routed($group) - $natural($group))}]
     unset_dont_touch [get_cells $root]
     while {$arrival < $target} {
         set before $arrival
