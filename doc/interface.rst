@@ -190,7 +190,9 @@ Commands
 ~~~~~~~~
 
 Bits 63:60 hold the opcode and bits 59:58 the beat: 0 a single-beat command,
-1 the first beat of a two-beat command, 2 its second beat.
+1 the first beat of a two-beat command, 2 its second beat. Bits 57:56 are
+reserved and ignored. The command is decoded from the opcode of its first
+beat, and the opcode bits of a second beat are ignored.
 
 ====== ======================== ===== =================================================
 code   command                  beats fields

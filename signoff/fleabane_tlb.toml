@@ -30,3 +30,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[56]", "cmd_data[57]"]
+reason = "bits 57:56 of the command word are reserved and ignored, as the interface's section Commands says"
