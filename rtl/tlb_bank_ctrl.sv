@@ -327,7 +327,18 @@ module tlb_bank_ctrl
     rsp_data <= p1_selected[63:0] & {64{lookup_hit & reset_n}};
   end
 
-  // A fill's write slot must stay empty.
-  no_operation_in_write_slot : assert property (@(posedge clk) disable iff (!reset_n) !(fill_write && op_valid));
+  // A fill's write slot must stay empty. The check waits for the first reset, because a simulation
+  // from a random start state has no meaningful operations before it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_operation_in_write_slot : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(fill_write && op_valid));
+`endif
 
 endmodule

@@ -7,7 +7,8 @@ environment = os.environ
 technology = pya.Technology()
 technology.load(environment["STREAM_TECH"])
 options = technology.load_layout_options
-options.lefdef_config.lef_files = environment["STREAM_LEFS"].split()
+# The reader looks for relative LEF paths from the DEF's folder, so every path is made absolute.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in environment["STREAM_LEFS"].split()]
 
 # CELL NAMES
 # Only the cells that the LEF files define are taken from the kit's GDS. Via cells that the DEF
