@@ -9,8 +9,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 # SCAN PORTS
 # scan_in feeds only scan inputs and partition scan pins, which act only while shifting, and the
-# shift mode times them at 10 ns.
-set_false_path -from [get_ports scan_in*]
+# shift mode times them at 10 ns. In functional mode the chip holds them low, as it holds scan_en,
+# so they are constants here rather than asynchronous inputs.
+set_case_analysis 0 [get_ports scan_in*]
 # Nothing samples scan_out in functional mode. The shift mode times it at 10 ns.
 set_false_path -to [get_ports scan_out*]
 
