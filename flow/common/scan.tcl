@@ -255,7 +255,10 @@ proc restitch_scan_chains_by_clock {inputs outputs} {
             lappend order {*}[lindex $entry 1]
         }
 
-        set previous [[$block findBTerm $input] getNet]
+        # The new head takes the old head's scan input net, behind the port's input buffer, and the
+        # port's output buffer moves to the new tail.
+        set previous [[[lindex $flops 0] findITerm SI] getNet]
+        set tail_net [[[lindex $flops end] findITerm QN] getNet]
         foreach inst $order {
             set scan_in [$inst findITerm SI]
             $scan_in disconnect
@@ -263,8 +266,21 @@ proc restitch_scan_chains_by_clock {inputs outputs} {
             set previous [[$inst findITerm QN] getNet]
         }
         set port [$block findBTerm $output]
-        $port disconnect
-        $port connect $previous
+        set moved 0
+        foreach driver [[$port getNet] getITerms] {
+            if {![$driver isOutputSignal] || ![scan_is_buffer [[$driver getInst] getMaster]]} continue
+            foreach pin [[$driver getInst] getITerms] {
+                if {[$pin isInputSignal] && [$pin getNet] eq $tail_net} {
+                    $pin disconnect
+                    $pin connect $previous
+                    set moved 1
+                }
+            }
+        }
+        if {!$moved} {
+            $port disconnect
+            $port connect $previous
+        }
         puts "restitch_scan_chains_by_clock: $input to $output, [llength $order] flops in [llength $ranked] clock groups"
     }
 }

@@ -98,7 +98,7 @@ TOP_ALL_VIEWS := $(TOP_VIEWS) $(TOP_BANK_VIEWS)/tlb_bank_ff.lib
 top-cts: $(TOP_BUILD)/4_cts.odb
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_ALL_VIEWS) $(TOP_SETUP) $(TOP_FLOW)/clock.tcl \
-		flow/common/latency.tcl tools/pnr_hooks.tcl $(TOP_SDC)
+		flow/common/latency.tcl flow/common/scan.tcl tools/pnr_hooks.tcl $(TOP_SDC)
 	$(call top_run,$(TOP_CORNERS) $(PNR) $(TOP_FLOW)/clock.tcl,4_cts)
 
 # ROUTING

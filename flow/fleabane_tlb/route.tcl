@@ -7,6 +7,20 @@ read_sdc constraints/fleabane_tlb_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [all_inputs -no_clocks]
 
+# PORT BUFFERS
+# Repair after the tree can take a port's input buffer into logic, so every input port that drives
+# anything but one buffer gets its buffer back.
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name eq "clk"} continue
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} continue
+    if {[llength $loads] == 0} continue
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $port]] -buffer_name input_[regsub -all {[][]} $name _]
+    puts "port buffers: $name buffered again"
+}
+detailed_placement
+
 # CLOCK WIRES
 # The hand-built trunk and H-tree nets get double width and spacing, as the tree builder gives its
 # own upper levels.
