@@ -190,6 +190,61 @@ Findings
        the clear and the single walk that follows, and a large-page and a
        4 KB entry on one address).
 
+Later changes
+-------------
+
+Four changes after the first layouts alter the plan. Each was worked through
+in the same way before it was kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - change and the case worked through
+     - severity
+     - result
+     - covered by
+   * - 16
+     - The fetch ingress is split into a push side at the west end and a pop
+       side at the centre, and its ready sees pops one cycle late. Case: a
+       fetch lookup in every cycle while dispatch pops in every cycle. With
+       two entries the late pop closes the ready in every other cycle.
+     - medium
+     - The fetch ingress has three entries, so the ready stays high under a
+       sustained stream. The load-store ingresses keep two entries. The
+       worst command length grows from 77 to 78 cycles, under 80.
+     - Bench case workload (3.00 lookups per cycle) and latency. Run 110.
+   * - 17
+     - Walk requests leave through a two-entry buffer whose ready moves only
+       a read select. Case: the walker holds ``wk_req_ready`` low for many
+       cycles while misses keep allocating walks, then takes one request a
+       cycle. A request must not be lost, doubled or reordered.
+     - high
+     - The queue sees each pop one cycle late and sends only into a free
+       entry, so no entry is overwritten. Requests leave in allocation
+       order at one a cycle.
+     - Bench cases random (walker ready in 80% of cycles) and commands
+       (90%). Long stalls of the walker are not in the bench. Run 111.
+   * - 18
+     - The fill buffer loads in every cycle in which ``wk_fill_ready`` is
+       high, not only on a transfer. Case: a cycle with the ready high and
+       no fill, while an older fill is still being decided.
+     - medium
+     - The ready is low while the buffer holds a fill, so a load without a
+       transfer only writes an empty buffer, which its valid bit ignores.
+     - Bench cases fills and random.
+   * - 19
+     - The partition's clock-port latency falls from 283 to 192 ps at SS,
+       and the top's tree is rebuilt to deliver the partitions early by
+       the new figure. Case: a station register launching into a partition
+       input and a partition output captured by the station's return
+       register, in all eight contexts.
+     - medium
+     - The partitions' registers and the top's registers share one mean
+       arrival again. The figures are in the flat-timing clock table.
+     - Runs 015 and 112, flat timing.
+
 Cases that did not fail
 -----------------------
 

@@ -557,20 +557,32 @@ Clock
 
 The top owns the whole distribution. The root at ``clk`` on the north edge
 drives a trunk down the centre channel to the spine centre, about 150 um. From
-there an H-tree in the spine gives equal wire length to the four stations,
-about 340 um each (228 um to the middle of each half and 114 um on to a
-station). At each station the branch feeds the station registers and the clock
-ports of its two partitions. The centre logic has a separate branch,
-delay-matched to the stations.
+there an H-tree in the spine gives equal wire and the same stages to the four
+station taps: 218 um to the middle of each half and 109 um on to a station.
+Repeaters split every piece of the trunk and the H-tree into equal lengths of
+at most 55 um, so that cells rather than wires set the delay and the branches
+stay balanced from SS to FF. The trunk and the H-tree are built from SLVT
+buffers, because at SS an RVT stage over the spine costs twice as much.
+
+Each station tap drives the clock ports of its two partitions. Beside it, a
+second buffer from the same half node roots the leaf tree of the top's
+registers near that station, and the centre has a separate branch for the
+registers around it. The top's registers and clock gates are shared out among
+these five leaf trees by the nearest tap along the spine, because the placer
+spreads a unit's registers along the spine. The leaf trees are built below
+the hand-placed buffers, the trees behind the clock gates first. Delay cells
+ahead of each leaf root then bring its registers' mean arrival to that of the
+partitions' registers, which is the partition pin arrival plus the clock-port
+latency below. This delay-matches the centre branch to the stations.
 
 The partition has one clock-port latency, the mean insertion from its clock
-port to its flops and SRAM clock pins. It is fixed after the first clock tree
-of the partition and written here.
+port to its flops and SRAM clock pins. Its tree is built from SLVT buffers,
+since the latency adds to the top's insertion.
 
 ================================== ====================================
 figure                             value
 ================================== ====================================
-clock-port latency of ``tlb_bank`` 283 ps at SS
+clock-port latency of ``tlb_bank`` 192 ps at SS (114 ps at FF)
 ================================== ====================================
 
 The top delivers each partition clock port early by that latency, so station
@@ -586,7 +598,7 @@ skew across both levels                      120 ps
 skew inside a partition                      60 ps
 ============================================ ========
 
-The planned tree gives an estimated insertion of about 460 ps. Clock gates
+Clock gates
 gate the per-set state, the pipeline registers on their valid, and the
 large-page, EPT-root and walk-table entries. The gates open with ``scan_en``
 during shift.
@@ -712,20 +724,41 @@ partition utilization                   62%
 channels between partitions             12 um at most
 ======================================= =============
 
-Estimates and open figures
---------------------------
+RTL freeze and outlines
+-----------------------
 
-No synthesis, placement or clock tree has been run for these figures, so all
-of them are planning values. The records of the runs that replace them are
-kept in runs/.
+The RTL is frozen from the commit that declares the freeze in the README.
+Every later change to rtl/ names its reason in its commit message: a report,
+a review finding or a failing test. The outlines at the freeze follow from
+the 62% partition utilization above and from the synthesized netlists:
 
-- Cell counts (28,000 per partition, 34,000 at the top) and the cell area
-  behind the outlines.
-- The path delays above, and the SRAM read and power, which rest on the kit's
-  abstract, typical-only SRAM model.
-- Clock insertion of about 460 ps and hold buffers of 1 to 4% of cell area.
-- The clock-port latency, which is measured after the first clock tree.
-- The strap pitch over the SRAMs, which waits for the first IR run.
+================ ======================= ======================================
+level            outline                 figure at the freeze
+================ ======================= ======================================
+``tlb_bank``     205.632 x 120.96 um     core 62.7% used (cells, taps, SRAMs)
+``fleabane_tlb`` 874.962 x 297.27 um     partitions, 12 um channels, 45 um spine
+================ ======================= ======================================
+
+The partition came out 10 um narrower than the planning estimate, since
+synthesis gave 15,801 cells of about 0.19 um2 rather than 28,000 of 0.15 um2,
+and the top follows from it.
+
+Measured figures
+----------------
+
+These replace the planning values above. Each comes from the run named in
+runs/.
+
+- Cells: 15,801 per partition after synthesis and 21,254 routed (run 015),
+  and 62,465 at the top routed (run 113).
+- Clock-port latency 192 ps at SS (run 015), insertion at most 540 ps and
+  skew 64 ps across both levels at SS (run 114).
+- Hold cells: 3.1% of the partition's cell area and 6.6% of the top's
+  (run 114).
+- The path delays of Longest paths, the SRAM read and power still rest on the
+  kit's abstract, typical-only SRAM model, so they stay estimates.
+- The strap pitch over the SRAMs is unchanged since the first IR run of the
+  partition (run 014).
 
 The ordering rules of commands, walks and fills are model-checked before the
 RTL of ``tlb_inval_seq``, ``tlb_fill_order`` and ``tlb_bank_ctrl`` is trusted.

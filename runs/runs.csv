@@ -28,3 +28,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 014,tlb_bank,signoff,19.4,0.0,6.0,0,0,3107.4,63.1
 110,fleabane_tlb,place,46.7,0.0,24.6,0,,7058.6,14.9
 111,fleabane_tlb,place,8.6,0.0,30.0,,,7220.6,15.3
+015,tlb_bank,route,8.9,0.0,12.9,0,0,3005.5,63.1
