@@ -17,7 +17,7 @@ TOP_LIBS := $(foreach vt,RVT LVT,\
 TOP_VIEWS := $(TOP_BANK_VIEWS)/tlb_bank.lef $(TOP_BANK_VIEWS)/tlb_bank_ss.lib
 
 TOP_ENV := BLOCK_BUILD=$(TOP_BUILD) BLOCK_FLOW=$(TOP_FLOW) BANK_BUILD=$(TOP_BANK_VIEWS)
-TOP_SETUP := $(TOP_FLOW)/setup.tcl
+TOP_SETUP := $(TOP_FLOW)/setup.tcl flow/common/corners.tcl
 
 # A failed step prints the end of its log.
 define top_run
@@ -104,7 +104,8 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_ALL_VIEWS) $(TOP_SETUP) $
 # ROUTING
 top-route: $(TOP_BUILD)/5_route.odb
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SETUP) $(TOP_FLOW)/route.tcl flow/common/latency.tcl $(TOP_SDC)
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SETUP) $(TOP_FLOW)/route.tcl flow/common/detail_route.tcl \
+		flow/common/latency.tcl $(TOP_SDC)
 	$(call top_run,$(TOP_CORNERS) $(PNR) $(TOP_FLOW)/route.tcl,5_route)
 
 # FINAL DATABASE, NETLIST AND PARASITICS

@@ -14,20 +14,8 @@ read_lef $bank_build/tlb_bank.lef
 # its view of the same corner.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
-if {[llength $corners] > 1} {
-    define_corners {*}$corners
-}
-foreach scene $corners {
-    set scene_option [expr {[llength $corners] > 1 ? [list -corner $scene] : {}}]
-    set scene_tag [dict get {ss SS ff FF tt TT} $scene]
-    foreach vt {RVT LVT SLVT} {
-        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                       SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-            read_liberty {*}$scene_option $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $scene_tag]
-        }
-    }
-    read_liberty {*}$scene_option $bank_build/tlb_bank_$scene.lib
-}
+source [file dirname [info script]]/../common/corners.tcl
+read_corner_libraries $platform $corners [list $bank_build/tlb_bank_%s.lib]
 
 # CELLS
 # Plain flops other than DFFHQN have no scan twin, and the fractional drives are barred as in the

@@ -13,20 +13,8 @@ read_lef $platform/lef/fakeram7_64x256.lef
 # The clock tree and routing stages time SS and FF in one session (CORNERS="ss ff"), so that
 # hold is repaired at both. The SRAM has one typical view, which serves every corner.
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
-if {[llength $corners] > 1} {
-    define_corners {*}$corners
-}
-foreach scene $corners {
-    set scene_option [expr {[llength $corners] > 1 ? [list -corner $scene] : {}}]
-    set scene_tag [dict get {ss SS ff FF tt TT} $scene]
-    foreach vt {RVT LVT SLVT} {
-        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                       SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-            read_liberty {*}$scene_option $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $scene_tag]
-        }
-    }
-    read_liberty {*}$scene_option $platform/lib/NLDM/fakeram7_64x256.lib
-}
+source [file dirname [info script]]/../common/corners.tcl
+read_corner_libraries $platform $corners [list $platform/lib/NLDM/fakeram7_64x256.lib]
 
 # CELLS
 # Plain flops other than DFFHQN have no scan twin, so repair must not bring them back. SLVT is

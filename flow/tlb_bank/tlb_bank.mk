@@ -18,7 +18,7 @@ BANK_LIBS := $(foreach vt,RVT LVT,\
 	$(BANK_KIT)/lib/NLDM/fakeram7_64x256.lib
 
 BANK_ENV := BLOCK_BUILD=$(BANK_BUILD) BLOCK_FLOW=$(BANK_FLOW)
-BANK_SETUP := $(BANK_FLOW)/setup.tcl
+BANK_SETUP := $(BANK_FLOW)/setup.tcl flow/common/corners.tcl
 
 # A failed step prints the end of its log.
 define bank_run
@@ -84,7 +84,7 @@ $(BANK_BUILD)/4_cts_%.rpt: $(BANK_BUILD)/4_cts.odb constraints/tlb_bank_%.sdc $(
 # ROUTING
 bank-route: $(BANK_BUILD)/5_route.odb
 
-$(BANK_BUILD)/5_route.odb: $(BANK_BUILD)/4_cts.odb $(BANK_SETUP) $(BANK_FLOW)/route.tcl \
+$(BANK_BUILD)/5_route.odb: $(BANK_BUILD)/4_cts.odb $(BANK_SETUP) $(BANK_FLOW)/route.tcl flow/common/detail_route.tcl \
 		flow/common/latency.tcl $(BANK_SDC)
 	$(call bank_run,$(BANK_CORNERS) $(PNR) $(BANK_FLOW)/route.tcl,5_route)
 
