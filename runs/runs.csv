@@ -29,3 +29,8 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 110,fleabane_tlb,place,46.7,0.0,24.6,0,,7058.6,14.9
 111,fleabane_tlb,place,8.6,0.0,30.0,,,7220.6,15.3
 015,tlb_bank,route,8.9,0.0,12.9,0,0,3005.5,63.1
+112,fleabane_tlb,cts,-60.7,,8.6,,,,
+113,fleabane_tlb,route,-129.4,-14912.8,7.9,0,0,9165.5,19.4
+115,fleabane_tlb,route,-115.3,-19993.1,7.8,0,0,9261.9,19.6
+114,fleabane_tlb,signoff,-125.9,,-6.3,0,,9165.5,19.4
+116,tlb_bank,signoff,14.2,0.0,12.7,0,0,3005.5,63.1
