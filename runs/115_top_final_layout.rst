@@ -27,14 +27,14 @@ Flat timing and clock table
 ``make flat-timing clock-table`` read both levels' final netlists and SPEF,
 each partition by its instance path, at SS and FF in both modes:
 
-===== ====== ============== ============ =============================
-corner mode  setup WNS (ps) TNS (ps)     hold WNS (ps)
-===== ====== ============== ============ =============================
-SS    func   -115.3         -18,319.4    +22.6
-SS    shift  +6,412.1       0            +22.6
-FF    func   +119.7         0            -0.1
-FF    shift  +7,198.9       0            -0.1
-===== ====== ============== ============ =============================
+====== ====== ============== ============ =============================
+corner mode   setup WNS (ps) TNS (ps)     hold WNS (ps)
+====== ====== ============== ============ =============================
+SS     func   -115.3         -18,319.4    +22.6
+SS     shift  +6,412.1       0            +22.6
+FF     func   +119.7         0            -0.1
+FF     shift  +7,198.9       0            -0.1
+====== ====== ============== ============ =============================
 
 Every failing path lies inside the top. In all eight partition contexts the
 paths into, out of and inside the partitions pass, the worst inside at +8.9
