@@ -82,3 +82,7 @@ max = 9
 [[goal]]
 figure = "bench_max_sweep_cycles"
 max = 80
+
+[[goal]]
+figure = "die_area_um2"
+max = 260100.0
