@@ -19,9 +19,10 @@ proc set_repair_area_price {area_per_period} {
 
 # REPAIR ON THE ROUTED DESIGN
 # laypnr's repair_routed_timing repairs setup and hold on extracted wires, routes the changed nets
-# again and undoes a round that loses. Its extra rounds and -all_gains let it go on while a round
-# still gains anything, since the top's last misses are a few tens of ps.
+# again and undoes a round that loses. Its extra rounds let it go on while rounds gain. -all_gains
+# stays off, since at the end of a narrow miss it moves the clocks of late registers, which widened
+# the skew across levels past its limit and broke hold at FF in flat timing.
 proc repair_routed_paths {rules setup_margin hold_margin} {
     repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin $setup_margin \
-        -hold_margin $hold_margin -route_args [list -droute_end_iter 64] -more_rounds -all_gains
+        -hold_margin $hold_margin -route_args [list -droute_end_iter 64] -more_rounds
 }
