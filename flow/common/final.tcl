@@ -1,6 +1,7 @@
 source $::env(BLOCK_FLOW)/setup.tcl
 
-read_db $build/5_route.odb
+# A level with a timing ECO after routing finishes from that stage's database.
+read_db $build/[expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_route"}].odb
 set ::clock_tree_built 1
 read_sdc $::env(FINAL_SDC)
 

@@ -256,7 +256,9 @@ proc restitch_scan_chains_by_clock {inputs outputs} {
         }
 
         # The new head takes the old head's scan input net, behind the port's input buffer, and the
-        # port's output buffer moves to the new tail.
+        # buffers in front of the output port move to the new tail. Repair may have put buffers
+        # between the old tail and the port's own buffer, so the chain of buffers is followed back
+        # from the port to the one that the old tail drives.
         set previous [[[lindex $flops 0] findITerm SI] getNet]
         set tail_net [[[lindex $flops end] findITerm QN] getNet]
         foreach inst $order {
@@ -267,15 +269,23 @@ proc restitch_scan_chains_by_clock {inputs outputs} {
         }
         set port [$block findBTerm $output]
         set moved 0
-        foreach driver [[$port getNet] getITerms] {
-            if {![$driver isOutputSignal] || ![scan_is_buffer [[$driver getInst] getMaster]]} continue
-            foreach pin [[$driver getInst] getITerms] {
-                if {[$pin isInputSignal] && [$pin getNet] eq $tail_net} {
-                    $pin disconnect
-                    $pin connect $previous
-                    set moved 1
+        set net [$port getNet]
+        for {set depth 0} {!$moved && $net ne "NULL" && $net ne $tail_net && $depth < 64} {incr depth} {
+            set next NULL
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal] || ![scan_is_buffer [[$driver getInst] getMaster]]} continue
+                foreach pin [[$driver getInst] getITerms] {
+                    if {![$pin isInputSignal]} continue
+                    if {[$pin getNet] eq $tail_net} {
+                        $pin disconnect
+                        $pin connect $previous
+                        set moved 1
+                    } else {
+                        set next [$pin getNet]
+                    }
                 }
             }
+            set net $next
         }
         if {!$moved} {
             $port disconnect

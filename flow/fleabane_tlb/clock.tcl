@@ -49,14 +49,11 @@ set half_x(west) [expr {($station_x(0) + $station_x(1)) / 2}]
 set half_x(east) [expr {($station_x(2) + $station_x(3)) / 2}]
 
 # SINK GROUPS
-# Every register and clock gate of the top goes to the leaf tree of the nearest tap along the spine,
-# the four stations' or the centre's, because the placer spreads a unit's registers along the spine.
-# A station's tree also takes the clock pins of its two partitions, and the tree builder balances
-# them against the registers by the latency in the partitions' timing views.
-set tap_x(logic) $port_x
-foreach group {0 1 2 3} {
-    set tap_x($group) $station_x($group)
-}
+# A station's tree takes the clock pins of its two partitions and the station's own registers,
+# which stand in front of those pins, and the tree builder balances them against each other by the
+# latency in the partitions' timing views. Every other register and clock gate of the top goes to
+# the centre tree, so that the paths between the centre units share their clock down to its leaf
+# level and lose little to derating, though the placer spreads some units along the spine.
 foreach group {0 1 2 3 logic} {
     set sinks($group) {}
 }
@@ -65,16 +62,11 @@ foreach pin [[$block findNet clk] getITerms] {
     set pin_name [$inst getName]/[[$pin getMTerm] getName]
     if {[regexp {^u_bank_([0-7])$} [$inst getName] -> number]} {
         lappend partition_pins([expr {$number / 2}]) $pin_name
-        continue
+    } elseif {[regexp {^u_station_([0-3])\.} [$inst getName] -> number]} {
+        lappend sinks($number) $pin_name
+    } else {
+        lappend sinks(logic) $pin_name
     }
-    lassign [centre_of [$inst getBBox]] x
-    set nearest logic
-    foreach group {0 1 2 3} {
-        if {abs($x - $tap_x($group)) < abs($x - $tap_x($nearest))} {
-            set nearest $group
-        }
-    }
-    lappend sinks($nearest) $pin_name
 }
 
 # UPPER TREE
@@ -163,7 +155,12 @@ proc mean_arrival {pins {scene ""}} {
 proc registers_below {root} {
     set block [ord::get_db_block]
     set pins {}
-    set nets [list [[[$block findInst $root] findITerm Y] getNet]]
+    set nets {}
+    foreach out [[$block findInst $root] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+        }
+    }
     while {[llength $nets]} {
         set nets [lassign $nets net]
         foreach pin [$net getITerms] {
@@ -188,10 +185,66 @@ proc registers_below {root} {
 # The placement estimate takes the trees' wires shorter than routing does, and by a different share
 # in each tree, so each tree's arrival is also read on global routes. The cells are added on the
 # placement estimate, aiming at the latest tree's routed arrival less the tree's own difference.
+# The stations' operation registers stay out of the means that are matched, so that they keep
+# their lead over the partitions (see the clock gates below).
 foreach group {0 1 2 3 logic} {
     set root $tree([expr {$group eq "logic" ? "logic" : "station_$group"}])
-    set group_pins($group) [registers_below $root]
+    set group_pins($group) {}
+    foreach pin [registers_below $root] {
+        set group_of([lindex [split $pin /] 0]) $group
+        if {![regexp {^u_station_[0-9]+\.u_op_} $pin]} {
+            lappend group_pins($group) $pin
+        }
+    }
     set natural($group) [mean_arrival $group_pins($group)]
+}
+
+# CLOCK GATES
+# The tree builder leaves the clock gates at different depths of their leaf trees, so the
+# registers behind one gate can come 100 ps before those behind another of the same tree. Delay
+# cells ahead of each early gate bring its registers to the mean arrival of their tree. The step
+# of one cell is taken from the first gate that needs one. The stations' operation registers aim
+# later by station_op_delay, so that at FF their shortest paths into the partitions still leave
+# the partition's minimum input budget.
+set gate_step 0.0
+set gate_cells 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gate [$inst getName]
+    set pins [registers_below $gate]
+    if {![llength $pins]} continue
+    set group $group_of([lindex [split [lindex $pins 0] /] 0])
+    set arrival [mean_arrival $pins]
+    set short [expr {$natural($group) - $arrival}]
+    if {[regexp {^u_station_[0-9]+\.u_op_} $gate]} {
+        set short [expr {$short + $station_op_delay}]
+    }
+    if {$gate_step == 0.0} {
+        if {$short < 10.0} continue
+        set cell [insert_buffer -buffer_cell $clock_delay_cell -load_pins [list $gate/CLK] \
+            -buffer_name clk_delay_gate -net_name clk_delay_gate]
+        set_dont_touch $cell
+        estimate_parasitics -placement
+        set gate_step [expr {[mean_arrival $pins] - $arrival}]
+        set short [expr {$short - $gate_step}]
+        incr gate_cells
+    }
+    for {set count [expr {int(round($short / $gate_step))}]} {$count > 0} {incr count -1} {
+        set cell [insert_buffer -buffer_cell $clock_delay_cell -load_pins [list $gate/CLK] \
+            -buffer_name clk_delay_gate -net_name clk_delay_gate]
+        set_dont_touch $cell
+        incr gate_cells
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "clock gates: %d delay cells at %.1f ps each" $gate_cells $gate_step]
+foreach group {0 1 2 3 logic} {
+    set natural($group) [mean_arrival $group_pins($group)]
+}
+set banks [lsort -dictionary [concat {*}[lmap group {0 1 2 3} {set partition_pins($group)}]]]
+foreach pin $banks {
+    set natural($pin) [mean_arrival [list $pin]]
 }
 set_routing_layers -signal $routing_layers -clock $clock_route_layers
 set_global_routing_layer_adjustment $routing_layers $route_adjustment
@@ -202,7 +255,11 @@ foreach group {0 1 2 3 logic} {
     puts [format "delay matching: group %s has %d registers at %.1f ps, %.1f ps on global routes" $group \
         [llength $group_pins($group)] $natural($group) $routed($group)]
 }
-set routed_target [tcl::mathfunc::max {*}[lmap group {0 1 2 3 logic} {set routed($group)}]]
+foreach pin $banks {
+    set routed($pin) [mean_arrival [list $pin]]
+}
+set routed_target [tcl::mathfunc::max {*}[lmap group {0 1 2 3 logic} {set routed($group)}] \
+    {*}[lmap pin $banks {expr {$routed($pin) + $partition_latency}}]]
 estimate_parasitics -placement
 foreach group {0 1 2 3 logic} {
     set root $tree([expr {$group eq "logic" ? "logic" : "station_$group"}])
@@ -229,6 +286,33 @@ foreach group {0 1 2 3 logic} {
     }
     set_dont_touch [get_cells $root]
     puts [format "delay matching: group %s registers at %.1f ps after %d delay cells" $group $arrival $added]
+}
+
+# The tree builder balances a partition's clock pin against the station registers by the insertion
+# that the partition's timing view gives, which is not the mean of its registers. Delay cells at each
+# partition's clock pin bring its registers, the pin's arrival plus the clock-port latency, to the
+# same mean as the top's.
+foreach pin $banks {
+    lassign [centre_of [[[$block findInst [lindex [split $pin /] 0]] findITerm clk] getBBox]] pin_x pin_y
+    set added 0
+    set arrival [mean_arrival [list $pin]]
+    set target [expr {$routed_target - $partition_latency - ($routed($pin) - $natural($pin))}]
+    while {$arrival < $target} {
+        set before $arrival
+        set cell [insert_buffer -buffer_cell $clock_delay_cell -load_pins [list $pin] \
+            -location [list $pin_x $spine_y] -buffer_name clk_delay_partition -net_name clk_delay_partition]
+        set_dont_touch $cell
+        estimate_parasitics -placement
+        set arrival [mean_arrival [list $pin]]
+        incr added
+        if {$arrival - $target > $target - $before} {
+            remove_buffers [list [get_full_name $cell]]
+            set arrival $before
+            incr added -1
+            break
+        }
+    }
+    puts [format "delay matching: %s at %.1f ps after %d delay cells" $pin $arrival $added]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -108,12 +108,20 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SETUP) $(TOP_FLOW)/route.
 		flow/common/latency.tcl $(TOP_SDC)
 	$(call top_run,$(TOP_CORNERS) $(PNR) $(TOP_FLOW)/route.tcl,5_route)
 
+# TIMING ECO
+# The paths still failing after routing are repaired on extracted wires and routed again.
+top-eco: $(TOP_BUILD)/6_eco.odb
+
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_SETUP) $(TOP_FLOW)/eco.tcl flow/common/latency.tcl \
+		tools/pnr_hooks.tcl $(TOP_SDC)
+	$(call top_run,$(TOP_CORNERS) $(PNR) $(TOP_FLOW)/eco.tcl,6_eco)
+
 # FINAL DATABASE, NETLIST AND PARASITICS
 TOP_FINAL := $(addprefix $(TOP_BUILD)/final.,odb def v spef sdc)
 TOP_SHIFT_SDC := constraints/fleabane_tlb_shift.sdc
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_route.odb $(TOP_SETUP) flow/common/final.tcl $(TOP_SDC)
-	$(call top_run,FINAL_SDC=$(TOP_SDC) $(PNR) flow/common/final.tcl,final)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_eco.odb $(TOP_SETUP) flow/common/final.tcl $(TOP_SDC)
+	$(call top_run,FINAL_FROM=6_eco FINAL_SDC=$(TOP_SDC) $(PNR) flow/common/final.tcl,final)
 
 $(filter-out %.odb,$(TOP_FINAL)): $(TOP_BUILD)/final.odb ;
 
@@ -153,4 +161,4 @@ top-final: top-cts $(TOP_FINAL) $(TOP_FINAL_REPORTS) $(TOP_BUILD)/final.gds
 top-signoff: top-final
 	$(SIGNOFF) run signoff/fleabane_tlb.toml -j $(SIGNOFF_JOBS) --out build/signoff/fleabane_tlb
 
-.PHONY: top-cts top-route top-gds top-routed-picture top-final top-signoff
+.PHONY: top-cts top-route top-eco top-gds top-routed-picture top-final top-signoff

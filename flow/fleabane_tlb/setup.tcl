@@ -66,11 +66,21 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_delay_cell BUFx2_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_repeater_spacing 55.0
+set partition_latency 181.0     ;# mean of the partition's registers behind its clock pin at SS (ps)
+set station_op_delay 17.0    ;# operation registers after their partitions' mean arrival at SS (ps)
 set clock_route_layers M5-M7
 
 # ROUTING
 set route_adjustment 0.15
 set route_setup_margin 10
+
+# ECO
+# The routed repair aims past zero by what flat timing may read worse than the layout does with the
+# partitions' views. Port budgets count from the register whose clock comes nearest the mean, which
+# flat timing finds inside a partition, so a port path keeps less of its clock path in common with
+# that register and gets up to 25 ps less credit for it at SS and 6 ps at FF.
+set eco_setup_margin 40
+set eco_hold_margin 10
 set rc_rules $platform/rcx_patterns.rules
 set fill_cells {}
 foreach vt {R L SL} {
