@@ -10,6 +10,7 @@ include tools/tools.mk
 -include tools/checks.mk
 -include scripts/measure.mk
 -include scripts/flow_gate.mk
+-include scripts/handoff.mk
 
 LEVELS := tlb_bank fleabane_tlb
 SIGNOFF_JOBS ?= 8

@@ -1,0 +1,1 @@
+/^  PIN op_valid$/,/^  END op_valid$/d
