@@ -20,6 +20,7 @@
     "rtl/tlb_miss_queue.sv",
     "rtl/tlb_station.sv",
     "rtl/tlb_egress.sv",
+    "rtl/tlb_top_fetch_return.sv",
     "rtl/fleabane_tlb.sv"
   ],
   "inc": [],
@@ -59,7 +60,8 @@
       "+test=contexts",
       "+test=replacement",
       "+test=roots",
-      "+test=large"
+      "+test=large",
+      "+test=stalls"
     ]
   },
   "spec": "doc/specification.rst",

@@ -37,6 +37,7 @@
       "rtl/tlb_miss_queue.sv",
       "rtl/tlb_station.sv",
       "rtl/tlb_egress.sv",
+      "rtl/tlb_top_fetch_return.sv",
       "rtl/fleabane_tlb.sv",
       "tb/tlb_ref_model.sv",
       "tb/tlb_tb_agents.sv",
@@ -59,7 +60,8 @@
       "+test=contexts",
       "+test=replacement",
       "+test=roots",
-      "+test=large"
+      "+test=large",
+      "+test=stalls"
     ],
     "instance": "dut.u_bank_0"
   },

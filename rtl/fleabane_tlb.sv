@@ -161,6 +161,14 @@ module fleabane_tlb
   logic [2:0][1:0]  sr_status;
   logic [2:0][3:0]  sr_walk;
   logic [2:0]       egress_busy;
+  logic             fetch_rsp_valid;
+  logic [5:0]       fetch_rsp_tag;
+  logic [1:0]       fetch_rsp_status;
+  logic [3:0]       fetch_rsp_walk;
+  logic [39:0]      fetch_rsp_frame;
+  logic [4:0]       fetch_rsp_perm;
+  logic [2:0]       fetch_rsp_memtype;
+  logic [1:0]       fetch_rsp_size;
   logic             pipe_empty;
 
   logic [2:0]       alloc_valid;
@@ -763,14 +771,14 @@ module fleabane_tlb
     .sr_status        (sr_status[2]),
     .sr_walk          (sr_walk[2]),
     .busy             (egress_busy[2]),
-    .rsp_valid        (if_rsp_valid),
-    .rsp_tag          (if_rsp_tag),
-    .rsp_status       (if_rsp_status),
-    .rsp_walk         (if_rsp_walk),
-    .rsp_frame        (if_rsp_frame),
-    .rsp_perm         (if_rsp_perm),
-    .rsp_memtype      (if_rsp_memtype),
-    .rsp_size         (if_rsp_size)
+    .rsp_valid        (fetch_rsp_valid),
+    .rsp_tag          (fetch_rsp_tag),
+    .rsp_status       (fetch_rsp_status),
+    .rsp_walk         (fetch_rsp_walk),
+    .rsp_frame        (fetch_rsp_frame),
+    .rsp_perm         (fetch_rsp_perm),
+    .rsp_memtype      (fetch_rsp_memtype),
+    .rsp_size         (fetch_rsp_size)
   );
 
   assign pipe_empty = lookups_empty & !(|egress_busy);
@@ -886,13 +894,45 @@ module fleabane_tlb
   assign ls1_cpl_memtype = cpl_memtype;
   assign ls1_cpl_size = cpl_size;
 
-  assign if_cpl_valid = cpl_valid[2];
-  assign if_cpl_walk = cpl_walk;
-  assign if_cpl_status = cpl_status;
-  assign if_cpl_frame = cpl_frame;
-  assign if_cpl_perm = cpl_perm;
-  assign if_cpl_memtype = cpl_memtype;
-  assign if_cpl_size = cpl_size;
+  // FETCH RETURN
+  // The fetch responses and completions pass one more register, because the path from EG at the
+  // centre to the west pins misses the output budget. The fetch latency is therefore 9.
+  tlb_top_fetch_return u_fetch_return (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .reset_n        (reset_n),
+    .scan_en        (scan_en),
+    .in_rsp_valid   (fetch_rsp_valid),
+    .in_rsp_tag     (fetch_rsp_tag),
+    .in_rsp_status  (fetch_rsp_status),
+    .in_rsp_walk    (fetch_rsp_walk),
+    .in_rsp_frame   (fetch_rsp_frame),
+    .in_rsp_perm    (fetch_rsp_perm),
+    .in_rsp_memtype (fetch_rsp_memtype),
+    .in_rsp_size    (fetch_rsp_size),
+    .in_cpl_valid   (cpl_valid[2]),
+    .in_cpl_walk    (cpl_walk),
+    .in_cpl_status  (cpl_status),
+    .in_cpl_frame   (cpl_frame),
+    .in_cpl_perm    (cpl_perm),
+    .in_cpl_memtype (cpl_memtype),
+    .in_cpl_size    (cpl_size),
+    .rsp_valid      (if_rsp_valid),
+    .rsp_tag        (if_rsp_tag),
+    .rsp_status     (if_rsp_status),
+    .rsp_walk       (if_rsp_walk),
+    .rsp_frame      (if_rsp_frame),
+    .rsp_perm       (if_rsp_perm),
+    .rsp_memtype    (if_rsp_memtype),
+    .rsp_size       (if_rsp_size),
+    .cpl_valid      (if_cpl_valid),
+    .cpl_walk       (if_cpl_walk),
+    .cpl_status     (if_cpl_status),
+    .cpl_frame      (if_cpl_frame),
+    .cpl_perm       (if_cpl_perm),
+    .cpl_memtype    (if_cpl_memtype),
+    .cpl_size       (if_cpl_size)
+  );
 
   // COMMANDS
   tlb_inval_seq u_inval_seq (
