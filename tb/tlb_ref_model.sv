@@ -551,6 +551,10 @@ package tlb_ref_model_pkg;
         if (!same_structure(p, is_large, set_index)) continue;
         rel = relation(p, accepted, responded, lookup_epoch);
         if (rel == RELATION_BEFORE) continue;
+
+        // A 4 KB fill taken with no way enabled installs nothing, as install_late() has it, even when a
+        // command since then leaves its victim unknown.
+        if (!p.in_large && p.way_en == 0) continue;
         ambiguous = 1;
         victim = predict_victim(s, p.tag, is_large, p.plru_ambiguous);
         if (p.epoch - epoch_base != applied.size() || seen > 0) victim = VICTIM_UNKNOWN;

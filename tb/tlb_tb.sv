@@ -158,6 +158,8 @@ module tlb_tb;
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_WORKLOAD = 1;
   localparam int TRAFFIC_POOL = 2;
+  localparam int TRAFFIC_STALL = 3;
+  localparam int TRAFFIC_BANK = 4;
   localparam int WORKLOAD_DEPTH = 24;
 
   typedef struct {
@@ -199,13 +201,26 @@ module tlb_tb;
   longint       window_start;
   longint       window_end;
   longint       window_accepted;
+  int           fresh_percent;        // share of stall traffic sent to pages not seen before
+  bit           stall_window;
+  longint       stall_free_cycles;    // stall cycles outside every command, from presentation to ack + 1
+  longint       stall_free_accepted;
+  longint       last_ack_cycle;
+  tlb_request_t bank_pages[$];        // pages of TRAFFIC_BANK, all in one bank
+
+  // CYCLES SEEN AT THE PORTS
+  longint       accepted_at[3];       // last lookup accepted
+  longint       responded_at[3];      // last response
+  longint       fill_at[WALKS];       // last fill handshake of each walk ID
+  longint       completed_at[3][WALKS];
+  logic [1:0]   completed_status[3][WALKS];
 
   // RESULTS
   function automatic void finish_run();
     sb.final_check();
     $display("lookups %0d, hits %0d (large %0d), misses %0d (no walk free %0d), walks %0d, fills %0d",
              sb.accepted_total, sb.hits, sb.large_hits, sb.misses, sb.busy_responses, sb.request_count, sb.fills_taken);
-    $display("completions filled %0d, fault %0d, retry %0d; commands %0d; latency checked at 8: %0d, worst %0d",
+    $display("completions filled %0d, fault %0d, retry %0d; commands %0d; latency checked: %0d, worst %0d",
              sb.completions[CPL_FILLED], sb.completions[CPL_FAULT], sb.completions[CPL_RETRY], sb.commands_acked,
              sb.exact_latency_checks, sb.max_latency);
     $display("responses checked %0d, of which %0d allowed more than one outcome", sb.model.checks, sb.model.loose_checks);
@@ -245,7 +260,30 @@ module tlb_tb;
     return r;
   endfunction
 
+  function automatic void observe_response(int p);
+    if (rsp_valid[p] === 1'b1) begin
+      if (trace) $display("%0d %s rsp tag %0d status %0d walk %0d frame %h size %0d", cycle, port_name(p), rsp_tag[p],
+                          rsp_status[p], rsp_walk[p], rsp_frame[p], rsp_size[p]);
+      sb.response(p, rsp_tag[p], rsp_status[p], rsp_walk[p], response_result(p));
+      drivers[p].responded(rsp_tag[p]);
+      responded_at[p] = cycle;
+    end else if (rsp_valid[p] !== 1'b0) begin
+      sb.fail($sformatf("%s_rsp_valid is %b", port_name(p), rsp_valid[p]));
+    end
+  endfunction
+
+  function automatic void observe_completion(int p);
+    if (cpl_valid[p] === 1'b1 && trace)
+      $display("%0d %s cpl walk %0d status %0d frame %h", cycle, port_name(p), cpl_walk[p], cpl_status[p], cpl_frame[p]);
+    if (cpl_valid[p] === 1'b1) begin
+      sb.completion(p, int'(cpl_walk[p]), cpl_status[p], completion_result(p));
+      completed_at[p][cpl_walk[p]] = cycle;
+      completed_status[p][cpl_walk[p]] = cpl_status[p];
+    end else if (cpl_valid[p] !== 1'b0) sb.fail($sformatf("%s_cpl_valid is %b", port_name(p), cpl_valid[p]));
+  endfunction
+
   function automatic void observe();
+    bit command_free;
     sb.begin_cycle(cycle);
     fill_taken_now = 0;
 
@@ -291,25 +329,15 @@ module tlb_tb;
       end
     end
 
-    // responses and completions
-    for (int p = 0; p < 3; p++) begin
-      if (rsp_valid[p] === 1'b1) begin
-        if (trace) $display("%0d %s rsp tag %0d status %0d walk %0d frame %h size %0d", cycle, port_name(p), rsp_tag[p],
-                            rsp_status[p], rsp_walk[p], rsp_frame[p], rsp_size[p]);
-        sb.response(p, rsp_tag[p], rsp_status[p], rsp_walk[p], response_result(p));
-        drivers[p].responded(rsp_tag[p]);
-      end else if (rsp_valid[p] !== 1'b0) begin
-        sb.fail($sformatf("%s_rsp_valid is %b", port_name(p), rsp_valid[p]));
-      end
-    end
-    for (int p = 0; p < 3; p++) begin
-      if (cpl_valid[p] === 1'b1 && trace)
-        $display("%0d %s cpl walk %0d status %0d frame %h", cycle, port_name(p), cpl_walk[p], cpl_status[p], cpl_frame[p]);
-      if (cpl_valid[p] === 1'b1) sb.completion(p, int'(cpl_walk[p]), cpl_status[p], completion_result(p));
-      else if (cpl_valid[p] !== 1'b0) sb.fail($sformatf("%s_cpl_valid is %b", port_name(p), cpl_valid[p]));
-    end
+    // responses and completions, the fetch port's first since they are a cycle behind
+    observe_response(FETCH_PORT);
+    observe_completion(FETCH_PORT);
+    sb.return_aligned();
+    for (int p = 0; p < FETCH_PORT; p++) observe_response(p);
+    for (int p = 0; p < FETCH_PORT; p++) observe_completion(p);
 
     // walker
+    if (wk_req_ready) sb.request_ready_seen();
     if (wk_req_valid === 1'b1 && wk_req_ready) begin
       tlb_context_t seen;
       tlb_walk_request_t r;
@@ -337,6 +365,7 @@ module tlb_tb;
                           wk_fill_size, wk_fill_data);
       sb.fill_taken(int'(wk_fill_walk), wk_fill_status, wk_fill_size, wk_fill_data);
       walker.fill_accepted();
+      fill_at[wk_fill_walk] = cycle;
       fill_taken_now = 1;
     end
 
@@ -345,6 +374,7 @@ module tlb_tb;
                              wk_fill_ready === 1'b1);
     if (cmd_ack === 1'b1) begin
       if (trace) $display("%0d cmd_ack", cycle);
+      last_ack_cycle = cycle;
       sb.command_ack();
       commander.acked();
     end else if (cmd_ack !== 1'b0) begin
@@ -359,13 +389,17 @@ module tlb_tb;
     end
 
     // lookups
+    command_free = sb.commands.size() == 0 && !cmd_valid && cycle > last_ack_cycle + 1;
+    if (stall_window && command_free) stall_free_cycles++;
     for (int p = 0; p < 3; p++) begin
       if (req_valid[p] && req_ready[p] === 1'b1) begin
         if (trace) $display("%0d %s req tag %0d addr %h type %0d", cycle, port_name(p), req_tag[p], req_addr[p], req_type[p]);
         sb.lookup_accepted(p, req_tag[p], req_addr[p], req_type[p], drivers[p].current.expect_result);
         drivers[p].accepted();
+        accepted_at[p] = cycle;
         release_accept_due[p] = 0;
         if (cycle >= window_start && cycle < window_end) window_accepted++;
+        if (stall_window && command_free) stall_free_accepted++;
       end
     end
     sb.end_cycle();
@@ -403,6 +437,18 @@ module tlb_tb;
     return r;
   endfunction
 
+  // Workload traffic in which some lookups go to pages not seen before, so that walks keep starting.
+  function automatic tlb_request_t stall_request(int p);
+    tlb_request_t r = workload_request(p);
+    if (random.chance(fresh_percent)) begin
+      logic [63:0] bits = random.next();
+      r.req_type = sb.model.current_context().ept_en && bits[63] ? REQ_GUEST_PHYSICAL : REQ_LINEAR;
+      r.addr[51:15] = bits[36:0];
+      if (r.req_type == REQ_LINEAR) r.addr[51:48] = 4'b0;
+    end
+    return r;
+  endfunction
+
   function automatic void plan();
     // reset
     rst_next = 1;
@@ -430,6 +476,8 @@ module tlb_tb;
     for (int p = 0; p < 3; p++) begin
       if (traffic == TRAFFIC_NONE || drivers[p].waiting() > 0 || !random.chance(traffic_percent)) continue;
       if (traffic == TRAFFIC_WORKLOAD) drivers[p].push(workload_request(p));
+      else if (traffic == TRAFFIC_STALL) drivers[p].push(stall_request(p));
+      else if (traffic == TRAFFIC_BANK) drivers[p].push(bank_pages[random.below(bank_pages.size())]);
       else drivers[p].push(pool_request());
     end
 
@@ -674,7 +722,14 @@ module tlb_tb;
       req_type[p] = 1'b0;
       req_tag[p] = '0;
       release_accept_due[p] = 0;
+      accepted_at[p] = -1;
+      responded_at[p] = -1;
+      for (int w = 0; w < WALKS; w++) begin
+        completed_at[p][w] = -1;
+        completed_status[p][w] = '0;
+      end
     end
+    for (int w = 0; w < WALKS; w++) fill_at[w] = -1;
     wk_req_ready = 1'b0;
     wk_fill_valid = 1'b0;
     wk_fill_walk = '0;
@@ -709,6 +764,11 @@ module tlb_tb;
     window_start = -1;
     window_end = -1;
     window_accepted = 0;
+    fresh_percent = 0;
+    stall_window = 0;
+    stall_free_cycles = 0;
+    stall_free_accepted = 0;
+    last_ack_cycle = -100;
     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
@@ -722,6 +782,7 @@ module tlb_tb;
       "replacement": test_replacement();
       "roots":       test_roots();
       "large":       test_large();
+      "stalls":      test_stalls();
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet(2000);

@@ -228,8 +228,8 @@ package tlb_tb_agents_pkg;
     return {CMD_VM_ENTRY, BEAT_FIRST, 2'b0, vpid, 12'b0, pcid, 15'b0, ept_en};
   endfunction
 
-  function automatic logic [63:0] command_entry_second(logic [39:0] eptp);
-    return {CMD_VM_ENTRY, BEAT_SECOND, 18'b0, eptp};
+  function automatic logic [63:0] command_entry_second(logic [39:0] eptp, logic [3:0] opcode = CMD_VM_ENTRY);
+    return {opcode, BEAT_SECOND, 18'b0, eptp};
   endfunction
 
   function automatic logic [63:0] command_pcid(logic [3:0] opcode, logic [11:0] pcid);
@@ -334,7 +334,8 @@ package tlb_tb_agents_pkg;
     int                percent_ready = 100;
     int                percent_fault = 0;
     int                percent_bad_parity = 0;
-    bit                hold;
+    bit                hold;            // no new fill is presented
+    bit                request_hold;    // wk_req_ready stays low
     int                requests_seen;
     int                requests_by_page[string];
 
@@ -437,7 +438,7 @@ package tlb_tb_agents_pkg;
 
     function void step(longint now);
       int ready_jobs[$];
-      req_ready = random.chance(percent_ready);
+      req_ready = random.chance(percent_ready) && !request_hold;
       if (presenting) return;
       while (release_order.size() > 0) begin
         int walk = release_order.pop_front();

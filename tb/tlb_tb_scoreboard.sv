@@ -71,9 +71,18 @@ package tlb_tb_scoreboard_pkg;
   localparam int WALK_REQUESTED = 1;
   localparam int WALK_ACTIVE = 2;
 
+  localparam int LATENCY = 8;
   localparam int MAX_LATENCY = 40;
   localparam int COMMAND_BOUND = 80;
   localparam int COMPLETION_BOUND = 16;
+  localparam int REQUEST_BOUND = 60;
+  localparam int FETCH_PORT = 2;
+  localparam int FETCH_RETURN = 1;
+
+  // Cycles by which a port's responses and completions trail those of a load-store port.
+  function automatic int return_delay(int port);
+    return port == FETCH_PORT ? FETCH_RETURN : 0;
+  endfunction
 
   function automatic string port_name(int port);
     case (port)
@@ -96,6 +105,7 @@ package tlb_tb_scoreboard_pkg;
     // LOOKUPS
     tlb_lookup_queue     outstanding[3];
     longint              port_last_response[3];
+    longint              port_last_seen[3];
     longint              bank_last_response[BANKS];
     longint              last_fill_handshake;
     tlb_busy_check_t     busy_checks[$];
@@ -110,6 +120,7 @@ package tlb_tb_scoreboard_pkg;
     tlb_context_t        walk_request_context[WALKS];
     longint              walk_first_seen[WALKS];
     longint              walk_allocated[WALKS];
+    longint              walk_ready_mark[WALKS];
     longint              walk_request_order[WALKS];
     bit [2:0]            walk_waiting[WALKS];
     bit [2:0]            walk_completed[WALKS];
@@ -123,11 +134,14 @@ package tlb_tb_scoreboard_pkg;
     int                  walk_fill_id[WALKS];
     bit                  walk_fill_modelled[WALKS];
     bit                  walk_completion_seen[WALKS];
+    longint              walk_completion_time[WALKS];
+    bit                  walk_closing[WALKS];
     logic [1:0]          walk_completion_status[WALKS];
     tlb_result_t         walk_completion_result[WALKS];
     longint              request_count;
     tlb_order_pair_t     order_pairs[$];
     longint              epoch_start[int];
+    longint              request_ready_cycles;
 
     // COMMANDS
     tlb_command_record_t commands[$];
@@ -172,6 +186,7 @@ package tlb_tb_scoreboard_pkg;
       max_command_cycles = 0;
       exact_latency_checks = 0;
       request_count = 0;
+      request_ready_cycles = 0;
       clear();
     endfunction
 
@@ -189,6 +204,7 @@ package tlb_tb_scoreboard_pkg;
       walk_request_context[w] = '0;
       walk_first_seen[w] = 0;
       walk_allocated[w] = 0;
+      walk_ready_mark[w] = 0;
       walk_request_order[w] = 0;
       walk_waiting[w] = '0;
       walk_completed[w] = '0;
@@ -202,6 +218,8 @@ package tlb_tb_scoreboard_pkg;
       walk_fill_id[w] = -1;
       walk_fill_modelled[w] = 0;
       walk_completion_seen[w] = 0;
+      walk_completion_time[w] = 0;
+      walk_closing[w] = 0;
       walk_completion_status[w] = '0;
       walk_completion_result[w] = '0;
     endfunction
@@ -209,6 +227,7 @@ package tlb_tb_scoreboard_pkg;
     function void clear();
       foreach (outstanding[p]) outstanding[p].clear();
       foreach (port_last_response[p]) port_last_response[p] = -100;
+      foreach (port_last_seen[p]) port_last_seen[p] = -100;
       foreach (bank_last_response[b]) bank_last_response[b] = -100;
       last_fill_handshake = -100;
       busy_checks.delete();
@@ -228,7 +247,7 @@ package tlb_tb_scoreboard_pkg;
 
     function int walks_in_use();
       int count = 0;
-      for (int w = 0; w < WALKS; w++) if (walk_state[w] != WALK_FREE) count++;
+      for (int w = 0; w < WALKS; w++) if (walk_state[w] != WALK_FREE && !walk_closing[w]) count++;
       return count;
     endfunction
 
@@ -243,11 +262,27 @@ package tlb_tb_scoreboard_pkg;
     endfunction
 
     // CYCLE START
+    // The fetch port's responses and completions belong to the load-store ports' previous cycle. The
+    // bench hands them over first and then calls return_aligned() before the load-store ones.
     function void begin_cycle(longint cycle);
       now = cycle;
       settle_commands(-1);
-      model.commit_due(now);
       check_timeouts();
+    endfunction
+
+    function void return_aligned();
+      close_walks();
+      model.commit_due(now);
+    endfunction
+
+    // A walk whose last completion came at a load-store port stays open for one more cycle, since a
+    // fetch response of that cycle can still merge into it.
+    function void close_walks();
+      for (int w = 0; w < WALKS; w++) begin
+        if (!walk_closing[w]) continue;
+        if (walk_completed[w] == walk_waiting[w]) clear_walk(w);
+        else walk_closing[w] = 0;
+      end
     endfunction
 
     function void end_cycle();
@@ -280,7 +315,7 @@ package tlb_tb_scoreboard_pkg;
 
     function void check_timeouts();
       for (int p = 0; p < 3; p++) begin
-        if (outstanding[p].size() > 0 && now - outstanding[p].front().accepted > MAX_LATENCY) begin
+        if (outstanding[p].size() > 0 && now - outstanding[p].front().accepted > MAX_LATENCY + return_delay(p)) begin
           tlb_lookup_t l = outstanding[p].pop();
           fail($sformatf("%s_rsp missing for the lookup accepted in cycle %0d (tag %0d, addr %h)", port_name(p),
                          l.accepted, l.tag, l.addr));
@@ -295,8 +330,10 @@ package tlb_tb_scoreboard_pkg;
         end else if (walk_state[w] == WALK_REQUESTED && now > walk_first_seen[w] + 24) begin
           fail($sformatf("walk %0d requested in cycle %0d, but no response names it", w, walk_first_seen[w]));
           clear_walk(w);
-        end else if (walk_state[w] == WALK_ACTIVE && !walk_requested[w] && now > walk_allocated[w] + 60) begin
-          fail($sformatf("walk %0d named in cycle %0d was never requested from the walker", w, walk_allocated[w]));
+        end else if (walk_state[w] == WALK_ACTIVE && !walk_requested[w] &&
+                     request_ready_cycles > walk_ready_mark[w] + REQUEST_BOUND) begin
+          fail($sformatf("walk %0d named in cycle %0d was not requested from the walker within %0d cycles of wk_req_ready",
+                         w, walk_allocated[w], REQUEST_BOUND));
           clear_walk(w);
         end
       end
@@ -328,7 +365,9 @@ package tlb_tb_scoreboard_pkg;
 
     function void response(int port, logic [5:0] tag, logic [1:0] status, logic [3:0] walk, tlb_result_t result);
       tlb_lookup_t l;
+      longint aligned = now - return_delay(port);
       int latency;
+      int expected;
       int bank;
       bit excused;
       string where;
@@ -341,24 +380,28 @@ package tlb_tb_scoreboard_pkg;
                         l.req_type ? "guest-physical" : "linear", l.addr);
       if (tag != l.tag) fail($sformatf("%s_rsp_tag %0d, expected %0d for the %s", port_name(port), tag, l.tag, where));
 
-      // latency
+      // latency, compared on the load-store ports' time base
       latency = int'(now - l.accepted);
+      expected = LATENCY + return_delay(port);
       bank = int'(l.addr[14:12]);
-      excused = last_fill_handshake >= l.accepted - 20 || bank_last_response[bank] >= l.accepted + 8 ||
-                port_last_response[port] >= l.accepted + 8;
+      excused = last_fill_handshake >= l.accepted - 20 || bank_last_response[bank] >= l.accepted + LATENCY ||
+                port_last_response[port] >= l.accepted + LATENCY;
       if (latency > max_latency) max_latency = latency;
-      if (latency < 8 || latency > MAX_LATENCY) fail($sformatf("latency %0d for the %s", latency, where));
-      else if (!excused && latency != 8) fail($sformatf("latency %0d without contention, expected 8, for the %s", latency, where));
+      if (latency < expected || latency > MAX_LATENCY + return_delay(port))
+        fail($sformatf("latency %0d for the %s", latency, where));
+      else if (!excused && latency != expected)
+        fail($sformatf("latency %0d without contention, expected %0d, for the %s", latency, expected, where));
       if (!excused) exact_latency_checks++;
       if (!excused && status == RSP_HIT && latency > max_uncontended_hit_latency) max_uncontended_hit_latency = latency;
-      bank_last_response[bank] = now;
-      port_last_response[port] = now;
+      bank_last_response[bank] = aligned;
+      port_last_response[port] = aligned;
+      port_last_seen[port] = now;
       responses++;
 
       // contents
       settle_commands(l.epoch);
       if (status == 2'd3) fail($sformatf("%s_rsp_status 3 for the %s", port_name(port), where));
-      if (!model.check_lookup(l.addr, l.req_type, l.epoch, l.accepted, now, status == RSP_HIT, result))
+      if (!model.check_lookup(l.addr, l.req_type, l.epoch, l.accepted, aligned, status == RSP_HIT, result))
         fail($sformatf("%s_rsp %s for the %s", port_name(port), model.detail, where));
       if (l.expect_result == EXPECT_HIT && status != RSP_HIT)
         fail($sformatf("%s_rsp_status %0d, the case expects a hit, for the %s", port_name(port), status, where));
@@ -380,7 +423,7 @@ package tlb_tb_scoreboard_pkg;
         check.responded = now;
         busy_checks.push_back(check);
       end else if (status == RSP_MISS_WALK) begin
-        walk_named(port, l, int'(walk), where);
+        walk_named(port, l, int'(walk), aligned, where);
       end
     endfunction
 
@@ -397,7 +440,7 @@ package tlb_tb_scoreboard_pkg;
       if (order_pairs.size() > 32) void'(order_pairs.pop_front());
     endfunction
 
-    function void walk_named(int port, tlb_lookup_t l, int w, string where);
+    function void walk_named(int port, tlb_lookup_t l, int w, longint aligned, string where);
       logic [40:0] key = page_key(l.addr, l.req_type);
       case (walk_state[w])
         WALK_FREE: begin
@@ -414,8 +457,9 @@ package tlb_tb_scoreboard_pkg;
           walk_type[w] = l.req_type;
           walk_epoch[w] = l.epoch;
           walk_requested[w] = 0;
-          walk_first_seen[w] = now;
-          walk_allocated[w] = now;
+          walk_first_seen[w] = aligned;
+          walk_allocated[w] = aligned;
+          walk_ready_mark[w] = request_ready_cycles;
           walk_waiting[w] = 3'(1 << port);
           walk_completed[w] = '0;
         end
@@ -427,7 +471,7 @@ package tlb_tb_scoreboard_pkg;
             fail($sformatf("wk_req of walk %0d carried the wrong context for the %s", w, where));
           walk_state[w] = WALK_ACTIVE;
           walk_epoch[w] = l.epoch;
-          walk_allocated[w] = now;
+          walk_allocated[w] = aligned;
           walk_waiting[w] = 3'(1 << port);
           order_check(w);
         end
@@ -437,14 +481,19 @@ package tlb_tb_scoreboard_pkg;
           else if (walk_epoch[w] != l.epoch)
             fail($sformatf("%s_rsp_walk %0d merges into a walk allocated before a command, for the %s", port_name(port),
                            w, where));
-          if (walk_completion_seen[w])
+          if (walk_completed[w][port] || (walk_completion_seen[w] && aligned > walk_completion_time[w]))
             fail($sformatf("%s_rsp_walk %0d names a walk after its completion, for the %s", port_name(port), w, where));
           walk_waiting[w] = walk_waiting[w] | 3'(1 << port);
+          walk_closing[w] = 0;
         end
       endcase
     endfunction
 
     // WALKER
+    function void request_ready_seen();
+      request_ready_cycles++;
+    endfunction
+
     function void walk_request(int w, tlb_context_t seen, logic [51:0] addr, logic req_type);
       request_count++;
       case (walk_state[w])
@@ -497,6 +546,7 @@ package tlb_tb_scoreboard_pkg;
     endfunction
 
     function void completion(int port, int w, logic [1:0] status, tlb_result_t result);
+      longint aligned = now - return_delay(port);
       bit definitely_stale;
       bit maybe_stale;
       bit allowed;
@@ -539,12 +589,16 @@ package tlb_tb_scoreboard_pkg;
           fail($sformatf("%s differs from the completion of the walk on another port", where));
       end else begin
         walk_completion_seen[w] = 1;
+        walk_completion_time[w] = aligned;
         walk_completion_status[w] = status;
         walk_completion_result[w] = result;
         if (walk_fill_modelled[w]) model.fill_completed(walk_fill_id[w], status == CPL_FILLED, now);
       end
       walk_completed[w][port] = 1'b1;
-      if (walk_completed[w] == walk_waiting[w]) clear_walk(w);
+      if (walk_completed[w] == walk_waiting[w]) begin
+        if (return_delay(port) == FETCH_RETURN) clear_walk(w);
+        else walk_closing[w] = 1;
+      end
     endfunction
 
     // COMMANDS
@@ -591,6 +645,16 @@ package tlb_tb_scoreboard_pkg;
       end
       r = commands.pop_front();
       if (r.beats_taken < r.beats) fail($sformatf("cmd_ack before the last beat of command %h was taken", r.first));
+
+      // lookups ordered ahead are answered before the acknowledge, or in its cycle at the fetch port
+      for (int p = 0; p < 3; p++) begin
+        if (outstanding[p].size() > 0)
+          fail($sformatf("cmd_ack of command %h with the %s lookup accepted in cycle %0d still unanswered", r.first,
+                         port_name(p), outstanding[p].front().accepted));
+        if (return_delay(p) == 0 && port_last_seen[p] == now)
+          fail($sformatf("%s_rsp of a lookup ordered ahead of command %h in the cycle of its cmd_ack", port_name(p),
+                         r.first));
+      end
       cycles = int'(now - r.presented);
       if (cycles > COMMAND_BOUND) fail($sformatf("cmd_ack %0d cycles after command %h was presented", cycles, r.first));
       recycled = model.command_acked(r.first, r.second);
@@ -603,6 +667,7 @@ package tlb_tb_scoreboard_pkg;
     endfunction
 
     function void final_check();
+      close_walks();
       for (int p = 0; p < 3; p++)
         if (outstanding[p].size() > 0) fail($sformatf("%s: %0d lookups never answered", port_name(p), outstanding[p].size()));
       for (int w = 0; w < WALKS; w++)

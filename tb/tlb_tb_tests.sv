@@ -48,18 +48,45 @@
     wait_settled();
   endtask
 
-  // WORKLOAD
-  task automatic test_workload();
-    tlb_context_t guest = context_for(16'd1, 12'd1, 1'b1, eptp_of(0));
-    walker.min_delay = 3;
-    walker.max_delay = 8;
-    pages.percent_1g = 3;
-    pages.percent_2m = 8;
-    pages.percent_splintered = 0;
-    pages.percent_global = 10;
-    wait_cycles(20);
-    vm_entry(16'd1, 12'd1, 1'b1, eptp_of(0));
+  // EXACT CYCLES
+  // Maps a page as 4 KB in the current context, whatever the page table's sizes.
+  function automatic void map_4k(logic [51:0] page, logic [39:0] frame);
+    pages.set_override(REQ_LINEAR, sb.model.current_context(), page, translation(SIZE_4K, frame));
+  endfunction
 
+  // Starts the walk of a page that the given ports wait on, and keeps its fill back until it is released.
+  // The walker stays held until the caller lets it go.
+  task automatic held_walk(logic [51:0] page, bit [2:0] ports, output int walk);
+    walker.hold = 1;
+    for (int p = 0; p < 3; p++) if (ports[p]) lookup(p, page, REQ_LINEAR, EXPECT_MISS);
+    wait_lookups();
+    walk_for(page, REQ_LINEAR, walk);
+    if (walk >= 0) for (int p = 0; p < 3; p++) completed_at[p][walk] = -1;
+  endtask
+
+  // Directed cases check that their stimulus met the block in the planned cycle.
+  function automatic void expect_cycle(string what, longint seen, longint planned);
+    if (seen != planned) sb.fail($sformatf("%s in cycle %0d, the case needs cycle %0d", what, seen, planned));
+  endfunction
+
+  // A cycle relative to another, as in "c - 3".
+  function automatic string relative(string base, longint delta);
+    return delta < 0 ? $sformatf("%s - %0d", base, -delta) : $sformatf("%s + %0d", base, delta);
+  endfunction
+
+  function automatic void expect_completion(string what, int walk, int port, longint at, logic [1:0] status);
+    if (walk < 0) return;
+    if (completed_at[port][walk] != at || completed_status[port][walk] != status)
+      sb.fail($sformatf("%s: %s_cpl of walk %0d in cycle %0d with status %0d, expected in cycle %0d with status %0d",
+                        what, port_name(port), walk, completed_at[port][walk], completed_status[port][walk], at,
+                        status));
+  endfunction
+
+  // WORKLOAD
+  // Pages of the workload traffic, WORKLOAD_DEPTH in each bank and eight large ones.
+  function automatic void build_workload_pages(tlb_context_t guest);
+    workload_pages.delete();
+    workload_large.delete();
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int k = 0; k < WORKLOAD_DEPTH; k++) begin
         tlb_request_t r;
@@ -76,6 +103,19 @@
       r.expect_result = EXPECT_ANY;
       workload_large.push_back(r);
     end
+  endfunction
+
+  task automatic test_workload();
+    tlb_context_t guest = context_for(16'd1, 12'd1, 1'b1, eptp_of(0));
+    walker.min_delay = 3;
+    walker.max_delay = 8;
+    pages.percent_1g = 3;
+    pages.percent_2m = 8;
+    pages.percent_splintered = 0;
+    pages.percent_global = 10;
+    wait_cycles(20);
+    vm_entry(16'd1, 12'd1, 1'b1, eptp_of(0));
+    build_workload_pages(guest);
 
     // warm-up, then the measured window
     traffic = TRAFFIC_WORKLOAD;
@@ -90,6 +130,95 @@
   endtask
 
   // LATENCY
+  // A fill issued in cycle X completes in cycle X + 9 at ls0 and ls1 and X + 10 at if. It is issued one
+  // cycle after its handshake, or two when a 4 KB fill to the same bank was issued one cycle before that.
+  task automatic latency_completions();
+    tlb_context_t c = sb.model.current_context();
+    logic [51:0] first = address(5, 21, 27'h0A_1001);
+    logic [51:0] second = address(5, 22, 27'h0A_1002);
+    logic [51:0] faulting = address(6, 23, 27'h0A_1003);
+    logic [51:0] region = {4'b0, 27'h0A_1004, 21'h0};
+    int first_walk;
+    int second_walk;
+    int fault_walk;
+    int large_walk;
+    longint at;
+    map_4k(first, 40'h0_0A11_0001);
+    map_4k(second, 40'h0_0A11_0002);
+    pages.set_override(REQ_LINEAR, c, faulting, translation(SIZE_4K, 40'd0, 0, 0, 1));
+    pages.set_override(REQ_LINEAR, c, region, translation(SIZE_2M, 40'h0_0A10_0000));
+
+    // two 4 KB fills to one bank, handshakes two cycles apart
+    held_walk(first, 3'b111, first_walk);
+    held_walk(second, 3'b111, second_walk);
+    at = cycle + 4;
+    release_at(at, first_walk);
+    release_at(at + 2, second_walk);
+    while (cycle < at + 4) tick();
+    walker.hold = 0;
+    wait_settled();
+    expect_cycle("first fill taken", fill_at[first_walk], at + 1);
+    expect_cycle("second fill taken", fill_at[second_walk], at + 3);
+    for (int p = 0; p < 3; p++) begin
+      expect_completion("4 KB fill issued in the cycle after its handshake", first_walk, p,
+                        at + 2 + 9 + return_delay(p), CPL_FILLED);
+      expect_completion("4 KB fill issued two cycles after its handshake", second_walk, p,
+                        at + 5 + 9 + return_delay(p), CPL_FILLED);
+    end
+
+    // a fault and a 2 MB fill, which take no bank slot
+    held_walk(faulting, 3'b111, fault_walk);
+    held_walk(region, 3'b111, large_walk);
+    at = cycle + 4;
+    release_at(at, fault_walk);
+    release_at(at + 6, large_walk);
+    while (cycle < at + 8) tick();
+    walker.hold = 0;
+    wait_settled();
+    expect_cycle("fault taken", fill_at[fault_walk], at + 1);
+    expect_cycle("2 MB fill taken", fill_at[large_walk], at + 7);
+    for (int p = 0; p < 3; p++) begin
+      expect_completion("fault", fault_walk, p, at + 2 + 9 + return_delay(p), CPL_FAULT);
+      expect_completion("2 MB fill", large_walk, p, at + 8 + 9 + return_delay(p), CPL_FILLED);
+    end
+  endtask
+
+  // A lookup accepted in cycle 0 behind a fill issued to its bank in cycle -1 waits out the fill's write
+  // slot, and with a second fill to that bank issued in cycle 2 one more cycle, so a load-store response
+  // comes in cycle 9 or 10 and a fetch response in cycle 10 or 11.
+  task automatic latency_behind_fills();
+    int round = 0;
+    for (int port = 0; port < 3; port++) begin
+      for (int fills = 1; fills <= 2; fills++) begin
+        logic [51:0] target = address(2, 40 + round, 27'h0A_2000 + 27'(round));
+        logic [51:0] first = address(2, 50 + round, 27'h0A_2100 + 27'(round));
+        logic [51:0] second = address(2, 56 + round, 27'h0A_2200 + 27'(round));
+        int first_walk;
+        int second_walk = -1;
+        longint at;
+        map_4k(target, 40'h0_0A20_0000 + 40'(round));
+        map_4k(first, 40'h0_0A21_0000 + 40'(round));
+        map_4k(second, 40'h0_0A22_0000 + 40'(round));
+        settle_one(port, target, REQ_LINEAR, EXPECT_MISS);
+        held_walk(first, 3'b010, first_walk);
+        if (fills == 2) held_walk(second, 3'b010, second_walk);
+        at = cycle + 6;
+        release_at(at - 3, first_walk);
+        if (fills == 2) release_at(at, second_walk);
+        lookup_at(at - 1, port, target, REQ_LINEAR, EXPECT_HIT);
+        while (cycle < at + 2) tick();
+        walker.hold = 0;
+        wait_settled();
+        expect_cycle("lookup accepted", accepted_at[port], at);
+        expect_cycle("first fill taken", fill_at[first_walk], at - 2);
+        if (fills == 2) expect_cycle("second fill taken", fill_at[second_walk], at + 1);
+        expect_cycle($sformatf("%s_rsp of a lookup behind %0d fills to its bank", port_name(port), fills),
+                     responded_at[port], at + LATENCY + return_delay(port) + fills);
+        round++;
+      end
+    end
+  endtask
+
   task automatic test_latency();
     tlb_context_t host = context_for(16'd0, 12'd0, 1'b0, 40'd0);
     tlb_context_t guest = context_for(16'd2, 12'd3, 1'b1, eptp_of(4));
@@ -126,11 +255,150 @@
       end
     end
     wait_quiet();
+    latency_completions();
+    latency_behind_fills();
     expect_true(sb.max_uncontended_hit_latency > 0, "no uncontended hit was measured");
     $display("FIGURE hit_latency_cycles %0d", sb.max_uncontended_hit_latency);
   endtask
 
   // COMMANDS
+  // A configuration that disables way 3 is presented behind a fetch lookup that hits way 3. The lookup is
+  // ordered ahead, so it hits and is answered no later than cmd_ack, and a lookup after the acknowledge
+  // misses. The fetch lookup is accepted zero to two cycles before the presentation.
+  task automatic commands_disable_behind_fetch();
+    command(command_config(16'h0000));
+    command(command_config(16'hFFFF));
+    for (int ahead = 0; ahead < 3; ahead++) begin
+      logic [51:0] held[4];
+      longint at;
+      for (int way = 0; way < 4; way++) begin
+        held[way] = address(3, 40 + ahead, 27'h0C_0000 + 27'(ahead * 4 + way));
+        map_4k(held[way], 40'h0_0C00_0000 + 40'(ahead * 4 + way));
+        settle_one(way % 3, held[way], REQ_LINEAR, EXPECT_MISS);
+      end
+      at = cycle + 6;
+      lookup_at(at - ahead - 1, FETCH_PORT, held[3], REQ_LINEAR, EXPECT_HIT);
+      while (cycle < at - 2) tick();
+      queue_command(command_config(16'hFFF7));
+      wait_commands();
+      wait_lookups();
+      expect_cycle("configuration presented", sb.last_presentation, at);
+      expect_cycle("fetch lookup accepted", accepted_at[FETCH_PORT], at - ahead);
+      expect_true(responded_at[FETCH_PORT] <= last_ack_cycle,
+                  $sformatf("if_rsp of the lookup ordered ahead in cycle %0d, after cmd_ack in cycle %0d",
+                            responded_at[FETCH_PORT], last_ack_cycle));
+      $display("way disable behind a fetch hit accepted in cycle %s: if_rsp in cycle %s, cmd_ack in cycle %s",
+               relative("c", -ahead), relative("c", responded_at[FETCH_PORT] - at), relative("c", last_ack_cycle - at));
+      settle_one(0, held[3], REQ_LINEAR, EXPECT_MISS);
+      settle_one(2, held[2], REQ_LINEAR, EXPECT_HIT);
+      command(command_config(16'hFFFF));
+    end
+  endtask
+
+  // A fill issued in cycle X around a command presented in cycle c completes as filled when X <= c and as
+  // retry after, in cycle X + 9 at ls0 and X + 10 at if. Behind the configuration the completion comes after
+  // cmd_ack, behind the sweep before it.
+  task automatic commands_fills_around_presentation();
+    logic [63:0] words[2] = '{command_config(16'hFFFF), command_invvpid(CMD_INVVPID_CONTEXT, 16'h0777)};
+    int round = 0;
+    foreach (words[k]) begin
+      logic [51:0] first = address(1, 62, 27'h0C_1100 + 27'(k));
+      logic [51:0] second = address(1, 63, 27'h0C_1200 + 27'(k));
+      int first_walk;
+      int second_walk;
+      longint at;
+      for (int offset = -4; offset <= 0; offset++) begin
+        logic [51:0] page = address(1, round, 27'h0C_1000 + 27'(round));
+        int walk;
+        longint issue;
+        map_4k(page, 40'h0_0C10_0000 + 40'(round));
+        held_walk(page, 3'b101, walk);
+        at = cycle + 8;
+        release_at(at + offset - 1, walk);
+        while (cycle < at - 2) tick();
+        queue_command(words[k]);
+        wait_commands();
+        walker.hold = 0;
+        wait_quiet();
+        issue = at + offset + 1;
+        expect_cycle("command presented", sb.last_presentation, at);
+        expect_cycle("fill taken", fill_at[walk], at + offset);
+        for (int p = 0; p < 3; p += 2)
+          expect_completion({"fill issued in cycle ", relative("c", offset + 1)}, walk, p, issue + 9 + return_delay(p),
+                            issue <= at ? CPL_FILLED : CPL_RETRY);
+        settle_one(1, page, REQ_LINEAR, issue <= at ? EXPECT_HIT : EXPECT_MISS);
+        round++;
+      end
+
+      // the second of two fills to one bank waits for its slot until cycle c + 1, so it is stale
+      map_4k(first, 40'h0_0C11_0000 + 40'(k));
+      map_4k(second, 40'h0_0C12_0000 + 40'(k));
+      held_walk(first, 3'b101, first_walk);
+      held_walk(second, 3'b101, second_walk);
+      at = cycle + 8;
+      release_at(at - 4, first_walk);
+      release_at(at - 2, second_walk);
+      while (cycle < at - 2) tick();
+      queue_command(words[k]);
+      wait_commands();
+      walker.hold = 0;
+      wait_quiet();
+      expect_cycle("command presented", sb.last_presentation, at);
+      expect_cycle("first fill taken", fill_at[first_walk], at - 3);
+      expect_cycle("second fill taken", fill_at[second_walk], at - 1);
+      for (int p = 0; p < 3; p += 2) begin
+        expect_completion("first fill issued in cycle c - 2", first_walk, p, at + 7 + return_delay(p), CPL_FILLED);
+        expect_completion("second fill issued in cycle c + 1", second_walk, p, at + 10 + return_delay(p), CPL_RETRY);
+      end
+      settle_one(1, first, REQ_LINEAR, EXPECT_HIT);
+      settle_one(1, second, REQ_LINEAR, EXPECT_MISS);
+    end
+  endtask
+
+  // The longest command that the specification counts: a fill taken in cycle c - 1 passes DS at edge c + 1,
+  // and the ingresses hold two, two and three lookups for its bank, so the first sweep passes DS at edge
+  // c + 10 and cmd_ack comes in cycle c + 77. The round robin's position is not controlled, so the case
+  // runs at six offsets and the longest is reported.
+  task automatic commands_worst_case();
+    int longest = 0;
+    string lengths = "";
+    bank_pages.delete();
+    for (int k = 0; k < 8; k++) begin
+      tlb_request_t r;
+      r.addr = address(4, 8 + k, 27'h0C_2000 + 27'(k));
+      r.req_type = REQ_LINEAR;
+      r.expect_result = EXPECT_HIT;
+      map_4k(r.addr, 40'h0_0C20_0000 + 40'(k));
+      settle_one(k % 3, r.addr, REQ_LINEAR, EXPECT_MISS);
+      bank_pages.push_back(r);
+    end
+    for (int offset = 0; offset < 6; offset++) begin
+      logic [51:0] page = address(4, 30 + offset, 27'h0C_3000 + 27'(offset));
+      int walk;
+      longint at;
+      map_4k(page, 40'h0_0C30_0000 + 40'(offset));
+      held_walk(page, 3'b001, walk);
+      traffic = TRAFFIC_BANK;
+      traffic_percent = 100;
+      at = cycle + 20 + offset;
+      release_at(at - 2, walk);
+      while (cycle < at - 2) tick();
+      queue_command(command_invvpid(CMD_INVVPID_CONTEXT, 16'h0777));
+      while (cycle < at) tick();
+      traffic = TRAFFIC_NONE;
+      wait_commands();
+      walker.hold = 0;
+      wait_quiet();
+      expect_cycle("sweeping command presented", sb.last_presentation, at);
+      expect_cycle("fill taken", fill_at[walk], at - 1);
+      lengths = $sformatf("%s %0d", lengths, last_ack_cycle - at);
+      if (last_ack_cycle - at > longest) longest = int'(last_ack_cycle - at);
+    end
+    expect_true(longest <= COMMAND_BOUND, $sformatf("the longest command took %0d cycles", longest));
+    $display("longest command: cmd_ack in cycle c + %0d (offsets 0 to 5:%s), counted as c + 77 in the specification",
+             longest, lengths);
+  endtask
+
   task automatic test_commands();
     walker.min_delay = 3;
     walker.max_delay = 30;
@@ -190,6 +458,9 @@
     wait_cycles(100);
     traffic = TRAFFIC_NONE;
     wait_quiet();
+    commands_disable_behind_fetch();
+    commands_fills_around_presentation();
+    commands_worst_case();
     $display("FIGURE sweep_cycles %0d", sb.max_sweep_cycles);
   endtask
 
@@ -212,7 +483,8 @@
       5: queue_command(command_invept_context(eptp_of(random.below(20))));
       6: queue_command(command_plain(CMD_INVEPT_ALL));
       7, 8, 9: queue_command(command_entry_first(vpid, 12'(random.below(3) * 5 % 11), random.chance(70)),
-                             command_entry_second(eptp_of(random.below(20))), 2, 1, random.range(0, 2));
+                             command_entry_second(eptp_of(random.below(20)), 4'(random.below(16))), 2, 1,
+                             random.range(0, 2));
       10: queue_command(command_pcid(CMD_VM_EXIT, 12'(random.below(4))));
       11: queue_command(command_pcid(CMD_PCID_SWITCH, 12'(random.below(3) * 5 % 11)));
       12: queue_command(command_plain(random.chance(50) ? 4'hB : 4'h0));
@@ -246,6 +518,9 @@
       else random_command();
     end
     wait_commands();
+
+    // A lone first beat leaves the block waiting for its second beat, so one more command drops it.
+    if (last_random_choice == 14) command(command_plain(4'hB));
     traffic = TRAFFIC_NONE;
     wait_quiet(1000);
   endtask
@@ -518,6 +793,29 @@
     end
   endtask
 
+  // The walker may answer a guest-physical walk made with EPT off with an entry. No lookup matches that
+  // entry while EPT is off, so the next walk of the address fills the same tag, and the fill must take the
+  // way that holds it, at ways 1, 6 and 15 of bank 0. Reset leaves slot 0 free, so the entry can be looked
+  // up after a VM entry with EPT on.
+  task automatic fills_same_tag();
+    tlb_context_t host = context_for(16'd0, 12'd0, 1'b0, 40'd0);
+    int positions[3] = '{1, 6, 15};
+    logic [51:0] physical[3];
+    apply_reset(16);
+    foreach (positions[k]) begin
+      physical[k] = address(0, 10 + k, 27'h0D_1000 + 27'(k)) | {4'h2, 48'h0};
+      for (int way = 0; way < positions[k]; way++)
+        settle_one(way % 3, address(0, 10 + k, 27'h0D_0000 + 27'(way)), REQ_LINEAR, EXPECT_MISS);
+      pages.set_override(REQ_GUEST_PHYSICAL, host, physical[k], translation(SIZE_4K, 40'h0_0D10_0000 + 40'(k)));
+      settle_one(0, physical[k], REQ_GUEST_PHYSICAL, EXPECT_MISS);
+      pages.set_override(REQ_GUEST_PHYSICAL, host, physical[k], translation(SIZE_4K, 40'h0_0D20_0000 + 40'(k)));
+      settle_one(1, physical[k], REQ_GUEST_PHYSICAL, EXPECT_MISS);
+    end
+    vm_entry(16'd1, 12'd1, 1'b1, eptp_of(30));
+    foreach (physical[k]) settle_one(2, physical[k], REQ_GUEST_PHYSICAL, EXPECT_HIT);
+    command(command_pcid(CMD_VM_EXIT, 12'd0));
+  endtask
+
   task automatic test_fills();
     tlb_context_t host = context_for(16'd0, 12'd0, 1'b0, 40'd0);
     walker.min_delay = 4;
@@ -538,6 +836,7 @@
     fills_invalidation_behind_fill();
     fills_around_recycling();
     fills_completion_ports();
+    fills_same_tag();
   endtask
 
   // CONTEXTS, WAY ENABLES, MULTIPLE MATCHES
@@ -699,6 +998,22 @@
     settle_one(1, address(2, 62, 27'h00_8002), REQ_LINEAR, EXPECT_MISS);
   endtask
 
+  // The second beat of a VM entry carries another opcode, which the block ignores. The guest's page
+  // hits after each entry, and the next walk request carries the guest's context.
+  task automatic contexts_second_opcode();
+    logic [3:0] others[5] = '{4'h0, CMD_INVVPID_ALL, CMD_VM_EXIT, CMD_CONFIG, 4'hF};
+    logic [51:0] page = address(3, 45, 27'h00_9001);
+    vm_entry(16'd9, 12'd4, 1'b1, eptp_of(5));
+    settle_one(0, page, REQ_LINEAR, EXPECT_MISS);
+    foreach (others[k]) begin
+      command(command_pcid(CMD_VM_EXIT, 12'd0));
+      queue_command(command_entry_first(16'd9, 12'd4, 1'b1), command_entry_second(eptp_of(5), others[k]), 2);
+      wait_commands();
+      settle_one(k % 3, page, REQ_LINEAR, EXPECT_HIT);
+      settle_one((k + 1) % 3, address(3, 46, 27'h00_9100 + 27'(k)), REQ_LINEAR, EXPECT_MISS);
+    end
+  endtask
+
   task automatic test_contexts();
     walker.min_delay = 4;
     walker.max_delay = 10;
@@ -711,6 +1026,7 @@
     contexts_two_matches();
     contexts_large_wins();
     contexts_command_protocol();
+    contexts_second_opcode();
   endtask
 
   // REPLACEMENT, WAY ENABLES AND RESET OVER EVERY SET
@@ -987,4 +1303,76 @@
       next++;
       check_large_held();
     end
+  endtask
+
+  // WALKER STALLS
+  task automatic stall_command(int k);
+    logic [51:0] hot = workload_pages[(k * 37) % workload_pages.size()].addr;
+    case (k % 12)
+      0:  queue_command(command_invvpid_address(16'd1, hot[47:0]));
+      1:  queue_command(command_pcid(CMD_PCID_SWITCH, 12'd2));
+      2:  queue_command(command_invvpid(CMD_INVVPID_CONTEXT, 16'd1));
+      3:  queue_command(command_entry_first(16'd1, 12'd1, 1'b1), command_entry_second(eptp_of(1)), 2, 1, 1);
+      4:  queue_command(command_config(16'h00FF));
+      5:  queue_command(command_config(16'hFFFF));
+      6:  queue_command(command_plain(CMD_INVEPT_ALL));
+      7:  queue_command(command_pcid(CMD_PCID_SWITCH, 12'd1));
+      8:  queue_command(command_pcid(CMD_VM_EXIT, 12'd0));
+      9:  queue_command(command_entry_first(16'd1, 12'd1, 1'b1), command_entry_second(eptp_of(0)), 2, 1, 2);
+      10: queue_command(command_invvpid(CMD_INVVPID_LOCAL, 16'd1));
+      default: queue_command(command_plain(CMD_INVVPID_ALL));
+    endcase
+  endtask
+
+  // Kind 0 holds requests and fills, kind 1 requests only, kind 2 fills only. Lookups keep their full
+  // rate, and those that find no free walk ID are answered with status 2.
+  task automatic walker_stall(int kind, int length, int first_command);
+    longint busy_before = sb.busy_responses;
+    longint stop = cycle + length;
+    walker.request_hold = kind != 2;
+    walker.hold = kind != 1;
+    stall_window = 1;
+    for (int k = 0; k < 2; k++) begin
+      wait_cycles(length / 3);
+      stall_command(first_command + k);
+    end
+    while (cycle < stop) tick();
+    stall_window = 0;
+    walker.request_hold = 0;
+    walker.hold = 0;
+    expect_true(sb.busy_responses > busy_before,
+                $sformatf("no lookup was answered with status 2 in a stall of kind %0d over %0d cycles", kind, length));
+  endtask
+
+  task automatic test_stalls();
+    tlb_context_t guest = context_for(16'd1, 12'd1, 1'b1, eptp_of(0));
+    longint stalled = 0;
+    walker.min_delay = 3;
+    walker.max_delay = 12;
+    pages.percent_1g = 3;
+    pages.percent_2m = 8;
+    pages.percent_splintered = 4;
+    pages.percent_global = 10;
+    wait_cycles(20);
+    vm_entry(16'd1, 12'd1, 1'b1, eptp_of(0));
+    build_workload_pages(guest);
+    traffic = TRAFFIC_STALL;
+    traffic_percent = 100;
+    fresh_percent = 15;
+    wait_cycles(400);
+
+    for (int window = 0; window < 6; window++) begin
+      int length = random.range(200, 600);
+      walker_stall(window % 3, length, 2 * window);
+      stalled += length;
+      wait_cycles(150);
+    end
+    traffic = TRAFFIC_NONE;
+    wait_quiet(3000);
+    $display("walker stalls: %0d cycles held, %0d lookups in %0d cycles without a command, %0d answered with status 2",
+             stalled, stall_free_accepted, stall_free_cycles, sb.busy_responses);
+    // the workload's bar, which walker stalls must not lower
+    expect_true(stall_free_cycles > 0 && real'(stall_free_accepted) >= 2.95 * real'(stall_free_cycles),
+                $sformatf("lookups per cycle without a command fell to %0.2f while the walker stalled",
+                          real'(stall_free_accepted) / real'(stall_free_cycles)));
   endtask
