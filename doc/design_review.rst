@@ -11,8 +11,7 @@ architecture gets the same review and adds its rows here.
 Severity is high where the fault returns a wrong or stale translation, loses a
 request or livelocks a requester, and medium where it costs extra walks,
 breaks a check or misses timing with a fallback at hand. Bench cases are named
-by their test (workload, latency, commands, random, resets, review). The
-records of placed timing runs in runs/ are to follow.
+by their test (workload, latency, commands, random, resets, review).
 
 Findings
 --------
@@ -135,12 +134,13 @@ Findings
        of wire and 105 ps to the skid load enable, with setup, uncertainty
        and derate, come to about 913 ps against 900.
      - medium
-     - The fetch ingress is placed at the west end beside its pins, skid
-       load enables come from registered state only, and spine buses run
-       on M6. If the response path fails, a fetch return register at the
-       west end takes fetch to 9 cycles.
-     - Placed timing run of the top at SS, fetch port paths (runs/, record
-       to follow).
+     - The push side of the fetch ingress is held at the west end beside
+       its pins, skid load enables come from registered state only, and
+       spine buses run on M6. The fetch response path later failed, and the
+       fetch responses and completions now pass a return register at the
+       west end, which takes fetch to 9 cycles (rows 20 to 26).
+     - Run 110 (fetch ingress paths placed at SS, all passing), run 111
+       (after the clock tree).
    * - 11
      - The fill's P1 path (SRAM read, compare, victim choice, partner select
        across both channels) was missing from the budget. At about 820 ps
@@ -148,8 +148,8 @@ Findings
      - medium
      - It is listed in the budgets. If it does not fit, the fill's write
        moves one slot later, and no lookup stage is added.
-     - Placed timing run of the partition at SS, worst fill path (runs/,
-       record to follow).
+     - Run 015: the partition routes at SS with +8.9 ps of setup slack on
+       the abstract SRAM model, so the write stays at n + 2.
    * - 12
      - An invalidation issued directly behind a fill misses the fill's
        entry. The sweep takes its snapshot of the set at P0, before the
@@ -213,7 +213,8 @@ in the same way before it was kept.
      - medium
      - The fetch ingress has three entries, so the ready stays high under a
        sustained stream. The load-store ingresses keep two entries. The
-       worst command length grows from 77 to 78 cycles, under 80.
+       worst command length grows by one cycle, to 77 as recounted in
+       row 25, under 80.
      - Bench case workload (3.00 lookups per cycle) and latency. Run 110.
    * - 17
      - Walk requests leave through a two-entry buffer whose ready moves only
@@ -224,8 +225,10 @@ in the same way before it was kept.
      - The queue sees each pop one cycle late and sends only into a free
        entry, so no entry is overwritten. Requests leave in allocation
        order at one a cycle.
-     - Bench cases random (walker ready in 80% of cycles) and commands
-       (90%). Long stalls of the walker are not in the bench. Run 111.
+     - Bench case stalls (walker requests, fills or both held for 200 to
+       600 cycles under full lookup traffic, with commands inside the
+       stalls). Bench cases random (walker ready in 80% of cycles) and
+       commands (90%). Run 111.
    * - 18
      - The fill buffer loads in every cycle in which ``wk_fill_ready`` is
        high, not only on a transfer. Case: a cycle with the ready high and
@@ -245,12 +248,139 @@ in the same way before it was kept.
        arrival again. The figures are in the flat-timing clock table.
      - Runs 015 and 112, flat timing.
 
+Fetch return register
+---------------------
+
+The fetch responses and completions now pass a return register at the west
+end (``u_fetch_return``), which takes the fetch latency to 9. This change was
+reviewed from the requirements, the specification and the interface alone.
+Where a finding concerned behaviour, the RTL was read to decide whether the
+design or the text was at fault. None of the findings is a fault of the RTL,
+and each is fixed in the specification or the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - The return register to the fetch pins was budgeted at 570 ps, but in
+       run 111, with the register spread to x = 342 um, the fetch outputs
+       took about 879 ps of the 900. The wire rate of 50 ps per 100 um had
+       already put the single-cycle path at 800 ps against 947 ps measured.
+     - medium
+     - The placement holds the return register and the push side of the
+       fetch ingress at the west end beside the fetch pins. The spine paths
+       are re-estimated at the measured rate of about 82 ps per 100 um, and
+       the register-to-pin path keeps no estimate and takes its figures
+       from the runs.
+     - Run 111 (after the clock tree, register not held). Routed timing of
+       the top with the register held: open.
+   * - 21
+     - No cycle is left for a path that fails. At the measured wire rate
+       the fetch IN-to-DS path keeps about 50 ps, and the lookup's P1 path
+       rests on a typical-only SRAM model. One more stage on either takes
+       fetch to 10 cycles.
+     - medium
+     - None in the pipeline. The specification states that only layout
+       means remain (SLVT cells, used at 1.0% and 4.6% against 35%,
+       placement and repair) and that no pipeline change to keep fetch at
+       9 cycles has been designed.
+     - Run 015 (partition routed, +8.9 ps). Run 113 (the worst top path,
+       from the fetch pop side through the large-page compare, fails by
+       129.4 ps after routing, open).
+   * - 22
+     - A configuration that disables way 3 is presented in cycle 0 behind a
+       fetch lookup that hits way 3. Read as "the lookups leave the
+       pipeline", ``cmd_ack`` could come in cycle 8, before the fetch hit
+       in cycle 9.
+     - medium
+     - No RTL change. The sequencer holds ``cmd_ack`` until the egress
+       delay lines are empty, so it is high in cycle D + 7 at the earliest,
+       the cycle of the last fetch response ahead (cycle 9 in this case).
+       The specification gives this count.
+     - The acknowledge check of the testbench in every run, which fails
+       when a lookup ordered ahead is still unanswered at ``cmd_ack`` or a
+       load-store response comes in its cycle. Bench case commands (way 3
+       disabled behind a fetch hit accepted zero to two cycles before the
+       presentation, then a miss after the acknowledge).
+   * - 23
+     - A fill issued to bank 3 in cycle -1 reserves the bank for its write
+       in cycle 1, so a fetch lookup to bank 3 accepted in cycle 0 responds
+       in cycle 10, and in cycle 11 with a second fill issued in cycle 2,
+       although no other port uses the bank.
+     - medium
+     - The interface lists the causes of a later grant (an earlier lookup
+       of the port, another port, a fill, a fill's write slot), each adding
+       one cycle to the response.
+     - Bench case latency (a lookup at each port behind one and two fills
+       to its bank, each response checked in its exact cycle).
+   * - 24
+     - For a fill issued before a command, the specification gave retry
+       once the completion leaves after the presentation, and the interface
+       gave filled ahead of the acknowledge. A fetch copy that leaves the
+       return register after the presentation had no status rule.
+     - medium
+     - No RTL change. The status is taken when the fill is issued and
+       travels with the completion to every port, fetch included. A fill
+       issued up to the presentation cycle completes as filled, and its
+       completion can come after ``cmd_ack``. Both documents state this
+       one rule.
+     - Bench case commands (a fill issued in each cycle from c - 3 to
+       c + 1 around a configuration and around a sweep, and the second of
+       two fills to one bank held until c + 1, with status and cycle at
+       ``ls0`` and ``if`` and a lookup afterwards).
+   * - 25
+     - Fill A passes DS at edge 1, and fill B, taken one cycle later for the
+       same bank, would delay seven waiting lookups. With lookups going
+       ahead of fills, the command would take 81 cycles.
+     - medium
+     - No RTL change. Fills go ahead of lookups at DS, the walker port takes
+       no fill in the cycle after a handshake, and a fill issued after the
+       presentation is stale and takes no bank slot. The recount gives
+       D = 9, F = 10 and ``cmd_ack`` in cycle 77, and 16 for a command
+       without sweeps. The earlier 78 assumed a fill issued at edge 2.
+     - Bench case commands (longest command, ``sweep_cycles``, and the
+       seven-lookup worst case at six positions of the round robin,
+       checked against the bound of 80 cycles).
+   * - 26
+     - The completion was said to leave with the response of the last
+       merged miss, while the worked timeline put it one cycle later, and
+       the fill write one slot later was not counted.
+     - low
+     - One rule in both documents. A fill issued in cycle X completes in
+       cycle X + 9 at the load-store ports and X + 10 at fetch, at most 11
+       and 12 cycles after its handshake. The last response naming the
+       walk comes one cycle earlier after an installed 4 KB fill, and in
+       the same cycle otherwise or with the later write.
+     - Bench case latency (the completion cycle at each port for a 4 KB
+       fill issued one and two cycles after its handshake, a fault and a
+       2 MB fill). The testbench also checks one completion for each
+       waiting port within 16 cycles in every run.
+
+These cases of the review did not fail:
+
+- a fetch hit from the farthest bank without contention in cycle 9, the
+  load-store ports in 8, and a large-page hit at fetch in 9
+- a walk that all three ports wait on, and a response and a completion in
+  one cycle at the fetch port
+- a fill against a fetch lookup one slot behind, and a fetch lookup after a
+  fetch completion, which sees the fill
+- reset with a response in the return register, and the exit from reset
+- the fetch responses without back-pressure, the throughput, and the sweeping
+  commands, whose fetch responses ahead end long before the acknowledge
+
 Cases that did not fail
 -----------------------
 
 These were worked through without a failure:
 
-- the 8-cycle latency and in-order responses
+- the 8-cycle latency (9 at the fetch port since the return register) and
+  in-order responses
 - three lookups per cycle to distinct banks, and fills to one bank three slots
   apart
 - the sweep length, the tag widths, and the partition and top areas

@@ -69,8 +69,10 @@ Each requester must:
 - after status 1, wait for the completion that names the walk ID, then use the
   translation (filled), raise the fault (fault) or look up again (retry)
 
-The response to a lookup accepted in cycle 0 is valid in cycle 8, and
-responses on one port come in request order.
+The response to a lookup accepted in cycle 0 is valid in cycle 8 at the
+load-store ports and in cycle 9 at the fetch port when its bank is free
+(Fleabane-TLB interface, section Lookups), and responses on one port come in
+request order.
 
 Walker
 ------
@@ -151,21 +153,92 @@ follows from the activity of the sustained workload.
 Hand-off views
 --------------
 
-The views below are built by make from a clean checkout under build/. None has
-been built and checked yet.
+``make handoff`` brings both levels to their final databases and builds the
+views from them into ``build/handoff/``, where ``manifest.txt`` lists every
+view and check record with its size and SHA-256. Nothing there is committed.
+With ``HANDOFF_FLOW=`` on the command line the databases are taken as they
+stand and no flow stage runs. Each view is checked on its way out, and a check
+that fails or cannot run fails the target. ``make handoff-selftest`` gives each
+of our own checks a broken copy of a good input from ``tests/cases/handoff``
+and fails unless the check rejects it.
 
-============================ ==================================================
-view                         contents
-============================ ==================================================
-GDS                          the top with the eight partitions merged in
-LEF                          abstract of ``fleabane_tlb``, and of ``tlb_bank``
-Liberty                      timing views of both levels at the slow, typical
-                             and fast corners
-netlist                      Verilog of both levels, scan stitched
-SPEF                         extracted parasitics of both levels
-SDC                          constraints of both levels in func and shift mode
-partition budgets            port budgets and clock-port latency of
-                             ``tlb_bank``
-clock table                  clock arrival at each instance's clock port and
-                             at its earliest and latest flop and SRAM pin
-============================ ==================================================
+Note that the netlists are proved against the RTL of the checkout, so the
+hand-off fails whenever the RTL has moved on from the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 28 22
+
+   * - file
+     - contents
+     - checked against
+     - not checked
+   * - ``gds/fleabane_tlb.gds``
+     - the top with the eight partitions merged in
+     - its LEF: the outline, every pin's rectangles and label on their
+       layer, and an obstruction over each metal layer that the GDS draws
+     - DRC and LVS, which belong to sign-off. The SRAMs are empty cells,
+       since the kit has no layout for them.
+   * - ``gds/tlb_bank.gds``
+     - the partition
+     - its LEF, as for the top
+     - as for the top
+   * - ``lef/tlb_bank.lef``
+     - the abstract that the top was built on: signal pins on M5, VDD and VSS
+       on M1, M2 and M6, and M1 to M6 obstructed
+     - the partition's GDS
+     - antenna data, which the abstract does not carry
+   * - ``lef/fleabane_tlb.lef``
+     - the top's abstract: signal pins on M4, M6 and M7, VDD and VSS on M8
+       and M9, and M1 to M9 obstructed
+     - the top's GDS
+     - antenna data
+   * - ``lib/tlb_bank_{ss,tt,ff}.lib``
+     - timing views of the partition, each written in a session with its
+       corner alone, from the functional constraints without the port
+       drivers and with ``scan_en`` free
+     - the partition's netlist and SPEF timed at the same corner: the setup
+       and hold slack of every port against the clock port must agree within
+       5 ps
+     - power. TT is timed on the SS parasitics, since ASAP7 has one set of
+       extraction rules.
+   * - ``lib/fleabane_tlb_{ss,tt,ff}.lib``
+     - timing views of the top, written in the same way, with the scan case
+       analysis and the false path on ``scan_out`` left out so that the scan
+       arcs stay
+     - flat timing of both levels' netlists and SPEF, every port within 5 ps
+       as for the partition
+     - power, and TT as for the partition
+   * - ``verilog/{tlb_bank,fleabane_tlb}.v``
+     - the scan-stitched netlists of the final databases, taps included. The
+       flow writes no netlist with supply connections.
+     - equivalence with the RTL (``make equiv``) on the netlist written from
+       the same database's DEF, which must hold the same cells and
+       connections apart from the taps
+     - the scan outputs, which equivalence leaves out. The top still holds a
+       buffer chain without a load from the restitching of chain 2, driving
+       a net named ``scan_out[2]`` apart from the port (sign-off's structure
+       item in ``signoff/pending``).
+   * - ``spef/{tlb_bank,fleabane_tlb}_{ss,ff}.spef``
+     - parasitics. SS is the flow's own file, and FF is extracted by the
+       hand-off from the same rules, so the two differ only by rounding.
+     - read back on the netlists, where every driver with a load must be
+       annotated
+     - sign-off's own extraction
+   * - ``sdc/{tlb_bank,fleabane_tlb}_{func,shift}.sdc``
+     - the constraints of both modes, with the mean clock arrival fixed to
+       the register clock pin that the budget helper picks on this layout at
+       SS and FF, so that they read without the helper
+     - read back on the handed-off netlists, with every name matched
+     - timing with these files against sign-off's
+   * - ``budgets/tlb_bank_budgets.csv``
+     - the maximum and minimum delay of every partition port from the
+       partition's functional constraints, and the clock-port latency at SS
+       and FF from Fleabane-TLB specification, section Clock
+     - every signal pin of the partition's LEF has both delays, and every
+       delay line of the constraints matches pins of its direction
+     - the latency against the clock table of the same layout
+   * - ``clock/clock_{ss,ff}.{csv,rpt}``
+     - the clock table at SS and FF, as ``make clock-table`` writes it
+     - the flat timing of both levels on the same databases
+     - the targets, which ``make check-targets`` judges

@@ -3,11 +3,12 @@ Fleabane-TLB interface
 
 Fleabane-TLB is the second-level translation cache of one core. It takes
 lookups from two load-store ports and one fetch port, answers each with a
-hit or a miss a fixed 8 cycles later, sends misses to the page walker,
-installs the walker's fills and carries out invalidation, context-switch and
-configuration commands. Everything here is seen at the ports of
-``fleabane_tlb`` (the top) and ``tlb_bank`` (the partition, eight instances).
-Every port is synchronous to ``clk``, sampled on its rising edge.
+hit or a miss 8 cycles later (9 at the fetch port) when its bank is free,
+sends misses to the page walker, installs the walker's fills and carries out
+invalidation, context-switch and configuration commands. Everything here is
+seen at the ports of ``fleabane_tlb`` (the top) and ``tlb_bank`` (the
+partition, eight instances). Every port is synchronous to ``clk``, sampled on
+its rising edge.
 
 The encodings are given once in ``rtl/tlb_pkg.sv`` and repeated here as
 numbers. Cycle numbers count rising edges: a transfer "in cycle n" is a
@@ -66,7 +67,8 @@ port                    dir   width  meaning
 On a miss the frame, permission, memory-type and size fields are zero. On a
 hit the walk field is zero. The response frame of a large page is the frame
 of the 4 KB page that holds the address: ``{frame[39:9], addr[20:12]}`` for
-2 MB and ``{frame[39:18], addr[29:12]}`` for 1 GB.
+2 MB and ``{frame[39:18], addr[29:12]}`` for 1 GB. The fields of a response
+or a completion are defined only in a cycle in which its valid is high.
 
 Walker ports
 ~~~~~~~~~~~~
@@ -257,10 +259,25 @@ An entry matches only if its way is enabled, it is valid, and both its parity
 bits are right. A way whose parity is wrong is cleared by the next operation
 that reads its set.
 
-A lookup accepted in cycle 0 has its response in cycle 8 when no other port
-uses its bank in cycle 1. Each bank takes one lookup per cycle, so three
-lookups per cycle to distinct banks are all accepted and answered every
-cycle. Responses of one port come back in request order.
+A lookup granted its bank in cycle g has its response in cycle g + 7 at
+``ls0`` and ``ls1`` and in cycle g + 8 at ``if``. A lookup accepted in cycle
+0 is granted in cycle 1, and so answered in cycle 8 or 9, unless one of these
+holds in cycle 1:
+
+- an earlier lookup of the same port is still waiting;
+- another port is granted the bank;
+- a 4 KB fill is issued to the bank, since fills go ahead of lookups;
+- the bank is reserved for the write of a fill issued to it in cycle -1.
+
+Each such cycle delays the grant, and the response, by one cycle. For
+example, a fetch lookup accepted in cycle 0 behind a fill issued to its bank
+in cycle -1 has its response in cycle 10, and in cycle 11 when a second fill
+is issued to that bank in cycle 2. When a fill is issued is given in `Walks
+and completions`_.
+
+Each bank takes one lookup per cycle, so three lookups per cycle to distinct
+banks are all accepted and answered every cycle. Responses of one port come
+back in request order.
 
 The result is chosen as follows:
 
@@ -284,18 +301,33 @@ Walk requests leave in the order the walks were allocated. A walk ID stays
 in use, and a miss can merge into it, from its allocation until its
 completion. Every port that got a
 status-1 response naming a walk gets exactly one completion for it on its
-``P_cpl_`` channel. The completion is sent at most 16 cycles after the fill
-handshake, and no response names that walk after its completion. A lookup
-accepted after the cycle of a completion with status filled sees the fill.
+``P_cpl_`` channel.
+
+A fill taken in cycle h is issued in cycle h + 1, or in cycle h + 2 when the
+previous 4 KB fill to the same bank was issued in cycle h - 1. The walker port
+takes no fill in the cycle after a handshake. A fill issued in cycle X has its
+completion in cycle X + 9 at ``ls0`` and ``ls1`` and in cycle X + 10 at
+``if``, so at most 11 and 12 cycles after the fill handshake, within the 16
+allowed. On each port, no response names the walk after the port's completion.
+The last response that names it comes at least one cycle before the completion
+when the fill is a 4 KB entry issued to its bank, and can come in the same
+cycle otherwise.
+
+The fetch port's responses and completions both come one cycle later than
+they would at a load-store port, so the order above holds on each port but
+not across ports. A fetch response can name a walk in the cycle after that
+walk's completion on ``ls0`` or ``ls1``.
 
 A fill is installed and its completion says filled when the walk is not
 stale and the status is entry. A 4 KB fill goes to its bank and set, a 2 MB
 or 1 GB fill to the large-page array. A fault installs nothing and completes
 with status fault. A stale walk installs nothing and completes with status
 retry. When no way of the set is enabled a 4 KB fill is not installed, but
-it still completes as filled, with its translation. A fill issued before a
-command is presented completes as filled, ahead of that command's
-acknowledge.
+it still completes as filled, with its translation. The status is decided
+when the fill is issued, and every port's completion carries that status,
+``if`` included. A lookup accepted after the cycle of a completion with
+status filled sees the fill, unless a command acknowledged in between removed
+it or changed the context.
 
 Replacement
 ~~~~~~~~~~~
@@ -323,16 +355,20 @@ first cycle in which ``cmd_valid`` is high with no earlier command waiting for
 its acknowledge. Lookups accepted in cycle c or before are ordered ahead of
 the command and answered with the old context and old entries. From cycle
 c + 1 until the cycle after ``cmd_ack``, every ``P_req_ready`` and
-``wk_fill_ready`` is low. Before its first bank operation, a command waits
-until the SRAM writes and valid updates of all fills already issued are done,
-so its sweeps see them.
+``wk_fill_ready`` is low. The response to a lookup ordered ahead of the
+command comes before ``cmd_ack`` at a load-store port, and at the fetch port
+no later than the cycle of ``cmd_ack``. Before its first bank operation, a
+command waits until the SRAM writes and valid updates of all fills already
+issued are done, so its sweeps see them.
 
 ``cmd_ack`` comes at most 80 cycles after cycle c, for a VM entry counted from
 its first beat, and after the last entry it removes is cleared. A lookup
 accepted after ``cmd_ack`` sees every entry it removed as gone and uses the new
-context. Every walk allocated before ``cmd_ack`` is stale, so its fill installs
-nothing and completes with status retry. A miss never merges into a stale
-walk.
+context. Every walk allocated before ``cmd_ack`` is stale from cycle c + 1, so
+a fill issued in cycle c + 1 or later installs nothing and completes with
+status retry. A fill issued in cycle c or earlier keeps its outcome, and its
+completion can come after ``cmd_ack`` on every port. A miss never merges
+into a stale walk.
 
 Context
 ~~~~~~~
@@ -366,11 +402,14 @@ case                                       outcome
 two or three ports to one bank, one cycle  one is granted, round-robin between ports; the
                                            others wait in their ingress; the order is free,
                                            each result is correct
+fill and lookup to one bank, one cycle     the fill is issued first; the lookup also waits
+                                           out the fill's write slot two cycles later
 lookup k cycles behind a fill to its set   k = 1: sees the set as it was before the fill;
 (presented at the bank)                    k = 2: never issued (write slot); k >= 3: sees the fill
-fill against an invalidation               a fill issued before the command is cleared by it;
-                                           a fill of a walk allocated before ``cmd_ack`` is
-                                           dropped
+fill against an invalidation               a fill issued up to cycle c is installed and then
+                                           cleared by the command where it covers the fill;
+                                           a fill of a walk allocated before ``cmd_ack`` and
+                                           issued after cycle c is dropped
 context switch against lookups in flight   lookups accepted up to cycle c use the old context
 lookup in the cycle after ``cmd_ack``      accepted only from the cycle after ``cmd_ack``, with
                                            the new state

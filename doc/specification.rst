@@ -39,9 +39,10 @@ until the first synthesis).
      - Skid buffer with a registered ready, two entries at each load-store
        port and three at the fetch port. The ready and the load enables come
        from registered state only. The load-store ingresses stand at the
-       centre. The fetch ingress is split, with its entries and write select
-       toward its pins on the west edge and its read select and head select
-       beside the arbitration at the centre (see `Ingress buffers`_).
+       centre. The fetch ingress is split, with its write select and write
+       phases held at the west end beside its pins and its read select and
+       head select beside the arbitration at the centre (see `Ingress
+       buffers`_).
    * - ``tlb_dispatch``
      - top
      - Bank decode, round-robin arbitration between ports for each bank, the
@@ -69,6 +70,10 @@ until the first synthesis).
    * - ``tlb_egress``
      - top
      - Response merge for each port, tag delay line.
+   * - ``tlb_top_fetch_return``
+     - top
+     - Return register of the fetch responses and completions, at the west
+       end beside the fetch pins.
    * - ``tlb_reset_pipe``
      - top
      - Reset register at the top centre.
@@ -156,9 +161,9 @@ then the ways.
 Pipeline
 --------
 
-A lookup accepted in cycle 0, with no other port on its bank, passes eight
-registers on its way to the response port. Edge n is the rising edge that
-starts cycle n.
+A lookup accepted in cycle 0 and granted its bank in cycle 1 passes eight
+registers on its way to a load-store response port and nine on its way to the
+fetch port. Edge n is the rising edge that starts cycle n.
 
 ==== ===== ============================== =============================================
 edge stage where                          work
@@ -177,24 +182,30 @@ edge stage where                          work
 7    SR    station                        return register
 8    EG    top centre                     merge with the large-page result, response
                                           register
+9    FR    top, west end (fetch only)     fetch return register
 ==== ===== ============================== =============================================
 
-The response is valid in cycle 8. The count is one ingress register, one
-dispatch register, two station registers (out and back), three partition
-registers and one egress register, which gives 8 against the specification's
-bound of 9. The partition sees an operation presented in cycle n and returns
-its result in cycle n + 3.
+A load-store response is valid in cycle 8 and a fetch response in cycle 9. The
+count is one ingress register, one dispatch register, two station registers
+(out and back), three partition registers and one egress register, which gives
+8, and the fetch return register adds one more. Both stay within the
+specification's bound of 9. The partition sees an operation presented in
+cycle n and returns its result in cycle n + 3.
 
-The ninth cycle is kept in reserve, and it can be spent once. It goes either
-to a second partition stage, if the lookup's P1 path fails, or to a fetch
-return register at the west end, if the fetch response path fails (see `Timing
-budgets`_). Spending it on both would take fetch to 10 cycles.
+The ninth cycle was kept in reserve to be spent once, and it went to the
+fetch return register, because the fetch response path did not fit (see
+`Timing budgets`_). No cycle is left for any other path (see `Longest
+paths`_).
 
 Latency does not depend on the bank, so the responses of one port come back in
 request order and do not collide at EG. The partition has no stall, because
-the top schedules all bank slots. When two or three ports want one bank in one
-cycle, one is granted by round-robin and the others wait in their ingress.
-Three lookups to distinct banks are all granted.
+the top schedules all bank slots. At DS a 4 KB fill takes its bank ahead of
+any lookup, and no lookup is granted a bank in the write slot of its fill
+(see `Fills`_). When two or three ports want one bank in one cycle, one is
+granted by round-robin and the others wait in their ingress. Three lookups to
+distinct banks are all granted. A lookup that passes DS at edge D has its
+response in cycle D + 6 at a load-store port and D + 7 at the fetch port, so
+every cycle that it waits for its bank adds one cycle to its latency.
 
 Ingress buffers
 ~~~~~~~~~~~~~~~
@@ -207,13 +218,15 @@ select points at it, and the ready's next state counts a push in every cycle
 in which the ready is high. ``P_req_valid`` therefore reaches only the write
 select and the write phases.
 
-At the fetch port the push side stands toward the west pins and the pop side
-beside the arbitration at the centre. A pop changes only the read select and
+At the fetch port the push side is held at the west end beside the pins and
+the pop side stands beside the arbitration at the centre. The entries are
+placed freely, because held at the west end their outputs would cross the
+whole spine to the head select. A pop changes only the read select and
 read phases, and the ready reads those flops, so it sees each pop one cycle
 late and no path runs from the arbitration back to the pins in one cycle.
 With two entries the port would then take two lookups in three cycles, so the
 fetch ingress has three. The head is still read from the entry that took the
-lookup, so the latency stays at 8.
+lookup, so the split adds no cycle to the latency.
 
 The spine carries the three port streams, one maintenance stream (fills and
 sweeps), the grants and the context. Each station picks the operation of each
@@ -237,7 +250,14 @@ at P0.
 
 The fill's P1 path is the longest in the partition (about 820 ps, an
 estimate). If it does not fit, the write moves one slot later and the
-scoreboard reserves cycle n + 3 instead. The lookup latency stays at 8.
+scoreboard reserves cycle n + 3 instead. The lookup latency does not change,
+but the outcome of the lookups two and three slots behind the fill does
+(Fleabane-TLB interface, section Meeting on one resource). The partition
+routes at SS with positive setup slack on the abstract SRAM model (see
+`Longest paths`_), so the RTL writes at n + 2.
+
+The walker port takes at most one fill in two cycles, because
+``wk_fill_ready`` is low in the cycle after each handshake, while the fill is in its one-entry buffer.
 
 An operation compares against tags, valid bits and way enables that were all
 taken at its P0 edge, and its P2 update is seen by all operations with a later
@@ -294,15 +314,41 @@ passed DS before the fill became visible have their responses. For a 4 KB fill
 this includes the lookup one slot behind it, which still misses. This keeps
 lookups in flight from starting a second walk for the page.
 
-With a fill handshake in cycle 0 and the fill issued at DS on edge 2, its write
-is at edge 6, the last lookup that missed it has its response in cycle 9, and
-the completion can go out in cycle 10. That leaves six cycles of the 16
-allowed for a fill that waits for its bank slot.
+The fill ordering issues each fill in the cycle X in which it leaves its
+buffer, and decides its outcome then. A 4 KB entry of a walk that is not stale
+passes DS at edge X + 1, and a fault, a stale walk or a large-page fill is
+decided without a bank slot. A fill taken in cycle h leaves its buffer in
+cycle h + 1, or in cycle h + 2 when the previous 4 KB fill to the same bank
+was issued in cycle h - 1. The outcome enters an eight-stage delay line, and
+the walk stays matchable while it is there. The lookups resolved at SR up to
+cycle X + 8 can therefore still merge into the walk, and the completion is
+sent in cycle X + 9 at the load-store ports and X + 10 at the fetch port. That
+is at most 11 and 12 cycles after the fill handshake, against the 16 allowed.
 
-The completion status is read from the walk when the completion is sent. A
-walk whose fill was issued before a command, and whose completion leaves after
-the command was presented, therefore completes with retry, and its entry is
-left to the command's sweep.
+For a 4 KB fill written at n + 2, the last lookup that misses it is the lookup
+one slot behind (DS at edge X + 2), whose response comes one cycle before the
+completion on each port. The lookup two slots behind is not issued. For a fill
+without a bank slot, a lookup that passes DS as late as edge X + 3 still
+merges, and its response comes in the same cycle as the completion. With the
+write one slot later, the lookup two slots behind would miss and merge in the
+same way, so the delay line covers both write timings. For example, a fill
+taken in cycle 0 and issued at DS on edge 2 writes at edge 6, the lookup one
+slot behind has its response in cycle 9 (10 at fetch), and the completion goes
+out in cycle 10 (11 at fetch).
+
+The fetch responses and completions pass the return register together, so
+the fetch port sees them in the same order as a load-store port, one cycle
+later. The order between the fetch port and the load-store ports is shifted
+by that cycle (Fleabane-TLB interface, section Walks and completions).
+
+The completion status is taken in cycle X from the walk's stale mark and the
+fill status, and it travels down the delay line with the translation. Every
+copy of a completion therefore carries the same status, the fetch copy
+included. A command presented in cycle c marks every walk stale from cycle
+c + 1. A fill issued in cycle c or earlier keeps its outcome, so an entry is
+installed and completes as filled even when its completion leaves after the
+presentation or after ``cmd_ack``, and the command's sweeps see its write (see
+`Commands`_). A fill issued later completes with retry.
 
 Commands
 --------
@@ -326,12 +372,13 @@ The sequencer then works in this order:
    large-page entries in one cycle.
 4. It raises ``cmd_ack`` once the last valid bit is cleared.
 
-All walks allocated before the acknowledge are stale, including those
-allocated after the presentation by lookups ordered ahead of the command.
-Their fills install nothing and complete with status retry, and no miss merges
-into them. The command does not wait for walks to finish, because fills are
-refused until its acknowledge. A fill that was taken from the walker but not
-yet issued is covered too, because the stale check is made at issue.
+All walks allocated before the acknowledge are stale from the cycle after the
+presentation, including those allocated later by lookups ordered ahead of the
+command. Their fills issued from then on install nothing and complete with
+status retry, and no miss merges into them. The command does not wait for
+walks to finish, because fills are refused until its acknowledge. A fill that
+was taken from the walker but not yet issued is covered too, because the stale
+check is made at issue.
 
 The individual-address scope clears the entry of the address and, because a
 guest page larger than 4 KB can be split into 4 KB entries held in any bank
@@ -409,9 +456,12 @@ entry from its first beat. For a sweeping command we count edges as follows.
 2. The sequencer spends one cycle on decode and the EPT-root lookup, so the
    first sweep can go through DS at edge 3 at the earliest, or edge 4 for a VM
    entry.
-3. The lookups accepted up to cycle 0 have left their ingresses by edge D.
+3. The lookups accepted up to cycle 0 have passed DS by edge D, so the first
+   sweep can follow at edge D + 1.
 4. A fill issued through DS at edge e holds the first sweep until edge e + 3.
-   The last fill can be issued at edge 2, which gives edge 5.
+   The last fill that installs was issued in cycle 0 and passes DS at edge
+   1, which gives edge 4. A fill issued from cycle 1 on is stale and takes
+   no bank slot.
 5. The first sweep goes through DS at edge F, the largest of these.
 6. The 64 sweeps go through DS at edges F to F + 63.
 7. The last valid clear is made at P2, four edges later, at F + 67. The
@@ -420,9 +470,12 @@ entry from its first beat. For a sweeping command we count edges as follows.
    done.
 
 In the worst case the load-store ingresses hold two lookups each and the
-fetch ingress three, all seven for one bank, and a fill issued at edge 2 to
-that bank takes slot 2 and blocks slot 4 for its write. The lookups then pass
-DS at edges 3 and 5 to 10, so D = 10 and F = 11.
+fetch ingress three in cycle 1, all seven for one bank. For that the bank
+must be busy in cycle 0, or one of them would have left then, and the fill
+that makes it busy was taken in cycle -1 and passes DS at edge 1. No second
+fill is taken in cycle 0, because the walker port is not ready in the cycle
+after a handshake. The fill goes ahead of the lookups and blocks slot 3 for
+its write, so the lookups pass DS at edges 2 and 4 to 9, D = 9 and F = 10.
 
 .. list-table::
    :header-rows: 1
@@ -436,24 +489,32 @@ DS at edges 3 and 5 to 10, so D = 10 and F = 11.
    * - INVVPID (any scope), INVEPT (either scope)
      - 3
      - 70
-     - 11
-     - 78
+     - 10
+     - 77
    * - VM entry recycling a root slot
      - 4
      - 71
-     - 11
-     - 78
+     - 10
+     - 77
 
 With one lookup and one fill in flight the first sweep waits for the fill
-until edge 5, and the acknowledge comes in cycle 72. If the fill's write moves
-one slot later, that wait grows to four edges and the case takes 73 cycles,
-while the worst case stays at 78 because the blocked slot moves from 4 to 5.
-The worst case leaves two cycles to the bound.
+until edge 4, and the acknowledge comes in cycle 71. If the fill's write moves
+one slot later, that wait grows to four edges and the case takes 72 cycles,
+while the worst case stays at 77 because the blocked slot moves from 3 to 4.
+The worst case leaves three cycles to the bound.
 
 Commands without sweeps (VM entry without recycling, VM exit, PCID switch,
 configuration and INVEPT of an EPTP that holds no slot) wait for the same
-drain and fill wait, then for the lookups ahead of them to leave the pipeline.
-They are acknowledged in under 20 cycles.
+drain and fill wait until cycle Y, in which a configuration also sends
+its way-disable clear. The sequencer then counts three cycles for the clear
+to reach the partitions, and also waits until the tag delay lines of the
+egress are empty, so ``cmd_ack`` is high in cycle Y + 5 or in cycle D + 7,
+whichever is later. Cycle D + 7 is the one in which the fetch response of the
+last lookup ordered ahead leaves the return register, so that response can
+come in the same cycle as ``cmd_ack`` but never later, and every load-store
+response ahead comes before it. Idle, Y is 2 (3 for a VM entry) and the
+acknowledge comes in cycle 7 (8). In the worst case above it comes in cycle
+16.
 
 Reset
 -----
@@ -462,8 +523,10 @@ Reset
 fetch, the walker and the command sender are reset with the block. It is
 registered at the top centre, passed through the stations and registered once
 more in each partition, three registers in all. The ready flops also take the
-raw ``rst_n`` at their inputs, so all readies are low from the cycle after the
-edge that first samples ``rst_n`` low. A handshake at that edge counts on
+raw ``rst_n`` at their inputs, as do the valid flops of the responses and
+completions, those of the fetch return register included. All readies are
+therefore low, and no response or completion is valid, from the cycle after
+the edge that first samples ``rst_n`` low. A handshake at that edge counts on
 neither side.
 
 The minimum assertion is 16 cycles. Reset reaches all partition registers
@@ -543,12 +606,21 @@ the centre logic sits in the spine around x = 458 um. The top's cells (about
 40,500 um2, so the outline is set by the partitions and not by the top logic.
 
 Each pair's station sits in the spine between its two partitions, in front of
-their pins. The top routes M7, and its signals cross the partitions only on
+their pins. The placement script puts every station register before global
+placement into the spine rows next to the partition whose pin it drives or
+samples, at the x of that pin, and holds it there while the rest is placed.
+Registers that serve both partitions of a pair (reset stage, configuration
+valid and way enables) stand in the middle rows at the mean x of their pins.
+The top's side of each crossing is then a short wire, and the long leg is the
+register-to-register path from DS or to EG. The layout steps also hold every
+partition input to its input budget by a path delay counted from the
+partition's clock pin plus the clock-port latency, because the partition's
+timing view allows more wherever the path behind a pin is short. The top routes M7, and its signals cross the partitions only on
 M7, which runs north-south, so all east-west traffic stays in the spine. Long
-spine buses are routed on M6 (about 50 ps per 100 um with repeaters), since M4
-is about 1.4 times slower. Tap cells are placed separately in the channels and
-the spine, because rows under 14 um beside a macro get none from the stock tap
-script.
+spine buses are routed on M6 with repeaters, since M4 is about 1.4 times
+slower. The wire delay on M6 is derived in `Longest paths`_. Tap cells are
+placed separately in the channels and the spine, because rows under 14 um
+beside a macro get none from the stock tap script.
 
 The pin sides are given in Fleabane-TLB integration notes, section Pins.
 
@@ -564,30 +636,40 @@ at most 55 um, so that cells rather than wires set the delay and the branches
 stay balanced from SS to FF. The trunk and the H-tree are built from SLVT
 buffers, because at SS an RVT stage over the spine costs twice as much.
 
-Each station tap drives the clock ports of its two partitions. Beside it, a
-second buffer from the same half node roots the leaf tree of the top's
-registers near that station, and the centre has a separate branch for the
-registers around it. The top's registers and clock gates are shared out among
-these five leaf trees by the nearest tap along the spine, because the placer
-spreads a unit's registers along the spine. The leaf trees are built below
-the hand-placed buffers, the trees behind the clock gates first. Delay cells
-ahead of each leaf root then bring its registers' mean arrival to that of the
-partitions' registers, which is the partition pin arrival plus the clock-port
-latency below. This delay-matches the centre branch to the stations.
+Each station tap drives the clock ports of its two partitions and the
+station's own registers, which stand in front of those ports. Every other
+register and clock gate of the top hangs on a separate centre branch, so that
+paths between the centre units share their clock down to its leaf level and
+lose little to the 5% derate, although the placer spreads some units along the
+spine. The leaf trees are built below the hand-placed buffers, the trees
+behind the clock gates first. The tree builder leaves the clock gates at
+different depths, so delay cells ahead of each early gate bring its registers
+to the mean arrival of their leaf tree. Delay cells ahead of each leaf root
+then bring its registers' mean arrival to that of the partitions' registers,
+which is the partition pin arrival plus the clock-port latency below. This
+delay-matches the centre branch to the stations.
+
+The stations' operation registers are clocked one delay cell (about 17 ps at
+SS) after their leaf tree's mean. At FF a station register's clock-to-output
+is below the partition's 20 ps minimum input budget, and the later clock keeps
+the shortest path into the partition above it.
 
 The partition has one clock-port latency, the mean insertion from its clock
-port to its flops and SRAM clock pins. Its tree is built from SLVT buffers,
-since the latency adds to the top's insertion.
+port to its flops, measured on the routed partition in flat timing. Its tree
+is built from SLVT buffers, since the latency adds to the top's insertion.
 
 ================================== ====================================
 figure                             value
 ================================== ====================================
-clock-port latency of ``tlb_bank`` 192 ps at SS (114 ps at FF)
+clock-port latency of ``tlb_bank`` 181 ps at SS (110 ps at FF)
 ================================== ====================================
 
-The top delivers each partition clock port early by that latency, so station
-registers and partition registers share one mean arrival in all eight instance
-contexts, mirrored ones included. SRAM clock pins and flops sit at different
+The partition's timing view gives a longer insertion (about 200 ps at SS, the
+late registers), and the tree builder balances the clock pin by that, so the
+top adds delay cells at each partition's clock pin until the pin's arrival
+plus the latency above meets the top's mean. Station registers and partition
+registers then share one mean arrival in all eight instance contexts,
+mirrored ones included. SRAM clock pins and flops sit at different
 depths in each bank, so the partition tree balances them explicitly.
 
 ============================================ ========
@@ -637,12 +719,12 @@ Top ports
 
 The port delays of the top, counted from the mean clock arrival, are listed in
 Fleabane-TLB integration notes, section Port timing. The push side of the
-fetch ingress stands toward the west pins because of its input budget. Placed
-at the centre, a fetch input would take 495 ps outside, about 240 ps of wire
-to the centre and 105 ps to the skid load enable, and with setup, uncertainty
-and derate about 913 ps against 900. Toward the west end the wire moves to the
-IN-to-DS path, which is register to register, as is the return of the pops to
-the ready (see `Ingress buffers`_).
+fetch ingress is held at the west end beside its pins because of its input
+budget. Placed at the centre, a fetch input would take 495 ps outside, about
+240 ps of wire to the centre and 105 ps to the skid load enable, and with
+setup, uncertainty and derate about 913 ps against 900. Toward the west end
+the wire moves to the IN-to-DS path, which is register to register, as is the
+return of the pops to the ready (see `Ingress buffers`_).
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -679,38 +761,87 @@ model, which is abstract and typical-only, so it is budgeted at 240 ps (10%
 more) and any path that crosses an SRAM is an estimate until an SS model
 exists.
 
+The spine wire on M6 was first taken at 50 ps per 100 um. The single-cycle
+fetch response path, planned with that rate at 800 ps over 458 um of spine,
+came out at 947 ps after the clock tree (run 111). We charge the whole
+difference to the wire, which gives about 82 ps per 100 um, and the paths
+along the spine below are estimated at that rate.
+
 .. list-table::
    :header-rows: 1
-   :widths: 70 15 15
+   :widths: 46 12 12 30
 
    * - path
      - estimate
      - margin
+     - measured
    * - fill at P1 (SRAM read, compare, victim choice, partner select across
        both channels)
      - 820 ps
      - 80 ps
-   * - fetch EG at the centre to the fetch pins on the west edge (450 ps out)
-     - 800 ps
-     - 100 ps
+     - partition routed with +8.9 ps setup slack (run 015)
    * - lookup at P1 (SRAM read, compare, payload select)
      - 710 ps
      - 190 ps
-   * - fetch IN at the west end to DS at the centre (458 um on M6, then
+     - as above
+   * - fetch IN at the west end to DS at the centre (458 um of spine, then
        decode, arbitration, large-page compare)
-     - 700 ps
-     - 200 ps
+     - 850 ps
+     - 50 ps
+     - not measured apart
    * - DS register to the farthest station (350 um of spine)
-     - 380 ps
-     - 520 ps
-   * - farthest station return to EG
-     - 350 ps
-     - 550 ps
+     - 490 ps
+     - 410 ps
+     - not measured apart
+   * - farthest station return to EG (350 um of spine)
+     - 460 ps
+     - 440 ps
+     - not measured apart
+   * - fetch EG at the centre to the return register at the west end (458 um
+       of spine)
+     - 500 ps
+     - 400 ps
+     - not measured apart
+   * - fetch return register to the fetch pins (450 ps out)
+     - none kept
+     -
+     - +20.7 ps slack after the clock tree, register not held (run 111)
 
 If the fill path fails, the fill's write moves one slot later (see `Fills`_).
-If the fetch response path fails, a fetch return register at the west end
-takes the fetch latency to 9. Cells are RVT and LVT, and SLVT is used only on
-paths that need it, within 35% of cells.
+
+The fetch response path was planned at 800 ps in one cycle, from EG at the
+centre to the pins with the 450 ps output budget. It failed after the clock
+tree (-47.4 ps, run 111) and after routing (run 113), so the fetch responses
+and completions pass a return register (``u_fetch_return``), which takes the
+fetch latency to 9, within the bound. The spine wire then lies in the
+register-to-register path from EG, and the output budget holds only the
+return register and its run to the pins.
+
+The placement holds the return register and the push side of the fetch
+ingress in a region at the west end of the spine, beside the fetch pins. In
+run 111 the register was not yet held. The placer spread it from x = 49 to
+342 um, and the fetch outputs passed with +20.7 ps, which means they took
+about 879 ps of the 900 with the output budget, 309 ps more than the 570 ps
+first estimated. A first placement of that run held the register in a
+40 um region and gave -33 ps, with an earlier walker buffer. These paths
+depend on placement more than an estimate can show, so no estimate is kept
+for the last one. Their figures after routing are given in the run records.
+The top has not yet been routed with the register.
+
+No latency cycle is left in reserve. One more stage on the lookup's P1 path
+or on the fetch IN-to-DS path would take fetch to 10 cycles, past the bound.
+If either path fails, what remains is in the layout: SLVT cells, of which the
+partition uses 1.0% and the top 4.6% against the 35% allowed (run 115), the
+placement of the path's cells, and repair. The IN-to-DS estimate keeps only
+about 50 ps at the measured wire rate, and the P1 path rests on the
+typical-only SRAM model. After routing, the worst path of the top runs from
+the fetch ingress's read select through the large-page compare into the
+fetch egress, and it fails by 129.4 ps with four hold cells on its endpoint
+(run 113). That miss is open. No change of the pipeline that would keep fetch
+at 9 cycles with a slower path has been designed.
+
+Cells are RVT and LVT, and SLVT is used only on paths that need it, within
+35% of cells.
 
 Further targets
 ~~~~~~~~~~~~~~~
