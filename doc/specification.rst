@@ -881,11 +881,15 @@ These replace the planning values above. Each comes from the run named in
 runs/.
 
 - Cells: 15,801 per partition after synthesis and 21,254 routed (run 015),
-  and 62,465 at the top routed (run 113).
-- Clock-port latency 192 ps at SS (run 015), insertion at most 540 ps and
-  skew 64 ps across both levels at SS (run 114).
-- Hold cells: 3.1% of the partition's cell area and 6.6% of the top's
-  (run 114).
+  and 61,678 at the top routed, 5.3% of them SLVT (run 119).
+- Clock-port latency 181 ps at SS and 110 ps at FF, measured in flat timing
+  on the routed partition; insertion at most 545 ps and skew 61.5 ps across
+  both levels at SS, 45 ps inside a partition (run 119).
+- Hold cells: 3.1% of the partition's cell area and 3.1% of the top's
+  (run 119).
+- The top's side of the partition crossings: inputs at most 261 ps against
+  300, outputs at most 151 ps against 400, and the earliest input 21.7 ps
+  at FF against 20 (run 119).
 - The path delays of Longest paths, the SRAM read and power still rest on the
   kit's abstract, typical-only SRAM model, so they stay estimates.
 - The strap pitch over the SRAMs is unchanged since the first IR run of the

@@ -34,3 +34,6 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 115,fleabane_tlb,route,-115.3,-19993.1,7.8,0,0,9261.9,19.6
 114,fleabane_tlb,signoff,-125.9,,-6.3,0,,9165.5,19.4
 116,tlb_bank,signoff,14.2,0.0,12.7,0,0,3005.5,63.1
+117,fleabane_tlb,route,-78.8,-15537.6,3.1,0,0,9104.2,19.3
+118,fleabane_tlb,route,-59.6,-10905.3,-2.2,0,0,8987.5,19.0
+119,fleabane_tlb,route,38.7,0.0,10.6,0,0,9263.9,19.6

@@ -1,16 +1,16 @@
 name,figure,value
-tlb_bank,bench_hit_latency_cycles,8
+tlb_bank,bench_hit_latency_cycles,9
 tlb_bank,bench_lookups_per_cycle,3
-tlb_bank,bench_sweep_cycles,73
+tlb_bank,bench_sweep_cycles,77
 tlb_bank,cell_area_um2,3005.48
 tlb_bank,core_area_um2,24762.2
 tlb_bank,die_area_um2,24873.2
 tlb_bank,excepted_endpoints,0
 tlb_bank,exceptions,2
-tlb_bank,hold_slack_ns,0.006008
+tlb_bank,hold_slack_ns,0.012658
 tlb_bank,period_ns,0.9
-tlb_bank,power_mw,57.9267
-tlb_bank,setup_slack_ns,0.019352
+tlb_bank,power_mw,57.9247
+tlb_bank,setup_slack_ns,0.014241
 tlb_bank,synth_cells,15801
 tlb_bank,timed_endpoints,14702
 tlb_bank,wire_length_um,407868
