@@ -11,7 +11,8 @@ architecture gets the same review and adds its rows here.
 Severity is high where the fault returns a wrong or stale translation, loses a
 request or livelocks a requester, and medium where it costs extra walks,
 breaks a check or misses timing with a fallback at hand. Bench cases are named
-by their test (workload, latency, commands, random, resets, review).
+by their test (workload, latency, commands, random, resets, fills, contexts,
+replacement, roots, large, stalls).
 
 Findings
 --------
@@ -34,7 +35,7 @@ Findings
      - high
      - Tags, valid bits and way enables are all taken at P0. A P2 update is
        seen only by operations with a later P0.
-     - Bench case review (invalidate, refill the same way, look up at slot
+     - Bench case fills (invalidate, refill the same way, look up at slot
        offsets 0 to 4 behind the fill). Bank pipeline model.
    * - 2
      - A fill taken from the walker but not yet issued escapes an
@@ -46,7 +47,7 @@ Findings
        issued or dropped. All walks in use are marked stale when the command
        is accepted, walks allocated until its acknowledge are stale from
        allocation, and the stale check is made at issue.
-     - Bench case review (two fills to one bank with an invalidation
+     - Bench case fills (two fills to one bank with an invalidation
        between them, for 4 KB and large-page fills and for slot
        recycling). Message model with a held fill.
    * - 3
@@ -107,7 +108,7 @@ Findings
      - A walk stays matchable for merging until the lookups that passed DS
        before its fill became visible have left. Large-page fills overwrite
        a matching entry.
-     - Bench case review (retries to one page during its fill, for 4 KB and
+     - Bench case fills (retries to one page during its fill, for 4 KB and
        2 MB, counting walks and checking for a double hit).
    * - 8
      - A miss merges into a stale walk. After an INVVPID marks walk W stale,
@@ -115,7 +116,7 @@ Findings
        so no walk serves the miss.
      - medium
      - Misses merge only into walks that are not stale.
-     - Bench case review (invalidation with a walk out, then a miss to the
+     - Bench case fills (invalidation with a walk out, then a miss to the
        same page, checking that a new walk is issued).
    * - 9
      - The individual-address INVVPID leaves splintered entries. A guest
@@ -159,7 +160,7 @@ Findings
      - A command's first bank operation and any way-disable clear wait
        until the SRAM write and valid update of all fills already issued
        are done (at most three cycles).
-     - Bench case review (a fill followed by an invalidation of its page at
+     - Bench case fills (a fill followed by an invalidation of its page at
        each slot offset). Bank pipeline model.
    * - 13
      - No command changes the PCID when software loads CR3 without a VM
@@ -175,7 +176,7 @@ Findings
      - high
      - A miss returns its walk ID, and each port waiting on a walk gets one
        completion (filled, fault or retry) with the translation.
-     - Bench case review (faults, stale fills and fills with no way
+     - Bench cases fills and contexts (faults, stale fills and fills with no way
        enabled, one completion for each waiting port within 16 cycles).
        Bench case random.
    * - 15
@@ -186,7 +187,7 @@ Findings
      - high
      - Several matches in one structure give a miss there and are all
        cleared. A large-page hit wins over a bank hit.
-     - Bench case review (both pairs installed by fills, checking the miss,
+     - Bench case contexts (both pairs installed by fills, checking the miss,
        the clear and the single walk that follows, and a large-page and a
        4 KB entry on one address).
 
