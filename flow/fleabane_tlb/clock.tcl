@@ -182,6 +182,28 @@ proc registers_below {root} {
     }
     return $pins
 }
+# Delay cells go ahead of the load pin until the mean arrival at the pins comes nearest the target.
+proc add_delay_cells {load_pin location pins arrival target name} {
+    global clock_delay_cell
+    set added 0
+    while {$arrival < $target} {
+        set before $arrival
+        set cell [insert_buffer -buffer_cell $clock_delay_cell -load_pins [list $load_pin] \
+            -location $location -buffer_name $name -net_name $name]
+        set_dont_touch $cell
+        estimate_parasitics -placement
+        set arrival [mean_arrival $pins]
+        incr added
+        if {$arrival - $target > $target - $before} {
+            remove_buffers [list [get_full_name $cell]]
+            set arrival $before
+            incr added -1
+            break
+        }
+    }
+    return [list $added $arrival]
+}
+
 # The placement estimate takes the trees' wires shorter than routing does, and by a different share
 # in each tree, so each tree's arrival is also read on global routes. The cells are added on the
 # placement estimate, aiming at the latest tree's routed arrival less the tree's own difference.
@@ -264,26 +286,10 @@ estimate_parasitics -placement
 foreach group {0 1 2 3 logic} {
     set root $tree([expr {$group eq "logic" ? "logic" : "station_$group"}])
     lassign [centre_of [[$block findInst $root] getBBox]] root_x root_y
-    set added 0
-    set arrival $natural($group)
     set target [expr {$routed_target - ($routed($group) - $natural($group))}]
     unset_dont_touch [get_cells $root]
-    while {$arrival < $target} {
-        set before $arrival
-        set cell [insert_buffer -buffer_cell $clock_delay_cell -load_pins [list [input_pin $root]] \
-            -location [list $root_x $root_y] -buffer_name clk_delay_$group -net_name clk_delay_$group]
-        set_dont_touch $cell
-        estimate_parasitics -placement
-        set arrival [mean_arrival $group_pins($group)]
-        incr added
-        # Stop at the cell that comes nearest the target.
-        if {$arrival - $target > $target - $before} {
-            remove_buffers [list [get_full_name $cell]]
-            set arrival $before
-            incr added -1
-            break
-        }
-    }
+    lassign [add_delay_cells [input_pin $root] [list $root_x $root_y] $group_pins($group) $natural($group) \
+        $target clk_delay_$group] added arrival
     set_dont_touch [get_cells $root]
     puts [format "delay matching: group %s registers at %.1f ps after %d delay cells" $group $arrival $added]
 }
@@ -294,24 +300,9 @@ foreach group {0 1 2 3 logic} {
 # same mean as the top's.
 foreach pin $banks {
     lassign [centre_of [[[$block findInst [lindex [split $pin /] 0]] findITerm clk] getBBox]] pin_x pin_y
-    set added 0
-    set arrival [mean_arrival [list $pin]]
     set target [expr {$routed_target - $partition_latency - ($routed($pin) - $natural($pin))}]
-    while {$arrival < $target} {
-        set before $arrival
-        set cell [insert_buffer -buffer_cell $clock_delay_cell -load_pins [list $pin] \
-            -location [list $pin_x $spine_y] -buffer_name clk_delay_partition -net_name clk_delay_partition]
-        set_dont_touch $cell
-        estimate_parasitics -placement
-        set arrival [mean_arrival [list $pin]]
-        incr added
-        if {$arrival - $target > $target - $before} {
-            remove_buffers [list [get_full_name $cell]]
-            set arrival $before
-            incr added -1
-            break
-        }
-    }
+    lassign [add_delay_cells $pin [list $pin_x $spine_y] [list $pin] [mean_arrival [list $pin]] $target \
+        clk_delay_partition] added arrival
     puts [format "delay matching: %s at %.1f ps after %d delay cells" $pin $arrival $added]
 }
 detailed_placement

@@ -5,7 +5,10 @@ source [file dirname [info script]]/../common/latency.tcl
 read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/fleabane_tlb_func.sdc
-set_input_delay {*}[at_mean_arrival clk] -min 0 [all_inputs -no_clocks]
+# Sign-off gives an input's path no credit for the clock path that it shares with the reference
+# register, which the layout's timing does, so hold at the inputs is repaired against an input
+# that comes eco_input_hold_margin early.
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$eco_input_hold_margin}] [all_inputs -no_clocks]
 set_routing_layers -signal $routing_layers -clock $clock_route_layers
 
 # TIMING ECO

@@ -81,6 +81,7 @@ set route_setup_margin 10
 # that register and gets up to 25 ps less credit for it at SS and 6 ps at FF.
 set eco_setup_margin 40
 set eco_hold_margin 10
+set eco_input_hold_margin 20
 set rc_rules $platform/rcx_patterns.rules
 set fill_cells {}
 foreach vt {R L SL} {
