@@ -649,10 +649,11 @@ then bring its registers' mean arrival to that of the partitions' registers,
 which is the partition pin arrival plus the clock-port latency below. This
 delay-matches the centre branch to the stations.
 
-The stations' operation registers are clocked one delay cell (about 17 ps at
+The stations' operation registers are clocked two delay cells (about 34 ps at
 SS) after their leaf tree's mean. At FF a station register's clock-to-output
 is below the partition's 20 ps minimum input budget, and the later clock keeps
-the shortest path into the partition above it.
+the shortest path into the partition above it; one cell left 18.8 ps at FF
+in one layout (run 122).
 
 The partition has one clock-port latency, the mean insertion from its clock
 port to its flops, measured on the routed partition in flat timing. Its tree
@@ -690,10 +691,15 @@ Power
 
 Partitions carry M1 and M2 rails and M5 and M6 straps, with M5 straps over the
 M4 supply pins of each SRAM and the partition supply pins on M6. The top
-carries the same grid in the spine and channels, and an M8 and M9 mesh over
-the whole die that reaches the partitions' M6 pins through stacked vias. The
-top is fed at points on each M9 strap every 50 um, where the chip grid above
-crosses it, and not along whole straps.
+carries the same grid in the spine and channels. M7 straps, sixteen pairs to
+each partition column, cross every M6 strap and the partitions' M6 supply
+pins and join them to an M8 and M9 mesh over the whole die, one via level at
+a time. A stack straight from M6 to M8 or M9 would take the full crossing on
+every layer between, wider than M6 and M7 may be drawn, and is dropped where
+it meets a strap of the other net. M8 runs at half the M9 pitch to carry the
+M7 straps' current to M9 over short distances. The top is fed at points on
+each M9 strap every 50 um, where the chip grid above crosses it, and not
+along whole straps.
 
 The IR-drop limit of 2% per rail is split between the levels, since their
 drops add. At the typical supply of 0.7 V:

@@ -67,7 +67,7 @@ set clock_delay_cell BUFx2_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_repeater_spacing 55.0
 set partition_latency 181.0     ;# mean of the partition's registers behind its clock pin at SS (ps)
-set station_op_delay 17.0    ;# operation registers after their partitions' mean arrival at SS (ps)
+set station_op_delay 34.0    ;# operation registers after their partitions' mean arrival at SS (ps)
 set clock_route_layers M5-M7
 
 # ROUTING
