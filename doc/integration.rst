@@ -1,57 +1,154 @@
 Fleabane-TLB integration notes
 ==============================
 
-Fleabane-TLB is a hard block of 916 x 305 um, placed between the load-store
-unit on its north edge and the L2 controller with the page walker on its south
-edge. It runs on the core clock alone and is reset with the core's clock
-domain. Its ports and behaviour are given in Fleabane-TLB interface, and its
-floorplan and clocking in Fleabane-TLB specification. These notes list what
-the chip must provide and what it gets.
+Fleabane-TLB is a hard block of 874.962 x 297.27 um, placed between the
+load-store unit on its north edge and the L2 controller with the page walker
+on its south edge. It runs on the core clock alone and is reset with the
+core's clock domain. Its ports and behaviour are given in Fleabane-TLB
+interface, and its floorplan and clocking in Fleabane-TLB specification.
+
+The figures in these notes are of the layouts that we hand off. These are
+the partition of run 120 and the top of run 122. That top joins its lower
+grid to the M8 and M9 mesh through M7 straps, and clocks the spine stations'
+operation registers two delay cells late. The top's IR drop and its
+sign-off on this layout are still open, and its power figures are those of
+the earlier layout of run 119.
 
 Pins
 ----
 
 The block routes its signals on M1 to M7, and M8 and M9 carry its power mesh,
-so the chip routes no signals over it. The two centre partition pairs span x =
-236 to 680 um, and the spine spans y = 130 to 175 um.
+so the chip routes no signals over it. M7 also carries the straps that join
+the lower grid to the mesh. The partitions stand in four columns
+starting at x = 8.208, 225.84, 443.472 and 661.104 um, each 205.632 um wide.
+The spine between the two rows spans y = 126.09 to 171.18 um, and the centre
+channel spans x = 431.472 to 443.472 um.
 
-========= ===================================== ====== ===============================
-edge      ports                                 pins   span
-========= ===================================== ====== ===============================
-north     ``ls0_``, ``ls1_``                    362    over the two centre pairs
-north     ``clk``                               1      x = 458 um, above the centre
-                                                       channel
-west      ``if_``                               181    within the spine's height
-south     ``wk_``                               270    over the two centre pairs
-south     ``cmd_``                              67     over the two centre pairs
-south     ``rst_n``, ``scan_en``, ``scan_in``,  42     over the two centre pairs
-          ``scan_out``
-========= ===================================== ====== ===============================
+The floorplan places ``clk`` and gives every other group a stretch of its
+edge, in which the pin placer packs it. The spans below are read from the
+top's final DEF (run 122).
+
+========================================== ===== ====== ========== =======================
+ports                                      pins  edge   layer      span
+========================================== ===== ====== ========== =======================
+``ls0_`` (load-store 0)                    181   north  M7         x = 232.3 to 436.4 um
+``clk``                                    1     north  M7         x = 437.5 um
+``ls1_`` (load-store 1)                    181   north  M7         x = 438.5 to 477.2 um
+``if_`` (fetch)                            181   west   M4 and M6  y = 140.0 to 171.2 um
+``wk_req_`` (walk requests)                132   south  M7         x = 287.5 to 397.5 um
+``cmd_`` (commands)                        67    south  M7         x = 397.6 to 477.5 um
+``rst_n``                                  1     south  M7         x = 437.1 um
+``wk_fill_`` (fills)                       138   south  M7         x = 477.6 to 519.8 um
+``scan_en``, ``scan_in``, ``scan_out``     41    south  M7         x = 587.5 to 649.0 um
+========================================== ===== ====== ========== =======================
+
+Of the fetch pins, 109 are on M4 and 72 on M6, within the spine's height and
+beside the fetch ingress at the west end. ``wk_req_ready`` is among the walk
+request pins and ``wk_fill_ready`` among the fill pins. The supply pins are
+described in `Supplies`_.
 
 Clock
 -----
 
-``clk`` is the only clock, with a 900 ps period in functional mode. The block
-owns its whole distribution from the pin, and the specification's limit on its
-insertion to any flop or SRAM clock pin is 640 ps. The port budgets below
-count from the block's mean clock arrival, so the chip should balance the
-registers that face these ports to that arrival. The arrival at each partition
-and the earliest and latest sinks are given in the flat-timing clock table,
-which is measured after the clock tree.
+``clk`` is the only clock, with a 900 ps period in functional mode and 10 ns
+in shift mode. Its pin is on M7 at the north centre, above the centre
+channel, and the block owns its whole distribution from that pin. The chip
+brings the clock to the pin and balances its own registers that face our
+ports against the block's mean arrival (see `Port timing`_).
+
+The figures below come from flat timing of both levels' routed netlists and
+SPEF with 5% derate (``make check-targets`` on the layouts of runs 120 and
+122). Arrivals count from the ``clk`` pin. Insertion is the latest late
+arrival at any flop or SRAM clock pin, and the other figures take each pin
+midway between its early and late arrival, as the port budgets do.
+
+=============================================== ========= ========= ========
+figure                                          SS        FF        limit
+=============================================== ========= ========= ========
+insertion (``u_bank_3``)                        577.9 ps  376.2 ps  640 ps
+mean arrival at flop and SRAM clock pins        533.9 ps  352.7 ps
+skew across both levels                         78.5 ps   56.1 ps   120 ps
+skew inside a partition, worst instance         45.0 ps   25.1 ps   60 ps
+=============================================== ========= ========= ========
+
+The limits are the specification's. The mean is taken over all 30,775 flop
+and SRAM clock pins of the clock table below. The table's CSV files give,
+for each instance, the mean arrival of its pins after its clock port, and
+the block's mean is the average of clock port plus that latency over the
+instances, weighted by their flop and SRAM counts. The worst partition for
+skew is ``u_bank_6`` at SS and ``u_bank_4`` at FF.
+
+The clock table gives, for each instance, the arrival at its clock port and
+at its earliest and latest flop and SRAM clock pin. The top's own flops
+(10,303) hang on its tree from ``clk``, and each partition holds 2,551 flops
+and 8 SRAMs. The tables are ``build/measure/clock_ss.rpt`` and
+``clock_ff.rpt``, and ``make clock-table`` writes them.
+
+SS, in ps:
+
+============ ============ =========== =========== =========== ===========
+instance     clock port   first flop  last flop   first SRAM  last SRAM
+============ ============ =========== =========== =========== ===========
+``u_bank_0`` 341.9        513.3       538.9       493.9       506.9
+``u_bank_1`` 342.5        514.0       539.6       494.7       507.6
+``u_bank_2`` 367.4        539.1       564.8       519.8       532.7
+``u_bank_3`` 367.5        539.3       565.0       520.0       532.9
+``u_bank_4`` 335.5        511.5       537.1       492.1       505.0
+``u_bank_5`` 350.6        526.5       552.1       507.1       520.1
+``u_bank_6`` 349.4        524.6       550.2       505.2       518.2
+``u_bank_7`` 348.2        523.0       548.6       503.6       516.5
+top          0.0          500.6       570.6       \-          \-
+============ ============ =========== =========== =========== ===========
+
+FF, in ps:
+
+============ ============ =========== =========== =========== ===========
+instance     clock port   first flop  last flop   first SRAM  last SRAM
+============ ============ =========== =========== =========== ===========
+``u_bank_0`` 232.6        335.7       353.5       328.5       342.1
+``u_bank_1`` 233.1        336.4       354.2       329.2       342.8
+``u_bank_2`` 247.9        351.3       369.1       344.1       357.7
+``u_bank_3`` 248.0        351.5       369.3       344.3       357.8
+``u_bank_4`` 228.2        333.0       350.8       325.7       339.3
+``u_bank_5`` 237.2        341.8       359.6       334.6       348.1
+``u_bank_6`` 235.6        340.1       357.8       332.8       346.4
+``u_bank_7`` 234.8        338.8       356.6       331.6       345.2
+top          0.0          329.6       381.8       \-          \-
+============ ============ =========== =========== =========== ===========
+
+Each partition's registers come on average 181.3 to 185.9 ps after its clock
+port at SS and 109.8 to 111.4 ps at FF, against the clock-port latency of
+181 ps and 110 ps that the partition budgets and the hand-off budget file use
+(Fleabane-TLB specification, section Clock). One partition budget is missed
+on this layout. The earliest partition input at FF (``u_bank_5``,
+``cfg_way_en[7]``) comes 13.4 ps after its copy's mean clock arrival, against
+a 20 ps minimum, and stands as open in ``signoff/pending`` (row
+``partition_input_budget``).
 
 Reset
 -----
 
-``rst_n`` is active low and synchronous, and it is the reset of the whole core
-clock domain. The load-store unit, fetch, the walker and the command sender
-must be reset by the same ``rst_n`` as the block, and the block must never be
-reset alone, because outstanding walk IDs and half-sent commands would then be
-out of step. It must be held low for at least 16 cycles.
+``rst_n`` is the block's only reset. It is active low and synchronous to
+``clk``, and it is the reset of the whole core clock domain. The load-store
+unit, fetch, the walker and the command sender must therefore be reset by the
+same ``rst_n`` as the block, and the block must never be reset alone, because
+outstanding walk IDs and half-sent commands would then be out of step
+(Fleabane-TLB specification, section Reset).
 
-A handshake at the edge that first samples ``rst_n`` low counts on neither
-side. From the next cycle until the block has left reset, no ready, response,
-completion, walk request or ``cmd_ack`` is asserted. The readies rise at most
-8 cycles after the first edge that samples ``rst_n`` high.
+- ``rst_n`` must be held low for at least 16 cycles (Fleabane-TLB
+  specification, section Reset).
+- No port accepts or offers a transfer while the logic behind it is in reset.
+  A handshake at the edge that first samples ``rst_n`` low counts on neither
+  side. From the next cycle until the block has left reset, every ready and
+  ``cmd_ack`` is low and no response, completion or walk request is valid
+  (Fleabane-TLB interface, section Reset).
+- The readies rise at most 8 cycles after the first edge that samples
+  ``rst_n`` high (Fleabane-TLB interface, section Reset).
+
+``rst_n`` is timed as a functional input with the command budget (see `Port
+timing`_). Inside the block it passes three registers on its way to the
+partitions, but the readies and the valid flops of the responses and
+completions also take it directly, so they fall in the first cycle of reset.
 
 Requesters
 ----------
@@ -113,9 +210,21 @@ else, or a second beat alone, is dropped without an acknowledge.
 Port timing
 -----------
 
-Port delays count from the block's mean clock arrival. All minimum delays are
-0 ps. The constraints assume a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load on
-all ports.
+Port delays count from the block's mean clock arrival. That is the mean
+arrival at every flop and SRAM clock pin, each taken midway between its early
+and late arrival. Once the clock tree exists, the constraints refer every
+port delay to the register clock pin whose arrival comes nearest that mean,
+at each corner, and the hand-off constraints name that pin (see `Hand-off
+views`_). An input budget of 360 ps thus means that the input is valid at
+most 360 ps after the clock edge reaches that pin.
+
+In flat timing of both levels the mean lies 533.9 ps after the ``clk`` pin at
+SS and 352.7 ps at FF (clock table, runs 120 and 122). Timed with the
+partitions' own timing views, as sign-off times the top, it lay at 517.8 ps
+and 346.3 ps on the layout of run 119 (run 121), and it has not been
+measured that way on the layout of run 122. Those views give a longer
+insertion behind each partition's clock pin (Fleabane-TLB specification,
+section Clock).
 
 =================================================== ====== ========= ==========
 ports                                               mode   input max output max
@@ -123,32 +232,124 @@ ports                                               mode   input max output max
 ``ls0_``, ``ls1_`` (load-store)                     func   360 ps    405 ps
 ``if_`` (fetch)                                     func   495 ps    450 ps
 ``wk_`` (walker)                                    func   450 ps    450 ps
-``cmd_`` (command)                                  func   405 ps    405 ps
-``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``   func   405 ps    405 ps
+``cmd_`` (command), ``rst_n``                       func   405 ps    405 ps
 all ports                                           shift  2.0 ns    2.0 ns
 =================================================== ====== ========= ==========
+
+All minimum delays are 0 ps. The functional mode runs at 900 ps and the shift
+mode at 10 ns, both with 27 ps of setup and 8 ps of hold uncertainty. The
+constraints assume a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load on all
+ports.
+
+In functional mode the chip must hold ``scan_en`` and ``scan_in`` low. The
+functional constraints take both as constants and leave ``scan_out``
+untimed, and the shift constraints time all three.
+
+Sign-off's own timing of the top against these budgets passed in both modes
+at every corner on the layout of run 119, with +39.7 ps of setup and
++10.4 ps of hold (run 121). Sign-off of the layout of run 122 is not yet
+recorded. Flat timing of both levels on it closes in functional mode with
++8.9 ps of setup at SS and +12.1 ps of hold at FF (runs 120 and 122).
 
 Scan
 ----
 
-The block has 20 scan chains, each with a ``scan_in`` and a ``scan_out`` pin.
-Chains 0 to 3 are the top's, and chains 4 + 2i and 5 + 2i run through
-``u_bank_i``. ``scan_en`` must be held at 0 in functional mode and at 1 in
-shift mode, where the clock runs at 100 MHz. All clock gates open while
-``scan_en`` is high. The scan outputs are tied to 0 in the RTL and are driven
-by the chains only in the stitched netlist, so the netlist is the view to use
-for test.
+The block has 20 scan chains, each from a ``scan_in`` to the ``scan_out`` pin
+of the same index. Chains 0 to 3 are the top's own, and chains 4 + 2i and
+5 + 2i run through ``u_bank_i`` with no top flop on them. ``scan_en`` must be
+held at 0 in functional mode and at 1 in shift mode, where the clock runs at
+100 MHz. All clock gates open while ``scan_en`` is high.
+
+======================= ============================ ============ =======
+chains                  flops from                   flops        inverts
+======================= ============================ ============ =======
+0, 1, 2                 top                          2,576 each   no
+3                       top                          2,575        yes
+4 + 2i, i = 0 to 7      ``u_bank_i``, west half      1,276 each   no
+5 + 2i, i = 0 to 7      ``u_bank_i``, east half      1,275 each   yes
+======================= ============================ ============ =======
+
+That is 30,711 scan flops, 10,303 in the top and 2,551 in each partition.
+The lengths were traced by ``scripts/scan_chains.py`` through the final
+netlists of both levels (runs 120 and 122). A chain that inverts gives at
+``scan_out`` the complement of the bit shifted in.
+
+The chains are stitched by location after placement. The top's scan flops
+are split by x into four groups of equal size, chain 0 the westmost, and
+each partition's into two in its own coordinates. A chain climbs the west
+half of its group and comes back down the east half in bands 5.4 um high.
+The order of the flops on each chain is therefore known only from the
+stitched netlists. The RTL ties the scan outputs to 0, so the netlist is the
+view to use for test.
 
 Supplies
 --------
 
-The block has one supply and one ground (VDD and VSS). M8 and M9 carry its
-power mesh, and the chip grid feeds it at points on each M9 strap every 50 um,
-not along whole straps. The block's IR-drop limit of 2% per rail is counted
-from those feed points, so the drop of the chip grid down to them belongs to
-the budget of the chip. The SRAM power is an estimate on an abstract model
-(Fleabane-TLB specification, section Power), and the power of the logic
-follows from the activity of the sustained workload.
+The block has one supply and one ground (VDD and VSS). In the final layout
+of run 122 the top's pins for them are on M9 at both ends of each net's 35 M9
+straps (2 um wide, 25 um apart), on the north and south edges. M8 pins sit at
+both ends of each net's M8 straps (1.6 um wide, 6.25 um apart) on the east
+and west edges, 46 on each edge for VDD and 45 for VSS.
+
+The chip grid is planned to feed the block at points on each M9 strap every
+50 um, where the chip grid above crosses it (Fleabane-TLB specification,
+section Power). The IR-drop limit of 2% per rail counts from those feed
+points, so the drop of the chip grid down to them belongs to the budget of
+the chip. The limit is shared between the levels, since their drops add, and
+the IR checks fed each level as follows:
+
+- The partition's check (run 120) fed each net at its 22 M6 supply pins,
+  which run across the partition's full width 5.4 um apart. The top's grid
+  lands on these pins.
+- The top's check feeds each net at the planned points, on the centre line
+  of every M9 strap at y = 25 to 275 um, as the top's sign-off configuration
+  lists them.
+
+At the typical supply of 0.7 V:
+
+============ ====== ========= ==========================================
+level        share  drop      measured
+============ ====== ========= ==========================================
+partition    0.5%   3.5 mV    0.39% (2.76 mV) on VSS and 0.29% on VDD,
+                              run 120
+top          1.5%   10.5 mV   open
+total        2.0%   14 mV
+============ ====== ========= ==========================================
+
+The top's static drop is open and stands in ``signoff/pending`` (row
+``fleabane_tlb:ir``), so no drop of the top is given here. The grid of
+run 122 replaces the stacked vias from M6 to the mesh, which broke the kit's
+design rules, with M7 straps (Fleabane-TLB specification, section Power).
+The partition's figure rests on the SRAM power below, which is an estimate.
+
+Power
+-----
+
+The power below is that of the testbench's sustained workload (3,636 ns at
+900 ps), from sign-off's power check on each level's final netlist with
+extracted parasitics, at the typical corner.
+
+============================== ======= ======== ========= ======= ======= =====
+level                          total   internal switching leakage clock   run
+============================== ======= ======== ========= ======= ======= =====
+``tlb_bank``, one instance     57.9 mW 26.0 mW  6.87 mW   1.06 mW 0.72 mW 120
+``fleabane_tlb``, top logic    31.4 mW 18.2 mW  13.1 mW   0.19 mW 10.1 mW 121
+============================== ======= ======== ========= ======= ======= =====
+
+- The partition's activity is that of ``u_bank_0`` in the workload. Its total
+  adds 3 mW for each of its eight SRAMs (24.0 mW), the specification's
+  estimate on an abstract model, to the 33.9 mW that the cell and SRAM models
+  give. The other columns hold the models' figures alone.
+- The top's figure leaves out the partitions, whose timing views carry no
+  power. It comes from the partial sign-off of run 121 on the layout of
+  run 119, before the hold repair at the inputs, the new grid and the later
+  station clock of run 122.
+- The clock column is part of the total. Glitch power is left out, since the
+  activity comes from a run without cell delays.
+
+Eight partitions at the ``u_bank_0`` figure and the top logic add up to about
+495 mW for the block. This is an estimate, because it rests on the SRAM
+estimate and on one partition's activity.
 
 Hand-off views
 --------------
@@ -215,10 +416,7 @@ hand-off fails whenever the RTL has moved on from the layout.
      - equivalence with the RTL (``make equiv``) on the netlist written from
        the same database's DEF, which must hold the same cells and
        connections apart from the taps
-     - the scan outputs, which equivalence leaves out. The top still holds a
-       buffer chain without a load from the restitching of chain 2, driving
-       a net named ``scan_out[2]`` apart from the port (sign-off's structure
-       item in ``signoff/pending``).
+     - the scan outputs, which equivalence leaves out
    * - ``spef/{tlb_bank,fleabane_tlb}_{ss,ff}.spef``
      - parasitics. SS is the flow's own file, and FF is extracted by the
        hand-off from the same rules, so the two differ only by rounding.

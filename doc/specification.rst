@@ -691,13 +691,16 @@ Power
 
 Partitions carry M1 and M2 rails and M5 and M6 straps, with M5 straps over the
 M4 supply pins of each SRAM and the partition supply pins on M6. The top
-carries the same grid in the spine and channels. M7 straps, sixteen pairs to
-each partition column, cross every M6 strap and the partitions' M6 supply
-pins and join them to an M8 and M9 mesh over the whole die, one via level at
-a time. A stack straight from M6 to M8 or M9 would take the full crossing on
-every layer between, wider than M6 and M7 may be drawn, and is dropped where
-it meets a strap of the other net. M8 runs at half the M9 pitch to carry the
-M7 straps' current to M9 over short distances. The top is fed at points on
+carries the same grid in the spine and channels. M7 straps, 32 pairs to each
+partition column (0.544 um wide), cross every M6 strap and the partitions'
+M6 supply pins and join them to an M8 and M9 mesh over the whole die, one via
+level at a time. A stack straight from M6 to M8 or M9 would take the full
+crossing on every layer between, wider than M6 and M7 may be drawn, and is
+dropped where it meets a strap of the other net. M9 straps are 2 um wide at a
+25 um pitch, and M8 straps 1.6 um at a quarter of that pitch, so that the M7
+straps reach M8 within a few microns and M8 spreads each partition's current
+over several M9 straps. The straps take about 17% of the M7 tracks, of which
+the top's signals use about 3%. The top is fed at points on
 each M9 strap every 50 um, where the chip grid above crosses it, and not
 along whole straps.
 
