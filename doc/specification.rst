@@ -890,15 +890,17 @@ These replace the planning values above. Each comes from the run named in
 runs/.
 
 - Cells: 15,801 per partition after synthesis and 21,254 routed (run 015),
-  and 61,678 at the top routed, 5.3% of them SLVT (run 119).
+  and 62,728 at the top routed, 5.1% of them SLVT (run 122).
 - Clock-port latency 181 ps at SS and 110 ps at FF, measured in flat timing
-  on the routed partition; insertion at most 545 ps and skew 61.5 ps across
-  both levels at SS, 45 ps inside a partition (run 119).
-- Hold cells: 3.1% of the partition's cell area and 3.1% of the top's
-  (run 119).
-- The top's side of the partition crossings: inputs at most 261 ps against
-  300, outputs at most 151 ps against 400, and the earliest input 21.7 ps
-  at FF against 20 (run 119).
+  on the routed partition; insertion at most 578 ps and skew 78.5 ps across
+  both levels at SS, 45 ps inside a partition (run 122).
+- Hold cells: 3.1% of the partition's cell area and 3.5% of the top's
+  (run 122).
+- The top's side of the partition crossings: inputs at most 244 ps against
+  300 and outputs at most 166 ps against 400 at SS; the earliest input at FF
+  comes 13.4 ps after the copy's mean clock, under the 20 ps minimum (run 122).
+- Static IR drop of the whole block at the top 1.10% (VDD) and 1.09% (VSS),
+  of the partition alone 0.39% (runs 122 and 120).
 - The path delays of Longest paths, the SRAM read and power still rest on the
   kit's abstract, typical-only SRAM model, so they stay estimates.
 - The strap pitch over the SRAMs is unchanged since the first IR run of the
