@@ -11,6 +11,57 @@ read_sdc constraints/fleabane_tlb_func.sdc
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$eco_input_hold_margin}] [all_inputs -no_clocks]
 set_routing_layers -signal $routing_layers -clock $clock_route_layers
 
+# PARTITION INPUT MINIMUM
+# The partition was closed against inputs that change no sooner than partition_input_min after the
+# mean clock arrival at its registers, which at FF is its clock pin's arrival plus
+# partition_latency_ff. The partition's timing view asks less at its inputs, so hold repair alone
+# leaves some inputs earlier than the budget, for example the way enables of the stations, whose
+# registers stand at the partition's pins. Each input that comes sooner than that time, or less
+# than the hold margin after it, gets a minimum delay that moves its hold requirement at FF to the
+# budget, and the repair below pads its paths.
+proc hold_check_at {pin scene} {
+    with_output_to_variable text [list report_checks -path_delay min -to $pin -scene $scene -format end -digits 3]
+    if {[regexp {\(\S+\)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((?:MET|VIOLATED)\)} $text -> required arrival]} {
+        return [list $required $arrival]
+    }
+    return {}
+}
+
+proc clock_pin_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock_pin_arrival: no clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc constrain_partition_inputs {latency floor margin} {
+    set block [ord::get_db_block]
+    set constrained 0
+    set untimed 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set bank [$inst getName]
+        set target [expr {[clock_pin_arrival [get_pins $bank/clk] ff] + $latency + $floor}]
+        foreach pin [get_pins -filter "direction == input" $bank/*] {
+            if {[get_full_name $pin] eq "$bank/clk"} continue
+            set check [hold_check_at $pin ff]
+            if {![llength $check]} {
+                incr untimed
+                continue
+            }
+            lassign $check required arrival
+            if {$arrival >= $target + $margin || $required >= $target} continue
+            set_min_delay [expr {$target - $required}] -to $pin
+            incr constrained
+        }
+    }
+    puts [format "partition inputs: %d held to the minimum budget at FF, %d untimed" $constrained $untimed]
+}
+
+extract_parasitics -for_timing -ext_model_file $rc_rules
+constrain_partition_inputs $partition_latency_ff $partition_input_min $eco_hold_margin
+
 # TIMING ECO
 # The paths that routing left failing are repaired on extracted wires, and the changed nets are
 # routed again. Shift mode is not repaired here, since its hold was repaired with the scan enable

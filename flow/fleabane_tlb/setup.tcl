@@ -68,6 +68,8 @@ set clock_max_skew 40
 set clock_repeater_spacing 55.0
 set partition_latency 181.0     ;# mean of the partition's registers behind its clock pin at SS (ps)
 set station_op_delay 34.0    ;# operation registers after their partitions' mean arrival at SS (ps)
+set partition_latency_ff 110.0  ;# the same mean at FF (ps)
+set partition_input_min 20.0    ;# the partition's minimum input budget (constraints/tlb_bank_func.sdc, ps)
 set clock_route_layers M5-M7
 
 # ROUTING
