@@ -248,6 +248,15 @@ Decisions the models forced
 - The completion status is read from the walk when the completion is sent.
   A walk whose fill was issued before a command was presented, and whose
   completion goes out after it, completes with retry.
+
+  The RTL does not follow this rule. ``tlb_fill_order`` decides the outcome
+  when it issues the fill and holds it on the completion delay line, and
+  Fleabane-TLB interface, section Commands, states that behaviour: a fill
+  issued in or before the cycle in which a command is presented keeps its
+  outcome, and its completion can come after ``cmd_ack``. The message model
+  was not changed to match, so its property "A completion sent after an
+  acknowledge never says filled for a walk allocated before it" is stricter
+  than the RTL, and the RTL's rule for that case is not model-checked.
 - The completion waits until every lookup that had passed DS when the fill
   was issued has left the bank. Otherwise such a lookup misses the large
   fill and starts a second walk for the page.
