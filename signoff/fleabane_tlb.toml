@@ -9,7 +9,8 @@ gds = "build/fleabane_tlb/final.gds"
 
 # The chip grid feeds the mesh at points on each M9 strap every 50 um (Fleabane-TLB specification,
 # section Power), from y = 25 um up. They lie on the centre lines of the power grid's M9 straps and
-# must move with them.
+# must move with them. The block below is generated: scripts/power_sources.py writes it from the
+# top's final DEF.
 [power]
 sources.VDD = [
     ["M9", 11.208, 25.0], ["M9", 11.208, 75.0], ["M9", 11.208, 125.0], ["M9", 11.208, 175.0], ["M9", 11.208, 225.0], ["M9", 11.208, 275.0],
