@@ -8,11 +8,10 @@ core's clock domain. Its ports and behaviour are given in Fleabane-TLB
 interface, and its floorplan and clocking in Fleabane-TLB specification.
 
 The figures in these notes are of the layouts that we hand off. These are
-the partition of run 120 and the top of run 122. That top joins its lower
-grid to the M8 and M9 mesh through M7 straps, and clocks the spine stations'
-operation registers two delay cells late. The top's IR drop and its
-sign-off on this layout are still open, and its power figures are those of
-the earlier layout of run 119.
+the partition of run 120 and the top of run 123. That top joins its lower
+grid to the M8 and M9 mesh through M7 straps, clocks the spine stations'
+operation registers two delay cells late, and pads the paths into the
+partitions that would change sooner than their minimum input budget.
 
 Pins
 ----
@@ -26,7 +25,7 @@ channel spans x = 431.472 to 443.472 um.
 
 The floorplan places ``clk`` and gives every other group a stretch of its
 edge, in which the pin placer packs it. The spans below are read from the
-top's final DEF (run 122).
+top's final DEF (run 123).
 
 ========================================== ===== ====== ========== =======================
 ports                                      pins  edge   layer      span
@@ -58,16 +57,16 @@ ports against the block's mean arrival (see `Port timing`_).
 
 The figures below come from flat timing of both levels' routed netlists and
 SPEF with 5% derate (``make check-targets`` on the layouts of runs 120 and
-122). Arrivals count from the ``clk`` pin. Insertion is the latest late
+123). Arrivals count from the ``clk`` pin. Insertion is the latest late
 arrival at any flop or SRAM clock pin, and the other figures take each pin
 midway between its early and late arrival, as the port budgets do.
 
 =============================================== ========= ========= ========
 figure                                          SS        FF        limit
 =============================================== ========= ========= ========
-insertion (``u_bank_3``)                        577.9 ps  376.2 ps  640 ps
-mean arrival at flop and SRAM clock pins        533.9 ps  352.7 ps
-skew across both levels                         78.5 ps   56.1 ps   120 ps
+insertion (``u_bank_3``)                        578.1 ps  376.2 ps  640 ps
+mean arrival at flop and SRAM clock pins        534.0 ps  352.7 ps
+skew across both levels                         78.9 ps   56.4 ps   120 ps
 skew inside a partition, worst instance         45.0 ps   25.1 ps   60 ps
 =============================================== ========= ========= ========
 
@@ -76,7 +75,7 @@ and SRAM clock pins of the clock table below. The table's CSV files give,
 for each instance, the mean arrival of its pins after its clock port, and
 the block's mean is the average of clock port plus that latency over the
 instances, weighted by their flop and SRAM counts. The worst partition for
-skew is ``u_bank_6`` at SS and ``u_bank_4`` at FF.
+skew is ``u_bank_6`` at SS and ``u_bank_2`` at FF.
 
 The clock table gives, for each instance, the arrival at its clock port and
 at its earliest and latest flop and SRAM clock pin. The top's own flops
@@ -89,15 +88,15 @@ SS, in ps:
 ============ ============ =========== =========== =========== ===========
 instance     clock port   first flop  last flop   first SRAM  last SRAM
 ============ ============ =========== =========== =========== ===========
-``u_bank_0`` 341.9        513.3       538.9       493.9       506.9
-``u_bank_1`` 342.5        514.0       539.6       494.7       507.6
-``u_bank_2`` 367.4        539.1       564.8       519.8       532.7
-``u_bank_3`` 367.5        539.3       565.0       520.0       532.9
-``u_bank_4`` 335.5        511.5       537.1       492.1       505.0
-``u_bank_5`` 350.6        526.5       552.1       507.1       520.1
+``u_bank_0`` 342.1        513.4       539.0       494.0       507.0
+``u_bank_1`` 342.6        514.1       539.8       494.8       507.7
+``u_bank_2`` 367.6        539.4       565.0       520.0       532.9
+``u_bank_3`` 367.7        539.6       565.2       520.2       533.1
+``u_bank_4`` 335.4        511.4       537.0       492.0       504.9
+``u_bank_5`` 350.5        526.4       552.0       507.0       519.9
 ``u_bank_6`` 349.4        524.6       550.2       505.2       518.2
-``u_bank_7`` 348.2        523.0       548.6       503.6       516.5
-top          0.0          500.6       570.6       \-          \-
+``u_bank_7`` 348.1        523.0       548.6       503.6       516.5
+top          0.0          500.6       570.9       \-          \-
 ============ ============ =========== =========== =========== ===========
 
 FF, in ps:
@@ -105,25 +104,26 @@ FF, in ps:
 ============ ============ =========== =========== =========== ===========
 instance     clock port   first flop  last flop   first SRAM  last SRAM
 ============ ============ =========== =========== =========== ===========
-``u_bank_0`` 232.6        335.7       353.5       328.5       342.1
-``u_bank_1`` 233.1        336.4       354.2       329.2       342.8
-``u_bank_2`` 247.9        351.3       369.1       344.1       357.7
-``u_bank_3`` 248.0        351.5       369.3       344.3       357.8
-``u_bank_4`` 228.2        333.0       350.8       325.7       339.3
-``u_bank_5`` 237.2        341.8       359.6       334.6       348.1
-``u_bank_6`` 235.6        340.1       357.8       332.8       346.4
-``u_bank_7`` 234.8        338.8       356.6       331.6       345.2
-top          0.0          329.6       381.8       \-          \-
+``u_bank_0`` 232.6        335.8       353.6       328.6       342.1
+``u_bank_1`` 233.1        336.5       354.3       329.3       342.8
+``u_bank_2`` 247.9        351.3       369.2       344.1       357.7
+``u_bank_3`` 248.0        351.5       369.3       344.3       357.9
+``u_bank_4`` 228.2        332.9       350.7       325.7       339.2
+``u_bank_5`` 237.2        341.7       359.5       334.5       348.0
+``u_bank_6`` 235.6        340.0       357.8       332.8       346.4
+``u_bank_7`` 234.8        338.8       356.6       331.6       345.1
+top          0.0          329.6       382.1       \-          \-
 ============ ============ =========== =========== =========== ===========
 
 Each partition's registers come on average 181.3 to 185.9 ps after its clock
 port at SS and 109.8 to 111.4 ps at FF, against the clock-port latency of
 181 ps and 110 ps that the partition budgets and the hand-off budget file use
-(Fleabane-TLB specification, section Clock). One partition budget is missed
-on this layout. The earliest partition input at FF (``u_bank_5``,
-``cfg_way_en[7]``) comes 13.4 ps after its copy's mean clock arrival, against
-a 20 ps minimum, and stands as open in ``signoff/pending`` (row
-``partition_input_budget``).
+(Fleabane-TLB specification, section Clock). Every partition budget is met
+on this layout in all eight copies. The top's side of the crossings takes at
+most 257.4 ps of the 300 ps input budget and 165.7 ps of the 400 ps output
+budget at SS, and the earliest input at FF (``u_bank_4``, ``cfg_way_en[1]``)
+comes 27.4 ps after its copy's mean clock arrival, against the 20 ps minimum
+(run 123).
 
 Reset
 -----
@@ -218,13 +218,12 @@ at each corner, and the hand-off constraints name that pin (see `Hand-off
 views`_). An input budget of 360 ps thus means that the input is valid at
 most 360 ps after the clock edge reaches that pin.
 
-In flat timing of both levels the mean lies 533.9 ps after the ``clk`` pin at
-SS and 352.7 ps at FF (clock table, runs 120 and 122). Timed with the
-partitions' own timing views, as sign-off times the top, it lay at 517.8 ps
-and 346.3 ps on the layout of run 119 (run 121), and it has not been
-measured that way on the layout of run 122. Those views give a longer
-insertion behind each partition's clock pin (Fleabane-TLB specification,
-section Clock).
+In flat timing of both levels the mean lies 534.0 ps after the ``clk`` pin at
+SS and 352.7 ps at FF (clock table, runs 120 and 123). Sign-off, which times
+the top with the partitions' own timing views, gives its clock arrival
+figure as 537.6 ps at SS and 367.0 ps at FF on the same layout (run 123).
+Those views give a longer insertion behind each partition's clock pin
+(Fleabane-TLB specification, section Clock).
 
 =================================================== ====== ========= ==========
 ports                                               mode   input max output max
@@ -246,10 +245,10 @@ functional constraints take both as constants and leave ``scan_out``
 untimed, and the shift constraints time all three.
 
 Sign-off's own timing of the top against these budgets passed in both modes
-at every corner on the layout of run 119, with +39.7 ps of setup and
-+10.4 ps of hold (run 121). Sign-off of the layout of run 122 is not yet
-recorded. Flat timing of both levels on it closes in functional mode with
-+8.9 ps of setup at SS and +12.1 ps of hold at FF (runs 120 and 122).
+at every corner on the handed-off layout, with +29.0 ps of setup (SS,
+functional) and +11.9 ps of hold (FF) (run 123). Flat timing of both levels
+on it closes in both modes with +8.9 ps of setup at SS and +12.3 ps of hold
+at FF (runs 120 and 123).
 
 Scan
 ----
@@ -271,7 +270,7 @@ chains                  flops from                   flops        inverts
 
 That is 30,711 scan flops, 10,303 in the top and 2,551 in each partition.
 The lengths were traced by ``scripts/scan_chains.py`` through the final
-netlists of both levels (runs 120 and 122). A chain that inverts gives at
+netlists of both levels (runs 120 and 123). A chain that inverts gives at
 ``scan_out`` the complement of the bit shifted in.
 
 The chains are stitched by location after placement. The top's scan flops
@@ -286,7 +285,7 @@ Supplies
 --------
 
 The block has one supply and one ground (VDD and VSS). In the final layout
-of run 122 the top's pins for them are on M9 at both ends of each net's 35 M9
+of run 123 the top's pins for them are on M9 at both ends of each net's 35 M9
 straps (2 um wide, 25 um apart), on the north and south edges. M8 pins sit at
 both ends of each net's M8 straps (1.6 um wide, 6.25 um apart) on the east
 and west edges, 46 on each edge for VDD and 45 for VSS.
@@ -312,15 +311,19 @@ level        share  drop      measured
 ============ ====== ========= ==========================================
 partition    0.5%   3.5 mV    0.39% (2.76 mV) on VSS and 0.29% on VDD,
                               run 120
-top          1.5%   10.5 mV   open
+top          1.5%   10.5 mV   1.10% (7.69 mV) on VDD and 1.09%
+                              (7.65 mV) on VSS, whole block, run 123
 total        2.0%   14 mV
 ============ ====== ========= ==========================================
 
-The top's static drop is open and stands in ``signoff/pending`` (row
-``fleabane_tlb:ir``), so no drop of the top is given here. The grid of
-run 122 replaces the stacked vias from M6 to the mesh, which broke the kit's
-design rules, with M7 straps (Fleabane-TLB specification, section Power).
-The partition's figure rests on the SRAM power below, which is an estimate.
+The top's check draws the current of the whole block, the partitions'
+included, through the top's grid, and its worst drop lies in the spine just west
+of the centre channel (x = 415 um, y = 151 to 157 um). The grid of run 122
+replaced the stacked vias from M6 to the mesh, which broke the kit's design
+rules, with M7 straps (Fleabane-TLB specification, section Power). Both
+figures rest on the SRAM power below, which is an estimate. The feed points
+in the sign-off configuration are written by ``scripts/power_sources.py``
+from the top's final DEF.
 
 Power
 -----
@@ -333,23 +336,21 @@ extracted parasitics, at the typical corner.
 level                          total   internal switching leakage clock   run
 ============================== ======= ======== ========= ======= ======= =====
 ``tlb_bank``, one instance     57.9 mW 26.0 mW  6.87 mW   1.06 mW 0.72 mW 120
-``fleabane_tlb``, top logic    31.4 mW 18.2 mW  13.1 mW   0.19 mW 10.1 mW 121
+``fleabane_tlb``, top logic    31.0 mW 17.8 mW  13.0 mW   0.18 mW 10.1 mW 123
 ============================== ======= ======== ========= ======= ======= =====
 
 - The partition's activity is that of ``u_bank_0`` in the workload. Its total
   adds 3 mW for each of its eight SRAMs (24.0 mW), the specification's
   estimate on an abstract model, to the 33.9 mW that the cell and SRAM models
   give. The other columns hold the models' figures alone.
-- The top's figure leaves out the partitions, whose timing views carry no
-  power. It comes from the partial sign-off of run 121 on the layout of
-  run 119, before the hold repair at the inputs, the new grid and the later
-  station clock of run 122.
+- The top's figure is its own logic. Sign-off counts the eight partitions
+  beside it at 463.4 mW, each at the ``u_bank_0`` figure above (run 123).
 - The clock column is part of the total. Glitch power is left out, since the
   activity comes from a run without cell delays.
 
-Eight partitions at the ``u_bank_0`` figure and the top logic add up to about
-495 mW for the block. This is an estimate, because it rests on the SRAM
-estimate and on one partition's activity.
+Eight partitions at the ``u_bank_0`` figure and the top logic add up to
+494.4 mW for the block, as sign-off gives it (run 123). This is an estimate,
+because it rests on the SRAM estimate and on one partition's activity.
 
 Hand-off views
 --------------

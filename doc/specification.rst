@@ -653,7 +653,11 @@ The stations' operation registers are clocked two delay cells (about 34 ps at
 SS) after their leaf tree's mean. At FF a station register's clock-to-output
 is below the partition's 20 ps minimum input budget, and the later clock keeps
 the shortest path into the partition above it; one cell left 18.8 ps at FF
-in one layout (run 122).
+in one layout (run 122). The other station registers that face the
+partitions, such as the way enables, keep their tree's mean, and the top's
+ECO holds every partition input to the minimum budget at FF instead: it
+gives each input that comes sooner a hold requirement at the budget, so that
+hold repair pads the path (run 123).
 
 The partition has one clock-port latency, the mean insertion from its clock
 port to its flops, measured on the routed partition in flat timing. Its tree
@@ -890,17 +894,18 @@ These replace the planning values above. Each comes from the run named in
 runs/.
 
 - Cells: 15,801 per partition after synthesis and 21,254 routed (run 015),
-  and 62,728 at the top routed, 5.1% of them SLVT (run 122).
+  and 62,935 at the top routed, 5.0% of them SLVT (run 123).
 - Clock-port latency 181 ps at SS and 110 ps at FF, measured in flat timing
-  on the routed partition; insertion at most 578 ps and skew 78.5 ps across
-  both levels at SS, 45 ps inside a partition (run 122).
-- Hold cells: 3.1% of the partition's cell area and 3.5% of the top's
-  (run 122).
-- The top's side of the partition crossings: inputs at most 244 ps against
+  on the routed partition; insertion at most 578 ps and skew 78.9 ps across
+  both levels at SS, 45 ps inside a partition (run 123).
+- Hold cells: 3.1% of the partition's cell area and 3.7% of the top's
+  (run 123).
+- The top's side of the partition crossings: inputs at most 258 ps against
   300 and outputs at most 166 ps against 400 at SS; the earliest input at FF
-  comes 13.4 ps after the copy's mean clock, under the 20 ps minimum (run 122).
+  comes 27.4 ps after the copy's mean clock, above the 20 ps minimum, since
+  the top's ECO pads the inputs that came sooner (run 123).
 - Static IR drop of the whole block at the top 1.10% (VDD) and 1.09% (VSS),
-  of the partition alone 0.39% (runs 122 and 120).
+  of the partition alone 0.39% (runs 123 and 120).
 - The path delays of Longest paths, the SRAM read and power still rest on the
   kit's abstract, typical-only SRAM model, so they stay estimates.
 - The strap pitch over the SRAMs is unchanged since the first IR run of the

@@ -1,4 +1,19 @@
 name,figure,value
+fleabane_tlb,bench_hit_latency_cycles,9
+fleabane_tlb,bench_lookups_per_cycle,3
+fleabane_tlb,bench_sweep_cycles,77
+fleabane_tlb,cell_area_um2,9184.1
+fleabane_tlb,core_area_um2,246411
+fleabane_tlb,die_area_um2,260100
+fleabane_tlb,excepted_endpoints,20
+fleabane_tlb,exceptions,4
+fleabane_tlb,hold_slack_ns,0.011938
+fleabane_tlb,period_ns,0.9
+fleabane_tlb,power_mw,494.364
+fleabane_tlb,setup_slack_ns,0.02903
+fleabane_tlb,synth_cells,36410
+fleabane_tlb,timed_endpoints,44988
+fleabane_tlb,wire_length_um,947929
 tlb_bank,bench_hit_latency_cycles,9
 tlb_bank,bench_lookups_per_cycle,3
 tlb_bank,bench_sweep_cycles,77
