@@ -49,9 +49,10 @@ early: bank-place bank-abstract top-place
 
 # CI
 # The flow runs at full size through detailed routing at both levels, and the gate then holds both
-# levels' last reports to the pending list.
+# levels' last reports to the pending list. The hand-off views are built and checked from the same
+# databases, and their own checks are given bad inputs.
 ci: docs function bank-final top-final early check-floorplan check-floorplan-selftest checks checks-selftest \
-	flow-gate flow-gate-selftest
+	flow-gate flow-gate-selftest handoff handoff-selftest
 
 # SIGN-OFF
 # Both levels are built to GDS and judged whole, one level at a time, and the project's own scripts
