@@ -7,8 +7,9 @@ on its south edge. It runs on the core clock alone and is reset with the
 core's clock domain. Its ports and behaviour are given in Fleabane-TLB
 interface, and its floorplan and clocking in Fleabane-TLB specification.
 
-The figures in these notes are of the layouts that we hand off. These are
-the partition of run 120 and the top of run 123. That top joins its lower
+The figures in these notes are of the layouts that we hand off, those of
+release 1.0 (commit 2ac103e, run 124). These are the partition of run 120
+and the top of run 123, which the release rebuilt unchanged. That top joins its lower
 grid to the M8 and M9 mesh through M7 straps, clocks the spine stations'
 operation registers two delay cells late, and pads the paths into the
 partitions that would change sooner than their minimum input budget.
