@@ -26,3 +26,13 @@ proc repair_routed_paths {rules setup_margin hold_margin} {
     repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin $setup_margin \
         -hold_margin $hold_margin -route_args [list -droute_end_iter 64] -more_rounds
 }
+
+# FUNCTIONAL ECO
+# laypnr's update_netlist rewires a routed design until every register, block and port input has
+# the signal of a new netlist. It pairs registers and blocks by name, proves nets equal, keeps the
+# cells that still serve and copies the rest of the new logic. New cells get a place nearby, not a
+# legal one.
+proc carry_netlist {file} {
+    return [update_netlist $file]
+}
+
