@@ -7,6 +7,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/tlb_bank/tlb_bank.mk
 -include flow/fleabane_tlb/fleabane_tlb.mk
+-include flow/fleabane_tlb_eco/fleabane_tlb_eco.mk
 -include tools/checks.mk
 -include scripts/measure.mk
 -include scripts/flow_gate.mk
