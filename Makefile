@@ -14,6 +14,7 @@ include tools/tools.mk
 -include scripts/handoff.mk
 
 LEVELS := tlb_bank fleabane_tlb
+ECO_LEVELS := fleabane_tlb_eco
 SIGNOFF_JOBS ?= 8
 
 help:
@@ -23,7 +24,8 @@ help:
 	@echo "make top-place      top to placement"
 	@echo "make check-floorplan"
 	@echo "make ci             what CI runs"
-	@echo "make signoff        both levels to GDS, the sign-off command and own measurements"
+	@echo "make eco-final      the fault-removal ECO on the routed top, to GDS"
+	@echo "make signoff        both levels and the ECO to GDS, the sign-off command and own measurements"
 
 # DOCUMENTS
 docs:
@@ -33,13 +35,13 @@ docs:
 	done
 
 # FUNCTION
-bench:
-	for level in $(LEVELS); do \
+bench: eco-source
+	for level in $(LEVELS) $(ECO_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
 
-function:
-	for level in $(LEVELS); do \
+function: eco-source
+	for level in $(LEVELS) $(ECO_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$$level.function || exit 1; \
 	done
 
@@ -49,21 +51,23 @@ early: bank-place bank-abstract top-place
 	signoff run signoff/fleabane_tlb.toml -j $(SIGNOFF_JOBS) --early build/fleabane_tlb/3_place.def --out build/signoff/fleabane_tlb.early
 
 # CI
-# The flow runs at full size through detailed routing at both levels, and the gate then holds both
-# levels' last reports to the pending list. The hand-off views are built and checked from the same
-# databases, and their own checks are given bad inputs.
-ci: docs function bank-final top-final early check-floorplan check-floorplan-selftest checks checks-selftest \
-	flow-gate flow-gate-selftest handoff handoff-selftest
+# The flow runs at full size through detailed routing at both levels, the ECO stage runs on the top
+# that it routed, and the gate then holds every level's last reports to the pending list. The hand-off
+# views are built and checked from the same databases, and their own checks are given bad inputs.
+ci: docs function bank-final top-final eco-final early check-floorplan check-floorplan-selftest checks checks-eco \
+	checks-selftest flow-gate flow-gate-selftest handoff handoff-selftest
 
 # SIGN-OFF
-# Both levels are built to GDS and judged whole, one level at a time, and the project's own scripts
-# measure what the command does not. Every level is judged before the target fails.
-signoff: bank-final top-final
+# Both levels and the ECO are built to GDS and judged whole, one at a time, and the project's own
+# scripts measure what the command does not, on release 1.0's top and on the ECO's. Every level is
+# judged before the target fails.
+signoff: bank-final top-final eco-final
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(ECO_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks flat-timing clock-table check-targets || status=1; \
+	$(MAKE) --no-print-directory checks-eco eco-measure || status=1; \
 	exit $$status
 
 .PHONY: help docs bench function early ci signoff

@@ -103,3 +103,11 @@ eco-final: $(ECO_FINAL) $(ECO_FINAL_REPORTS) $(ECO_BUILD)/final.gds
 
 # The patched files come with the copy.
 $(ECO_SOURCE)/rtl/%.sv $(ECO_SOURCE)/tb/%.sv: $(ECO_SOURCE)/.applied ;
+
+# MEASUREMENTS ON THE ECO LAYOUT
+# Flat timing, the clock table and the targets, as for the released top, in a folder of their own.
+eco-measure:
+	$(MAKE) --no-print-directory flat-timing clock-table check-targets \
+		MEASURE_TOP_DB=$(ECO_BUILD)/final.odb MEASURE_BUILD=build/measure_eco
+
+.PHONY: eco-measure
