@@ -55,6 +55,7 @@ early: bank-place bank-abstract top-place
 # that it routed, and the gate then holds every level's last reports to the pending list. The hand-off
 # views are built and checked from the same databases, and their own checks are given bad inputs.
 ci: docs function bank-final top-final eco-final early check-floorplan check-floorplan-selftest checks checks-eco \
+	cell-classes-selftest \
 	checks-selftest flow-gate flow-gate-selftest handoff handoff-selftest
 
 # SIGN-OFF

@@ -279,8 +279,11 @@ and each is fixed in the specification or the interface.
        are re-estimated at the measured rate of about 82 ps per 100 um, and
        the register-to-pin path keeps no estimate and takes its figures
        from the runs.
-     - Run 111 (after the clock tree, register not held). Routed timing of
-       the top with the register held: open.
+     - Run 111 (after the clock tree, register not held). Run 119 (routed
+       with the register held at the west end: no ``if_rsp_*`` or
+       ``if_cpl_*`` output fails, where the worst had failed by 35.2 ps
+       without the register). Run 123 (final layout: routed setup +37.9 ps
+       at SS, sign-off +29.0 ps, flat timing +8.9 ps).
    * - 21
      - No cycle is left for a path that fails. At the measured wire rate
        the fetch IN-to-DS path keeps about 50 ps, and the lookup's P1 path
@@ -288,12 +291,14 @@ and each is fixed in the specification or the interface.
        fetch to 10 cycles.
      - medium
      - None in the pipeline. The specification states that only layout
-       means remain (SLVT cells, used at 1.0% and 4.6% against 35%,
-       placement and repair) and that no pipeline change to keep fetch at
-       9 cycles has been designed.
-     - Run 015 (partition routed, +8.9 ps). Run 113 (the worst top path,
-       from the fetch pop side through the large-page compare, fails by
-       129.4 ps after routing, open).
+       means remain (SLVT cells, placement and repair) and that no pipeline
+       change to keep fetch at 9 cycles has been designed.
+     - Run 015 (partition routed, +8.9 ps, 1.0% SLVT). Run 113 (the worst
+       top path, from the fetch pop side through the large-page compare,
+       failed by 129.4 ps after routing). Run 119 (a routed timing ECO with
+       SLVT free took the top to +43.9 ps at SS). Run 123 (final layout: routed
+       setup +37.9 ps at SS, sign-off +29.0 ps, flat timing +8.9 ps inside
+       ``u_bank_0``, 5.0% of the top's cells SLVT against 35%).
    * - 22
      - A configuration that disables way 3 is presented in cycle 0 behind a
        fetch lookup that hits way 3. Read as "the lookups leave the
@@ -389,6 +394,12 @@ These were worked through without a failure:
 - clock insertion (about 460 ps) and hold-buffer area (1 to 4%), both
   estimates
 
-Two items were not checked, and stay open until their first runs. IR drop
-could not be recomputed because no strap pitch is set yet, and the SLVT share
-needs a synthesized netlist.
+Two items could not be checked in the review, since no strap pitch was set
+and the SLVT share needs a synthesized netlist. The runs have since measured
+both. The static IR drop is 0.39% in the partition alone (run 120) and 1.10%
+on VDD and 1.09% on VSS for the whole block at the top (run 123), within the
+shares of 0.5% and 1.5%. Both rest on the SRAM power estimate. The top's
+figure assumes a feed on every M9 strap every 50 um, and fed from bumps at a
+130 um pitch the drop would be 12.5% on VDD and 16.1% on VSS (run 125). SLVT
+cells are 1.0% of the partition's cells (run 015) and 5.0% of the top's (run
+123), against 35%.

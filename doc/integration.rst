@@ -291,12 +291,18 @@ straps (2 um wide, 25 um apart), on the north and south edges. M8 pins sit at
 both ends of each net's M8 straps (1.6 um wide, 6.25 um apart) on the east
 and west edges, 46 on each edge for VDD and 45 for VSS.
 
-The chip grid is planned to feed the block at points on each M9 strap every
-50 um, where the chip grid above crosses it (Fleabane-TLB specification,
-section Power). The IR-drop limit of 2% per rail counts from those feed
-points, so the drop of the chip grid down to them belongs to the budget of
-the chip. The limit is shared between the levels, since their drops add, and
-the IR checks fed each level as follows:
+The chip must feed each net at a point on every one of its 35 M9 straps at
+least every 50 um along the strap, on the strap's centre line, where the chip
+grid above crosses it (Fleabane-TLB specification, section Power). That is
+210 points a net over the block, one for each 1,240 um2 (about 800 per mm2),
+each carrying 3.4 mA on average at the workload. The signed-off drop below
+holds only with this feed. Fed from flip-chip bumps alone, each on the one
+strap beneath it, the drop is 12.5% on VDD and 16.1% on VSS at a 130 um
+pitch and about 2.0% at 40 um, and fits the top's share at 30 um (run 125,
+estimates). The IR-drop limit of 2% per rail counts from the feed points, so
+the drop of the chip grid down to them belongs to the budget of the chip.
+The limit is shared between the levels, since their drops add, and the IR
+checks fed each level as follows:
 
 - The partition's check (run 120) fed each net at its 22 M6 supply pins,
   which run across the partition's full width 5.4 um apart. The top's grid

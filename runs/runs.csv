@@ -40,3 +40,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 122,fleabane_tlb,signoff,28.8,0.0,11.8,0,0,9167.9,19.4
 123,fleabane_tlb,signoff,29.0,0.0,11.9,0,0,9184.1,19.4
 124,fleabane_tlb,signoff,29.0,0.0,11.9,0,0,9184.1,19.4
+125,fleabane_tlb,signoff,,,,,,9184.1,19.4

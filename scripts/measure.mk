@@ -122,4 +122,17 @@ check-targets-selftest:
 	done; \
 	echo "selftest: every bad item failed"
 
-.PHONY: flat-timing clock-table check-targets check-targets-selftest measure-always
+# CELL CLASSES
+# The top's placed cells, counted by the LEF class and pins of their masters and by the names that
+# the flow's steps give the cells they insert.
+cell-classes:
+	mkdir -p $(MEASURE_BUILD)
+	python3 scripts/cell_classes.py $(MEASURE_TOP_DEF) $(addprefix --lef ,$(MEASURE_LEFS) $(MEASURE_BANK_LEF)) \
+		--csv $(MEASURE_BUILD)/cell_classes.csv
+
+# The bad DEF ends inside its component list.
+cell-classes-selftest:
+	scripts/run_check.sh fail $(MEASURE_BUILD)/cell_classes_selftest.log 'ends inside COMPONENTS' \
+		python3 scripts/cell_classes.py $(MEASURE_CASES)/cells_truncated.def $(addprefix --lef ,$(MEASURE_LEFS))
+
+.PHONY: flat-timing clock-table check-targets check-targets-selftest cell-classes cell-classes-selftest measure-always
