@@ -7,13 +7,17 @@ ECO_ORIGINALS := $(shell find rtl tb model -type f)
 
 eco-source: $(ECO_SOURCE)/.applied
 
+# The copy is patched in a folder beside it, and only files whose content changed are replaced, so
+# that a run reading the copy meanwhile sees whole files.
 $(ECO_SOURCE)/.applied: $(ECO_PATCHES) $(ECO_ORIGINALS)
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb model $(ECO_SOURCE)/
+	rm -rf $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new $(ECO_SOURCE)
+	cp -r rtl tb model $(ECO_SOURCE).new/
 	for patch in $(ECO_PATCHES); do \
-	  patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SOURCE) < $$patch || exit 1; \
+	  patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SOURCE).new < $$patch || exit 1; \
 	done
+	rsync -rc --delete --exclude .applied $(ECO_SOURCE).new/ $(ECO_SOURCE)/
+	rm -rf $(ECO_SOURCE).new
 	touch $@
 
 .PHONY: eco-source
@@ -102,7 +106,8 @@ eco-final: $(ECO_FINAL) $(ECO_FINAL_REPORTS) $(ECO_BUILD)/final.gds
 .PHONY: eco-final eco-routed-picture
 
 # The patched files come with the copy.
-$(ECO_SOURCE)/rtl/%.sv $(ECO_SOURCE)/tb/%.sv: $(ECO_SOURCE)/.applied ;
+$(ECO_SOURCE)/rtl/%.sv: $(ECO_SOURCE)/.applied ;
+$(ECO_SOURCE)/tb/%.sv: $(ECO_SOURCE)/.applied ;
 
 # MEASUREMENTS ON THE ECO LAYOUT
 # Flat timing, the clock table and the targets, as for the released top, in a folder of their own.

@@ -60,6 +60,15 @@ release_cells $released
 check_placement
 puts "eco: [llength $added] cells placed, [expr {[dict size $released] + [llength $added] - [llength [$block getInsts]]}] removed"
 
+# The released cells that the patch removed are listed for the sign-off's frozen table.
+set removed [open $build/removed_cells.txt w]
+foreach name [lsort [dict keys $released]] {
+    if {[$block findInst $name] eq "NULL"} {
+        puts $removed $name
+    }
+}
+close $removed
+
 # ROUTING
 # The patch took the wires off the nets whose pins changed, and only those are routed again.
 global_route -end_incremental -congestion_report_file $build/1_patch_congestion.rpt

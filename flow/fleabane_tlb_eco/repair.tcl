@@ -16,11 +16,36 @@ foreach scene $corners {
 # TIMING REPAIR
 # The new logic comes from synthesis unsized and unbuffered, so its paths are repaired on extracted
 # wires, as release 1.0's last stage did, with the same margins and SLVT free.
+# The released cells are locked, so that they may change size but not place, and the repair's own
+# cells are renamed with the prefix eco_ like the patch's.
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+    if {![string match eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
+    }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
 set_repair_area_price $repair_area_price
 unset_dont_use $slvt_cells
 set_dont_use $barred_cells
 repair_routed_paths $rc_rules $eco_setup_margin $eco_hold_margin
 set_dont_use $slvt_cells
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        $inst rename eco_[$inst getName]
+    }
+}
 filler_placement $fill_cells
 global_connect
 check_placement
