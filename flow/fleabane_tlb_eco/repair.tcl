@@ -15,16 +15,13 @@ foreach scene $corners {
 
 # TIMING REPAIR
 # The new logic comes from synthesis unsized and unbuffered, so its paths are repaired on extracted
-# wires, as release 1.0's last stage did, with the same margins and SLVT free.
-# The released cells are locked, so that they may change size but not place, and the repair's own
-# cells are renamed with the prefix eco_ like the patch's.
+# wires, as release 1.0's last stage did, with the same margins and SLVT free. The repair's own cells
+# are renamed with the prefix eco_ like the patch's.
 set block [ord::get_db_block]
-set locked {}
+set released [dict create]
 foreach inst [$block getInsts] {
-    if {![string match eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked [$inst getName]
-    }
+    if {[string match eco_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    dict set released [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -34,18 +31,111 @@ set_repair_area_price $repair_area_price
 unset_dont_use $slvt_cells
 set_dont_use $barred_cells
 repair_routed_paths $rc_rules $eco_setup_margin $eco_hold_margin
-set_dont_use $slvt_cells
-foreach name $locked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus PLACED
-    }
-}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
         $inst rename eco_[$inst getName]
     }
 }
+
+# RELEASED PLACES
+# The repair's legalization shifts some released cells by a few sites to make room for larger
+# neighbours, which the frozen placement forbids. Each shifted cell goes back to its place, a
+# resized released cell that then overlaps a neighbour takes its released size again, and only new
+# cells are legalized around them. Locking the released cells during the repair instead left it
+# 55 ps short (run 302). The nets of every cell that changed are routed again.
+global_route -start_incremental
+set changed [dict create]
+dict for {name record} $released {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $record master location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        dict set changed $name 1
+    }
+}
+foreach pass {1 2} {
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+    dict for {row cells} $rows {
+        set reach {}
+        foreach cell [lsort -integer -index 0 $cells] {
+            lassign $cell low high name
+            if {$reach ne "" && $low < [lindex $reach 0]} {
+                foreach other [list [lindex $reach 1] $name] {
+                    if {![dict exists $released $other]} continue
+                    set master [lindex [dict get $released $other] 0]
+                    if {[[[$block findInst $other] getMaster] getName] ne $master} {
+                        replace_cell $other $master
+                        dict set changed $other 1
+                    }
+                }
+            }
+            if {$reach eq "" || $high > [lindex $reach 0]} {
+                set reach [list $high $name]
+            }
+        }
+    }
+}
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+    if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $released $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+    if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
+        dict set changed $name 1
+    }
+}
+set rerouted [dict create]
+foreach name [dict keys $changed] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+        dict set rerouted [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+puts "eco: [dict size $changed] cells back in place or size, [dict size $rerouted] nets routed again"
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1
+
+# LAST REPAIR
+# What the reverted sizes cost is repaired again with every released cell locked in place.
+foreach inst [$block getInsts] {
+    if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_routed_paths $rc_rules $eco_setup_margin $eco_hold_margin
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        $inst rename eco_$name
+    } elseif {[dict exists $released $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+set_dont_use $slvt_cells
 filler_placement $fill_cells
 global_connect
 check_placement
