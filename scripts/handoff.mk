@@ -3,17 +3,37 @@
 # first. With HANDOFF_FLOW empty the databases are taken as they stand, and no flow stage starts.
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_FLOW ?= bank-final top-final
 HANDOFF_KIT = $(FLOW_HOME)/platforms/asap7
 HANDOFF_LEVELS := tlb_bank fleabane_tlb
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_TOLERANCE := 5.0
 
+# The top is taken from the design named by HANDOFF_TOP, whose layout is in the build folder of the
+# same name: release 1.1's functional ECO by default, or release 1.0 with HANDOFF_TOP=fleabane_tlb.
+# Its views keep the module's name fleabane_tlb either way.
+HANDOFF_TOP ?= fleabane_tlb_eco
+HANDOFF_RELEASE_fleabane_tlb := 1.0
+HANDOFF_RELEASE_fleabane_tlb_eco := 1.1
+HANDOFF_FINAL_fleabane_tlb := top-final
+HANDOFF_FINAL_fleabane_tlb_eco := top-final eco-final
+HANDOFF_EQUIV_fleabane_tlb := equiv-top
+HANDOFF_EQUIV_fleabane_tlb_eco := equiv-eco
+HANDOFF_RTL_fleabane_tlb_eco := eco-source
+
+ifeq ($(HANDOFF_RELEASE_$(HANDOFF_TOP)),)
+$(error HANDOFF_TOP=$(HANDOFF_TOP) names no layout of the top (fleabane_tlb or fleabane_tlb_eco))
+endif
+
+HANDOFF_FLOW ?= bank-final $(HANDOFF_FINAL_$(HANDOFF_TOP))
+handoff_design = $(if $(filter fleabane_tlb,$(1)),$(HANDOFF_TOP),$(1))
+handoff_source = build/$(call handoff_design,$(1))
+
 # Each stamp holds the content hashes of a level's final files and changes only with them. A
 # missing file fails here.
 HANDOFF_STAMP_tlb_bank := $(addprefix build/tlb_bank/,final.odb final.def final.v final.spef final.gds \
 	tlb_bank.lef tlb_bank_ss.lib tlb_bank_tt.lib tlb_bank_ff.lib)
-HANDOFF_STAMP_fleabane_tlb := $(addprefix build/fleabane_tlb/,final.odb final.def final.v final.spef final.gds)
+HANDOFF_STAMP_fleabane_tlb := $(addprefix $(call handoff_source,fleabane_tlb)/,final.odb final.def final.v final.spef \
+	final.gds)
 
 $(HANDOFF_WORK)/%.stamp: handoff-always
 	mkdir -p $(@D)
@@ -29,22 +49,22 @@ define handoff_run
 	$(1) > $(HANDOFF_WORK)/$(2).log 2>&1 || (rm -f $@; tail -30 $(HANDOFF_WORK)/$(2).log; exit 1)
 endef
 
-handoff_env = HANDOFF_LEVEL=$(1) HANDOFF_VIEWS=$(HANDOFF) BLOCK_BUILD=build/$(1) BLOCK_FLOW=flow/$(1) \
+handoff_env = HANDOFF_LEVEL=$(1) HANDOFF_VIEWS=$(HANDOFF) BLOCK_BUILD=$(call handoff_source,$(1)) BLOCK_FLOW=flow/$(1) \
 	BANK_BUILD=build/tlb_bank
 
 # COPIES
 # GDS, netlists, the slow corner's SPEF and the partition's abstract and timing views are the flow's.
 $(HANDOFF)/gds/%.gds: $(HANDOFF_WORK)/%.stamp
 	mkdir -p $(@D)
-	cp build/$*/final.gds $@
+	cp $(call handoff_source,$*)/final.gds $@
 
 $(HANDOFF)/verilog/%.v: $(HANDOFF_WORK)/%.stamp
 	mkdir -p $(@D)
-	cp build/$*/final.v $@
+	cp $(call handoff_source,$*)/final.v $@
 
 $(HANDOFF)/spef/%_ss.spef: $(HANDOFF_WORK)/%.stamp
 	mkdir -p $(@D)
-	cp build/$*/final.spef $@
+	cp $(call handoff_source,$*)/final.spef $@
 
 $(HANDOFF)/lef/tlb_bank.lef: $(HANDOFF_BANK_STAMP)
 	mkdir -p $(@D)
@@ -85,8 +105,9 @@ HANDOFF_CLOCK := $(foreach corner,ss ff,$(foreach type,csv rpt,$(HANDOFF)/clock/
 
 $(HANDOFF_CLOCK) &: $(HANDOFF_BANK_STAMP) $(HANDOFF_TOP_STAMP) scripts/flat_timing.tcl scripts/clock_table.tcl
 	mkdir -p $(HANDOFF)/clock $(HANDOFF_WORK)
-	$(MAKE) --no-print-directory clock-table MEASURE_BUILD=$(HANDOFF_WORK)/measure > $(HANDOFF_WORK)/clock_table.log 2>&1 || \
-		(tail -30 $(HANDOFF_WORK)/clock_table.log; exit 1)
+	$(MAKE) --no-print-directory clock-table MEASURE_BUILD=$(HANDOFF_WORK)/measure \
+		MEASURE_BANK_DB=$(call handoff_source,tlb_bank)/final.odb MEASURE_TOP_DB=$(call handoff_source,fleabane_tlb)/final.odb \
+		> $(HANDOFF_WORK)/clock_table.log 2>&1 || (tail -30 $(HANDOFF_WORK)/clock_table.log; exit 1)
 	cp $(foreach corner,ss ff,$(foreach type,csv rpt,$(HANDOFF_WORK)/measure/clock_$(corner).$(type))) $(HANDOFF)/clock/
 
 # VIEWS
@@ -136,21 +157,28 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_timing_rules,$(level),$(corner)))))
 
 # NETLIST AGAINST RTL
-# The equivalence check of both levels runs in a folder of its own, on the same final databases and
-# the RTL of the checkout.
-$(HANDOFF)/checks/equiv.txt: $(HANDOFF_BANK_STAMP) $(HANDOFF_TOP_STAMP) tools/equiv/job.yaml.in \
-		$(foreach level,$(HANDOFF_LEVELS),designs/$(level).json $(call check_files,$(level)))
+# The equivalence check of both levels runs in a folder of its own, on the same final databases. Each
+# level is proved against the RTL of its design file, which for the ECO is the patched copy.
+HANDOFF_DESIGNS = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_design,$(level)))
+
+# The RTL is stamped by content, because the ECO's patched copy is written again whenever any file of
+# rtl/, tb/ or model/ changes, and the proof should not run again for a bench or model change.
+HANDOFF_STAMP_rtl = $(foreach design,$(HANDOFF_DESIGNS),designs/$(design).json $(call check_files,$(design)))
+
+$(HANDOFF_WORK)/rtl.stamp: $(HANDOFF_RTL_$(HANDOFF_TOP))
+
+$(HANDOFF)/checks/equiv.txt: $(HANDOFF_BANK_STAMP) $(HANDOFF_TOP_STAMP) $(HANDOFF_WORK)/rtl.stamp tools/equiv/job.yaml.in
 	mkdir -p $(@D)
-	$(MAKE) --no-print-directory equiv CHECK_BUILD=$(HANDOFF_WORK)/checks > $(HANDOFF_WORK)/equiv.log 2>&1 || \
-		(rm -f $@; tail -30 $(HANDOFF_WORK)/equiv.log; exit 1)
-	grep -H 'Verdict' $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/checks/equiv/$(level)/run.log) > $@
+	$(MAKE) --no-print-directory equiv-bank $(HANDOFF_EQUIV_$(HANDOFF_TOP)) CHECK_BUILD=$(HANDOFF_WORK)/checks \
+		> $(HANDOFF_WORK)/equiv.log 2>&1 || (rm -f $@; tail -30 $(HANDOFF_WORK)/equiv.log; exit 1)
+	grep -H 'Verdict' $(foreach design,$(HANDOFF_DESIGNS),$(HANDOFF_WORK)/checks/equiv/$(design)/run.log) > $@
 
 # The handed-off netlist keeps the taps, which the proved one leaves out. Apart from them both must
 # hold the same cells and connections.
 handoff_same_netlist = python3 scripts/handoff_same_netlist.py $(2) $(3) --top $(1)
 
 $(HANDOFF)/checks/netlist_%.txt: $(HANDOFF)/verilog/%.v $(HANDOFF)/checks/equiv.txt scripts/handoff_same_netlist.py
-	$(call handoff_run,$(call handoff_same_netlist,$*,$<,$(HANDOFF_WORK)/checks/equiv/$*/netlist.v),netlist_$*)
+	$(call handoff_run,$(call handoff_same_netlist,$*,$<,$(HANDOFF_WORK)/checks/equiv/$(call handoff_design,$*)/netlist.v),netlist_$*)
 	cp $(HANDOFF_WORK)/netlist_$*.log $@
 
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/checks/lef_gds_$(level).txt \
@@ -158,11 +186,20 @@ HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/checks/lef_gds_$(
 	$(HANDOFF)/checks/netlist_$(level).txt) $(HANDOFF)/checks/equiv.txt
 
 # MANIFEST
-# Every view and check record with its size in bytes and SHA-256.
-$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+# The release and the build folder and design file of each level, then every view and check record
+# with its size in bytes and SHA-256.
+$(HANDOFF_WORK)/release.txt: handoff-always
+	mkdir -p $(@D)
+	printf '%s\n' "release $(HANDOFF_RELEASE_$(HANDOFF_TOP))" $(foreach level,fleabane_tlb tlb_bank,\
+		"$(level) from $(call handoff_source,$(level)) with designs/$(call handoff_design,$(level)).json") > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_WORK)/release.txt $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+	cp $< $@.new
 	cd $(HANDOFF) && find gds lef lib verilog spef sdc budgets clock checks -type f | LC_ALL=C sort | \
-		while read file; do echo "$$(stat -c %s $$file) $$(sha256sum $$file)"; done > manifest.txt.new
+		while read file; do echo "$$(stat -c %s $$file) $$(sha256sum $$file)"; done >> manifest.txt.new
 	mv $@.new $@
+	cat $<
 	wc -l < $@
 
 handoff: $(HANDOFF_FLOW)
