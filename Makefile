@@ -20,6 +20,7 @@ SIGNOFF_JOBS ?= 8
 help:
 	@echo "make bench          testbench on the RTL at both levels"
 	@echo "make model          protocol models"
+	@echo "make model-eco      the message model with the ECO's fault removal"
 	@echo "make bank-place     partition to placement"
 	@echo "make top-place      top to placement"
 	@echo "make check-floorplan"

@@ -24,8 +24,9 @@ entry to the EPTP that does not hold the slot recycles it. Stored tags are
 physical, as in the design, so guest entries of A and B have the same tag
 (combined, VPID 1, slot 0) and only the sweep of a recycled slot keeps them
 apart. Each entry and each walk also carries the context whose walk produced
-it and whether an acknowledged command covers it. These fields are used only
-by the checks.
+it and whether an acknowledged command covers it, and each port records
+whether a filled completion it received still stands. These fields are used
+only by the checks.
 
 ================================ ==================================================
 item                             size in the model
@@ -48,18 +49,21 @@ when the lookup leaves the bank: it merges into a walk of the same context
 that is not stale, or takes the lowest free walk ID, or gets status 2. Walk
 requests leave in allocation order. A fill is taken from the walker only
 outside a command. It is issued from the walk table outside a command, or at
-any time when its walk is stale. At issue a stale walk is dropped, a fault installs nothing, a 4 KB fill joins
-the bank queue, and a large fill is written to the array at once. The
-completion goes to every port that was given the walk ID, with the status
-read from the walk at that moment, and then frees the ID.
+any time when its walk is stale. At issue a stale walk is dropped, a fault
+installs nothing, a 4 KB fill joins the bank queue, and a large fill is
+written to the array at once. The completion status (filled, fault or retry)
+is decided at issue from the stale mark and the fill status, as in
+``tlb_fill_order``. A command presented after the issue does not change it.
+The completion carries that status to every port that was given the walk ID,
+and then frees the ID.
 
 A command is presented in one step, or two for VM entry. From presentation to
 acknowledge no lookup and no fill is accepted. The sequencer waits for the
 lookups already accepted to pass DS, then issues one sweep and clears the
 combined entries of the large-page array for INVVPID or a recycled slot. It
 acknowledges once the sweep has left the bank, or, for a command without
-bank operations, as soon as the lookups have passed DS. The context and the root slot change at the
-acknowledge.
+bank operations, once the lookups ordered ahead have left the bank. The
+context and the root slot change at the acknowledge.
 
 .. list-table:: Checks of the message model
    :header-rows: 1
@@ -78,10 +82,10 @@ acknowledge.
      - ``FAULT_NO_DRAIN``
    * - A stale walk's fill is never installed
      - fill of a stale walk installed
-     - ``FAULT_CHECK_AT_HANDSHAKE``
+     - ``FAULT_CHECK_AT_HANDSHAKE``, ``FAULT_BORN_STALE``
    * - A miss never merges into a stale walk
      - miss merged into a stale walk
-     - ``FAULT_STALE_MERGE``, ``FAULT_BORN_STALE``
+     - ``FAULT_STALE_MERGE``
    * - Every status-1 miss gets exactly one completion
      - every status-1 miss gets exactly one completion, completion not
        expected
@@ -89,10 +93,15 @@ acknowledge.
    * - A walk ID is never held twice, at the walker or by the ports
      - walk ID held twice
      - ``FAULT_EARLY_FREE``
-   * - A completion sent after an acknowledge never says filled for a walk
-       allocated before it
-     - filled completion of a walk older than an acknowledge
-     - ``FAULT_STATUS_AT_ISSUE``
+   * - A completion says filled exactly when its fill was installed, which
+       is decided at issue
+     - completion status differs from what its fill did
+     - ``FAULT_STATUS_AT_SEND``
+   * - A lookup accepted after a filled completion hits, unless a command
+       acknowledged after the fill was issued removed the entry or changed
+       the context
+     - lookup missed a filled translation
+     - ``FAULT_EARLY_ACK``
    * - A lookup that passed DS before a fill was issued does not start a
        second walk for it, unless a command was presented meanwhile
      - second walk for a translation already filled
@@ -192,20 +201,32 @@ minutes. A run passes only with exit 0, "No error found" and a non-zero state
 count. A broken copy is made by sed, which sets one constant of the model
 true, and it passes only with exit 1 and its own failure message. Broken
 copies are generated with one thread, so that the search order and the
-first failure are the same in every run. The whole target took 2 minutes
-38 seconds and 2 minutes 51 seconds in two runs, while other jobs shared
-the machine.
+first failure are the same in every run. The figures below were taken with
+three threads (``make model MODEL_THREADS=3``), and the whole target took 3
+minutes 24 and 3 minutes 26 seconds in two runs.
 
 =================================== ============ ============= ======= ========
 run                                 states       rules fired   time    memory
 =================================== ============ ============= ======= ========
-message model                       33,023,970   106,107,583   91-98 s 1.7 GB
-bank pipeline model                 1,281,896    5,777,568     8-9 s   55 MB
-bank pipeline model, late write     2,722,580    9,592,602     12-14 s 112 MB
+message model                       17,252,367   54,189,800    76-82 s 0.85 GB
+bank pipeline model                 1,281,896    5,777,568     13-18 s 55 MB
+bank pipeline model, late write     2,722,580    9,592,602     20-29 s 112 MB
 =================================== ============ ============= ======= ========
 
-The 18 broken copies each fail in about a second or less, after 197 to
-259,907 states. A copy of the bank pipeline model with two
+The message model changed when the completion status moved to the issue of
+the fill and the acknowledge of a command without bank operations was made
+to wait for the lookups ordered ahead. The second change removes the
+interleavings in which such a lookup leaves the bank after ``cmd_ack``.
+
+=========================== =========== ===============================
+message model               states      time
+=========================== =========== ===============================
+status read at send         33,023,970  91-98 s (4 threads), 148 s (3)
+status decided at issue     17,252,367  76-82 s (3 threads)
+=========================== =========== ===============================
+
+The 19 broken copies each fail within 3 seconds, after 197 to 351,281
+states. A copy of the bank pipeline model with two
 ways was run by hand (39,456 states, no error), and each of its eight broken
 copies failed with the same message as with four ways.
 
@@ -245,18 +266,13 @@ Decisions the models forced
 - A walk ID is freed by its completion, not by the issue or drop of its
   fill. Otherwise a new walk can take the ID while a port still waits for
   the completion of the old one.
-- The completion status is read from the walk when the completion is sent.
-  A walk whose fill was issued before a command was presented, and whose
-  completion goes out after it, completes with retry.
-
-  The RTL does not follow this rule. ``tlb_fill_order`` decides the outcome
-  when it issues the fill and holds it on the completion delay line, and
-  Fleabane-TLB interface, section Commands, states that behaviour: a fill
-  issued in or before the cycle in which a command is presented keeps its
-  outcome, and its completion can come after ``cmd_ack``. The message model
-  was not changed to match, so its property "A completion sent after an
-  acknowledge never says filled for a walk allocated before it" is stricter
-  than the RTL, and the RTL's rule for that case is not model-checked.
+- The completion status is decided when the fill is issued, from the stale
+  mark and the fill status, and it travels with the completion, as
+  ``tlb_fill_order`` does on its delay line. A fill issued before a command
+  was presented keeps its outcome, and its completion can come after
+  ``cmd_ack`` (Fleabane-TLB interface, section Commands). A copy that reads
+  the stale mark again when the completion is sent (``FAULT_STATUS_AT_SEND``)
+  reports retry for a 4 KB fill that is already queued ahead of the sweep.
 - The completion waits until every lookup that had passed DS when the fill
   was issued has left the bank. Otherwise such a lookup misses the large
   fill and starts a second walk for the page.
@@ -271,10 +287,14 @@ Decisions the models forced
   a command presented meanwhile.
 - The large-page array is cleared in the cycle that the command's
   operations are issued at DS, behind the last lookup ordered ahead.
-- The acknowledge of a command without bank operations need not wait for
-  lookups ordered ahead to leave the bank. Their misses allocate walks after
-  the acknowledge with the old context in their tags, which is correct data,
-  and a later recycling sweep or stale mark covers them.
+- The acknowledge of a command without bank operations waits until the
+  lookups ordered ahead have left the bank. The RTL raises ``cmd_ack`` no
+  earlier than cycle D + 7 for this reason (Fleabane-TLB specification,
+  section Command length). Without the wait, such a lookup misses after the
+  acknowledge and starts a walk that is not stale but carries the old
+  context. Its fill is installed and completes as filled under the new
+  context (``FAULT_EARLY_ACK``), and in release 1.1 its fault would remove
+  entries keyed by the new VPID.
 - The sweep and the way-enable load of a command both wait for the write of
   the fill in flight. A way-enable load one slot behind a fill lets the fill
   write a way that has just been disabled.
@@ -288,11 +308,13 @@ Decisions the models forced
 Counterexamples
 ---------------
 
-The models as written found no error. Every counterexample below comes from
-a broken copy that is the plan's wording, or an easy shortcut in the RTL, and
-each was settled by the rule in the right column, which the models keep.
-Each is written out cycle by cycle as a directed case in Protocol model
-counterexamples.
+The models as written found no error against the design's rules, and one
+sentence of the interface that the RTL meets only in one reading (see
+`Filled completion after a context switch`_). Every counterexample in the
+table comes from a broken copy that is the plan's wording, or an easy
+shortcut in the RTL, and each was settled by the rule in the right column,
+which the models keep. Each is written out cycle by cycle as a directed case
+in Protocol model counterexamples.
 
 .. list-table::
    :header-rows: 1
@@ -306,13 +328,12 @@ counterexamples.
        bank, and the next guest lookup hits the 2 MB entry.
      - The command clears the large-page array at issue.
    * - ``FAULT_BORN_STALE``
-     - Both ports look up one page ahead of a VM exit. The first misses
-       while the exit runs and its walk is not marked stale. The second
-       misses after the acknowledge and merges into that walk, which was
-       allocated before the acknowledge. In a copy run by hand with the fill
-       and merge checks taken out and INVVPID left out, a guest B lookup
-       ahead of a VM entry to A that recycles slot 0 misses, its 2 MB fill
-       lands under slot 0 after the acknowledge, and guest A hits it.
+     - A host lookup ordered ahead of a VM exit misses while the exit runs,
+       and its walk is not marked stale. The fill is taken after the
+       acknowledge and installed. In a copy run by hand with the fill and
+       merge checks taken out and INVVPID left out, a guest B lookup ahead
+       of a VM entry to A that recycles slot 0 misses, its 2 MB fill lands
+       under slot 0 after the acknowledge, and guest A hits it.
      - Walks allocated during a command are stale.
    * - ``FAULT_CHECK_AT_HANDSHAKE``
      - A 4 KB fill is taken and held, a VM exit is presented and
@@ -321,8 +342,8 @@ counterexamples.
      - The stale check is made at issue.
    * - ``FAULT_STALE_MERGE``
      - Port 0 misses and starts walk 0. A VM exit marks it stale, and after
-       the acknowledge port 1, whose lookup was ordered ahead of the exit,
-       misses and merges into walk 0, so it would get only a retry.
+       the acknowledge port 0 misses again and merges into walk 0, so it
+       would get only a retry.
      - Merging checks the stale bit.
    * - ``FAULT_SINGLE_COMPLETION``
      - Both ports miss on one page and share walk 0, and only port 0 gets
@@ -335,24 +356,31 @@ counterexamples.
        still waits for the old completion.
      - The ID is freed by the completion.
    * - ``FAULT_DRAIN_WALKS``
-     - A second INVVPID waits for walk 0, whose fill the block refuses until
-       the acknowledge.
+     - An INVVPID waits for walk 0, whose fill the block refuses until the
+       acknowledge.
      - The command does not wait for walks.
    * - ``FAULT_EARLY_COMPLETION``
      - A second lookup to a page passes DS, the 2 MB fill is issued and
        completed, and the lookup then misses and starts walk 1 for the page
        now in the array.
      - The completion waits for lookups that were past DS at issue.
-   * - ``FAULT_STATUS_AT_ISSUE``
-     - A 4 KB fill is issued, a VM exit is presented and acknowledged, and
-       the completion then says filled.
-     - The status is read at completion.
+   * - ``FAULT_STATUS_AT_SEND``
+     - A 4 KB fill is issued and queued for the bank, an INVVPID is
+       presented, and the completion says retry although the entry is
+       installed ahead of the sweep.
+     - The status is decided at issue.
+   * - ``FAULT_EARLY_ACK``
+     - A host lookup is ordered ahead of a VM entry to A, which is
+       acknowledged while the lookup is still in the bank. The lookup then
+       misses and starts a walk that is not stale. Its 2 MB fill completes
+       as filled, and the next lookup of port 0 runs as guest A and misses.
+     - ``cmd_ack`` waits for the lookups ordered ahead.
    * - ``FAULT_NO_DRAIN``
-     - Both ports accept a host lookup, and a VM entry to A is presented
-       while they are still in their ingress. The entry is acknowledged at
-       once. The port 0 lookup passes DS with the guest context, misses and
-       fills a 2 MB guest entry, and the port 1 lookup then passes DS with
-       the guest context and hits it.
+     - After a VM entry to A, both ports accept a lookup, and a VM entry to
+       B, which recycles slot 0, is presented while they are still in their
+       ingress. Its sweep and acknowledge go ahead. The port 0 lookup passes
+       DS with guest B's context, misses and fills a 2 MB entry, and the
+       port 1 lookup, accepted under guest A, then hits it.
      - The command's operations and acknowledge wait until the lookups
        accepted before it have passed DS.
    * - ``FAULT_SNAPSHOT_BYPASS``
@@ -388,6 +416,31 @@ counterexamples.
      - Tag 0 is filled twice, three cycles apart, and lands in ways 0 and 1.
      - A valid enabled way with the fill's tag is taken first.
 
+Filled completion after a context switch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fleabane-TLB interface, section Walks and completions, says that a lookup
+accepted after a completion with status filled sees the fill, unless a
+command acknowledged in between removed it or changed the context. We first
+read "in between" as between the completion and the lookup, and the message
+model then failed after 47,087 states with this sequence:
+
+1. In the host context, port 0 misses and starts walk 0.
+2. The walker returns walk 0 as a large entry, and the fill is issued and
+   installed.
+3. A VM entry to A is presented and acknowledged. Walk 0 is stale, but its
+   outcome was decided at issue.
+4. The completion of walk 0 reaches port 0 with status filled.
+5. Port 0 looks up the page again, now as guest A, and misses.
+
+The RTL does the same. A fill issued in cycle c completes in cycle c + 9 at
+``ls0``, and an idle VM exit is acknowledged in cycle c + 7 (c + 8 for a VM
+entry), so the completion comes after the acknowledge and the next lookup
+uses the new context. The model therefore checks the rule with "in between"
+meaning between the issue of the fill and the lookup, which is the reading
+that the status at issue gives. The case is M12 in Protocol model
+counterexamples.
+
 Proposed additions to the interface
 -----------------------------------
 
@@ -403,12 +456,170 @@ The interface is left unchanged, and these rules are proposed for it.
 - Section Walks and completions. A walk stays matchable until its
   completion, and the completion is sent only after every lookup that had
   passed DS when the fill was issued has its response.
-- Section Walks and completions. A walk whose fill was issued before a
-  command was presented, and whose completion is sent after it, completes
-  with status retry. Its entry is installed and is left to the command's
-  sweep.
+- Section Walks and completions. A lookup accepted after a completion with
+  status filled sees the fill, unless a command acknowledged after the fill
+  was issued removed it or changed the context, or a fault issued after the
+  fill removed it. The completion of a fill issued up to cycle c can come
+  after ``cmd_ack`` of a command without sweeps, and a lookup accepted after
+  it uses the new context.
 - Section Meeting on one resource, duplicate misses. A lookup ordered ahead
   of a command can miss after the presentation, when the walk of its page
   is already stale. It then starts a second walk for the page even though
   the first walk's fill may be installed. The duplicate is harmless, because
   a 4 KB fill takes the duplicate way and a large fill overwrites its match.
+
+Release 1.1 fault removal
+-------------------------
+
+Release 1.1 adds the fault removal of Fleabane-TLB interface, section Fault
+removal, to the message model. The change is ``eco/model.patch``, so that
+``model/`` stays as release 1.0 left it, and ``make model-eco`` runs the
+patched copy that eco-source lays out, with all its broken copies and the
+same limits and pass rules as ``make model``. The bank pipeline model is
+unchanged, because the removal reaches the partition as a VPID sweep of one
+set, and the top keeps it out of the slots behind a fill as it does every
+sweep.
+
+The rule is coarser than the faulting page. A fault of a linear walk that is
+not stale removes, at the walk's set, every linear and combined entry of the
+current VPID, whatever its page, and every linear and combined entry of the
+large-page array, of every VPID. Guest-physical entries stay, and so do the
+entries of other VPIDs at the set and every fill issued after the fault. A
+guest-physical fault and a stale walk's fault remove nothing.
+
+To show both what goes and what stays, the patched model has more than
+release 1.0's one page:
+
+- Pages X and Y share one set but lie in different 2 MB regions of one 1 GB
+  page. Every large fill is a 1 GB entry, so a large fill for one page is
+  also an entry of the other.
+- Port 0 looks up X. Port 1 looks up X or Y, or, while a guest runs, X as a
+  guest-physical page. A guest-physical walk returns a 4 KB entry, tagged
+  with the root slot, or a fault.
+- INVVPID leaves guest-physical entries, and the sweep of a recycled slot
+  clears them.
+- The set has 4 ways. A run has 4 lookups, so no fill needs to evict.
+- A run holds 2 commands instead of 3. With 3, an earlier form of the
+  patched model took 600 seconds for 109,588,197 states.
+
+The removal is modelled as the RTL makes it. At the fault's issue the
+large-page array loses its linear and combined entries, and a removal joins
+the bank queue behind the operations already in it. In the bank it clears
+the set's entries whose tag belongs to the VPID current at the issue. The
+rule is written into the model separately, as marks. At the issue every
+entry and every queued 4 KB fill that the rule covers is marked with the
+walk ID, and when the completion is sent the marked entries count as removed.
+A filled completion's promise of hits (release 1.0's check) now also ends at
+a removing fault issued after the fill, except for a guest-physical fill.
+
+.. list-table:: Checks added for the fault removal
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - check
+     - failure message
+     - broken copy that fails it
+   * - No lookup resolved after a fault's completion uses an entry that the
+       fault removed
+     - lookup used a translation removed by a fault
+     - ``FAULT_REMOVE_NOTHING``, ``FAULT_REMOVE_PAGE``,
+       ``FAULT_REMOVE_LARGE_VPID``
+   * - A removal clears only entries that the rule covers, so guest-physical
+       entries, entries of other VPIDs at the set and fills issued after the
+       fault stay
+     - fault removal cleared an entry that must stay
+     - ``FAULT_REMOVE_EVERY_VPID``, ``FAULT_REMOVE_PHYSICAL_ENTRIES``,
+       ``FAULT_REMOVE_AT_COMPLETION``
+   * - A guest-physical fault and a stale walk's fault remove nothing
+     - fault removal cleared an entry that must stay
+     - ``FAULT_REMOVE_PHYSICAL``, ``FAULT_REMOVE_STALE``
+   * - A lookup accepted after a filled guest-physical completion hits,
+       whatever linear faults come between
+     - lookup missed a filled translation
+     - none first, see below
+   * - The removal is keyed by the current VPID, which is the walk's VPID
+     - fault removal keyed by another VPID
+     - ``FAULT_EARLY_ACK``
+
+The broken copies change the removal alone and leave the marks as the rule
+sets them:
+
+================================= ==========================================================
+broken copy                       removal
+================================= ==========================================================
+``FAULT_REMOVE_NOTHING``          none
+``FAULT_REMOVE_PAGE``             in the bank, only the fault's page
+``FAULT_REMOVE_LARGE_VPID``       in the large-page array, only the current VPID
+``FAULT_REMOVE_EVERY_VPID``       in the bank, the linear and combined entries of every VPID
+``FAULT_REMOVE_PHYSICAL_ENTRIES`` in the bank, guest-physical entries too
+``FAULT_REMOVE_AT_COMPLETION``    made when the completion is sent
+``FAULT_REMOVE_PHYSICAL``         made for a guest-physical fault too
+``FAULT_REMOVE_STALE``            made for a stale walk's fault too
+================================= ==========================================================
+
+``FAULT_REMOVE_PAGE`` and ``FAULT_REMOVE_LARGE_VPID`` together are the
+earlier form of the rule, which removed only the page's own entries.
+
+The interface asks the first check only of lookups accepted after the
+completion. In the model every lookup still in flight at the completion
+passes DS after the fault's issue, so the stronger form holds. Release 1.0's
+broken copies all fail in the patched model with their own messages, except
+``FAULT_EARLY_ACK``, whose first failure is now the removal's VPID. The
+removal keys on the current VPID, as the RTL does, and that is the walk's
+VPID only because ``cmd_ack`` waits for the lookups ordered ahead.
+
+================================= ============ ============= ========= ========
+run (``make model-eco``)          states       rules fired   time      memory
+================================= ============ ============= ========= ========
+release 1.1 message model         23,545,485   73,443,703    124-126 s 1.6 GB
+================================= ============ ============= ========= ========
+
+The time is with three threads. The 19 broken copies fail after 455 to
+7,483,602 states. All but one fail within 17 seconds, and
+``FAULT_REMOVE_LARGE_VPID`` takes 92 seconds, because its trace needs both
+commands of the run (host 1 GB fill, VM entry, guest fault, VM exit, host
+lookup). The whole target took 6 minutes 57 seconds on three cores
+(``make model-eco MODEL_THREADS=3``), about 2 minutes of it in compiling the
+20 verifiers, and every run stayed well under its five-minute limit.
+
+We also ran copies by hand, which make does not run:
+
+- With the "must stay" check taken out, ``FAULT_REMOVE_PHYSICAL_ENTRIES``,
+  ``FAULT_REMOVE_PHYSICAL`` and ``FAULT_REMOVE_STALE`` fail with "lookup
+  missed a filled translation" (after 7,972,957, 6,080,654 and 1,506,949
+  states). ``FAULT_REMOVE_AT_COMPLETION`` fails with "lookup used a
+  translation removed by a fault", because a 4 KB fill queued before the
+  fault is written after the late removal. ``FAULT_REMOVE_EVERY_VPID``
+  explores for five minutes without an error, because a promise ends at a
+  context switch and another VPID's entry is only looked up after one.
+- Copies that stop on a chosen event show that the correct model reaches
+  it: the bank removal clears an entry of the other page (137,808 states), a
+  host entry at the set outlives a guest fault and is hit after the VM exit
+  (11,107,220 states), a promised guest-physical hit follows a removal
+  (7,973,965 states), and a promised linear hit follows a completed removal
+  (2,138,231 states).
+
+The patched model leaves out:
+
+- PCIDs, global entries, splintered entries and 2 MB entries, so "whatever
+  its page" is checked only for X, Y and 1 GB entries, and the rest of the
+  rule's reach (every PCID and root slot, global entries) is not.
+- guest linear entries with EPT off. In the model a VPID has only one entry
+  type, so a removal keyed by type and one keyed by VPID behave alike in the
+  bank.
+- other sets and banks, so nothing shows that their entries stay.
+- an end-to-end check that another VPID's entries stay. Only the removal
+  check covers them, as the hand-run copy above shows.
+- the faulting page's own 4 KB entry of its own VPID, which a correct run
+  never holds, because misses of one page merge into one walk. The bank side
+  is shown on the other page's entries.
+- guest-physical large entries, and guest-physical lookups in the host
+  context.
+- the timing of the rule, which is lookups accepted from cycle X + 3, the
+  hold of every bank in cycle X + 1, and the removal's slot against fills and
+  sweeps. The model's queue orders the removal behind the operations issued
+  before the fault and ahead of later ones. The RTL's assertion on the
+  dispatch stage and the testbench check the cycles.
+- entries with bad parity, which any operation that reads their set clears.
+- runs of three commands, INVEPT and the rest of what the release 1.0
+  message model leaves out.

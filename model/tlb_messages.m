@@ -15,9 +15,10 @@ const
   FAULT_EARLY_FREE: false;         -- walk ID freed when its fill issues
   FAULT_DRAIN_WALKS: false;        -- command waits for every walk to finish
   FAULT_EARLY_COMPLETION: false;   -- completion ignores lookups still in flight
-  FAULT_STATUS_AT_ISSUE: false;    -- completion status fixed when the fill issues
+  FAULT_STATUS_AT_SEND: false;     -- completion status read again when it is sent
   FAULT_NO_DRAIN: false;           -- command goes ahead of lookups still in ingress
   FAULT_CHECK_AT_HANDSHAKE: false; -- stale check made when the fill is taken
+  FAULT_EARLY_ACK: false;          -- acknowledge ahead of the lookups still in the bank
 
 type
   port_t: 0..PORT_COUNT - 1;
@@ -52,6 +53,7 @@ type
     context: context_t;     -- context attached at DS
     large_hit: boolean;
     crossed: boolean;       -- in flight when a command was presented
+    expect: boolean;        -- accepted after a filled completion that still stands
   end;
 
   walk_t: record
@@ -65,7 +67,8 @@ type
     size: page_size_t;
     fault: boolean;
     stale_at_handshake: boolean;
-    result: completion_t;
+    result: completion_t;   -- decided at issue
+    installed: boolean;     -- fill written to the array or queued for the bank
   end;
 
   operation_record_t: record
@@ -84,6 +87,7 @@ var
   lookup: array[port_t] of lookup_t;
   lookups_left: array[port_t] of 0..LOOKUP_BUDGET;
   owes: array[port_t] of array[walk_id_t] of boolean;
+  expect: array[port_t] of boolean;                         -- a filled completion stands
   pending: array[port_t] of array[walk_id_t] of boolean;    -- completions due after an early free
 
   walk: array[walk_id_t] of walk_t;
@@ -179,6 +183,17 @@ begin
   owes[p][w] := false;
 end;
 
+-- A filled completion promises hits to later lookups of its port, until a
+-- command removes the entry or changes the context. An acknowledge between
+-- the issue and the completion may already have done so, and then there is
+-- no promise.
+procedure promise(p: port_t; w: walk_id_t);
+begin
+  if walk[w].result = COMPLETE_FILLED & !walk[w].old then
+    expect[p] := true;
+  end;
+end;
+
 procedure free_walk(w: walk_id_t);
 begin
   undefine walk[w];
@@ -269,6 +284,7 @@ ruleset p: port_t do
     lookup[p].state := LOOKUP_INGRESS;
     lookup[p].owner := current;
     lookup[p].crossed := false;
+    lookup[p].expect := expect[p];
   end;
 
   rule "lookup passes DS"
@@ -340,6 +356,9 @@ begin
         end;
       end;
       if matches != 1 then
+        if lookup[p].expect then
+          error "lookup missed a filled translation";
+        end;
         miss(p);
       end;
     end;
@@ -433,11 +452,13 @@ ruleset w: walk_id_t do
     if FAULT_CHECK_AT_HANDSHAKE then
       drop := walk[w].stale_at_handshake;
     end;
+    walk[w].installed := false;
     if drop then
       walk[w].result := COMPLETE_RETRY;
     elsif walk[w].fault then
       walk[w].result := COMPLETE_FAULT;
     else
+      walk[w].installed := true;
       if walk[w].old then
         error "fill of a stale walk installed";
       end;
@@ -484,15 +505,16 @@ ruleset w: walk_id_t do
     sent: boolean;
   begin
     sent := false;
-    if walk[w].stale & !FAULT_STATUS_AT_ISSUE then
+    if FAULT_STATUS_AT_SEND & walk[w].stale then
       walk[w].result := COMPLETE_RETRY;
     end;
-    if walk[w].old & walk[w].result = COMPLETE_FILLED then
-      error "filled completion of a walk older than an acknowledge";
+    if (walk[w].result = COMPLETE_FILLED) != walk[w].installed then
+      error "completion status differs from what its fill did";
     end;
     for p: port_t do
       if walk[w].waiter[p] & !(FAULT_SINGLE_COMPLETION & sent) then
         deliver(p, w);
+        promise(p, w);
         sent := true;
       end;
     end;
@@ -604,12 +626,28 @@ begin
   end;
 end;
 
--- A command without bank operations does not wait for the bank queue,
--- because lookups ordered ahead keep the context they took at DS.
+-- A command without bank operations waits only for the lookups ordered ahead
+-- to leave the bank, not for the fills queued among them.
 rule "command acknowledged"
-  phase = PHASE_ACK | (phase = PHASE_SWEEP & queue_count = 0)
+  (phase = PHASE_ACK & (FAULT_EARLY_ACK | forall p: port_t do lookup[p].state = LOOKUP_IDLE endforall))
+  | (phase = PHASE_SWEEP & queue_count = 0)
 ==>
+var
+  next: context_t;
 begin
+  next := current;
+  if is_entry(command) then
+    next := guest_of(root_of(command));
+  end;
+  if command = CMD_VM_EXIT then
+    next := HOST;
+  end;
+  if command = CMD_INVVPID_CONTEXT | recycle | next != current then
+    for p: port_t do
+      expect[p] := false;
+    end;
+  end;
+
   if command = CMD_INVVPID_CONTEXT then
     mark_removed(GUEST_A);
     mark_removed(GUEST_B);
@@ -623,12 +661,9 @@ begin
     end;
   end;
 
+  current := next;
   if is_entry(command) then
-    current := guest_of(root_of(command));
     root := root_of(command);
-  end;
-  if command = CMD_VM_EXIT then
-    current := HOST;
   end;
 
   if sender != SENDER_WAIT_ACK then
@@ -668,6 +703,7 @@ begin
     undefine lookup[p];
     lookup[p].state := LOOKUP_IDLE;
     lookups_left[p] := LOOKUP_BUDGET;
+    expect[p] := false;
     for w: walk_id_t do
       owes[p][w] := false;
       pending[p][w] := false;
