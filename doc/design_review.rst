@@ -403,3 +403,135 @@ figure assumes a feed on every M9 strap every 50 um, and fed from bumps at a
 130 um pitch the drop would be 12.5% on VDD and 16.1% on VSS (run 125). SLVT
 cells are 1.0% of the partition's cells (run 015) and 5.0% of the top's (run
 123), against 35%.
+
+Release 1.1: fault removal
+--------------------------
+
+The fault removal of release 1.1 (Fleabane-TLB specification, section Fault
+removal) was reviewed twice against the requirements, the specification and
+the interface alone: first in the form that removed the page's entries in
+its own bank's slot, then in the final form that holds every bank for one
+cycle and sweeps the walk's set in every bank. Rows 27 to 34 come from the
+first review and rows 35 to 39 from the second. No finding of either review
+showed wrong behaviour in the RTL. Where a row names the bench, the case is
+in the patched bench of ``eco/tb.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - A 4 KB fill held for its bank and a fault taken two cycles after it
+       seemed to let the removal meet the fill's write slot, because the
+       interface said only that the walker port takes no fill in the cycle
+       after a handshake.
+     - medium
+     - The interface states that ``wk_fill_ready`` is low from the cycle
+       after a handshake until that fill is issued, which the RTL already
+       did, so decisions are at least two cycles apart.
+     - Assertions ``removal_alone`` and ``removal_without_fill`` in the
+       patched RTL, in every bench run. Bench fault cases behind a 4 KB fill
+       to the same bank.
+   * - 28
+     - With the fill write moved to n + 3, the specification's fallback, a
+       fill issued in cycle X - 2 would write after the removal reads the set.
+     - low
+     - The specification states that the removal relies on the write at
+       n + 2, which the partition makes, and what would move with n + 3.
+     - No test; the partition is unchanged.
+   * - 29
+     - The victim choice of fills one and two slots behind a removal, and
+       the edge at which a large-page fill is written, were not stated.
+     - medium
+     - Rows in Meeting on one resource (k = 1 or 2 sees the set before the
+       removal, k >= 3 after), and the large-page write at the end of the
+       issue cycle in Walks and completions.
+     - Bench fault cases with fills two cycles before and after the fault.
+   * - 30
+     - The new grant cause named a bank only "whose page it holds".
+     - medium
+     - The final form takes every bank in cycle X + 1, and the grant-cause
+       list says so.
+     - Bench fault window (grants checked per port and bank around each
+       fault).
+   * - 31
+     - A page fault that the core raises on a hit (a store to a read-only
+       translation) never reaches the block.
+     - medium
+     - No change: the interface has no port for it. The interface says that
+       the core removes such entries with INVVPID of type individual
+       address.
+     - Not tested.
+   * - 32
+     - The staleness of faults after a command was worded too broadly, the
+       EPT-root slot of removed entries was not stated, and the partition
+       section still sent every address sweep to every set.
+     - low
+     - Reworded in both documents.
+     - Review of the documents.
+   * - 33
+     - The exact removal needed a 16-way select of the walk's address and a
+       16 by 43-bit compare in the large-page array, which did not route in
+       the spine of the released top.
+     - medium
+     - The final form sweeps the walk's set in every bank for the VPID and
+       clears every linear and combined large-page entry. The interface
+       states what goes.
+     - Run 301.
+   * - 34
+     - A removal in one bank's slot changed the grant logic, whose new copy
+       missed setup by 277 to 509 ps after repair.
+     - medium
+     - The removal marks every bank's write slot for one cycle, which the
+       grant logic already reads.
+     - Runs 301 and 302.
+   * - 35
+     - A way-disable configuration presented in the cycle of a fault sends
+       its clear to the partitions one or two cycles after the removal,
+       which the partition rules did not cover.
+     - medium
+     - Both are clears of valid bits made bit by bit, so both take effect.
+       A row in Meeting on one resource says so.
+     - Not tested with a configuration.
+   * - 36
+     - The interface did not say when the large-page clear takes effect, so
+       a lookup granted in X + 2 could not be predicted from it.
+     - medium
+     - The interface gives the outcome by grant cycle: X + 2 on for the
+       large-page array, X + 4 on for the banks.
+     - Bench fault window.
+   * - 37
+     - A fault for a walk ID that is not outstanding had no stated effect.
+     - low
+     - It holds no bank and removes nothing, as the interface now says.
+     - Not tested.
+   * - 38
+     - Entries with bad parity at the swept set do not stay, although the
+       interface listed what stays without them.
+     - low
+     - The exception is stated.
+     - Not tested.
+   * - 39
+     - The fill-issue sentence of the specification, "a later fault" in the
+       interface, the update edge in Replacement, the order against a
+       command's first sweep and the throughput claim were worded against
+       the rules.
+     - low
+     - Reworded. A beat of a two-beat command that is replaced before its
+       second beat was also asked about; that rule is release 1.0's and is
+       left as it is.
+     - Review of the documents.
+
+These cases of the two reviews did not fail: a fault behind a 2 MB fill of
+the same region, issued two cycles before the fault; a fill issued after the
+fault, which stays; a 4 KB fill to the same set two cycles before the fault,
+which is installed and then removed; a fault in the presentation cycle of
+every command kind, and one cycle later, which is stale; the X + 3 guarantee
+on every port; back-to-back faults; the worst command length of 77 cycles
+with a fault in it; the current VPID as the walk's VPID; and the completion
+status and cycles.

@@ -7,8 +7,8 @@ on its south edge. It runs on the core clock alone and is reset with the
 core's clock domain. Its ports and behaviour are given in Fleabane-TLB
 interface, and its floorplan and clocking in Fleabane-TLB specification.
 
-The figures in these notes are of the layouts that we hand off, those of
-release 1.0 (commit 2ac103e, run 124). These are the partition of run 120
+The figures in these notes are of the layouts of release 1.0 (commit
+2ac103e, run 124). These are the partition of run 120
 and the top of run 123, which the release rebuilt unchanged. That top joins its lower
 grid to the M8 and M9 mesh through M7 straps, clocks the spine stations'
 operation registers two delay cells late, and pads the paths into the
@@ -363,16 +363,22 @@ Hand-off views
 --------------
 
 ``make handoff`` brings both levels to their final databases and builds the
-views from them into ``build/handoff/``, where ``manifest.txt`` lists every
-view and check record with its size and SHA-256. Nothing there is committed.
+views from them into ``build/handoff/``. The views of release 1.1 take the top
+from the functional ECO's layout (``build/fleabane_tlb_eco``, design file
+``designs/fleabane_tlb_eco.json``) under its own name ``fleabane_tlb``, and the
+partition from ``build/tlb_bank`` as in release 1.0. ``HANDOFF_TOP=fleabane_tlb``
+gives the views of release 1.0 instead. ``manifest.txt`` opens with the release
+and the build folder and design file of each level, and then lists every view
+and check record with its size and SHA-256. Nothing there is committed.
 With ``HANDOFF_FLOW=`` on the command line the databases are taken as they
 stand and no flow stage runs. Each view is checked on its way out, and a check
 that fails or cannot run fails the target. ``make handoff-selftest`` gives each
 of our own checks a broken copy of a good input from ``tests/cases/handoff``
 and fails unless the check rejects it.
 
-Note that the netlists are proved against the RTL of the checkout, so the
-hand-off fails whenever the RTL has moved on from the layout.
+Note that the top's netlist is proved against the RTL with the ECO's patches
+applied, and the partition's against the RTL of the checkout, so the hand-off
+fails whenever the RTL or the patches have moved on from the layout.
 
 .. list-table::
    :header-rows: 1

@@ -97,7 +97,8 @@ port                    dir   width  meaning
 The walker builds the entry from the request: page bits from the address,
 context fields from ``wk_req_vpid``, ``wk_req_pcid`` and ``wk_req_slot``, and
 both parity bits. The block stores the entry exactly as given, parity
-included. A fill for a walk ID that is not outstanding is taken and ignored.
+included. A fill for a walk ID that is not outstanding is taken and ignored,
+and a fault of that kind holds no bank and removes nothing.
 
 Command ports
 ~~~~~~~~~~~~~
@@ -141,10 +142,13 @@ set at the end of cycle n and writes the SRAM at the end of cycle n + 2, so
 the top presents no operation to that bank in cycle n + 2, and no
 ``cfg_valid`` in cycle n + 1 or n + 2.
 
-An address sweep (rule 0) goes to every set of every bank. At the address's
-own bank and set its key has the splintered bit (62) clear, and it clears the
-exact page and the splintered entries of the region. Everywhere else the top
-sets that bit, and the sweep clears only splintered entries of the region.
+An address sweep (rule 0) of a command goes to every set of every bank. At
+the address's own bank and set its key has the splintered bit (62) clear, and
+it clears the exact page and the splintered entries of the region. Everywhere
+else the top sets that bit, and the sweep clears only splintered entries of
+the region. The removal that follows a fault (see `Fault removal`_) is a VPID sweep
+(rule 1) of the address's set in every bank. A VPID sweep reads only the
+VPID field of its key and ignores ``op_data``.
 
 Formats
 -------
@@ -267,7 +271,9 @@ holds in cycle 1:
 - an earlier lookup of the same port is still waiting;
 - another port is granted the bank;
 - a 4 KB fill is issued to the bank, since fills go ahead of lookups;
-- the bank is reserved for the write of a fill issued to it in cycle -1.
+- the bank is reserved for the write of a fill issued to it in cycle -1;
+- a fault of a linear walk that was not stale was issued in cycle 0, since
+  its removal takes every bank in cycle 1 (see `Fault removal`_).
 
 Each such cycle delays the grant, and the response, by one cycle. For
 example, a fetch lookup accepted in cycle 0 behind a fill issued to its bank
@@ -276,7 +282,8 @@ is issued to that bank in cycle 2. When a fill is issued is given in `Walks
 and completions`_.
 
 Each bank takes one lookup per cycle, so three lookups per cycle to distinct
-banks are all accepted and answered every cycle. Responses of one port come
+banks are all accepted and answered every cycle, apart from the cycles in the
+list above. Responses of one port come
 back in request order.
 
 The result is chosen as follows:
@@ -303,9 +310,13 @@ completion. Every port that got a
 status-1 response naming a walk gets exactly one completion for it on its
 ``P_cpl_`` channel.
 
-A fill taken in cycle h is issued in cycle h + 1, or in cycle h + 2 when the
-previous 4 KB fill to the same bank was issued in cycle h - 1. The walker port
-takes no fill in the cycle after a handshake. A fill issued in cycle X has its
+A fill taken in cycle h is issued in cycle h + 1, or in cycle h + 2 when it
+is a 4 KB entry of a walk that is not stale and the previous such fill to the
+same bank was issued in cycle h - 1. Large-page fills, faults and stale fills
+never wait. ``wk_fill_ready`` is low from the cycle after a handshake up to
+the cycle in which that fill is issued, so two fills are issued at least two
+cycles apart. A 2 MB or 1 GB fill issued in cycle X is written into the
+large-page array at the end of cycle X. A fill issued in cycle X has its
 completion in cycle X + 9 at ``ls0`` and ``ls1`` and in cycle X + 10 at
 ``if``, so at most 11 and 12 cycles after the fill handshake, within the 16
 allowed. On each port, no response names the walk after the port's completion.
@@ -325,9 +336,59 @@ with status fault. A stale walk installs nothing and completes with status
 retry. When no way of the set is enabled a 4 KB fill is not installed, but
 it still completes as filled, with its translation. The status is decided
 when the fill is issued, and every port's completion carries that status,
-``if`` included. A lookup accepted after the cycle of a completion with
-status filled sees the fill, unless a command acknowledged in between removed
-it or changed the context.
+``if`` included. A fault is issued in the cycle after it is taken, whatever
+its bank is doing. A lookup accepted after the cycle of a completion with
+status filled sees the fill, unless a command acknowledged after the fill
+was issued removed it or changed the context, or a fault issued after the
+fill removed it.
+
+Fault removal
+~~~~~~~~~~~~~
+
+A fault of a linear walk, with EPT off or on, removes the translations of its
+page, as a page fault does in an x86 core. It removes more than the page, to
+keep the change small. A fault issued in cycle X (not stale, so it completes
+with status fault) removes:
+
+- in every bank, at the set of the walk's address (address bits 20:15),
+  every linear and combined entry of the current VPID, which is the walk's
+  VPID because every command makes the walks before it stale;
+- in the large-page array, every linear and combined entry, of every VPID.
+
+Entries of every PCID and EPT-root slot go, global entries included.
+Guest-physical entries stay, and so do the entries of other sets and, at the
+fault's set, the entries of other VPIDs, except entries with bad parity,
+which any operation that reads their set clears.
+
+No lookup accepted in cycle X + 3 or later uses a removed entry, so none that
+is accepted after the completion does (cycle X + 9 at ``ls0`` and ``ls1``,
+X + 10 at ``if``). By grant cycle: a lookup granted in cycle X + 2 or later
+misses on the removed large-page entries, one granted in X + 2 or X + 3 sees
+the banks' sets as they were before the removal, and one granted in X + 4 or
+later sees them without the removed entries. A lookup accepted earlier may
+still hit on a removed entry. The removal
+takes every bank in cycle X + 1, so no lookup is granted in that cycle, and
+it never meets a fill or a command's sweep. A fill issued after cycle X installs its entry as
+usual, even for the same page or set. The fault's status, the cycles of its
+completion and the command bound are those of any fault. A command presented
+in cycle c makes every walk allocated before its ``cmd_ack`` stale from cycle
+c + 1, and its first bank operation comes after cycle c + 1, so a fault that
+removes anything is issued to the banks before the command's first sweep.
+
+The removal clears the valid bits at the same stage as a fill's valid update.
+An operation one or two slots behind the removal at a bank (a lookup, or a
+fill choosing its victim) sees the set as it was before the removal, and one
+three or more slots behind sees it without the removed entries. The
+guarantee above rests on the fill write at the end of cycle n + 2 of the
+Partition ports section.
+
+A page fault that the core raises on a hit, for example a store to a
+translation without write permission, does not reach the block, because the
+walker is not asked. The core removes such a translation with INVVPID of
+type individual address.
+
+A fault of a guest-physical walk, and a stale walk's completion with status
+retry, remove nothing.
 
 Replacement
 ~~~~~~~~~~~
@@ -341,7 +402,8 @@ fill on way w sets every node on w's path to point away from w. The victim
 follows the pointers from the root, but turns to the other half wherever the
 pointed half holds no enabled way. Tags, valid bits, pseudo-LRU bits and way
 enables are all taken at the edge that samples the operation, and its own
-update is seen by every operation sampled at a later edge.
+update, made at the edge that ends its P2, is seen by every operation sampled
+after that edge.
 
 The large-page array uses the same three choices over its 16 entries, with
 its own 15-bit tree, updated by the hits of ``ls0``, ``ls1`` and ``if`` in that
@@ -410,6 +472,21 @@ fill against an invalidation               a fill issued up to cycle c is instal
                                            cleared by the command where it covers the fill;
                                            a fill of a walk allocated before ``cmd_ack`` and
                                            issued after cycle c is dropped
+fault behind a fill                        a fill issued before the fault is installed and
+                                           then removed by it when it is a linear or
+                                           combined large-page entry, or a 4 KB entry of
+                                           the fault's VPID and set (a 2 MB entry of the
+                                           same 2 MB page, or the 4 KB entry of an earlier
+                                           walk of the page); a fill issued after the fault
+                                           stays
+lookup or fill k slots behind a removal    k = 1 or 2: sees the set before the removal;
+(presented at the bank)                    k >= 3: sees it without the removed entries
+fault and lookups, cycle X + 1             the removal takes every bank; the lookups wait
+                                           one cycle
+fault and a command                        a fault issued up to cycle c sends its removal
+                                           to the banks before the command's first sweep or
+                                           way-disable clear, and both take effect; a fault
+                                           issued later is stale and removes nothing
 context switch against lookups in flight   lookups accepted up to cycle c use the old context
 lookup in the cycle after ``cmd_ack``      accepted only from the cycle after ``cmd_ack``, with
                                            the new state

@@ -158,6 +158,45 @@ value that comes nearest 260,000 cells and 64 SRAMs. Only 16 gives 64 SRAMs,
 so if the count misses 260,000 we first correct the cell estimates and only
 then the ways.
 
+Placed cells of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis gives the top 36,410 cells and its final layout holds 62,935 (run
+123). The difference is made by the layout steps. The table counts the cells
+of run 123's final DEF with ``scripts/cell_classes.py`` (``make
+cell-classes``), which sorts each cell by the LEF class and pins of its master
+and then by the name that the flow gives the cells it inserts. Taps, fill and
+the eight partitions are counted apart, as sign-off does.
+
+========================= ====== ======== =====================================
+class                     cells  um2      made by
+========================= ====== ======== =====================================
+scan flops                10,303 3,795.5  every register, swapped after the
+                                          floorplan
+clock gates               111    29.1     the RTL's ``tlb_clock_gate``
+clock tree buffers        1,475  427.2    the tree builder, and the trunk and
+                                          H-tree placed by script
+clock delay cells         47     3.4      delay matching of gates, trees and
+                                          partition clock pins
+hold buffers              4,137  338.1    hold repair
+repair buffers            18,212 1,674.1  repair of slew, load, fanout and
+                                          setup
+wire length repeaters     12     1.3      repair of wire length
+port buffers              423    31.4     buffering of the ports
+tie cells                 1      0.0      synthesis
+logic from synthesis      22,310 2,259.6  synthesis
+logic rebuilt by repair   5,904  624.2    setup repair
+total                     62,935 9,184.1
+taps and end caps         8,479  247.2    tap insertion, not counted above
+========================= ====== ======== =====================================
+
+No other sequential cell and no cell outside these rules was found. The
+buffers added by the layout steps come to 24,306 cells, 39% of the total. Of
+the 25,995 other cells of synthesis, 22,310 remain. Repair removed or rebuilt
+the rest, and the cones that setup repair rebuilt hold 5,904 cells. The flow
+adds no repeaters of its own to the spine buses, so their buffers are among
+the repair buffers, 16,171 of which stand in the spine.
+
 Pipeline
 --------
 
@@ -257,7 +296,8 @@ routes at SS with positive setup slack on the abstract SRAM model (see
 `Longest paths`_), so the RTL writes at n + 2.
 
 The walker port takes at most one fill in two cycles, because
-``wk_fill_ready`` is low in the cycle after each handshake, while the fill is in its one-entry buffer.
+``wk_fill_ready`` is low from the cycle after each handshake until the fill
+leaves its one-entry buffer.
 
 An operation compares against tags, valid bits and way enables that were all
 taken at its P0 edge, and its P2 update is seen by all operations with a later
@@ -317,10 +357,11 @@ lookups in flight from starting a second walk for the page.
 The fill ordering issues each fill in the cycle X in which it leaves its
 buffer, and decides its outcome then. A 4 KB entry of a walk that is not stale
 passes DS at edge X + 1, and a fault, a stale walk or a large-page fill is
-decided without a bank slot. A fill taken in cycle h leaves its buffer in
-cycle h + 1, or in cycle h + 2 when the previous 4 KB fill to the same bank
-was issued in cycle h - 1. The outcome enters an eight-stage delay line, and
-the walk stays matchable while it is there. The lookups resolved at SR up to
+decided without waiting for a bank slot. A fill taken in cycle h leaves its
+buffer in cycle h + 1, or in cycle h + 2 when it is a 4 KB entry of a walk
+that is not stale and the previous such fill to the same bank was issued in
+cycle h - 1. The outcome enters an eight-stage delay line, and the walk stays
+matchable while it is there. The lookups resolved at SR up to
 cycle X + 8 can therefore still merge into the walk, and the completion is
 sent in cycle X + 9 at the load-store ports and X + 10 at the fetch port. That
 is at most 11 and 12 cycles after the fill handshake, against the 16 allowed.
@@ -349,6 +390,67 @@ c + 1. A fill issued in cycle c or earlier keeps its outcome, so an entry is
 installed and completes as filled even when its completion leaves after the
 presentation or after ``cmd_ack``, and the command's sweeps see its write (see
 `Commands`_). A fill issued later completes with retry.
+
+Fault removal
+~~~~~~~~~~~~~
+
+From release 1.1, a fault of a linear walk removes the translations of the
+faulting page, as a page fault does in an x86 core (Intel SDM Vol. 3A, section
+4.10.4.1). Release 1.0 installed nothing for a fault and kept every entry of
+the page that was already stored, such as a 2 MB entry installed by another
+walk of the same region while the faulting walk was outstanding.
+
+The removal leaves from the first stage of the completion delay line, in
+cycle X + 1 for a fault issued in cycle X. The fill buffer cannot be reloaded
+before cycle X + 2, so it still names the walk, and the walk's table entry
+gives the set, through the same select as a fill of the walk. In cycle X the
+fill ordering tells the dispatch stage that a removal follows, and the
+dispatch stage marks every bank as in a fill's write slot for cycle X + 1, so
+that no lookup and no fill is issued in that cycle. In cycle X + 1 it sends
+every bank a VPID sweep of the set on the maintenance stream. The partition's
+own VPID sweep clears every linear and combined entry of the VPID in the set,
+so the partition is unchanged. In cycle X + 1 the large-page array also
+clears every linear and combined entry, and the clear takes effect at edge
+X + 2. Lookups granted from cycle X + 4 see the sets without the entries, and
+large-page lookups from cycle X + 2, so every lookup accepted from cycle
+X + 3 misses on them, six cycles before the completion.
+
+We remove more than the page because the ECO on the routed top stays small
+and out of the critical paths that way. Removing the page alone needs the
+walk's address bits 47:21 through a 16-way select of the walk table and a
+16 by 43-bit compare in the large-page array, and a bank slot for the one
+bank. Run 301 tried that and three smaller forms on the routed top of release
+1.0. The exact removal added 1,388 cells and changed 3,669 nets, and the
+router could not route them in the spine. With the compares cut to the VPID
+and to each entry's type, the patch routed, but a removal in one bank's slot
+changed the grant logic, whose new copy missed setup by 277 to 509 ps after
+repair. Holding every bank for one cycle uses the write-slot marks that the
+grant logic already reads, so the patch changes only register inputs, adds
+98 cells, and met setup after repair. A fault is a rare event, so the extra
+misses and the lost cycle of lookups cost little: at most the 16 ways of one
+set in each bank for one VPID, and the 16 large-page entries.
+
+No fill and no command sweep can meet the removal. A fill leaves the buffer
+two cycles after the one before it at the earliest, so none leaves in cycle
+X + 1, and the last one before the fault, issued in cycle X - 2 at the latest,
+has its write slot behind it. A command presented in cycle c makes every
+walk allocated before its ``cmd_ack`` stale from cycle c + 1, and its first
+sweep comes no earlier than cycle c + 2. The
+VPID is the current one, since every command marks the outstanding walks
+stale, so a walk that faults without going stale was allocated under the
+current context. The fault's status, its completion cycles and the
+command length are unchanged.
+
+The removal relies on the fill write at the end of cycle n + 2 (see
+`Fills`_). With the write moved to n + 3, a fill issued in cycle X - 2 would
+hold the bank in cycle X + 1 and write after the removal reads the set, so
+the removal would move to cycle X + 2 and the guarantee to lookups accepted
+from cycle X + 4.
+
+A page fault that the core raises on a hit, such as a store to a read-only
+translation, is not seen by the block, since the walker is not asked. The
+core removes such entries with INVVPID of type individual address. We leave
+it so, because the interface has no port for it.
 
 Commands
 --------
@@ -462,6 +564,9 @@ entry from its first beat. For a sweeping command we count edges as follows.
    The last fill that installs was issued in cycle 0 and passes DS at edge
    1, which gives edge 4. A fill issued from cycle 1 on is stale and takes
    no bank slot.
+   A fault issued in cycle 0 sends its removal through DS at edge 2, and
+   its write-slot marks clear at edge 3, and a fault issued later is stale
+   and removes nothing (see `Fault removal`_).
 5. The first sweep goes through DS at edge F, the largest of these.
 6. The 64 sweeps go through DS at edges F to F + 63.
 7. The last valid clear is made at P2, four edges later, at F + 67. The
@@ -476,6 +581,9 @@ that makes it busy was taken in cycle -1 and passes DS at edge 1. No second
 fill is taken in cycle 0, because the walker port is not ready in the cycle
 after a handshake. The fill goes ahead of the lookups and blocks slot 3 for
 its write, so the lookups pass DS at edges 2 and 4 to 9, D = 9 and F = 10.
+A fill issued in cycle -2 with a fault issued in cycle 0 gives the same D:
+the fill's write slot keeps the lookups in cycle 0, the removal takes every
+bank in cycle 1, and the seven lookups pass DS at edges 3 to 9.
 
 .. list-table::
    :header-rows: 1
@@ -724,6 +832,42 @@ and those of the block 192 mW. This figure rests on an abstract model and is
 an estimate. The strap pitch over the SRAMs is set from the first IR run,
 since the partition's share is only about 3.5 mV.
 
+Bump pitch
+~~~~~~~~~~
+
+We take the die to be mounted as a flip chip, so that the block's supply
+comes down from the bumps above it, and estimate the pitch that the block can
+expect from its current:
+
+- The block draws 494.4 mW at the workload (Fleabane-TLB integration notes,
+  section Power, an estimate), which is 706 mA in each of VDD and VSS at
+  0.7 V.
+- Its outline of 874.962 x 297.27 um covers A = 0.260 mm2, so it draws
+  about 2.7 A/mm2.
+- We allow each bump 100 mA, a usual electromigration allowance for a
+  solder (C4) bump at 100 C. Such bumps stand at pitches of about 130 to
+  200 um. Micro-bumps, at a few tens of microns, join stacked dies rather
+  than a die to its package.
+- On a square array of pitch p with VDD and VSS alternating, the block lies
+  under A / (2p²) bumps of each net, and 706 mA at 100 mA a bump needs at
+  least 7.06 of them. The pitch must therefore be at most
+  √(A x 100 mA / (2 x 706 mA)), about 136 um.
+
+We take 130 um, the fine end of the usual C4 range, with every bump over the
+block given to VDD or VSS. The block then lies under 7.7 bumps of each net on
+average, and under 7 of each (about 101 mA a bump) when the array starts half
+a pitch from its south-west corner.
+
+Fed only at those bumps, each on the M9 strap of its net beneath it, the
+top's static drop is 12.5% on VDD and 16.1% on VSS (run 125), eight to
+eleven times the top's share of 1.5%. Most of it arises within 20 um of each
+feed point, where a whole bump's current enters one 2 um strap. The drop is
+still 2.02% and 2.04% at a 40 um pitch, and fits the share at 30 um (1.23%
+and 1.27%, run 125), which is finer than the bumps that join a die to its
+package. The block therefore needs the chip grid above M9 to spread each
+bump's current and feed it at the density given in Fleabane-TLB integration
+notes, section Supplies. These figures rest on the SRAM power estimate.
+
 Timing budgets
 --------------
 
@@ -894,7 +1038,8 @@ These replace the planning values above. Each comes from the run named in
 runs/.
 
 - Cells: 15,801 per partition after synthesis and 21,254 routed (run 015),
-  and 62,935 at the top routed, 5.0% of them SLVT (run 123).
+  and 62,935 at the top routed, 5.0% of them SLVT (run 123), by class in
+  `Placed cells of the top`_.
 - Clock-port latency 181 ps at SS and 110 ps at FF, measured in flat timing
   on the routed partition; insertion at most 578 ps and skew 78.9 ps across
   both levels at SS, 45 ps inside a partition (run 123).
