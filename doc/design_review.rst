@@ -435,8 +435,9 @@ in the patched bench of ``eco/tb.patch``.
        after a handshake until that fill is issued, which the RTL already
        did, so decisions are at least two cycles apart.
      - Assertions ``removal_alone`` and ``removal_without_fill`` in the
-       patched RTL, in every bench run. Bench fault cases behind a 4 KB fill
-       to the same bank.
+       patched RTL, in every bench run. Bench test fills, case
+       ``faults_write_slot`` (a fault in a 4 KB fill's write slot, and one
+       held by ``wk_fill_ready`` behind a delayed fill).
    * - 28
      - With the fill write moved to n + 3, the specification's fallback, a
        fill issued in cycle X - 2 would write after the removal reads the set.
@@ -451,14 +452,17 @@ in the patched bench of ``eco/tb.patch``.
      - Rows in Meeting on one resource (k = 1 or 2 sees the set before the
        removal, k >= 3 after), and the large-page write at the end of the
        issue cycle in Walks and completions.
-     - Bench fault cases with fills two cycles before and after the fault.
+     - Bench test fills, cases ``faults_behind_large_fill`` (large fills 18
+       and 2 cycles before the fault and 2 cycles after it) and
+       ``faults_fill_behind`` (a 4 KB fill one slot behind the removal).
    * - 30
      - The new grant cause named a bank only "whose page it holds".
      - medium
      - The final form takes every bank in cycle X + 1, and the grant-cause
        list says so.
-     - Bench fault window (grants checked per port and bank around each
-       fault).
+     - Bench test fills, every fault case: lookups on ``ls0``, ``ls1`` and
+       ``if`` in every cycle from X - 8 to X + 13, with their grant and
+       response cycles checked.
    * - 31
      - A page fault that the core raises on a hit (a store to a read-only
        translation) never reaches the block.
@@ -504,7 +508,7 @@ in the patched bench of ``eco/tb.patch``.
      - medium
      - The interface gives the outcome by grant cycle: X + 2 on for the
        large-page array, X + 4 on for the banks.
-     - Bench fault window.
+     - Bench test fills, as row 30.
    * - 37
      - A fault for a walk ID that is not outstanding had no stated effect.
      - low

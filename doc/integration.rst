@@ -7,8 +7,12 @@ on its south edge. It runs on the core clock alone and is reset with the
 core's clock domain. Its ports and behaviour are given in Fleabane-TLB
 interface, and its floorplan and clocking in Fleabane-TLB specification.
 
-The figures in these notes are of the layouts of release 1.0 (commit
-2ac103e, run 124). These are the partition of run 120
+Release 1.1 keeps the partition, the outline, the pins, the grid and the
+clock tree of release 1.0, and changes the top's logic by an ECO (run 302).
+Its timing, budgets and clock table match release 1.0's to within 1 ps, except
+the top's setup at SS, +36.1 ps against +37.9 ps, and its power has not been
+measured yet. The figures in these notes are of the layouts of release 1.0
+(commit 2ac103e, run 124). These are the partition of run 120
 and the top of run 123, which the release rebuilt unchanged. That top joins its lower
 grid to the M8 and M9 mesh through M7 straps, clocks the spine stations'
 operation registers two delay cells late, and pads the paths into the
@@ -166,6 +170,9 @@ Each requester must:
 - retry a lookup that got status 2, since no walk slot was free
 - after status 1, wait for the completion that names the walk ID, then use the
   translation (filled), raise the fault (fault) or look up again (retry)
+- remove with INVVPID of type individual address a translation on which the
+  core itself raises a page fault after a hit, for example a store without
+  write permission, since such a fault never reaches the block
 
 The response to a lookup accepted in cycle 0 is valid in cycle 8 at the
 load-store ports and in cycle 9 at the fetch port when its bank is free
@@ -188,7 +195,10 @@ the request. It must:
 - report a fault with fill status 1, and give the page size with each fill
 
 ``wk_fill_ready`` is low while a command is processed, for up to 80 cycles,
-and the walker must hold its fill until it is taken. A fill of a walk that an
+and the walker must hold its fill until it is taken. From release 1.1 a fault
+of a linear walk also removes translations (Fleabane-TLB interface, section
+Fault removal), and no lookup is granted in the cycle after the fault is
+issued, so the walker should report a fault only for a walk that truly faults. A fill of a walk that an
 invalidation or context switch has made stale is taken and dropped, and the
 requester gets a retry completion.
 
