@@ -1055,6 +1055,10 @@ runs/.
   kit's abstract, typical-only SRAM model, so they stay estimates.
 - The strap pitch over the SRAMs is unchanged since the first IR run of the
   partition (run 014).
+- Release 1.1's ECO adds 309 cells and removes 30 on the routed top, which
+  then holds 63,214 cells (5.4% SLVT), with setup +36.1 ps at SS and hold
+  +12.3 ps at FF, and flat timing, budgets and clock table as above (run
+  302).
 
 The ordering rules of commands, walks and fills are model-checked before the
 RTL of ``tlb_inval_seq``, ``tlb_fill_order`` and ``tlb_bank_ctrl`` is trusted.
