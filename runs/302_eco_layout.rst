@@ -60,8 +60,38 @@ ps), ``make checks-eco`` passed
 (four-state reset, equivalence, scan shift on all 20 chains) and the flow
 gate passed all nine items on the ECO's reports.
 
-The whole sign-off of ``fleabane_tlb_eco`` with ``--record`` followed on this
-layout; its result is in ``runs/signoff.csv`` and the README.
+Whole sign-off
+--------------
+
+The first whole run of ``fleabane_tlb_eco`` with ``--record`` (8 jobs, 78
+minutes) passed 29 checks and failed one::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail tlb_bank: no run of its own has judged this GDS
+    SIGNOFF FAIL fleabane_tlb_eco (not signed off): 29 passed; failed: levels
+
+Make had written the partition's GDS again at 16:31, when it brought the
+partition's views up to date by their dates; the layout is release 1.0's,
+but the file is new, and the partition's last sign-off had judged the old
+one. Without that run the top counted no partition power, so the run's power
+(31.0 mW, macro power 0) and IR drop (1.05%) leave the partitions out. Its
+other figures: setup +29.5 ps and hold +11.9 ps in sign-off timing, clock
+skew 67.4 ps, DRC 0 on the sampled windows, mutants and coverage passed on
+the patched copy.
+
+The partition's whole sign-off on the new file then gave SIGNOFF PASS (29
+checks, record within 2%), and the whole run of ``fleabane_tlb_eco`` with
+``--record`` was made again:
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS fleabane_tlb_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures (runs/signoff.csv): setup +29.5 ps and hold +11.9 ps in
+sign-off timing, power 494.4 mW with each partition at its own run's
+57.9 mW, IR drop 1.10% on VDD and 1.09% on VSS, DRC 0 on the sampled
+windows, 0 router violations, frozen placement kept with 30 cells excepted.
+The run took 84 minutes with 12 jobs.
 
 Not checked
 -----------
