@@ -16,6 +16,9 @@ include tools/tools.mk
 LEVELS := tlb_bank fleabane_tlb
 ECO_LEVELS := fleabane_tlb_eco
 SIGNOFF_JOBS ?= 8
+# Flags for the whole sign-off runs of make signoff: a release is made with SIGNOFF_FLAGS=--release,
+# so that the same runs apply the release bars.
+SIGNOFF_FLAGS ?=
 
 help:
 	@echo "make bench          testbench on the RTL at both levels"
@@ -66,7 +69,7 @@ ci: docs function bank-final top-final eco-final early check-floorplan check-flo
 signoff: bank-final top-final eco-final
 	status=0; \
 	for level in $(LEVELS) $(ECO_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks flat-timing clock-table check-targets || status=1; \
 	$(MAKE) --no-print-directory checks-eco eco-measure || status=1; \
