@@ -58,9 +58,22 @@ early: bank-place bank-abstract top-place
 # The flow runs at full size through detailed routing at both levels, the ECO stage runs on the top
 # that it routed, and the gate then holds every level's last reports to the pending list. The hand-off
 # views are built and checked from the same databases, and their own checks are given bad inputs.
-ci: docs function bank-final top-final eco-final early check-floorplan check-floorplan-selftest checks checks-eco \
+# The function checks read no layout, so they run beside the layout steps, which run one after
+# another; the function's output is kept in a log and printed when it ends.
+CI_LAYOUT := docs bank-final top-final eco-final early check-floorplan check-floorplan-selftest checks checks-eco \
 	cell-classes-selftest \
 	checks-selftest flow-gate flow-gate-selftest handoff handoff-selftest
+
+ci: eco-source
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+
+ci-function:
+	mkdir -p build
+	$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 || { cat build/ci_function.log; exit 1; }
+	cat build/ci_function.log
+
+ci-layout:
+	$(MAKE) --no-print-directory -j1 $(CI_LAYOUT)
 
 # SIGN-OFF
 # Both levels and the ECO are built to GDS and judged whole, one at a time, and the project's own
@@ -75,4 +88,4 @@ signoff: bank-final top-final eco-final
 	$(MAKE) --no-print-directory checks-eco eco-measure || status=1; \
 	exit $$status
 
-.PHONY: help docs bench function early ci signoff
+.PHONY: help docs bench function early ci ci-function ci-layout signoff
