@@ -7,8 +7,9 @@ on its south edge. It runs on the core clock alone and is reset with the
 core's clock domain. Its ports and behaviour are given in Fleabane-TLB
 interface, and its floorplan and clocking in Fleabane-TLB specification.
 
-Release 1.1 keeps the partition, the outline, the pins, the grid and the
-clock tree of release 1.0, and changes the top's logic by an ECO (run 302).
+Release 1.1 (commit 4df2b9b, signed off in run 303) keeps the partition, the
+outline, the pins, the grid and the clock tree of release 1.0, and changes
+the top's logic by an ECO (run 302).
 Its timing, budgets and clock table match release 1.0's to within 1 ps, except
 the top's setup at SS, +36.1 ps against +37.9 ps. Its sign-off power (494.4
 mW) and IR drop (1.10% / 1.09%) are release 1.0's. The figures in these notes are of the layouts of release 1.0

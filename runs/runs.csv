@@ -44,3 +44,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 301,fleabane_tlb_eco,route,,,,,71333,,
 302,fleabane_tlb_eco,route,36.1,0.0,12.3,0,0,9206.1,19.4
 302,fleabane_tlb_eco,signoff,29.5,0.0,11.9,0,0,9206.1,19.4
+303,fleabane_tlb_eco,signoff,29.5,0.0,11.9,0,0,9206.1,19.4
