@@ -75,7 +75,7 @@ Hand-off views
 --------------
 
 ``make handoff`` then built the views of release 1.1 on the same build (the
-top from the ECO layout, the partition from release 1.0's) in 9 minutes and
+top from the ECO layout, the partition from release 1.0's) in 3 minutes and
 checked each (views against layout timing at SS, TT and FF, LEF against GDS,
 netlists, SPEF and equivalence), ending with exit 0; its manifest opens with
 the line ``release 1.1``.
