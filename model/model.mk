@@ -19,7 +19,15 @@ tlb_messages.FAULT_DRAIN_WALKS := deadlock
 tlb_messages.FAULT_EARLY_COMPLETION := second walk for a translation already filled
 tlb_messages.FAULT_STATUS_AT_SEND := completion status differs from what its fill did
 tlb_messages.FAULT_NO_DRAIN := lookup hit an entry of another context
-tlb_messages.FAULT_EARLY_ACK := lookup missed a filled translation
+tlb_messages.FAULT_EARLY_ACK := fault removal keyed by another VPID
+tlb_messages.FAULT_REMOVE_NOTHING := lookup used a translation removed by a fault
+tlb_messages.FAULT_REMOVE_PAGE := lookup used a translation removed by a fault
+tlb_messages.FAULT_REMOVE_LARGE_VPID := lookup used a translation removed by a fault
+tlb_messages.FAULT_REMOVE_EVERY_VPID := fault removal cleared an entry that must stay
+tlb_messages.FAULT_REMOVE_PHYSICAL_ENTRIES := fault removal cleared an entry that must stay
+tlb_messages.FAULT_REMOVE_AT_COMPLETION := fault removal cleared an entry that must stay
+tlb_messages.FAULT_REMOVE_PHYSICAL := fault removal cleared an entry that must stay
+tlb_messages.FAULT_REMOVE_STALE := fault removal cleared an entry that must stay
 tlb_bank_pipeline.FAULT_SNAPSHOT_BYPASS := lookup result differs from the set at its P0 edge
 tlb_bank_pipeline.FAULT_SWEEP_EARLY := fill issued before the command survived its sweep
 tlb_bank_pipeline.FAULT_CONFIG_EARLY := fill into a disabled way
@@ -31,28 +39,7 @@ tlb_bank_pipeline.FAULT_NO_DUPLICATE := no tag held twice in the set
 
 MODEL_FAULTS := $(sort $(filter tlb_messages.FAULT_% tlb_bank_pipeline.FAULT_%,$(.VARIABLES)))
 
-# RELEASE 1.1 MESSAGE MODEL
-# The fault removal is in eco/model.patch, so this model is built from the
-# patched copy that eco-source lays out. Its copies give the same failures as
-# release 1.0's, except where the removal check comes first.
-MODEL_ECO_SOURCE := build/eco/src
-
-$(foreach fault,$(filter tlb_messages.FAULT_%,$(MODEL_FAULTS)),$(eval $(fault:tlb_messages.%=tlb_messages_eco.%) := $($(fault))))
-tlb_messages_eco.FAULT_EARLY_ACK := fault removal keyed by another VPID
-tlb_messages_eco.FAULT_REMOVE_NOTHING := lookup used a translation removed by a fault
-tlb_messages_eco.FAULT_REMOVE_PAGE := lookup used a translation removed by a fault
-tlb_messages_eco.FAULT_REMOVE_LARGE_VPID := lookup used a translation removed by a fault
-tlb_messages_eco.FAULT_REMOVE_EVERY_VPID := fault removal cleared an entry that must stay
-tlb_messages_eco.FAULT_REMOVE_PHYSICAL_ENTRIES := fault removal cleared an entry that must stay
-tlb_messages_eco.FAULT_REMOVE_AT_COMPLETION := fault removal cleared an entry that must stay
-tlb_messages_eco.FAULT_REMOVE_PHYSICAL := fault removal cleared an entry that must stay
-tlb_messages_eco.FAULT_REMOVE_STALE := fault removal cleared an entry that must stay
-
-MODEL_ECO_FAULTS := $(sort $(filter tlb_messages_eco.FAULT_%,$(.VARIABLES)))
-
 model: $(addprefix model-run-,$(MODELS) $(MODEL_OPTIONS)) $(addprefix model-fault-,$(MODEL_FAULTS))
-
-model-eco: model-run-tlb_messages_eco $(addprefix model-fault-,$(MODEL_ECO_FAULTS))
 
 # RUNS THAT MUST PASS
 model-run-%: $(MODEL_BUILD)/%
@@ -73,7 +60,7 @@ model-fault-%: $(MODEL_BUILD)/%
 	grep -q '$($*)' $(MODEL_BUILD)/$*.log || { echo "fault $* failed for another reason"; exit 1; }
 
 # BUILD
-$(addprefix $(MODEL_BUILD)/,$(MODELS) $(MODEL_OPTIONS) $(MODEL_FAULTS) tlb_messages_eco $(MODEL_ECO_FAULTS)): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
+$(addprefix $(MODEL_BUILD)/,$(MODELS) $(MODEL_OPTIONS) $(MODEL_FAULTS)): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
 
 $(MODEL_BUILD)/%.c: model/%.m
@@ -95,13 +82,6 @@ $(MODEL_BUILD)/tlb_messages.%.m: model/tlb_messages.m
 $(MODEL_BUILD)/tlb_bank_pipeline.%.m: model/tlb_bank_pipeline.m
 	$(model_copy)
 
-$(MODEL_BUILD)/tlb_messages_eco.m: $(MODEL_ECO_SOURCE)/.applied
-	mkdir -p $(MODEL_BUILD)
-	cp $(MODEL_ECO_SOURCE)/model/tlb_messages.m $@
-
-$(MODEL_BUILD)/tlb_messages_eco.%.m: $(MODEL_BUILD)/tlb_messages_eco.m
-	$(model_copy)
-
-.PHONY: model model-eco
-.SECONDARY: $(foreach name,$(MODELS) $(MODEL_OPTIONS) $(MODEL_FAULTS) tlb_messages_eco $(MODEL_ECO_FAULTS),$(MODEL_BUILD)/$(name) $(MODEL_BUILD)/$(name).c) \
-  $(foreach name,$(MODEL_OPTIONS) $(MODEL_FAULTS) tlb_messages_eco $(MODEL_ECO_FAULTS),$(MODEL_BUILD)/$(name).m)
+.PHONY: model
+.SECONDARY: $(foreach name,$(MODELS) $(MODEL_OPTIONS) $(MODEL_FAULTS),$(MODEL_BUILD)/$(name) $(MODEL_BUILD)/$(name).c) \
+  $(foreach name,$(MODEL_OPTIONS) $(MODEL_FAULTS),$(MODEL_BUILD)/$(name).m)

@@ -199,6 +199,8 @@ module fleabane_tlb
   logic [1:0]       large_fill_size;
   logic             fill_buffer_empty;
   logic             fills_quiet;
+  logic             purge_next;
+  logic             purge_valid;
   logic [2:0]       cpl_valid;
   logic [3:0]       cpl_walk;
   logic [1:0]       cpl_status;
@@ -324,6 +326,8 @@ module fleabane_tlb
     .fill_data        (bank_fill_data),
     .fill_issue       (bank_fill_issue),
     .banks_quiet      (banks_quiet),
+    .purge_next       (purge_next),
+    .purge_valid      (purge_valid),
     .sweep_valid      (sweep_valid),
     .sweep_set        (sweep_set),
     .sweep_key        (sweep_key),
@@ -381,7 +385,8 @@ module fleabane_tlb
     .clear_rule      (sweep_rule),
     .clear_vpid      (sweep_key[TAG_VPID_LSB +: 16]),
     .clear_region    (sweep_key[26:9]),
-    .clear_slot      (sweep_key[TAG_SLOT_LSB +: 4])
+    .clear_slot      (sweep_key[TAG_SLOT_LSB +: 4]),
+    .purge_valid     (purge_valid)
   );
 
   // STATIONS
@@ -867,6 +872,8 @@ module fleabane_tlb
     .large_fill_payload (large_fill_payload),
     .large_fill_size    (large_fill_size),
     .buffer_empty       (fill_buffer_empty),
+    .purge_next         (purge_next),
+    .purge_valid        (purge_valid),
     .cpl_valid          (cpl_valid),
     .cpl_walk           (cpl_walk),
     .cpl_status         (cpl_status),

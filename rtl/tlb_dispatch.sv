@@ -21,6 +21,10 @@ module tlb_dispatch
   output logic             fill_issue,
   output logic             banks_quiet,   // no fill write outstanding
 
+  // FAULT REMOVAL
+  input  logic             purge_next,    // a removal comes in the next cycle
+  input  logic             purge_valid,   // a removal of the fill's set, in every bank
+
   // COMMAND OPERATIONS
   input  logic             sweep_valid,
   input  logic [5:0]       sweep_set,
@@ -65,6 +69,7 @@ module tlb_dispatch
   logic [7:0][2:0] bank_win;
   logic [7:0][2:0] last_grant;
   logic            maint_load;
+  logic [63:0]     purge_tag;
   logic [138:0]    maint_next;
 
   // ROUND ROBIN
@@ -112,12 +117,14 @@ module tlb_dispatch
         last_grant[b] <= 3'b100;
       end
     end else begin
+      // A fault's removal takes every bank in the cycle after its decision, which the banks then hold
+      // as a write slot, so that no lookup and no fill is issued with it.
       fill_stage_1 <= fill_take;
-      fill_stage_2 <= fill_stage_1;
+      fill_stage_2 <= fill_stage_1 | {BANKS{purge_next}};
       spine_cfg_valid <= config_valid;
       spine_exact <= sweep_valid ? sweep_exact : 8'd0;
       for (int b = 0; b < BANKS; b++) begin
-        spine_grant[b] <= {fill_take[b] | sweep_valid, bank_win[b]};
+        spine_grant[b] <= {fill_take[b] | sweep_valid | purge_valid, bank_win[b]};
         if (|bank_win[b]) begin
           last_grant[b] <= bank_win[b];
         end
@@ -151,11 +158,20 @@ module tlb_dispatch
   );
 
   // MAINTENANCE STREAM
-  assign maint_load = fill_issue | sweep_valid;
+  // A fault's removal is a VPID sweep of the fill's set. That rule reads only the VPID of its key and
+  // none of its data, so the rest of the word is the fill path's and unused.
+  assign maint_load = fill_issue | sweep_valid | purge_valid;
+
+  always_comb begin
+    purge_tag = fill_tag;
+    purge_tag[TAG_VPID_LSB +: 16] = ctx_vpid;
+  end
 
   always_comb begin
     if (sweep_valid) begin
       maint_next = {OP_SWEEP, sweep_set, sweep_key, 64'd0, sweep_rule};
+    end else if (purge_valid) begin
+      maint_next = {OP_SWEEP, fill_set, purge_tag, fill_data, SWEEP_VPID};
     end else begin
       maint_next = {OP_FILL, fill_set, fill_tag, fill_data, 3'd0};
     end
@@ -177,6 +193,18 @@ module tlb_dispatch
     .d       (config_way_en),
     .q       (spine_cfg_way_en)
   );
+
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  removal_alone : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) purge_valid |-> !fill_valid && !sweep_valid && (&fill_stage_2));
+`endif
 
   // CURRENT CONTEXT
   always_ff @(posedge clk) begin

@@ -56,6 +56,10 @@ module tlb_fill_order
   output logic [1:0]        large_fill_size,
   output logic              buffer_empty,
 
+  // FAULT REMOVAL
+  output logic              purge_next,         // a linear walk's fault is decided
+  output logic              purge_valid,        // its removal, a cycle later
+
   // COMPLETIONS
   output logic [2:0]        cpl_valid,
   output logic [3:0]        cpl_walk,
@@ -99,6 +103,7 @@ module tlb_fill_order
   logic [RECORD_BITS-1:0]         record;
   logic [3:0]                     leaving_walk;
   logic [2:0]                     leaving_mask;
+  logic [1:0]                     decided_status;
 
   // ALLOCATION DECODE
   always_comb begin
@@ -225,6 +230,26 @@ module tlb_fill_order
       .q       (stage_record[s])
     );
   end
+
+  // FAULT REMOVAL
+  // A linear walk that faulted clears its set in the cycle after the decision. The buffer is reloaded
+  // two cycles after a decision at the earliest, so it still names the walk, the set is the one that a
+  // fill of the walk uses, and the buffer holds no fill.
+  assign decided_status = stage_record[1][RECORD_BITS-5 -: 2];
+  assign purge_next = complete & (outcome == CPL_FAULT) & (walk_type[buffer_walk] == REQ_LINEAR);
+  assign purge_valid = stage_valid[1] & (decided_status == CPL_FAULT) & (walk_type[buffer_walk] == REQ_LINEAR);
+
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  removal_without_fill : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) purge_valid |-> !buffer_valid);
+`endif
 
   assign leaving_walk = stage_record[DELAY][RECORD_BITS-1 -: 4];
   assign leaving_mask = requesters[leaving_walk] | named_bits[leaving_walk];

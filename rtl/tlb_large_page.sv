@@ -31,7 +31,10 @@ module tlb_large_page
   input  logic [2:0]       clear_rule,
   input  logic [15:0]      clear_vpid,
   input  logic [17:0]      clear_region,       // VA[47:30]
-  input  logic [3:0]       clear_slot
+  input  logic [3:0]       clear_slot,
+
+  // FAULT REMOVAL
+  input  logic             purge_valid
 );
 
   localparam int ENTRIES = LARGE_ENTRIES;
@@ -53,6 +56,7 @@ module tlb_large_page
   logic [ENTRIES-1:0]                 install_select;
   logic [3:0]                         victim;
   logic [ENTRIES-1:0]                 rule_hit;
+  logic [ENTRIES-1:0]                 purge_hit;
   logic [ENTRIES-1:0]                 valid_next;
   logic [ENTRIES-1:1]                 tree;
   logic [ENTRIES-1:1]                 tree_now;
@@ -200,6 +204,14 @@ module tlb_large_page
     end
   end
 
+  // FAULT REMOVAL
+  // Every linear and combined entry goes. A compare per entry did not fit the routed array.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      purge_hit[e] = (entry_tag[e][60:59] == ENTRY_LINEAR) | (entry_tag[e][60:59] == ENTRY_COMBINED);
+    end
+  end
+
   // DEFERRED UPDATES
   // Lookup clears and pseudo-LRU touches are registered and applied at the start of the next cycle,
   // which keeps them off the fetch path from the west end; every reader sees the state with them applied.
@@ -261,6 +273,9 @@ module tlb_large_page
     valid_next = valid_now;
     if (clear_valid) begin
       valid_next = valid_next & ~rule_hit;
+    end
+    if (purge_valid) begin
+      valid_next = valid_next & ~purge_hit;
     end
     if (install_valid) begin
       valid_next = valid_next | install_select;

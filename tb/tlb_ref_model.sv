@@ -19,18 +19,33 @@ package tlb_ref_model_pkg;
     bit          bad;          // parity wrong, never matches
   } tlb_entry_t;
 
+  // A fault's removal waits in the queue of fills, so that it keeps its order against them.
   typedef struct {
     int          id;
+    bit          removal;      // a fault's removal, not a fill
     bit          in_large;
     int          set_index;
     logic [63:0] tag;
     logic [63:0] payload;
     longint      handshake;
-    longint      completion;   // first completion, -1 until it says filled
+    longint      completion;   // first completion, -1 until it says filled (or fault, for a removal)
     int          epoch;        // epoch at the handshake
     logic [15:0] way_en;       // way enables acknowledged at the handshake
     bit          plru_ambiguous;
+    logic [51:0] addr;         // removal: the walk's address
+    logic [15:0] vpid;         // removal: the walk's VPID
+    bit          victim_open;  // fill one or two slots behind a removal of its set, victim not known
   } tlb_pending_fill_t;
+
+  // An entry that a removal took out, which lookups granted before the removal reached it may still hit. It
+  // is kept as a possible hit, since whether such a lookup saw a fill that installed it is not always known.
+  typedef struct {
+    bit          in_large;
+    int          set_index;
+    tlb_entry_t  entry;
+    longint      issued;
+    int          epoch;
+  } tlb_removed_t;
 
   typedef struct {
     logic [3:0]  opcode;
@@ -54,6 +69,13 @@ package tlb_ref_model_pkg;
   localparam int RELATION_BEFORE = 0;
   localparam int RELATION_AMBIGUOUS = 1;
   localparam int RELATION_AFTER = 2;
+
+  // A fault issued in cycle X removes its entries for every lookup accepted from cycle X + 3. By grant, the
+  // large-page array misses on them from cycle X + 2 and the banks from X + 4.
+  localparam int REMOVAL_BOUND = 3;
+  localparam int REMOVAL_LARGE_GRANT = 2;
+  localparam int REMOVAL_BANK_GRANT = 4;
+  localparam int REMOVED_KEPT = 48;       // cycles in which an answer of an earlier grant can still come
 
   // ENTRY FIELDS
   function automatic bit parity_ok(logic [63:0] word);
@@ -144,6 +166,7 @@ package tlb_ref_model_pkg;
     tlb_rule_t         unapplied[$];
     tlb_rule_t         applied[$];
     tlb_pending_fill_t pending[$];
+    tlb_removed_t      removed[$];
     logic [15:0]       way_en;           // as applied to the contents
     logic [15:0]       way_en_acked;     // as acknowledged
     bit                slot_used[ROOT_SLOTS];
@@ -181,6 +204,7 @@ package tlb_ref_model_pkg;
       unapplied.delete();
       applied.delete();
       pending.delete();
+      removed.delete();
       way_en = all_ways();
       way_en_acked = all_ways();
       foreach (slot_used[i]) begin
@@ -271,6 +295,45 @@ package tlb_ref_model_pkg;
         CMD_INVEPT_CONTEXT, CMD_VM_ENTRY: return rule.slot >= 0;
         default: return 0;
       endcase
+    endfunction
+
+    // FAULT REMOVAL
+    // Every linear and combined entry of the walk's VPID at the walk's set in every bank, and every linear
+    // and combined entry of the large-page array, whatever their VPID, PCID or slot.
+    function bit removal_clears(tlb_pending_fill_t r, logic [63:0] tag, bit is_large, int set_index);
+      if (!linear_kind(tag)) return 0;
+      if (is_large) return 1;
+      return set_index % SETS == r.set_index % SETS && tag[42:27] == r.vpid;
+    endfunction
+
+    // The removal reads the set in every bank, so it also clears the entries there with bad parity.
+    function void remove_now(tlb_pending_fill_t r, bit is_large, int set_index);
+      tlb_set_state s = structure(is_large, set_index);
+      for (int k = s.entries.size() - 1; k >= 0; k--) begin
+        tlb_removed_t gone;
+        if (s.entries[k].bad && !is_large) begin
+          s.entries.delete(k);
+          continue;
+        end
+        if (!removal_clears(r, s.entries[k].tag, is_large, set_index)) continue;
+        gone.in_large = is_large;
+        gone.set_index = set_index;
+        gone.entry = s.entries[k];
+        gone.entry.maybe = 1;
+        gone.issued = r.handshake + 1;
+        gone.epoch = r.epoch;
+        if (!s.entries[k].bad) removed.push_back(gone);
+        s.entries.delete(k);
+      end
+      s.settle();
+    endfunction
+
+    // The grant is seven cycles ahead of the aligned response.
+    function int removal_relation(longint issued, int removal_epoch, bit is_large, longint responded, int lookup_epoch);
+      longint granted = responded - 7;
+      if (removal_epoch > lookup_epoch) return RELATION_BEFORE;
+      if (granted >= issued + (is_large ? REMOVAL_LARGE_GRANT : REMOVAL_BANK_GRANT)) return RELATION_AFTER;
+      return RELATION_BEFORE;
     endfunction
 
     // 0 cleared, 1 kept, 2 maybe cleared (a way-enable change)
@@ -452,7 +515,7 @@ package tlb_ref_model_pkg;
       end
     endfunction
 
-    // A fill taken before a command but written into the model after it.
+    // A fill taken before a command but written into the model after it, or one whose victim is not known.
     function void install_late(tlb_set_state s, tlb_pending_fill_t p);
       int verdict = survives(p);
       tlb_entry_t e;
@@ -482,6 +545,37 @@ package tlb_ref_model_pkg;
       p.epoch = epoch();
       p.way_en = way_en_acked;
       p.plru_ambiguous = 0;
+      p.removal = 0;
+      p.addr = '0;
+      p.vpid = '0;
+      p.victim_open = 0;
+
+      // a 4 KB fill taken within three cycles of a fault is issued one or two slots behind its removal
+      foreach (pending[k])
+        if (pending[k].removal && now <= pending[k].handshake + 3 && !is_large && same_structure(pending[k], 0, set_index))
+          p.victim_open = 1;
+      pending.push_back(p);
+      return p.id;
+    endfunction
+
+    // A fault of a linear walk, taken in cycle now and so issued in cycle now + 1. It waits for its
+    // completion, which says whether the walk was stale.
+    function int fault_taken(logic [51:0] addr, logic [15:0] vpid, longint now);
+      tlb_pending_fill_t p;
+      p.id = next_fill_id++;
+      p.removal = 1;
+      p.in_large = 0;
+      p.set_index = set_index_of(addr);
+      p.tag = '0;
+      p.payload = '0;
+      p.handshake = now;
+      p.completion = -1;
+      p.epoch = epoch();
+      p.way_en = way_en_acked;
+      p.plru_ambiguous = 0;
+      p.addr = addr;
+      p.vpid = vpid;
+      p.victim_open = 0;
       pending.push_back(p);
       return p.id;
     endfunction
@@ -500,20 +594,42 @@ package tlb_ref_model_pkg;
       return is_large ? large_array : banks[set_index];
     endfunction
 
+    // A removal acts on its set in every bank and on the large-page array.
     function bit same_structure(tlb_pending_fill_t p, bit is_large, int set_index);
+      if (p.removal) return is_large || p.set_index % SETS == set_index % SETS;
       return p.in_large == is_large && (is_large || p.set_index == set_index);
+    endfunction
+
+    function bit blocked_by(tlb_pending_fill_t earlier, tlb_pending_fill_t p);
+      if (p.removal && earlier.removal) return 1;
+      if (p.removal) return same_structure(p, earlier.in_large, earlier.set_index);
+      return same_structure(earlier, p.in_large, p.set_index);
     endfunction
 
     // Commits fills that every later lookup sees, keeping the order of fills to one structure.
     function void commit_due(longint now);
       int k = 0;
+      for (int j = removed.size() - 1; j >= 0; j--)
+        if (now > removed[j].issued + REMOVAL_BOUND + REMOVED_KEPT) removed.delete(j);
       while (k < pending.size()) begin
         tlb_pending_fill_t p = pending[k];
         int ahead = p.epoch - epoch_base;
         bit blocked = 0;
-        for (int j = 0; j < k; j++) if (same_structure(pending[j], p.in_large, p.set_index)) blocked = 1;
+        for (int j = 0; j < k; j++) if (blocked_by(pending[j], p)) blocked = 1;
+
+        // a removal is committed once its completion says fault, behind the fills taken before it
+        if (p.removal) begin
+          if (!blocked && p.completion >= 0 && applied.size() >= ahead) begin
+            for (int b = 0; b < BANKS; b++) remove_now(p, 0, b * SETS + p.set_index % SETS);
+            remove_now(p, 1, 0);
+            pending.delete(k);
+          end else begin
+            k++;
+          end
+          continue;
+        end
         if (!blocked && p.completion >= 0 && now >= p.completion + 10 && applied.size() >= ahead) begin
-          if (applied.size() > ahead) install_late(structure(p.in_large, p.set_index), p);
+          if (applied.size() > ahead || p.victim_open) install_late(structure(p.in_large, p.set_index), p);
           else install(structure(p.in_large, p.set_index), p.tag, p.payload, p.in_large, p.plru_ambiguous);
           structure(p.in_large, p.set_index).settle();
           pending.delete(k);
@@ -523,7 +639,8 @@ package tlb_ref_model_pkg;
       end
     endfunction
 
-    function int relation(tlb_pending_fill_t p, longint accepted, longint responded, int lookup_epoch);
+    function int relation(tlb_pending_fill_t p, longint accepted, longint responded, int lookup_epoch, bit is_large);
+      if (p.removal) return removal_relation(p.handshake + 1, p.epoch, is_large, responded, lookup_epoch);
       if (p.epoch > lookup_epoch || responded <= p.handshake + 3) return RELATION_BEFORE;
       if (p.completion >= 0 && (accepted >= p.completion + 1 || responded >= p.completion + 10)) return RELATION_AFTER;
       return RELATION_AMBIGUOUS;
@@ -549,15 +666,30 @@ package tlb_ref_model_pkg;
         int verdict;
         tlb_entry_t e;
         if (!same_structure(p, is_large, set_index)) continue;
-        rel = relation(p, accepted, responded, lookup_epoch);
+        rel = relation(p, accepted, responded, lookup_epoch, is_large);
         if (rel == RELATION_BEFORE) continue;
+
+        // a removal takes out what it covers
+        if (p.removal) begin
+          bit covered = 0;
+          for (int k = work.size() - 1; k >= 0; k--) begin
+            if (work[k].bad || !removal_clears(p, work[k].tag, is_large, set_index)) continue;
+            covered = 1;
+            work.delete(k);
+          end
+          if (covered) begin
+            ambiguous = 1;
+            seen++;
+          end
+          continue;
+        end
 
         // A 4 KB fill taken with no way enabled installs nothing, as install_late() has it, even when a
         // command since then leaves its victim unknown.
         if (!p.in_large && p.way_en == 0) continue;
         ambiguous = 1;
         victim = predict_victim(s, p.tag, is_large, p.plru_ambiguous);
-        if (p.epoch - epoch_base != applied.size() || seen > 0) victim = VICTIM_UNKNOWN;
+        if (p.epoch - epoch_base != applied.size() || seen > 0 || p.victim_open) victim = VICTIM_UNKNOWN;
         seen++;
         verdict = survives(p);
         for (int k = work.size() - 1; k >= 0; k--) begin
@@ -579,6 +711,13 @@ package tlb_ref_model_pkg;
         e.bad = !parity_ok(p.tag) || !parity_ok(p.payload);
         if (entry_matches(e, is_large, addr, req_type, c)) pending_match = 1;
         work.push_back(e);
+      end
+      foreach (removed[k]) begin
+        if (removed[k].in_large != is_large || (!is_large && removed[k].set_index != set_index)) continue;
+        if (removal_relation(removed[k].issued, removed[k].epoch, is_large, responded, lookup_epoch) != RELATION_BEFORE)
+          continue;
+        ambiguous = 1;
+        work.push_back(removed[k].entry);
       end
       foreach (work[k]) begin
         if (!entry_matches(work[k], is_large, addr, req_type, c)) continue;
@@ -668,7 +807,7 @@ package tlb_ref_model_pkg;
       if (!missed_here) begin
         foreach (pending[i]) begin
           if (same_structure(pending[i], is_large, set_index) &&
-              relation(pending[i], accepted, responded, lookup_epoch) != RELATION_BEFORE)
+              relation(pending[i], accepted, responded, lookup_epoch, is_large) != RELATION_BEFORE)
             pending[i].plru_ambiguous = 1;
         end
       end

@@ -169,6 +169,14 @@ module tlb_tb;
     int           walk;
   } tlb_action_t;
 
+  typedef struct {
+    int           port;
+    longint       accepted;
+    longint       responded;
+    logic [51:0]  addr;
+    logic [1:0]   status;
+  } tlb_answer_t;
+
   tlb_random         random;
   tlb_page_table     pages;
   tlb_walker_agent   walker;
@@ -192,6 +200,8 @@ module tlb_tb;
   tlb_action_t  actions[$];
   tlb_action_t  at_release[$];     // lookups presented in the cycle reset ends
   int           release_accept_due[3];
+  bit           recording;         // answers are kept for a directed check
+  tlb_answer_t  answers[$];
 
   int           traffic;
   int           traffic_percent;
@@ -265,6 +275,9 @@ module tlb_tb;
       if (trace) $display("%0d %s rsp tag %0d status %0d walk %0d frame %h size %0d", cycle, port_name(p), rsp_tag[p],
                           rsp_status[p], rsp_walk[p], rsp_frame[p], rsp_size[p]);
       sb.response(p, rsp_tag[p], rsp_status[p], rsp_walk[p], response_result(p));
+      if (recording)
+        answers.push_back('{port: p, accepted: sb.answered[p].accepted, responded: cycle, addr: sb.answered[p].addr,
+                            status: rsp_status[p]});
       drivers[p].responded(rsp_tag[p]);
       responded_at[p] = cycle;
     end else if (rsp_valid[p] !== 1'b0) begin
@@ -757,6 +770,7 @@ module tlb_tb;
     release_edge = 0;
     readies_due = 0;
     fill_taken_now = 0;
+    recording = 0;
     actions.delete();
     at_release.delete();
     traffic = TRAFFIC_NONE;

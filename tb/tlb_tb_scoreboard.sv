@@ -108,6 +108,9 @@ package tlb_tb_scoreboard_pkg;
     longint              port_last_seen[3];
     longint              bank_last_response[BANKS];
     longint              last_fill_handshake;
+    longint              last_entry_handshake;   // fills with status entry, which may take a bank slot
+    longint              removal_takes[$];       // cycles in which a fault's removal takes every bank
+    tlb_lookup_t         answered[3];            // the lookup of each port's last response
     tlb_busy_check_t     busy_checks[$];
     int                  in_use_history[64];
 
@@ -132,6 +135,7 @@ package tlb_tb_scoreboard_pkg;
     int                  walk_fill_epoch[WALKS];
     int                  walk_fill_presented[WALKS];
     int                  walk_fill_id[WALKS];
+    int                  walk_fault_id[WALKS];
     bit                  walk_fill_modelled[WALKS];
     bit                  walk_completion_seen[WALKS];
     longint              walk_completion_time[WALKS];
@@ -216,6 +220,7 @@ package tlb_tb_scoreboard_pkg;
       walk_fill_epoch[w] = 0;
       walk_fill_presented[w] = 0;
       walk_fill_id[w] = -1;
+      walk_fault_id[w] = -1;
       walk_fill_modelled[w] = 0;
       walk_completion_seen[w] = 0;
       walk_completion_time[w] = 0;
@@ -230,6 +235,8 @@ package tlb_tb_scoreboard_pkg;
       foreach (port_last_seen[p]) port_last_seen[p] = -100;
       foreach (bank_last_response[b]) bank_last_response[b] = -100;
       last_fill_handshake = -100;
+      last_entry_handshake = -100;
+      removal_takes.delete();
       busy_checks.delete();
       foreach (in_use_history[k]) in_use_history[k] = 0;
       for (int w = 0; w < WALKS; w++) clear_walk(w);
@@ -384,8 +391,9 @@ package tlb_tb_scoreboard_pkg;
       latency = int'(now - l.accepted);
       expected = LATENCY + return_delay(port);
       bank = int'(l.addr[14:12]);
-      excused = last_fill_handshake >= l.accepted - 20 || bank_last_response[bank] >= l.accepted + LATENCY ||
-                port_last_response[port] >= l.accepted + LATENCY;
+      answered[port] = l;
+      excused = last_entry_handshake >= l.accepted - 20 || bank_last_response[bank] >= l.accepted + LATENCY ||
+                port_last_response[port] >= l.accepted + LATENCY || removal_delays(l.accepted, aligned);
       if (latency > max_latency) max_latency = latency;
       if (latency < expected || latency > MAX_LATENCY + return_delay(port))
         fail($sformatf("latency %0d for the %s", latency, where));
@@ -489,6 +497,13 @@ package tlb_tb_scoreboard_pkg;
       endcase
     endfunction
 
+    // A fault's removal takes every bank in the cycle after the fault is issued, which delays a lookup whose
+    // grant would have fallen in that cycle. The grant is seven cycles ahead of the aligned response.
+    function bit removal_delays(longint accepted, longint aligned);
+      foreach (removal_takes[k]) if (removal_takes[k] >= accepted + 1 && removal_takes[k] <= aligned - 7) return 1;
+      return 0;
+    endfunction
+
     // WALKER
     function void request_ready_seen();
       request_ready_cycles++;
@@ -529,6 +544,7 @@ package tlb_tb_scoreboard_pkg;
 
     function void fill_taken(int w, logic [1:0] status, logic [1:0] size, logic [127:0] data);
       last_fill_handshake = now;
+      if (status == FILL_ENTRY) last_entry_handshake = now;
       fills_taken++;
       if (walk_state[w] == WALK_FREE || walk_filled[w]) return;
       walk_filled[w] = 1;
@@ -542,7 +558,19 @@ package tlb_tb_scoreboard_pkg;
       if (status == FILL_ENTRY) begin
         walk_fill_id[w] = model.fill_taken(size != SIZE_4K, set_index_of(walk_addr[w]), data[127:64], data[63:0], now);
         walk_fill_modelled[w] = 1;
+      end else if (walk_type[w] == REQ_LINEAR && !fault_stale(w)) begin
+        tlb_context_t c = walk_requested[w] ? walk_request_context[w] : model.context_of_epoch[walk_epoch[w]];
+        walk_fault_id[w] = model.fault_taken(walk_addr[w], c.vpid, now);
+        removal_takes.push_back(now + 2);
+        while (removal_takes[0] < now - MAX_LATENCY - 8) void'(removal_takes.pop_front());
       end
+    endfunction
+
+    // A walk allocated before the acknowledge of a command taken since then is stale for certain. Other
+    // faults wait for their completion to say whether they remove anything.
+    function bit fault_stale(int w);
+      return walk_state[w] == WALK_ACTIVE && walk_epoch[w] < model.epoch() &&
+             (!epoch_start.exists(walk_epoch[w] + 1) || walk_first_seen[w] < epoch_start[walk_epoch[w] + 1]);
     endfunction
 
     function void completion(int port, int w, logic [1:0] status, tlb_result_t result);
@@ -570,7 +598,8 @@ package tlb_tb_scoreboard_pkg;
         allowed = definitely_stale ? status == CPL_RETRY : maybe_stale ? (status == CPL_FILLED || status == CPL_RETRY)
                                                                         : status == CPL_FILLED;
       else
-        allowed = maybe_stale ? (status == CPL_FAULT || status == CPL_RETRY) : status == CPL_FAULT;
+        allowed = definitely_stale ? status == CPL_RETRY : maybe_stale ? (status == CPL_FAULT || status == CPL_RETRY)
+                                                                        : status == CPL_FAULT;
       if (!allowed)
         fail($sformatf("%s status %0d, fill status %0d, walk epoch %0d, epoch at fill %0d, commands since fill %0d", where,
                        status, walk_fill_status[w], walk_epoch[w], walk_fill_epoch[w],
@@ -593,6 +622,7 @@ package tlb_tb_scoreboard_pkg;
         walk_completion_status[w] = status;
         walk_completion_result[w] = result;
         if (walk_fill_modelled[w]) model.fill_completed(walk_fill_id[w], status == CPL_FILLED, now);
+        if (walk_fault_id[w] >= 0) model.fill_completed(walk_fault_id[w], status == CPL_FAULT, now);
       end
       walk_completed[w][port] = 1'b1;
       if (walk_completed[w] == walk_waiting[w]) begin

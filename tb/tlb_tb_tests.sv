@@ -816,6 +816,541 @@
     command(command_pcid(CMD_VM_EXIT, 12'd0));
   endtask
 
+  // FAULT REMOVAL
+  localparam int WINDOW_BEFORE = 8;
+  localparam int WINDOW_AFTER = 13;
+  localparam logic [15:0] FAULT_VPID = 16'hC35A;
+  localparam logic [15:0] OTHER_VPID = 16'hC35B;
+  localparam logic [15:0] INVERSE_VPID = 16'h3CA5;    // every bit of the removal's VPID at both values
+  localparam logic [15:0] SMALL_VPID = 16'h0005;      // equal to bits 51:48 of guest-physical addresses below
+
+  bit bank_taken[longint];     // cycle * BANKS + bank, for the directed grant checks
+
+  function automatic void take_bank(longint at, int bank);
+    bank_taken[at * BANKS + bank] = 1;
+  endfunction
+
+  function automatic void take_every_bank(longint at);
+    for (int b = 0; b < BANKS; b++) take_bank(at, b);
+  endfunction
+
+  function automatic void map_page(logic [51:0] addr, logic req_type, tlb_translation_t t);
+    pages.set_override(req_type, sb.model.current_context(), addr, t);
+  endfunction
+
+  function automatic logic [26:0] upper(logic [17:0] region, logic [8:0] page);
+    return {region, page};
+  endfunction
+
+  task automatic held_walk_of(logic [51:0] page, logic req_type, bit [2:0] ports, output int walk);
+    walker.hold = 1;
+    for (int p = 0; p < 3; p++) if (ports[p]) lookup(p, page, req_type, EXPECT_MISS);
+    wait_lookups();
+    walk_for(page, req_type, walk);
+    if (walk >= 0) for (int p = 0; p < 3; p++) completed_at[p][walk] = -1;
+  endtask
+
+  // Puts pages into the block by a miss each, then checks that they hit.
+  task automatic install(logic [51:0] addrs[$], logic req_type = REQ_LINEAR);
+    foreach (addrs[k]) lookup(k % 3, addrs[k], req_type, EXPECT_MISS);
+    wait_settled();
+    foreach (addrs[k]) lookup((k + 1) % 3, addrs[k] | 52'h0AB0, req_type, EXPECT_HIT);
+    wait_settled();
+  endtask
+
+  task automatic expect_all(logic [51:0] addrs[$], int expect_result);
+    foreach (addrs[k]) lookup(k % 3, addrs[k] | 52'h0CD0, REQ_LINEAR, expect_result);
+    wait_settled();
+  endtask
+
+  // Lookups on the three ports in every cycle from X - 8 to X + 13 around a fault issued in cycle X, with
+  // their answers recorded. Each port keeps to one bank, so the ports never meet.
+  task automatic fault_window(longint issued, logic [51:0] targets[3], logic types[3]);
+    answers.delete();
+    recording = 1;
+    for (longint t = issued - WINDOW_BEFORE; t <= issued + WINDOW_AFTER; t++)
+      for (int p = 0; p < 3; p++) lookup_at(t - 1, p, targets[p] | 52'((t * 24 + p * 8) % 4096), types[p]);
+    while (cycle < issued + WINDOW_AFTER + 20) tick();
+    recording = 0;
+  endtask
+
+  // A lookup is granted in the first cycle after its acceptance in which no earlier lookup of its port
+  // waits and its bank is not taken, and is answered seven cycles later, eight at if.
+  function automatic void check_grants(string what);
+    longint granted[3] = '{-100, -100, -100};
+    int count[3] = '{0, 0, 0};
+    foreach (answers[k]) begin
+      tlb_answer_t a = answers[k];
+      int bank = int'(a.addr[14:12]);
+      longint grant = a.accepted + 1;
+      longint due;
+      if (grant <= granted[a.port]) grant = granted[a.port] + 1;
+      while (bank_taken.exists(grant * BANKS + bank)) grant++;
+      granted[a.port] = grant;
+      due = grant + LATENCY - 1 + return_delay(a.port);
+      count[a.port]++;
+      if (a.responded != due)
+        sb.fail($sformatf("%s: %s_rsp in cycle %0d for the lookup accepted in cycle %0d (addr %h), expected in cycle %0d",
+                          what, port_name(a.port), a.responded, a.accepted, a.addr, due));
+    end
+    for (int p = 0; p < 3; p++)
+      expect_true(count[p] >= WINDOW_BEFORE + WINDOW_AFTER, $sformatf("%s: only %0d %s lookups answered", what, count[p],
+                                                                       port_name(p)));
+  endfunction
+
+  // A removed entry still hits for lookups granted before the removal reaches it, from cycle X + 2 in the
+  // large-page array and X + 4 in the banks, when it was there before, and misses for every later grant.
+  // Kept entries hit throughout.
+  function automatic void check_outcomes(string what, int port, longint issued, bit removed, bit in_large,
+                                         bit there_before = 1);
+    longint bound = issued + (in_large ? REMOVAL_LARGE_GRANT : REMOVAL_BANK_GRANT);
+    longint last_hit = -1000;
+    longint first_miss = -1000;
+    foreach (answers[k]) begin
+      tlb_answer_t a = answers[k];
+      longint granted = a.responded - return_delay(port) - (LATENCY - 1);
+      bit hit = a.status == RSP_HIT;
+      if (a.port != port) continue;
+      if (hit) last_hit = granted;
+      else if (first_miss == -1000) first_miss = granted;
+      if (!hit && (!removed || (there_before && granted < bound)))
+        sb.fail($sformatf("%s: %s miss for the lookup granted in cycle %s (addr %h)", what, port_name(port),
+                          relative("X", granted - issued), a.addr));
+      if (hit && removed && granted >= bound)
+        sb.fail($sformatf("%s: %s hit for the lookup granted in cycle %s (addr %h), after the removal", what,
+                          port_name(port), relative("X", granted - issued), a.addr));
+    end
+    if (removed)
+      $display("%s: %s hits when granted up to cycle %s, first miss granted in cycle %s", what, port_name(port),
+               relative("X", last_hit - issued), relative("X", first_miss - issued));
+  endfunction
+
+  // Lookups accepted after the completion of a fill issued after the fault see the fill.
+  function automatic void check_installed(string what, int port, longint fill_issued);
+    foreach (answers[k])
+      if (answers[k].port == port && answers[k].accepted > fill_issued + 9 && answers[k].status != RSP_HIT)
+        sb.fail($sformatf("%s: %s miss for the lookup accepted in cycle %0d (addr %h), after the fill completed", what,
+                          port_name(port), answers[k].accepted, answers[k].addr));
+  endfunction
+
+  // A 2 MB entry of the faulting page's region, installed by another walk while the faulting walk is
+  // outstanding, with its fill issued 18 cycles or 2 cycles before the fault. A fill issued 2 cycles after
+  // the fault stays. The last round installs a 1 GB entry instead, looked up in other 2 MB pages.
+  task automatic faults_behind_large_fill();
+    for (int round = 0; round < 4; round++) begin
+      bit one_gig = round == 3;
+      logic [1:0] size = one_gig ? SIZE_1G : SIZE_2M;
+      logic [17:0] region = 18'h01F01 + 18'(round);
+      logic [8:0] other = one_gig ? 9'h1A0 : 9'h011;
+      logic [51:0] faulting = address(3, 17, upper(region, 9'h011));
+      logic [51:0] filling = address(5, 9, upper(region, other));
+      logic [51:0] targets[3];
+      logic types[3] = '{REQ_LINEAR, REQ_LINEAR, REQ_LINEAR};
+      logic [39:0] frame = one_gig ? 40'h0_4A00_0000 : 40'h0_0A1A_0000 + 40'(round * 40'h200);
+      int fill_walk;
+      int fault_walk;
+      longint issued;
+      longint fill_issued;
+      string what;
+      targets[0] = address(3, 40, upper(region, other));
+      targets[1] = address(5, 41, upper(region, one_gig ? other + 9'd1 : other));
+      targets[2] = address(7, 42, upper(region, one_gig ? other + 9'd2 : other));
+      map_page(faulting, REQ_LINEAR, translation(SIZE_4K, 40'd0, 0, 0, 1));
+      map_page(filling, REQ_LINEAR, translation(size, frame));
+      held_walk(filling, 3'b010, fill_walk);
+      held_walk(faulting, 3'b001, fault_walk);
+      issued = cycle + 30;
+      fill_issued = round == 1 ? issued - 2 : round == 2 ? issued + 2 : issued - 18;
+      what = $sformatf("fault behind a %0s fill issued in cycle %s", one_gig ? "1 GB" : "2 MB",
+                       relative("X", fill_issued - issued));
+      if (round == 2) what = $sformatf("fault ahead of a 2 MB fill issued in cycle %s", relative("X", fill_issued - issued));
+      release_at(fill_issued - 2, fill_walk);
+      release_at(issued - 2, fault_walk);
+      bank_taken.delete();
+      take_every_bank(issued + 1);
+      fault_window(issued, targets, types);
+      expect_cycle("large fill taken", fill_at[fill_walk], fill_issued - 1);
+      expect_cycle("fault taken", fill_at[fault_walk], issued - 1);
+      expect_completion(what, fault_walk, 0, issued + 9, CPL_FAULT);
+      expect_completion(what, fill_walk, 1, fill_issued + 9, CPL_FILLED);
+      check_grants(what);
+      for (int p = 0; p < 3; p++)
+        if (round != 2) check_outcomes(what, p, issued, 1, 1, round != 1);
+        else check_installed(what, p, fill_issued);
+
+      // the region is mapped again, and its next walk installs the new frame
+      foreach (targets[p]) map_page(targets[p], REQ_LINEAR, translation(size, frame + 40'h0_0100_0000));
+      map_page(faulting, REQ_LINEAR, translation(size, frame + 40'h0_0100_0000));
+      walker.release_all();
+      walker.hold = 0;
+      wait_settled();
+      for (int p = 0; p < 3; p++) lookup(p, address(p, 50 + p, upper(region, other)), REQ_LINEAR, EXPECT_HIT);
+      lookup(0, faulting | 52'h300, REQ_LINEAR, EXPECT_HIT);
+      wait_settled();
+    end
+  endtask
+
+  // The page's own 4 KB entry, installed by an earlier walk under another PCID, goes with every linear
+  // entry of the VPID at the page's set in every bank, global and splintered ones included, and with every
+  // large-page entry. Entries of other sets, and entries of the set under a VPID one bit away, stay.
+  task automatic faults_earlier_walk();
+    logic [17:0] region = 18'h01F05;
+    logic [51:0] faulting = address(2, 21, upper(region, 9'h033));
+    logic [51:0] splintered = address(2, 21, upper(region, 9'h0A7));
+    logic [51:0] same_set = address(4, 21, upper(region, 9'h0A7));
+    logic [51:0] other_set = address(6, 22, upper(region, 9'h0A7));
+    logic [51:0] same_bank = address(2, 22, upper(18'h01F06, 9'h033));
+    logic [51:0] region_page = address(6, 23, upper(region, 9'h0C3));
+    logic [51:0] other_vpid_splintered = address(2, 21, upper(region, 9'h0A8));
+    logic [51:0] other_vpid_region = address(0, 3, upper(18'h01F06, 9'h010));
+    logic [51:0] every_bank[$];
+    logic [51:0] targets[3];
+    logic types[3] = '{REQ_LINEAR, REQ_LINEAR, REQ_LINEAR};
+    string what = "fault of a 4 KB page under another PCID";
+    int fault_walk;
+    longint issued;
+    targets[0] = splintered;
+    targets[1] = same_set;
+    targets[2] = other_set;
+    for (int b = 0; b < BANKS; b++) if (b != 2 && b != 4) every_bank.push_back(address(b, 21, upper(region, 9'h0D0 + 9'(b))));
+
+    vm_entry(OTHER_VPID, 12'd5, 1'b0, 40'd0);
+    map_page(faulting, REQ_LINEAR, translation(SIZE_4K, 40'h0_0B20_0001));
+    map_page(other_vpid_splintered, REQ_LINEAR, translation(SIZE_4K, 40'h0_0B31_00A8, 0, 1));
+    map_page(other_vpid_region, REQ_LINEAR, translation(SIZE_2M, 40'h0_0B30_0000));
+    install('{faulting, other_vpid_splintered, other_vpid_region});
+    vm_entry(FAULT_VPID, 12'd6, 1'b0, 40'd0);
+    map_page(faulting, REQ_LINEAR, translation(SIZE_4K, 40'h0_0B20_0002));
+    map_page(splintered, REQ_LINEAR, translation(SIZE_4K, 40'h0_0B21_00A7, 1, 1));
+    map_page(same_set, REQ_LINEAR, translation(SIZE_4K, 40'h0_0B21_20A7, 1));
+    map_page(other_set, REQ_LINEAR, translation(SIZE_4K, 40'h0_0B21_30A7, 1));
+    map_page(same_bank, REQ_LINEAR, translation(SIZE_4K, 40'h0_0B22_0033, 1));
+    map_page(region_page, REQ_LINEAR, translation(SIZE_2M, 40'h0_0B40_0000, 1));
+    foreach (every_bank[k]) map_page(every_bank[k], REQ_LINEAR, translation(SIZE_4K, 40'h0_0B23_0000 + 40'(k), 1));
+    install('{faulting, splintered, same_set, other_set, same_bank, region_page});
+    install(every_bank);
+
+    command(command_pcid(CMD_PCID_SWITCH, 12'd7));
+    map_page(faulting, REQ_LINEAR, translation(SIZE_4K, 40'd0, 0, 0, 1));
+    held_walk(faulting, 3'b100, fault_walk);
+    issued = cycle + 16;
+    release_at(issued - 2, fault_walk);
+    bank_taken.delete();
+    take_every_bank(issued + 1);
+    fault_window(issued, targets, types);
+    expect_cycle("fault taken", fill_at[fault_walk], issued - 1);
+    expect_completion(what, fault_walk, 2, issued + 10, CPL_FAULT);
+    check_grants(what);
+    check_outcomes(what, 0, issued, 1, 0);
+    check_outcomes(what, 1, issued, 1, 0);
+    check_outcomes(what, 2, issued, 0, 0);
+    walker.release_all();
+    walker.hold = 0;
+    wait_settled();
+
+    expect_all('{same_bank, other_set}, EXPECT_HIT);
+    every_bank.push_back(region_page);
+    expect_all(every_bank, EXPECT_MISS);
+    command(command_pcid(CMD_PCID_SWITCH, 12'd6));
+    settle_one(1, faulting, REQ_LINEAR, EXPECT_MISS);
+    vm_entry(OTHER_VPID, 12'd5, 1'b0, 40'd0);
+    expect_all('{faulting, other_vpid_splintered}, EXPECT_HIT);
+    expect_all('{other_vpid_region}, EXPECT_MISS);
+  endtask
+
+  // With EPT on and a VPID equal to bits 51:48 of the guest-physical addresses, so that stored tags agree
+  // in every field but the type. A guest-physical fault over the bits of linear entries removes none of
+  // them and takes no bank slot. A linear fault then removes the combined entries of its set and the
+  // combined 2 MB entry of its region, but not the guest-physical entries with the same tag bits.
+  task automatic faults_guest_physical();
+    logic [51:0] faulting = {4'h5, upper(18'h01F07, 9'h044), 6'd30, 3'd1, 12'h0};
+    logic [51:0] splintered = {4'h0, upper(18'h01F07, 9'h0D2), 6'd30, 3'd1, 12'h0};
+    logic [51:0] region_page = {4'h0, upper(18'h01F07, 9'h044), 6'd31, 3'd4, 12'h0};
+    logic [51:0] physical = {4'h5, upper(18'h01F07, 9'h045), 6'd30, 3'd6, 12'h0};
+    logic [51:0] linear_fault = {4'h0, upper(18'h01F07, 9'h046), 6'd33, 3'd2, 12'h0};
+    logic [51:0] combined = {4'h0, upper(18'h01F07, 9'h046), 6'd34, 3'd5, 12'h0};
+    logic [51:0] physical_region = {4'h5, upper(18'h01F07, 9'h046), 6'd35, 3'd6, 12'h0};
+    logic [51:0] combined_same_set = {4'h0, upper(18'h01F07, 9'h048), 6'd33, 3'd4, 12'h0};
+    logic [51:0] physical_same_set = {4'h5, upper(18'h01F07, 9'h048), 6'd33, 3'd3, 12'h0};
+    logic [51:0] targets[3];
+    logic types[3] = '{REQ_LINEAR, REQ_LINEAR, REQ_GUEST_PHYSICAL};
+    string what = "guest-physical fault";
+    int fill_walk;
+    int fault_walk;
+    longint issued;
+    targets[0] = splintered;
+    targets[1] = region_page;
+    targets[2] = physical;
+    vm_entry(SMALL_VPID, 12'd2, 1'b1, eptp_of(40));
+    map_page(faulting, REQ_GUEST_PHYSICAL, translation(SIZE_4K, 40'd0, 0, 0, 1));
+    map_page(splintered, REQ_LINEAR, translation(SIZE_4K, 40'h0_0B50_00D2, 1, 1));
+    map_page(region_page, REQ_LINEAR, translation(SIZE_2M, 40'h0_0B60_0000));
+    map_page(physical, REQ_GUEST_PHYSICAL, translation(SIZE_4K, 40'h0_0B70_0045));
+    install('{splintered, region_page});
+    install('{physical}, REQ_GUEST_PHYSICAL);
+    held_walk_of(faulting, REQ_GUEST_PHYSICAL, 3'b001, fault_walk);
+    issued = cycle + 16;
+    release_at(issued - 2, fault_walk);
+    bank_taken.delete();
+    fault_window(issued, targets, types);
+    expect_cycle("fault taken", fill_at[fault_walk], issued - 1);
+    expect_completion(what, fault_walk, 0, issued + 9, CPL_FAULT);
+    check_grants(what);
+    for (int p = 0; p < 3; p++) check_outcomes(what, p, issued, 0, 0);
+    walker.release_all();
+    walker.hold = 0;
+    wait_settled();
+
+    // the linear fault
+    what = "linear fault beside guest-physical entries";
+    targets[0] = {4'h0, upper(18'h01F07, 9'h046), 6'd36, 3'd2, 12'h0};
+    targets[1] = {4'h5, upper(18'h01F07, 9'h046), 6'd37, 3'd4, 12'h0};
+    targets[2] = {4'h0, upper(18'h01F07, 9'h046), 6'd38, 3'd7, 12'h0};
+    types[1] = REQ_GUEST_PHYSICAL;
+    types[2] = REQ_LINEAR;
+    map_page(linear_fault, REQ_LINEAR, translation(SIZE_4K, 40'd0, 0, 0, 1));
+    map_page(combined, REQ_LINEAR, translation(SIZE_2M, 40'h0_0B71_0000));
+    map_page(physical_region, REQ_GUEST_PHYSICAL, translation(SIZE_2M, 40'h0_0B72_0000));
+    map_page(combined_same_set, REQ_LINEAR, translation(SIZE_4K, 40'h0_0B73_0048));
+    map_page(physical_same_set, REQ_GUEST_PHYSICAL, translation(SIZE_4K, 40'h0_0B74_0048));
+    install('{physical_region, physical_same_set}, REQ_GUEST_PHYSICAL);
+    install('{combined_same_set});
+    held_walk(linear_fault, 3'b010, fault_walk);
+    held_walk(combined, 3'b001, fill_walk);
+    walker.release_walk(fill_walk);
+    wait_cycles(30);
+    issued = cycle + 16;
+    release_at(issued - 2, fault_walk);
+    bank_taken.delete();
+    take_every_bank(issued + 1);
+    fault_window(issued, targets, types);
+    expect_cycle("fault taken", fill_at[fault_walk], issued - 1);
+    expect_completion(what, fault_walk, 1, issued + 9, CPL_FAULT);
+    check_grants(what);
+    check_outcomes(what, 0, issued, 1, 1);
+    check_outcomes(what, 1, issued, 0, 1);
+    check_outcomes(what, 2, issued, 1, 1);
+    walker.release_all();
+    walker.hold = 0;
+    wait_settled();
+    settle_one(0, physical_same_set, REQ_GUEST_PHYSICAL, EXPECT_HIT);
+    settle_one(1, combined_same_set, REQ_LINEAR, EXPECT_MISS);
+  endtask
+
+  // A fault that completes with retry, since a command made its walk stale, removes nothing and takes no
+  // bank slot.
+  task automatic faults_stale();
+    logic [17:0] region = 18'h01F08;
+    logic [51:0] faulting = address(0, 12, upper(region, 9'h055));
+    logic [51:0] filling = address(3, 13, upper(region, 9'h055));
+    logic [51:0] splintered = address(0, 12, upper(region, 9'h0E0));
+    logic [51:0] targets[3];
+    logic types[3] = '{REQ_LINEAR, REQ_LINEAR, REQ_LINEAR};
+    string what = "stale fault";
+    int fill_walk;
+    int fault_walk;
+    longint issued;
+    targets[0] = splintered;
+    targets[1] = address(4, 14, upper(region, 9'h055));
+    targets[2] = address(6, 15, upper(region, 9'h055));
+    vm_entry(FAULT_VPID, 12'd7, 1'b0, 40'd0);
+    map_page(faulting, REQ_LINEAR, translation(SIZE_4K, 40'd0, 0, 0, 1));
+    map_page(filling, REQ_LINEAR, translation(SIZE_2M, 40'h0_0B80_0000));
+    map_page(splintered, REQ_LINEAR, translation(SIZE_4K, 40'h0_0B90_00E0, 0, 1));
+    install('{splintered});
+    held_walk(faulting, 3'b001, fault_walk);
+    held_walk(filling, 3'b010, fill_walk);
+    walker.release_walk(fill_walk);
+    wait_cycles(30);
+    command(command_plain(4'hB));
+    issued = cycle + 16;
+    release_at(issued - 2, fault_walk);
+    bank_taken.delete();
+    fault_window(issued, targets, types);
+    expect_cycle("fault taken", fill_at[fault_walk], issued - 1);
+    expect_completion(what, fault_walk, 0, issued + 9, CPL_RETRY);
+    check_grants(what);
+    for (int p = 0; p < 3; p++) check_outcomes(what, p, issued, 0, 0);
+    walker.release_all();
+    walker.hold = 0;
+    wait_settled();
+  endtask
+
+  // A fault issued in cycle c - 1 or c of a command's presentation removes its page, and one issued in
+  // cycle c + 1 is stale and removes nothing. The command sweeps another VPID.
+  task automatic faults_around_presentation();
+    for (int offset = -1; offset <= 1; offset++) begin
+      logic [17:0] region = 18'h01F0C + 18'(offset + 1);
+      logic [51:0] faulting = address(5, 20, upper(region, 9'h066));
+      logic [51:0] filling = address(1, 20, upper(region, 9'h066));
+      int fill_walk;
+      int fault_walk;
+      longint at;
+      string what = $sformatf("fault issued in cycle %s", relative("c", offset));
+      map_page(faulting, REQ_LINEAR, translation(SIZE_4K, 40'd0, 0, 0, 1));
+      map_page(filling, REQ_LINEAR, translation(SIZE_2M, 40'h0_0BA0_0000 + 40'((offset + 1) * 40'h200)));
+      held_walk(faulting, 3'b100, fault_walk);
+      held_walk(filling, 3'b001, fill_walk);
+      walker.release_walk(fill_walk);
+      wait_cycles(30);
+      at = cycle + 8;
+      release_at(at + offset - 2, fault_walk);
+      while (cycle < at - 2) tick();
+      queue_command(command_invvpid(CMD_INVVPID_CONTEXT, 16'h0F9));
+      wait_commands();
+      walker.release_all();
+      walker.hold = 0;
+      wait_quiet();
+      expect_cycle("command presented", sb.last_presentation, at);
+      expect_cycle("fault taken", fill_at[fault_walk], at + offset - 1);
+      expect_completion(what, fault_walk, 2, at + offset + 10, offset <= 0 ? CPL_FAULT : CPL_RETRY);
+      for (int p = 0; p < 3; p++)
+        lookup(p, address(p + 2, 30 + p, upper(region, 9'h066)), REQ_LINEAR, offset <= 0 ? EXPECT_MISS : EXPECT_HIT);
+      wait_settled();
+    end
+  endtask
+
+  // A fault issued in the write slot of a 4 KB fill to its bank, the fill being an entry of the fault's set,
+  // so that it is written and then removed. In the second round a second 4 KB fill to the bank waits a cycle
+  // for its slot, and wk_fill_ready holds the fault back until that fill is issued.
+  task automatic faults_write_slot();
+    for (int round = 0; round < 2; round++) begin
+      logic [17:0] region = 18'h01F10 + 18'(round);
+      logic [51:0] faulting = address(6, 40, upper(region, 9'h072));
+      logic [51:0] splintered = address(6, 40, upper(region, 9'h071));
+      logic [51:0] second = address(6, 41, upper(18'h01F20 + 18'(round), 9'h001));
+      logic [51:0] targets[3];
+      logic types[3] = '{REQ_LINEAR, REQ_LINEAR, REQ_LINEAR};
+      string what = "fault in the write slot of a fill";
+      int splintered_walk;
+      int second_walk = -1;
+      int fault_walk;
+      longint first_issued;
+      longint issued;
+      if (round == 1) what = "fault behind two fills to its bank";
+      targets[0] = splintered;
+      targets[1] = address(0, 41, upper(region, 9'h0F0));
+      targets[2] = address(2, 42, upper(region, 9'h0F1));
+      map_page(faulting, REQ_LINEAR, translation(SIZE_4K, 40'd0, 0, 0, 1));
+      map_page(splintered, REQ_LINEAR, translation(SIZE_4K, 40'h0_0BB0_0071 + 40'(round), 0, 1));
+      map_page(second, REQ_LINEAR, translation(SIZE_4K, 40'h0_0BC0_0001 + 40'(round)));
+      map_page(targets[1], REQ_LINEAR, translation(SIZE_4K, 40'h0_0BD0_00F0 + 40'(round)));
+      map_page(targets[2], REQ_LINEAR, translation(SIZE_4K, 40'h0_0BE0_00F1 + 40'(round)));
+      install('{targets[1], targets[2]});
+      held_walk(splintered, 3'b010, splintered_walk);
+      if (round == 1) held_walk(second, 3'b010, second_walk);
+      held_walk(faulting, 3'b010, fault_walk);
+      first_issued = cycle + 16;
+      release_at(first_issued - 2, splintered_walk);
+      if (round == 1) release_at(first_issued, second_walk);
+      release_at(first_issued + 2 * round, fault_walk);
+      issued = first_issued + 2 + 3 * round;
+      bank_taken.delete();
+      take_bank(first_issued, 6);
+      take_bank(first_issued + 2, 6);
+      if (round == 1) begin
+        take_bank(first_issued + 3, 6);
+        take_bank(first_issued + 5, 6);
+      end
+      take_every_bank(issued + 1);
+      fault_window(issued, targets, types);
+      expect_cycle("splintered fill taken", fill_at[splintered_walk], first_issued - 1);
+      if (round == 1) expect_cycle("second fill taken", fill_at[second_walk], first_issued + 1);
+      expect_cycle("fault taken", fill_at[fault_walk], issued - 1);
+      expect_completion(what, splintered_walk, 1, first_issued + 9, CPL_FILLED);
+      if (round == 1) expect_completion(what, second_walk, 1, first_issued + 12, CPL_FILLED);
+      expect_completion(what, fault_walk, 1, issued + 9, CPL_FAULT);
+      check_grants(what);
+      check_outcomes(what, 0, issued, 1, 0, 0);
+      check_outcomes(what, 1, issued, 0, 0);
+      check_outcomes(what, 2, issued, 0, 0);
+      walker.release_all();
+      walker.hold = 0;
+      wait_settled();
+      if (round == 1) settle_one(0, second, REQ_LINEAR, EXPECT_HIT);
+    end
+  endtask
+
+  // A 4 KB fill of the fault's set taken right behind the fault is issued in cycle X + 2, one slot behind
+  // the removal, and stays, while an entry that the set held before goes. The set is full of another
+  // VPID's entries and one of the fault's, so the fill, which sees the set before the removal, evicts
+  // exactly one entry of the other VPID.
+  task automatic faults_fill_behind();
+    logic [17:0] region = 18'h01F18;
+    logic [51:0] faulting = address(1, 50, upper(region, 9'h011));
+    logic [51:0] filling = address(1, 50, upper(region, 9'h012));
+    logic [51:0] held = address(0, 50, upper(region, 9'h013));
+    logic [51:0] kept = address(2, 51, upper(region, 9'h014));
+    logic [51:0] resident = address(1, 50, upper(region, 9'h015));
+    logic [51:0] crowd[$];
+    logic [51:0] targets[3];
+    logic types[3] = '{REQ_LINEAR, REQ_LINEAR, REQ_LINEAR};
+    string what = "fill issued one slot behind a removal of its set";
+    int fill_walk;
+    int fault_walk;
+    int evicted = 0;
+    longint issued;
+    targets[0] = filling;
+    targets[1] = held;
+    targets[2] = kept;
+    for (int k = 0; k < WAYS - 1; k++) crowd.push_back(address(1, 50, upper(18'h01F19, 9'(k))));
+    vm_entry(OTHER_VPID, 12'd5, 1'b0, 40'd0);
+    foreach (crowd[k]) map_page(crowd[k], REQ_LINEAR, translation(SIZE_4K, 40'h0_0BF1_0000 + 40'(k)));
+    install(crowd);
+    vm_entry(INVERSE_VPID, 12'd9, 1'b0, 40'd0);
+    map_page(faulting, REQ_LINEAR, translation(SIZE_4K, 40'd0, 0, 0, 1));
+    map_page(filling, REQ_LINEAR, translation(SIZE_4K, 40'h0_0BF0_0012));
+    map_page(held, REQ_LINEAR, translation(SIZE_4K, 40'h0_0BF0_0013));
+    map_page(kept, REQ_LINEAR, translation(SIZE_4K, 40'h0_0BF0_0014));
+    map_page(resident, REQ_LINEAR, translation(SIZE_4K, 40'h0_0BF0_0015));
+    install('{held, kept, resident});
+    held_walk(faulting, 3'b100, fault_walk);
+    held_walk(filling, 3'b100, fill_walk);
+    issued = cycle + 16;
+    release_at(issued - 2, fault_walk);
+    release_at(issued - 1, fill_walk);
+    bank_taken.delete();
+    take_every_bank(issued + 1);
+    take_bank(issued + 2, 1);
+    take_bank(issued + 4, 1);
+    fault_window(issued, targets, types);
+    expect_cycle("fault taken", fill_at[fault_walk], issued - 1);
+    expect_cycle("fill taken", fill_at[fill_walk], issued + 1);
+    expect_completion(what, fault_walk, 2, issued + 10, CPL_FAULT);
+    expect_completion(what, fill_walk, 2, issued + 12, CPL_FILLED);
+    check_grants(what);
+    check_installed(what, 0, issued + 2);
+    check_outcomes(what, 1, issued, 1, 0);
+    check_outcomes(what, 2, issued, 0, 0);
+    walker.release_all();
+    walker.hold = 0;
+    wait_settled();
+    settle_one(1, filling, REQ_LINEAR, EXPECT_HIT);
+    settle_one(2, resident, REQ_LINEAR, EXPECT_MISS);
+
+    vm_entry(OTHER_VPID, 12'd5, 1'b0, 40'd0);
+    answers.delete();
+    recording = 1;
+    foreach (crowd[k]) lookup(k % 3, crowd[k], REQ_LINEAR);
+    wait_settled();
+    recording = 0;
+    foreach (answers[k]) if (answers[k].status != RSP_HIT) evicted++;
+    expect_true(evicted == 1, $sformatf("%s: %0d entries of another VPID in the full set were lost, expected 1", what,
+                                        evicted));
+  endtask
+
+  task automatic fills_fault_removal();
+    vm_entry(FAULT_VPID, 12'd5, 1'b0, 40'd0);
+    faults_behind_large_fill();
+    faults_earlier_walk();
+    faults_guest_physical();
+    faults_stale();
+    vm_entry(INVERSE_VPID, 12'd9, 1'b0, 40'd0);
+    faults_around_presentation();
+    faults_write_slot();
+    faults_fill_behind();
+  endtask
+
   task automatic test_fills();
     tlb_context_t host = context_for(16'd0, 12'd0, 1'b0, 40'd0);
     walker.min_delay = 4;
@@ -837,6 +1372,7 @@
     fills_around_recycling();
     fills_completion_ports();
     fills_same_tag();
+    fills_fault_removal();
   endtask
 
   // CONTEXTS, WAY ENABLES, MULTIPLE MATCHES
