@@ -64,6 +64,18 @@ foreach pin [[$block findNet clk] getITerms] {
         lappend partition_pins([expr {$number / 2}]) $pin_name
     } elseif {[regexp {^u_station_([0-3])\.} [$inst getName] -> number]} {
         lappend sinks($number) $pin_name
+    } elseif {[string match spare_* [$inst getName]]} {
+        # A spare flop joins the station tree whose tap is nearest, or the centre tree.
+        lassign [centre_of [$inst getBBox]] spare_x
+        set group logic
+        set nearest [expr {abs($spare_x - $port_x)}]
+        foreach number {0 1 2 3} {
+            if {abs($spare_x - $station_x($number)) < $nearest} {
+                set group $number
+                set nearest [expr {abs($spare_x - $station_x($number))}]
+            }
+        }
+        lappend sinks($group) $pin_name
     } else {
         lappend sinks(logic) $pin_name
     }

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/scan.tcl
+source [file dirname [info script]]/../common/spares.tcl
 
 read_db $build/2_floorplan.odb
 read_sdc constraints/fleabane_tlb_func.sdc
@@ -182,6 +183,10 @@ foreach entry [concat {*}[dict values $bands]] {
 # The top's four chains are cut by x along the spine. Chains 4 to 19 pass through the partitions
 # and are joined in the netlist.
 stitch_scan_chains $scan_chains $scan_outputs
+
+# SPARE CELLS
+# Added after the chains are stitched, so that the spare flops stay out of them.
+insert_spares $block [$block findNet clk] $build/spares.csv
 
 # PORT BUFFERS
 buffer_ports

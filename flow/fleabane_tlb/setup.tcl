@@ -58,6 +58,17 @@ set scan_chains {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 set hold_margin 5
 
+# SPARE CELLS
+# Units where a fix after tape-out is likely, by their registers.
+set spare_units {
+    invalidation_sequencer {{^u_inval_seq\.}}
+    fill_ordering {{^u_fill_order\.}}
+    ept_root_table {{^u_ept_root\.}}
+    large_page_array {{^u_large_page\.}}
+    crossbar_arbitration {{^u_dispatch\.(last_grant|spine_grant|spine_exact|fill_stage_)}}
+    spine_stations {{^u_station_[0-3]\.}}
+}
+
 # CLOCK TREE
 # The top's tree is built from SLVT buffers, since at SS an RVT stage over the spine costs twice as
 # much, and the partition latency leaves little of the insertion limit to the top.

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/scan.tcl
+source [file dirname [info script]]/../common/spares.tcl
 source tools/pnr_hooks.tcl
 
 read_db $build/2_floorplan.odb
@@ -20,6 +21,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS
 stitch_scan_chains {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}
+
+# SPARE CELLS
+# Added after the chains are stitched, so that the spare flops stay out of them.
+insert_spares [ord::get_db_block] [[ord::get_db_block] findNet clk] $build/spares.csv
 
 # PORT BUFFERS
 buffer_ports

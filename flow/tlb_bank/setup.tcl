@@ -37,6 +37,15 @@ set place_density 0.62
 set setup_margin 20
 set hold_margin 5
 
+# SPARE CELLS
+# Units where a fix after tape-out is likely, by their registers.
+set spare_units {
+    operation_decode {{^u_ctrl\.p0_(valid|kind|set|rule)} {^u_ctrl\.p1_(valid|kind|set)}}
+    hit_resolution {{^u_ctrl\.p1_(ways|clear|selected)} {^u_ctrl\.rsp_hit}}
+    valid_lru_update {{^u_state\.}}
+    output_register {{^u_ctrl\.rsp_}}
+}
+
 # CLOCK TREE
 # Tree wires are estimated on M5, where the router puts the trunks, instead of the platform's
 # clock value, which is closer to M2. The tree is built from SLVT buffers, because the partition's
