@@ -4,6 +4,37 @@
 SHELL := /bin/bash
 
 include tools/tools.mk
+
+# CONTENT STAMPS
+# A stage depends on stamps of the files that it reads rather than on the files, so that it runs
+# again when their content changes and not when only their dates do, as after a new clone or when a
+# stage writes the same file again. A stamp holds a hash and is rewritten only when the hash changes.
+STAMPS := build/stamps
+
+# A stamp made while the makefiles are read is dated at the epoch, so that a build folder made
+# before the stamps is taken as it stands.
+stamp_write = old=; [ ! -e "$$stamp" ] || read -r old < "$$stamp"; if [ "$$hash" != "$$old" ]; then \
+	mkdir -p "$${stamp%/*}"; echo "$$hash" > "$$stamp"; [ -n "$$old" ] || touch -d @0 "$$stamp"; fi
+
+# Committed files, stamped as the makefiles are read. A % stands for every file that it matches. A
+# missing file is named as it is, so that make reports it.
+sources = $(if $(wildcard $(subst %,*,$(1))),$(shell sha256sum $(wildcard $(subst %,*,$(1))) | \
+	while read -r hash file; do stamp=$(STAMPS)/$$file; $(stamp_write); done))$(foreach file,$(1),\
+	$(if $(findstring %,$(file))$(wildcard $(file)),$(STAMPS)/$(file),$(file)))
+
+# Command line $(2), kept in the file $(1) as the makefiles are read.
+command = $(shell stamp=$(1); hash='$(2)'; $(stamp_write))$(1)
+
+# Files that the flow writes. A file from before this run is stamped as the makefiles are read, and
+# the rule below keeps the stamp from then on. The rule runs under make -n too, so that a dry run
+# reads the stamp's date as a run would. A dry run therefore lists the stages whose inputs are known
+# to have changed, but not those behind a stage whose output may come out the same.
+outputs = $(foreach file,$(filter-out $(basename $(wildcard $(1:=.sha256))),$(wildcard $(1))),\
+	$(shell stamp=$(file).sha256; hash=$$(sha256sum < $(file)); $(stamp_write)))$(1:=.sha256)
+
+%.sha256: %
+	+@[ ! -e $< ] || { sha256sum < $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi; }
+
 -include model/model.mk
 -include flow/tlb_bank/tlb_bank.mk
 -include flow/fleabane_tlb/fleabane_tlb.mk

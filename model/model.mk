@@ -63,24 +63,25 @@ model-fault-%: $(MODEL_BUILD)/%
 $(addprefix $(MODEL_BUILD)/,$(MODELS) $(MODEL_OPTIONS) $(MODEL_FAULTS)): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
 
-$(MODEL_BUILD)/%.c: model/%.m
+$(MODEL_BUILD)/%.c: $(call sources,model/%.m)
 	mkdir -p $(MODEL_BUILD)
-	rumur $(RUMUR_FLAGS) --output $@ $<
+	rumur $(RUMUR_FLAGS) --output $@ model/$*.m
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur $(RUMUR_FLAGS) $(if $(findstring .FAULT_,$*),--threads 1) --output $@ $<
 
+# $(1) model source.
 define model_copy
 	mkdir -p $(MODEL_BUILD)
-	sed 's/^\(  $*:\) false;/\1 true;/' $< > $@
-	grep -q '^  $*: true;' $@ || { rm -f $@; echo "no constant $* in $<"; exit 1; }
+	sed 's/^\(  $*:\) false;/\1 true;/' $(1) > $@
+	grep -q '^  $*: true;' $@ || { rm -f $@; echo "no constant $* in $(1)"; exit 1; }
 endef
 
-$(MODEL_BUILD)/tlb_messages.%.m: model/tlb_messages.m
-	$(model_copy)
+$(MODEL_BUILD)/tlb_messages.%.m: $(call sources,model/tlb_messages.m)
+	$(call model_copy,model/tlb_messages.m)
 
-$(MODEL_BUILD)/tlb_bank_pipeline.%.m: model/tlb_bank_pipeline.m
-	$(model_copy)
+$(MODEL_BUILD)/tlb_bank_pipeline.%.m: $(call sources,model/tlb_bank_pipeline.m)
+	$(call model_copy,model/tlb_bank_pipeline.m)
 
 .PHONY: model
 .SECONDARY: $(foreach name,$(MODELS) $(MODEL_OPTIONS) $(MODEL_FAULTS),$(MODEL_BUILD)/$(name) $(MODEL_BUILD)/$(name).c) \

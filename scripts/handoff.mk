@@ -14,16 +14,17 @@ HANDOFF_FLOW ?= bank-final top-final
 handoff_source = build/$(1)
 
 # Each stamp holds the content hashes of a level's final files and changes only with them. A
-# missing file fails here.
+# missing file fails here. The stamps are also kept under make -n, so that a dry run lists only the
+# views whose sources have changed.
 HANDOFF_STAMP_tlb_bank := $(addprefix build/tlb_bank/,final.odb final.def final.v final.spef final.gds \
 	tlb_bank.lef tlb_bank_ss.lib tlb_bank_tt.lib tlb_bank_ff.lib)
 HANDOFF_STAMP_fleabane_tlb := $(addprefix $(call handoff_source,fleabane_tlb)/,final.odb final.def final.v final.spef \
 	final.gds)
 
 $(HANDOFF_WORK)/%.stamp: handoff-always
-	mkdir -p $(@D)
-	sha256sum $(HANDOFF_STAMP_$*) > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+mkdir -p $(@D)
+	+sha256sum $(HANDOFF_STAMP_$*) > $@.new
+	+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 HANDOFF_BANK_STAMP := $(HANDOFF_WORK)/tlb_bank.stamp
 HANDOFF_TOP_STAMP := $(HANDOFF_WORK)/fleabane_tlb.stamp
@@ -61,8 +62,8 @@ $(HANDOFF)/lib/tlb_bank_%.lib: $(HANDOFF_BANK_STAMP)
 
 # TOP VIEWS
 # One session for each corner, with that corner's libraries and partition view alone.
-$(HANDOFF)/lib/fleabane_tlb_%.lib: $(HANDOFF_TOP_STAMP) $(HANDOFF_BANK_STAMP) scripts/handoff_views.tcl \
-		constraints/fleabane_tlb_func.sdc flow/fleabane_tlb/setup.tcl
+$(HANDOFF)/lib/fleabane_tlb_%.lib: $(HANDOFF_TOP_STAMP) $(HANDOFF_BANK_STAMP) \
+		$(call sources,scripts/handoff_views.tcl constraints/fleabane_tlb_func.sdc flow/fleabane_tlb/setup.tcl)
 	mkdir -p $(HANDOFF)/lef
 	$(call handoff_run,$(call handoff_env,fleabane_tlb) HANDOFF_STEP=model CORNER=$* \
 		$(PNR) scripts/handoff_views.tcl,model_fleabane_tlb_$*)
@@ -70,17 +71,17 @@ $(HANDOFF)/lib/fleabane_tlb_%.lib: $(HANDOFF_TOP_STAMP) $(HANDOFF_BANK_STAMP) sc
 $(HANDOFF)/lef/fleabane_tlb.lef: $(HANDOFF)/lib/fleabane_tlb_ss.lib ;
 
 # FAST CORNER PARASITICS
-$(HANDOFF)/spef/%_ff.spef: $(HANDOFF_WORK)/%.stamp $(HANDOFF_BANK_STAMP) scripts/handoff_views.tcl flow/%/setup.tcl
+$(HANDOFF)/spef/%_ff.spef: $(HANDOFF_WORK)/%.stamp $(HANDOFF_BANK_STAMP) $(call sources,scripts/handoff_views.tcl flow/%/setup.tcl)
 	$(call handoff_run,$(call handoff_env,$*) HANDOFF_STEP=spef CORNER=ff $(PNR) scripts/handoff_views.tcl,spef_$*_ff)
 
 # CONSTRAINTS
 $(HANDOFF)/sdc/%_func.sdc $(HANDOFF)/sdc/%_shift.sdc: $(HANDOFF_WORK)/%.stamp $(HANDOFF_BANK_STAMP) \
-		scripts/handoff_views.tcl constraints/%_func.sdc constraints/%_shift.sdc flow/%/setup.tcl
+		$(call sources,scripts/handoff_views.tcl constraints/%_func.sdc constraints/%_shift.sdc flow/%/setup.tcl)
 	$(call handoff_run,$(call handoff_env,$*) HANDOFF_STEP=sdc CORNERS="ss ff" $(PNR) scripts/handoff_views.tcl,sdc_$*)
 
 # PARTITION BUDGETS
-$(HANDOFF)/budgets/tlb_bank_budgets.csv: $(HANDOFF)/lef/tlb_bank.lef constraints/tlb_bank_func.sdc \
-		doc/specification.rst scripts/handoff_budgets.tcl
+$(HANDOFF)/budgets/tlb_bank_budgets.csv: $(HANDOFF)/lef/tlb_bank.lef \
+		$(call sources,constraints/tlb_bank_func.sdc doc/specification.rst scripts/handoff_budgets.tcl)
 	$(call handoff_run,tclsh scripts/handoff_budgets.tcl -lef $< -sdc constraints/tlb_bank_func.sdc \
 		-spec doc/specification.rst -out $@,budgets)
 
@@ -88,7 +89,7 @@ $(HANDOFF)/budgets/tlb_bank_budgets.csv: $(HANDOFF)/lef/tlb_bank.lef constraints
 # The measurement runs in a folder of its own, on the same databases.
 HANDOFF_CLOCK := $(foreach corner,ss ff,$(foreach type,csv rpt,$(HANDOFF)/clock/clock_$(corner).$(type)))
 
-$(HANDOFF_CLOCK) &: $(HANDOFF_BANK_STAMP) $(HANDOFF_TOP_STAMP) scripts/flat_timing.tcl scripts/clock_table.tcl
+$(HANDOFF_CLOCK) &: $(HANDOFF_BANK_STAMP) $(HANDOFF_TOP_STAMP) $(call sources,scripts/flat_timing.tcl scripts/clock_table.tcl)
 	mkdir -p $(HANDOFF)/clock $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory clock-table MEASURE_BUILD=$(HANDOFF_WORK)/measure \
 		MEASURE_BANK_DB=$(call handoff_source,tlb_bank)/final.odb MEASURE_TOP_DB=$(call handoff_source,fleabane_tlb)/final.odb \
@@ -108,7 +109,7 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/gds/$(level).gds $
 handoff_lef_gds = CHECK_CELL=$(strip $(1)) CHECK_LEF=$(strip $(2)) CHECK_GDS=$(strip $(3)) CHECK_REPORT=$(strip $(4)) \
 	CHECK_TECH=$(HANDOFF_KIT)/KLayout/asap7.lyt klayout -zz -r scripts/handoff_lef_gds.py
 
-$(HANDOFF)/checks/lef_gds_%.txt: $(HANDOFF)/lef/%.lef $(HANDOFF)/gds/%.gds scripts/handoff_lef_gds.py
+$(HANDOFF)/checks/lef_gds_%.txt: $(HANDOFF)/lef/%.lef $(HANDOFF)/gds/%.gds $(call sources,scripts/handoff_lef_gds.py)
 	$(call handoff_run,$(call handoff_lef_gds,$*,$<,$(HANDOFF)/gds/$*.gds,$@),lef_gds_$*)
 
 # LIBERTY AGAINST LAYOUT
@@ -125,14 +126,15 @@ handoff_spef_corner = $(if $(filter tt,$(1)),ss,$(1))
 define handoff_timing_rules
 $(HANDOFF)/checks/timing_$(1)_$(2)_layout.csv: $(HANDOFF)/verilog/$(1).v $(HANDOFF)/spef/$(1)_$(call handoff_spef_corner,$(2)).spef \
 		$(if $(filter fleabane_tlb,$(1)),$(HANDOFF)/verilog/tlb_bank.v $(HANDOFF)/spef/tlb_bank_$(call handoff_spef_corner,$(2)).spef) \
-		$(HANDOFF)/sdc/$(1)_func.sdc $(HANDOFF)/sdc/$(1)_shift.sdc scripts/handoff_timing.tcl
+		$(HANDOFF)/sdc/$(1)_func.sdc $(HANDOFF)/sdc/$(1)_shift.sdc $(call sources,scripts/handoff_timing.tcl)
 	$$(call handoff_run,$$(call handoff_timing,$(1),$(2),layout,$(HANDOFF)),timing_$(1)_$(2)_layout)
 
-$(HANDOFF)/checks/timing_$(1)_$(2)_view.csv: $(HANDOFF)/lib/$(1)_$(2).lib $(HANDOFF)/verilog/$(1).v scripts/handoff_timing.tcl
+$(HANDOFF)/checks/timing_$(1)_$(2)_view.csv: $(HANDOFF)/lib/$(1)_$(2).lib $(HANDOFF)/verilog/$(1).v \
+		$(call sources,scripts/handoff_timing.tcl)
 	$$(call handoff_run,$$(call handoff_timing,$(1),$(2),view,$(HANDOFF)),timing_$(1)_$(2)_view)
 
 $(HANDOFF)/checks/liberty_$(1)_$(2).csv: $(HANDOFF)/checks/timing_$(1)_$(2)_layout.csv \
-		$(HANDOFF)/checks/timing_$(1)_$(2)_view.csv scripts/handoff_compare.tcl
+		$(HANDOFF)/checks/timing_$(1)_$(2)_view.csv $(call sources,scripts/handoff_compare.tcl)
 	$$(call handoff_run,tclsh scripts/handoff_compare.tcl -layout $$(word 1,$$^) -view $$(word 2,$$^) \
 		-tolerance $(HANDOFF_TOLERANCE) -name "$(1) $(2)" -out $$@,liberty_$(1)_$(2))
 	tail -1 $(HANDOFF_WORK)/liberty_$(1)_$(2).log
@@ -148,7 +150,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 # The RTL is stamped by content, so that the proof runs again only when a design file or its RTL changes.
 HANDOFF_STAMP_rtl = $(foreach design,$(HANDOFF_LEVELS),designs/$(design).json $(call check_files,$(design)))
 
-$(HANDOFF)/checks/equiv.txt: $(HANDOFF_BANK_STAMP) $(HANDOFF_TOP_STAMP) $(HANDOFF_WORK)/rtl.stamp tools/equiv/job.yaml.in
+$(HANDOFF)/checks/equiv.txt: $(HANDOFF_BANK_STAMP) $(HANDOFF_TOP_STAMP) $(HANDOFF_WORK)/rtl.stamp \
+		$(call sources,tools/equiv/job.yaml.in)
 	mkdir -p $(@D)
 	$(MAKE) --no-print-directory equiv-bank equiv-top CHECK_BUILD=$(HANDOFF_WORK)/checks \
 		> $(HANDOFF_WORK)/equiv.log 2>&1 || (rm -f $@; tail -30 $(HANDOFF_WORK)/equiv.log; exit 1)
@@ -158,7 +161,7 @@ $(HANDOFF)/checks/equiv.txt: $(HANDOFF_BANK_STAMP) $(HANDOFF_TOP_STAMP) $(HANDOF
 # hold the same cells and connections.
 handoff_same_netlist = python3 scripts/handoff_same_netlist.py $(2) $(3) --top $(1)
 
-$(HANDOFF)/checks/netlist_%.txt: $(HANDOFF)/verilog/%.v $(HANDOFF)/checks/equiv.txt scripts/handoff_same_netlist.py
+$(HANDOFF)/checks/netlist_%.txt: $(HANDOFF)/verilog/%.v $(HANDOFF)/checks/equiv.txt $(call sources,scripts/handoff_same_netlist.py)
 	$(call handoff_run,$(call handoff_same_netlist,$*,$<,$(HANDOFF_WORK)/checks/equiv/$*/netlist.v),netlist_$*)
 	cp $(HANDOFF_WORK)/netlist_$*.log $@
 
@@ -170,10 +173,10 @@ HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/checks/lef_gds_$(
 # The release and the build folder and design file of each level, then every view and check record
 # with its size in bytes and SHA-256.
 $(HANDOFF_WORK)/release.txt: handoff-always
-	mkdir -p $(@D)
-	printf '%s\n' "release $(HANDOFF_RELEASE)" $(foreach level,fleabane_tlb tlb_bank,\
+	+mkdir -p $(@D)
+	+printf '%s\n' "release $(HANDOFF_RELEASE)" $(foreach level,fleabane_tlb tlb_bank,\
 		"$(level) from $(call handoff_source,$(level)) with designs/$(level).json") > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(HANDOFF)/manifest.txt: $(HANDOFF_WORK)/release.txt $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	cp $< $@.new

@@ -27,37 +27,41 @@ endef
 # SYNTHESIS
 top-synth: $(TOP_BUILD)/synth.v
 
-$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_BANK_VIEWS)/tlb_bank_ss.lib tools/synth.tcl tools/tools.mk
-	mkdir -p $(TOP_BUILD)
-	$(call top_run,$(SYNTH) -top fleabane_tlb -sdc $(TOP_SDC) -out $@ -report $(TOP_BUILD)/synth.rpt \
-		$(addprefix -lib ,$(TOP_LIBS)) -lef $(TOP_KIT)/lef/asap7_tech_1x_201209.lef -blackbox tlb_bank \
-		$(addprefix -file ,$(TOP_RTL)),1_synth)
+TOP_SYNTH := $(SYNTH) -top fleabane_tlb -sdc $(TOP_SDC) -out $(TOP_BUILD)/synth.v -report $(TOP_BUILD)/synth.rpt \
+	$(addprefix -lib ,$(TOP_LIBS)) -lef $(TOP_KIT)/lef/asap7_tech_1x_201209.lef -blackbox tlb_bank \
+	$(addprefix -file ,$(TOP_RTL))
+
+$(TOP_BUILD)/synth.v: $(call command,$(TOP_BUILD)/synth.command,$(TOP_SYNTH)) $(call outputs,$(TOP_BANK_VIEWS)/tlb_bank_ss.lib) \
+		$(call sources,$(TOP_RTL) designs/fleabane_tlb.json $(TOP_SDC) tools/synth.tcl)
+	$(call top_run,$(TOP_SYNTH),1_synth)
 
 # FLOORPLAN
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_VIEWS) $(TOP_SETUP) $(TOP_FLOW)/floorplan.tcl \
-		$(TOP_FLOW)/pdn.tcl flow/common/taps.tcl $(TOP_SDC)
+$(TOP_BUILD)/2_floorplan.odb: $(call outputs,$(TOP_BUILD)/synth.v $(TOP_VIEWS)) \
+		$(call sources,$(TOP_SETUP) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl flow/common/taps.tcl $(TOP_SDC))
 	$(call top_run,$(PNR) $(TOP_FLOW)/floorplan.tcl,2_floorplan)
 
 # PLACEMENT
 top-place: $(TOP_BUILD)/3_place.def $(TOP_BUILD)/3_place_func.rpt $(TOP_BUILD)/3_place_shift.rpt
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_VIEWS) $(TOP_SETUP) $(TOP_FLOW)/place.tcl \
-		flow/common/scan.tcl $(TOP_SDC)
+$(TOP_BUILD)/3_place.odb: $(call outputs,$(TOP_BUILD)/2_floorplan.odb $(TOP_VIEWS)) \
+		$(call sources,$(TOP_SETUP) $(TOP_FLOW)/place.tcl flow/common/scan.tcl flow/common/spares.tcl $(TOP_SDC))
 	$(call top_run,$(PNR) $(TOP_FLOW)/place.tcl,3_place)
 
 $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/3_place.odb ;
 
-$(TOP_BUILD)/3_place_%.rpt: $(TOP_BUILD)/3_place.odb constraints/fleabane_tlb_%.sdc flow/common/report.tcl
+$(TOP_BUILD)/3_place_%.rpt: $(call outputs,$(TOP_BUILD)/3_place.odb $(TOP_VIEWS)) \
+		$(call sources,constraints/fleabane_tlb_%.sdc $(TOP_SETUP) flow/common/report.tcl)
 	$(call top_run,REPORT_STAGE=3_place REPORT_SDC=constraints/fleabane_tlb_$*.sdc REPORT_FILE=$@ \
 		$(PNR) flow/common/report.tcl,3_place_$*_report)
 
 top-picture: doc/images/fleabane_tlb_placed.png
 
-doc/images/fleabane_tlb_placed.png: $(TOP_BUILD)/3_place.def $(TOP_FLOW)/picture.tcl
+doc/images/fleabane_tlb_placed.png: $(call outputs,$(TOP_BUILD)/3_place.def $(TOP_BANK_VIEWS)/tlb_bank.lef) \
+		$(call sources,$(TOP_FLOW)/picture.tcl)
 	mkdir -p doc/images
-	$(call top_run,PICTURE_DEF=$< PICTURE_BANK_LEF=$(TOP_BANK_VIEWS)/tlb_bank.lef PICTURE_FILE=$@ \
+	$(call top_run,PICTURE_DEF=$(TOP_BUILD)/3_place.def PICTURE_BANK_LEF=$(TOP_BANK_VIEWS)/tlb_bank.lef PICTURE_FILE=$@ \
 		$(OPENROAD) $(TOP_FLOW)/picture.tcl,picture)
 
 # FLOORPLAN AND SCAN TARGETS
@@ -82,11 +86,29 @@ define floorplan_case
 		{ echo "selftest $(3): no failure of $(4)"; tail -20 $(TOP_BUILD)/selftest_$(3).log; exit 1; }
 endef
 
+# The spare cases are copies of the placed partition, each with one fault made by spare_edit.tcl.
+define spare_case
+	SPARE_DEF=$(TOP_BANK_VIEWS)/3_place.def SPARE_EDIT=$(1) SPARE_OUT=$(TOP_BUILD)/selftest_spare_$(1).def \
+		$(OPENROAD) $(FLOORPLAN_CASES)/spare_edit.tcl > $(TOP_BUILD)/selftest_spare_$(1)_edit.log 2>&1 || \
+		{ echo "selftest spare $(1): the edit failed"; tail -20 $(TOP_BUILD)/selftest_spare_$(1)_edit.log; exit 1; }; \
+	CHECK_LEVEL=tlb_bank CHECK_DEF=$(TOP_BUILD)/selftest_spare_$(1).def CHECK_SETTINGS=flow/tlb_bank/setup.tcl \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(TOP_BUILD)/selftest_spare_$(1).log 2>&1; \
+	if [ $$? -eq 0 ]; then echo "selftest spare $(1): the check passed a bad case"; exit 1; fi; \
+	grep "^FAIL  $(2):" $(TOP_BUILD)/selftest_spare_$(1).log || \
+		{ echo "selftest spare $(1): no failure of $(2)"; tail -20 $(TOP_BUILD)/selftest_spare_$(1).log; exit 1; }
+endef
+
 check-floorplan-selftest:
 	mkdir -p $(TOP_BUILD)
 	$(call floorplan_case,top_orientation.def,$(TOP_SETUP),orientation,partition orientations)
 	$(call floorplan_case,top_channel.def,$(TOP_SETUP),channel,channels)
 	$(call floorplan_case,top_channel.def,$(FLOORPLAN_CASES)/settings_layer.tcl,layers,routing layers in settings)
+	$(call spare_case,clusters,spare clusters)
+	$(call spare_case,mix,spare mix)
+	$(call spare_case,ties,spare ties)
+	$(call spare_case,outputs,spare outputs)
+	$(call spare_case,flops,spare flops)
+	$(call spare_case,distance,spare distance [a-z_]*)
 
 .PHONY: top-synth top-floorplan top-place top-picture check-floorplan check-floorplan-selftest
 
@@ -97,30 +119,30 @@ TOP_ALL_VIEWS := $(TOP_VIEWS) $(TOP_BANK_VIEWS)/tlb_bank_ff.lib
 
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_ALL_VIEWS) $(TOP_SETUP) $(TOP_FLOW)/clock.tcl \
-		flow/common/latency.tcl flow/common/scan.tcl tools/pnr_hooks.tcl $(TOP_SDC)
+$(TOP_BUILD)/4_cts.odb: $(call outputs,$(TOP_BUILD)/3_place.odb $(TOP_ALL_VIEWS)) \
+		$(call sources,$(TOP_SETUP) $(TOP_FLOW)/clock.tcl flow/common/latency.tcl flow/common/scan.tcl tools/pnr_hooks.tcl $(TOP_SDC))
 	$(call top_run,$(TOP_CORNERS) $(PNR) $(TOP_FLOW)/clock.tcl,4_cts)
 
 # ROUTING
 top-route: $(TOP_BUILD)/5_route.odb
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SETUP) $(TOP_FLOW)/route.tcl flow/common/detail_route.tcl \
-		flow/common/latency.tcl $(TOP_SDC)
+$(TOP_BUILD)/5_route.odb: $(call outputs,$(TOP_BUILD)/4_cts.odb $(TOP_ALL_VIEWS)) \
+		$(call sources,$(TOP_SETUP) $(TOP_FLOW)/route.tcl flow/common/detail_route.tcl flow/common/latency.tcl $(TOP_SDC))
 	$(call top_run,$(TOP_CORNERS) $(PNR) $(TOP_FLOW)/route.tcl,5_route)
 
 # TIMING ECO
 # The paths still failing after routing are repaired on extracted wires and routed again.
 top-eco: $(TOP_BUILD)/6_eco.odb
 
-$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_SETUP) $(TOP_FLOW)/eco.tcl flow/common/latency.tcl \
-		tools/pnr_hooks.tcl $(TOP_SDC)
+$(TOP_BUILD)/6_eco.odb: $(call outputs,$(TOP_BUILD)/5_route.odb $(TOP_ALL_VIEWS)) \
+		$(call sources,$(TOP_SETUP) $(TOP_FLOW)/eco.tcl flow/common/latency.tcl tools/pnr_hooks.tcl $(TOP_SDC))
 	$(call top_run,$(TOP_CORNERS) $(PNR) $(TOP_FLOW)/eco.tcl,6_eco)
 
 # FINAL DATABASE, NETLIST AND PARASITICS
 TOP_FINAL := $(addprefix $(TOP_BUILD)/final.,odb def v spef sdc)
 TOP_SHIFT_SDC := constraints/fleabane_tlb_shift.sdc
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_eco.odb $(TOP_SETUP) flow/common/final.tcl $(TOP_SDC)
+$(TOP_BUILD)/final.odb: $(call outputs,$(TOP_BUILD)/6_eco.odb $(TOP_VIEWS)) $(call sources,$(TOP_SETUP) flow/common/final.tcl $(TOP_SDC))
 	$(call top_run,FINAL_FROM=6_eco FINAL_SDC=$(TOP_SDC) $(PNR) flow/common/final.tcl,final)
 
 $(filter-out %.odb,$(TOP_FINAL)): $(TOP_BUILD)/final.odb ;
@@ -128,8 +150,8 @@ $(filter-out %.odb,$(TOP_FINAL)): $(TOP_BUILD)/final.odb ;
 # Final timing is reported at SS and FF in both modes, each partition by its view of that corner.
 TOP_FINAL_REPORTS := $(foreach mode,func shift,$(foreach corner,ss ff,$(TOP_BUILD)/final_$(mode)_$(corner).rpt))
 
-$(TOP_BUILD)/final_func_%.rpt $(TOP_BUILD)/final_shift_%.rpt: $(TOP_BUILD)/final.odb $(TOP_SDC) $(TOP_SHIFT_SDC) \
-		$(TOP_SETUP) flow/common/report.tcl
+$(TOP_BUILD)/final_func_%.rpt $(TOP_BUILD)/final_shift_%.rpt: $(call outputs,$(TOP_BUILD)/final.odb $(TOP_ALL_VIEWS)) \
+		$(call sources,$(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SETUP) flow/common/report.tcl)
 	$(call top_run,CORNER=$* REPORT_STAGE=final REPORT_CLOCKED=1 REPORT_EXTRACT=1 REPORT_SDC=$(TOP_SDC) \
 		REPORT_FILE=$(TOP_BUILD)/final_func_$*.rpt $(PNR) flow/common/report.tcl,final_func_$*_report)
 	$(call top_run,CORNER=$* REPORT_STAGE=final REPORT_CLOCKED=1 REPORT_EXTRACT=1 REPORT_SDC=$(TOP_SHIFT_SDC) \
@@ -143,15 +165,17 @@ TOP_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(TOP_KI
 	$(TOP_BANK_VIEWS)/tlb_bank.lef
 TOP_CELL_GDS := $(foreach vt,R L SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BANK_VIEWS)/final.gds flow/common/stream.py
+$(TOP_BUILD)/final.gds: $(call outputs,$(TOP_BUILD)/final.def $(TOP_BANK_VIEWS)/final.gds $(TOP_BANK_VIEWS)/tlb_bank.lef) \
+		$(call sources,flow/common/stream.py)
 	$(call top_run,STREAM_TECH=$(TOP_KIT)/KLayout/asap7.lyt STREAM_LEFS="$(TOP_LEFS)" STREAM_GDS="$(TOP_CELL_GDS)" \
-		STREAM_BLOCK_GDS=$(TOP_BANK_VIEWS)/final.gds STREAM_DEF=$< STREAM_OUT=$@ klayout -zz -r flow/common/stream.py,gds)
+		STREAM_BLOCK_GDS=$(TOP_BANK_VIEWS)/final.gds STREAM_DEF=$(TOP_BUILD)/final.def STREAM_OUT=$@ klayout -zz -r flow/common/stream.py,gds)
 
 top-routed-picture: doc/images/fleabane_tlb_routed.png
 
-doc/images/fleabane_tlb_routed.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
+doc/images/fleabane_tlb_routed.png: $(call outputs,$(TOP_BUILD)/final.def $(TOP_BANK_VIEWS)/tlb_bank.lef) \
+		$(call sources,$(TOP_FLOW)/picture.tcl)
 	mkdir -p doc/images
-	$(call top_run,PICTURE_DEF=$< PICTURE_BANK_LEF=$(TOP_BANK_VIEWS)/tlb_bank.lef PICTURE_FILE=$@ PICTURE_WIRES="M6 M7" \
+	$(call top_run,PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_BANK_LEF=$(TOP_BANK_VIEWS)/tlb_bank.lef PICTURE_FILE=$@ PICTURE_WIRES="M6 M7" \
 		$(OPENROAD) $(TOP_FLOW)/picture.tcl,routed_picture)
 
 # ALL OUTPUTS
