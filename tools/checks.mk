@@ -41,13 +41,15 @@ define check_netlist
 		cp $(2) $(3))
 endef
 
-$(CHECK_BUILD)/tlb_bank/synth.v: $(call check_files,tlb_bank) constraints/tlb_bank_func.sdc tools/synth.tcl
+$(CHECK_BUILD)/tlb_bank/synth.v: $(call sources,$(call check_files,tlb_bank) designs/tlb_bank.json constraints/tlb_bank_func.sdc \
+		tools/synth.tcl)
 	mkdir -p $(@D)
 	$(SYNTH) -top tlb_bank -sdc constraints/tlb_bank_func.sdc -out $@ -stages $(@D)/stages \
 		$(addprefix -lib ,$(call check_libs,RVT LVT)) -lef $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
 		$(addprefix -file ,$(call check_files,tlb_bank)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
-$(CHECK_BUILD)/fleabane_tlb/synth.v: $(call check_files,fleabane_tlb) constraints/fleabane_tlb_func.sdc tools/synth.tcl
+$(CHECK_BUILD)/fleabane_tlb/synth.v: $(call sources,$(call check_files,fleabane_tlb) designs/fleabane_tlb.json \
+		constraints/fleabane_tlb_func.sdc tools/synth.tcl)
 	mkdir -p $(@D)
 	$(SYNTH) -top fleabane_tlb -sdc constraints/fleabane_tlb_func.sdc -out $@ -stages $(@D)/stages -blackbox tlb_bank \
 		$(addprefix -lib ,$(call check_libs,RVT LVT)) -lef $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
