@@ -4,9 +4,11 @@ import re
 import sys
 
 # CLASSES
-# The kit's LEF classes and pins come first, then the names that the flow's steps give the cells
+# Spare cells are taken by name before anything else, since each is also a flop, a tie or a gate.
+# The kit's LEF classes and pins come next, then the names that the flow's steps give the cells
 # they insert. Order counts: a clock delay cell is also a clk_ cell.
 CLASSES = [
+    ("spare cells", "spare_*, ties included"),
     ("scan flops", "master has an SI pin"),
     ("other sequential cells", "master has a CLK pin"),
     ("clock gates", "master has a GCLK pin"),
@@ -129,6 +131,8 @@ def read_components(path):
 
 def classify(name, master):
     kind = master["class"]
+    if name.startswith("spare_"):
+        return "spare cells"
     if kind == "BLOCK":
         return "partitions and macros"
     if kind == "CORE SPACER":

@@ -35,6 +35,14 @@ set clock_pin_offset 2.0
 set bank_chains 2
 set top_chains 4
 set top_chains_total 20
+set spare_mix {
+    INVx1 24 NAND2x1 20 NOR2x1 20 AOI21x1 16 AOI22x1 16 XOR2x1 8 AO22x1 16 BUFx2 12 BUFx4 12 DFFHQNx1 6
+}
+set spare_suffix _ASAP7_75t_R
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_loads 16
+set spare_distance 60.0         ;# unit cell to the farthest spare of its nearest cluster (um)
+set spare_clock clk
 
 # INPUTS
 foreach name {FLOW_HOME CHECK_LEVEL CHECK_DEF CHECK_SETTINGS} {
@@ -638,6 +646,344 @@ if {$level eq "fleabane_tlb" && [catch {
     check_all_flops_chained visited
 } message]} {
     report 0 top "check stopped: $message"
+}
+
+# SPARE CELLS
+# A setting is evaluated from its own set command alone, because the settings files also read
+# libraries and need the flow's environment.
+proc setting_of {files name} {
+    foreach file $files {
+        set channel [open $file]
+        set lines [split [read $channel] \n]
+        close $channel
+        for {set i 0} {$i < [llength $lines]} {incr i} {
+            if {![regexp "^\\s*set\\s+$name\\s" [lindex $lines $i]]} continue
+            set command [lindex $lines $i]
+            while {![info complete $command] && $i < [llength $lines] - 1} {
+                incr i
+                append command \n [lindex $lines $i]
+            }
+            set child [interp create -safe]
+            set failed [catch {interp eval $child $command} value]
+            interp delete $child
+            if {$failed} {
+                error "$file: $name: $value"
+            }
+            return [list 1 $value]
+        }
+    }
+    return {0 {}}
+}
+
+proc is_register {master} {
+    regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+# The instance that alone drives a net without ports, or {} for any other net.
+proc driver_of {net} {
+    if {[llength [$net getBTerms]]} {
+        return {}
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    expr {[llength $drivers] == 1 ? [lindex $drivers 0] : {}}
+}
+
+# A unit is its registers, matched by name, and the logic gates of their fan-in cones up to other
+# registers, macros, partitions and ports. Buffers and ties are crossed but not counted, and clock
+# pins are not followed.
+proc unit_cells {registers patterns} {
+    set cells {}
+    foreach inst $registers {
+        foreach pattern $patterns {
+            if {[regexp $pattern [$inst getName]]} {
+                lappend cells $inst
+                break
+            }
+        }
+    }
+    set queue $cells
+    array set seen {}
+    for {set next 0} {$next < [llength $queue]} {incr next} {
+        foreach iterm [[lindex $queue $next] getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach source [$net getITerms] {
+                if {![$source isOutputSignal]} continue
+                set driver [$source getInst]
+                set master [$driver getMaster]
+                if {[$master isBlock] || [is_register $master] || [info exists seen([$driver getName])]} continue
+                set seen([$driver getName]) 1
+                lappend queue $driver
+                if {![regexp {^(BUF|HB|TIE)} [$master getName]]} {
+                    lappend cells $driver
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+proc faults {wrong} {
+    set count [llength $wrong]
+    return "$count [expr {$count == 1 ? "fault" : "faults"}], first [lindex $wrong 0]"
+}
+
+if {[catch {
+    # Spare gates and flops by cluster, and the cluster's ties
+    set spares {}
+    set ties {}
+    set unnamed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        if {[regexp {^spare_([0-9]{2})_tie_[0-9]+$} $name -> number]} {
+            dict lappend ties $number $inst
+        } elseif {[regexp {^spare_([0-9]{2})_([A-Za-z0-9]+)_[0-9]+$} $name -> number]} {
+            dict lappend spares $number $inst
+        } else {
+            lappend unnamed $name
+        }
+    }
+    set clusters [lsort -unique [concat [dict keys $spares] [dict keys $ties]]]
+    set spare_count [llength [concat {*}[dict values $spares]]]
+    set tie_count [llength [concat {*}[dict values $ties]]]
+    set orphans {}
+    foreach number [dict keys $ties] {
+        if {![dict exists $spares $number]} {
+            lappend orphans $number
+        }
+    }
+    if {![llength $clusters]} {
+        report 0 "spare clusters" "no spare cells in the layout"
+    } elseif {[llength $unnamed] || [llength $orphans]} {
+        report 0 "spare clusters" [expr {[llength $unnamed] ? "[llength $unnamed] named off the convention, first [lindex $unnamed 0]" :
+            "ties of cluster [lindex $orphans 0] without spare cells"}]
+    } else {
+        report 1 "spare clusters" "[llength $clusters] clusters, $spare_count spare cells and $tie_count ties"
+    }
+
+    # Mix
+    set wrong {}
+    foreach number $clusters {
+        set counts {}
+        foreach inst [expr {[dict exists $spares $number] ? [dict get $spares $number] : {}}] {
+            regexp {^spare_[0-9]{2}_([A-Za-z0-9]+)_[0-9]+$} [$inst getName] -> kind
+            dict incr counts $kind
+            if {[[$inst getMaster] getName] ne "$kind$spare_suffix"} {
+                lappend wrong "[$inst getName] is a [[$inst getMaster] getName]"
+            }
+        }
+        foreach {kind count} $spare_mix {
+            set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+            if {$found != $count} {
+                lappend wrong "cluster $number holds $found $kind, not $count"
+            }
+            dict unset counts $kind
+        }
+        dict for {kind found} $counts {
+            lappend wrong "cluster $number holds $found $kind, which the mix lacks"
+        }
+        foreach tie [expr {[dict exists $ties $number] ? [dict get $ties $number] : {}}] {
+            if {[[$tie getMaster] getName] ne $spare_tie} {
+                lappend wrong "[$tie getName] is a [[$tie getMaster] getName], not $spare_tie"
+            }
+        }
+    }
+    set per_cluster [tcl::mathop::+ {*}[dict values $spare_mix]]
+    report [expr {[llength $clusters] && ![llength $wrong]}] "spare mix" \
+        [expr {![llength $clusters] ? "no spare cluster" : [llength $wrong] ? "[faults $wrong]" :
+            "[llength $clusters] clusters of $per_cluster cells each"}]
+
+    # Ties
+    set wrong {}
+    set inputs 0
+    dict for {number members} $spares {
+        foreach inst $members {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+                incr inputs
+                set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+                set net [$iterm getNet]
+                set driver [expr {$net eq "NULL" ? {} : [driver_of $net]}]
+                if {$driver eq "" || ![regexp "^spare_${number}_tie_\[0-9\]+$" [$driver getName]]} {
+                    lappend wrong "$pin is on [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}], not on a tie of cluster $number"
+                }
+            }
+        }
+    }
+    set most 0
+    dict for {number members} $ties {
+        foreach tie $members {
+            set net [output_net $tie]
+            if {$net eq "NULL"} {
+                lappend wrong "[$tie getName] drives no net"
+                continue
+            }
+            if {[$net getName] ne [$tie getName]} {
+                lappend wrong "[$tie getName] drives net [$net getName]"
+            }
+            if {[llength [$net getBTerms]]} {
+                lappend wrong "[$tie getName] drives a port"
+            }
+            set loads 0
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {$load eq $tie} continue
+                incr loads
+                if {![regexp "^spare_${number}_" [$load getName]] || [dict exists $ties $number] &&
+                        $load in [dict get $ties $number]} {
+                    lappend wrong "[$tie getName] drives [$load getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+            set most [expr {max($most, $loads)}]
+            if {$loads > $spare_tie_loads} {
+                lappend wrong "[$tie getName] drives $loads pins, more than $spare_tie_loads"
+            }
+        }
+    }
+    report [expr {[llength $clusters] && ![llength $wrong]}] "spare ties" \
+        [expr {![llength $clusters] ? "no spare cluster" : [llength $wrong] ? "[faults $wrong]" :
+            "$inputs inputs on $tie_count ties of their own clusters, at most $most loads each"}]
+
+    # Outputs
+    set wrong {}
+    set outputs 0
+    dict for {number members} $spares {
+        foreach inst $members {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                incr outputs
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                set others [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+                if {$others} {
+                    lappend wrong "[$inst getName]/[[$iterm getMTerm] getName] shares net [$net getName] with $others [expr {$others == 1 ? "pin" : "pins"}]"
+                }
+            }
+        }
+    }
+    report [expr {$outputs && ![llength $wrong]}] "spare outputs" \
+        [expr {!$outputs ? "no spare outputs" : [llength $wrong] ? "[llength $wrong] connected, first [lindex $wrong 0]" :
+            "$outputs outputs open"}]
+
+    # Flops
+    # A scan net is one on a scan or scan-enable pin of a cell, on a partition's scan pin or on a scan port.
+    array set scan_nets {}
+    foreach inst [$block getInsts] {
+        set is_block [[$inst getMaster] isBlock]
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {$is_block ? [string match scan* $pin] : $pin in {SI SE}} {
+                set net [$iterm getNet]
+                if {$net ne "NULL"} {
+                    set scan_nets([$net getName]) 1
+                }
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[string match scan* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+            set scan_nets([[$bterm getNet] getName]) 1
+        }
+    }
+    set wrong {}
+    set flops 0
+    dict for {number members} $spares {
+        foreach inst $members {
+            set master [$inst getMaster]
+            if {![$master isSequential]} continue
+            incr flops
+            if {[is_scan_flop $inst]} {
+                lappend wrong "[$inst getName] is a scan flop"
+            }
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+                if {[[$iterm getMTerm] getSigType] eq "CLOCK" && $net_name ne $spare_clock} {
+                    lappend wrong "[$inst getName]/$pin is on [expr {$net_name eq "" ? "no net" : "net $net_name"}], not $spare_clock"
+                }
+                if {$net_name ne "" && [info exists scan_nets($net_name)]} {
+                    lappend wrong "[$inst getName]/$pin is on scan net $net_name"
+                }
+            }
+        }
+    }
+    report [expr {$flops && ![llength $wrong]}] "spare flops" \
+        [expr {!$flops ? "no spare flops" : [llength $wrong] ? "[faults $wrong]" :
+            "$flops flops clocked from $spare_clock, none a scan flop or on a scan net"}]
+
+    # Distance
+    # The farthest spare of a cluster from a point is found from the cluster's extremes of x + y,
+    # x - y, -x + y and -x - y. Ties do not count as spares.
+    set extremes {}
+    dict for {number members} $spares {
+        set extreme {-inf -inf -inf -inf}
+        foreach inst $members {
+            lassign [centre_of $inst] x y
+            set extreme [lmap value $extreme sum [list [expr {$x + $y}] [expr {$x - $y}] [expr {$y - $x}] [expr {-$x - $y}]] {
+                expr {max($value, $sum)}
+            }]
+        }
+        dict set extremes $number $extreme
+    }
+    lassign [setting_of $::env(CHECK_SETTINGS) spare_units] found units
+    if {!$found || ![llength $units] || [llength $units] % 2} {
+        report 0 "spare units" "no spare_units dict in $::env(CHECK_SETTINGS)"
+    } else {
+        set registers {}
+        foreach inst [$block getInsts] {
+            if {[is_register [$inst getMaster]]} {
+                lappend registers $inst
+            }
+        }
+        dict for {unit patterns} $units {
+            set item "spare distance $unit"
+            set cells [unit_cells $registers $patterns]
+            if {![llength $cells]} {
+                report 0 $item "no register matches $patterns"
+                continue
+            }
+            if {![dict size $extremes]} {
+                report 0 $item "[llength $cells] cells and no spare cluster"
+                continue
+            }
+            set worst -1
+            foreach inst $cells {
+                lassign [centre_of $inst] x y
+                set nearest inf
+                dict for {number extreme} $extremes {
+                    lassign $extreme plus_plus plus_minus minus_plus minus_minus
+                    set reach [expr {max($plus_plus - $x - $y, $plus_minus - $x + $y, $minus_plus + $x - $y, $minus_minus + $x + $y)}]
+                    if {$reach < $nearest} {
+                        set nearest $reach
+                        set cluster $number
+                    }
+                }
+                if {$nearest > $worst} {
+                    set worst $nearest
+                    set worst_cell [$inst getName]
+                    set worst_cluster $cluster
+                }
+            }
+            set worst [um $worst]
+            report [expr {$worst <= $spare_distance + 1e-6}] $item [format "%d cells, worst %s at %.2f um from cluster %s, limit %.1f um" \
+                [llength $cells] $worst_cell $worst $worst_cluster $spare_distance]
+        }
+    }
+} message]} {
+    report 0 spares "check stopped: $message"
 }
 
 finish

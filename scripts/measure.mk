@@ -29,24 +29,25 @@ endef
 # INPUT STAMPS
 # The flow's databases are read as they stand, so measuring never starts a flow stage. Each stamp
 # holds the content hashes of what it covers and changes only with them. A missing file is noted in
-# the stamp and fails in the step that reads it.
+# the stamp and fails in the step that reads it. The stamps are also kept under make -n, so that a
+# dry run lists only the steps whose databases have changed.
 MEASURE_STAMP_bank_db = $(MEASURE_BANK_DB) $(MEASURE_BANK_SPEF)
 MEASURE_STAMP_top_db = $(MEASURE_TOP_DB) $(MEASURE_TOP_SPEF)
 MEASURE_STAMP_bank_def = $(MEASURE_BANK_DEF)
 MEASURE_STAMP_top_def = $(MEASURE_TOP_DEF) $(MEASURE_BANK_LEF)
 
 $(MEASURE_BUILD)/%.stamp: measure-always
-	mkdir -p $(@D)
-	sha256sum $(MEASURE_STAMP_$*) > $@.new 2>&1 || true
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+mkdir -p $(@D)
+	+sha256sum $(MEASURE_STAMP_$*) > $@.new 2>&1 || true
+	+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # LEVEL NETLISTS
-$(MEASURE_BUILD)/tlb_bank.parasitics: $(MEASURE_BUILD)/bank_db.stamp flow/tlb_bank/setup.tcl scripts/flat_timing.tcl
+$(MEASURE_BUILD)/tlb_bank.parasitics: $(MEASURE_BUILD)/bank_db.stamp $(call sources,flow/tlb_bank/setup.tcl scripts/flat_timing.tcl)
 	$(call measure_run,FLAT_LEVEL=tlb_bank FLAT_DB=$(MEASURE_BANK_DB) FLAT_SPEF="$(MEASURE_BANK_SPEF)" MEASURE_BUILD=$(MEASURE_BUILD) \
 		BLOCK_BUILD=$(patsubst %/,%,$(dir $(MEASURE_BANK_DB))) BLOCK_FLOW=flow/tlb_bank $(PNR) scripts/flat_timing.tcl,tlb_bank_netlist)
 
 $(MEASURE_BUILD)/fleabane_tlb.parasitics: $(MEASURE_BUILD)/top_db.stamp $(MEASURE_BUILD)/bank_db.stamp \
-		flow/fleabane_tlb/setup.tcl scripts/flat_timing.tcl
+		$(call sources,flow/fleabane_tlb/setup.tcl scripts/flat_timing.tcl)
 	$(call measure_run,FLAT_LEVEL=fleabane_tlb FLAT_DB=$(MEASURE_TOP_DB) FLAT_SPEF="$(MEASURE_TOP_SPEF)" MEASURE_BUILD=$(MEASURE_BUILD) \
 		BLOCK_BUILD=$(patsubst %/,%,$(dir $(MEASURE_TOP_DB))) BLOCK_FLOW=flow/fleabane_tlb BANK_BUILD=$(patsubst %/,%,$(dir $(MEASURE_BANK_DB))) \
 		$(PNR) scripts/flat_timing.tcl,fleabane_tlb_netlist)
@@ -55,7 +56,8 @@ $(MEASURE_BUILD)/fleabane_tlb.parasitics: $(MEASURE_BUILD)/top_db.stamp $(MEASUR
 # One session for each corner and mode. The functional sessions also write the clock table and
 # the partition ports' figures against their budgets.
 $(MEASURE_BUILD)/flat_%.rpt: $(MEASURE_BUILD)/tlb_bank.parasitics $(MEASURE_BUILD)/fleabane_tlb.parasitics \
-		constraints/fleabane_tlb_func.sdc constraints/fleabane_tlb_shift.sdc scripts/flat_timing.tcl scripts/clock_table.tcl
+		$(call sources,constraints/fleabane_tlb_func.sdc constraints/fleabane_tlb_shift.sdc scripts/flat_timing.tcl \
+		scripts/clock_table.tcl)
 	$(call measure_run,FLAT_CORNER=$(word 1,$(subst _, ,$*)) FLAT_MODE=$(word 2,$(subst _, ,$*)) MEASURE_BUILD=$(MEASURE_BUILD) \
 		$(PNR) scripts/flat_timing.tcl,flat_$*)
 
@@ -78,13 +80,13 @@ MEASURE_LEFS = $(MEASURE_KIT)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(MEASURE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(MEASURE_KIT)/lef/fakeram7_64x256.lef
 
-$(MEASURE_BUILD)/floorplan_tlb_bank.log: $(MEASURE_BUILD)/bank_def.stamp scripts/check_floorplan.tcl \
-		flow/tlb_bank/setup.tcl signoff/tlb_bank.limits.toml
+$(MEASURE_BUILD)/floorplan_tlb_bank.log: $(MEASURE_BUILD)/bank_def.stamp \
+		$(call sources,scripts/check_floorplan.tcl flow/tlb_bank/setup.tcl signoff/tlb_bank.limits.toml)
 	-CHECK_LEVEL=tlb_bank CHECK_DEF=$(MEASURE_BANK_DEF) CHECK_SETTINGS="flow/tlb_bank/setup.tcl" \
 		$(OPENROAD) scripts/check_floorplan.tcl > $@ 2>&1
 
-$(MEASURE_BUILD)/floorplan_fleabane_tlb.log: $(MEASURE_BUILD)/top_def.stamp scripts/check_floorplan.tcl \
-		flow/fleabane_tlb/setup.tcl signoff/fleabane_tlb.limits.toml
+$(MEASURE_BUILD)/floorplan_fleabane_tlb.log: $(MEASURE_BUILD)/top_def.stamp \
+		$(call sources,scripts/check_floorplan.tcl flow/fleabane_tlb/setup.tcl signoff/fleabane_tlb.limits.toml)
 	-CHECK_LEVEL=fleabane_tlb CHECK_DEF=$(MEASURE_TOP_DEF) CHECK_SETTINGS="flow/fleabane_tlb/setup.tcl" \
 		CHECK_LEFS=$(MEASURE_BANK_LEF) $(OPENROAD) scripts/check_floorplan.tcl > $@ 2>&1
 
@@ -95,7 +97,7 @@ measure_targets = tclsh scripts/check_targets.tcl -bank_def $(1) -top_def $(2) $
 	-bank_sdc constraints/tlb_bank_func.sdc -open "$(7)"
 
 check-targets: $(MEASURE_BUILD)/floorplan_tlb_bank.log $(MEASURE_BUILD)/floorplan_fleabane_tlb.log $(MEASURE_FLAT) \
-		constraints/tlb_bank_func.sdc
+		$(call sources,constraints/tlb_bank_func.sdc)
 	$(call measure_targets,$(MEASURE_BANK_DEF),$(MEASURE_TOP_DEF) -lef $(MEASURE_BANK_LEF),$(filter %.log,$^),\
 		$(foreach corner,$(MEASURE_CORNERS),$(MEASURE_BUILD)/clock_$(corner).csv),$(MEASURE_FLAT:.rpt=.csv),\
 		$(foreach corner,$(MEASURE_CORNERS),$(MEASURE_BUILD)/budget_$(corner).csv),$(MEASURE_OPEN)) \
@@ -123,16 +125,34 @@ check-targets-selftest:
 	echo "selftest: every bad item failed"
 
 # CELL CLASSES
-# The top's placed cells, counted by the LEF class and pins of their masters and by the names that
-# the flow's steps give the cells they insert.
+# The placed cells of both levels, counted by the LEF class and pins of their masters and by the
+# names that the flow's steps give the cells they insert.
 cell-classes:
 	mkdir -p $(MEASURE_BUILD)
+	python3 scripts/cell_classes.py $(MEASURE_BANK_DEF) $(addprefix --lef ,$(MEASURE_LEFS)) \
+		--csv $(MEASURE_BUILD)/cell_classes_tlb_bank.csv
 	python3 scripts/cell_classes.py $(MEASURE_TOP_DEF) $(addprefix --lef ,$(MEASURE_LEFS) $(MEASURE_BANK_LEF)) \
 		--csv $(MEASURE_BUILD)/cell_classes.csv
+
+# WIRE DELAY
+# Stage delay against the distance from driver to load on each routed level at SS, from which the
+# spare cells' distance is set.
+wire-delay: $(MEASURE_BUILD)/wire_delay_tlb_bank.csv $(MEASURE_BUILD)/wire_delay_fleabane_tlb.csv
+	grep -h -A12 '^wire delay:' $(MEASURE_BUILD)/wire_delay_tlb_bank.log $(MEASURE_BUILD)/wire_delay_fleabane_tlb.log
+
+$(MEASURE_BUILD)/wire_delay_tlb_bank.csv: $(MEASURE_BUILD)/bank_db.stamp $(call sources,flow/tlb_bank/setup.tcl scripts/wire_delay.tcl)
+	$(call measure_run,BLOCK_BUILD=$(patsubst %/,%,$(dir $(MEASURE_BANK_DB))) BLOCK_FLOW=flow/tlb_bank \
+		WIRE_SDC=constraints/tlb_bank_func.sdc WIRE_OUT=$@ $(PNR) scripts/wire_delay.tcl,wire_delay_tlb_bank)
+
+$(MEASURE_BUILD)/wire_delay_fleabane_tlb.csv: $(MEASURE_BUILD)/top_db.stamp $(MEASURE_BUILD)/bank_db.stamp \
+		$(call sources,flow/fleabane_tlb/setup.tcl scripts/wire_delay.tcl)
+	$(call measure_run,BLOCK_BUILD=$(patsubst %/,%,$(dir $(MEASURE_TOP_DB))) BLOCK_FLOW=flow/fleabane_tlb \
+		BANK_BUILD=$(patsubst %/,%,$(dir $(MEASURE_BANK_DB))) WIRE_SDC=constraints/fleabane_tlb_func.sdc WIRE_OUT=$@ \
+		$(PNR) scripts/wire_delay.tcl,wire_delay_fleabane_tlb)
 
 # The bad DEF ends inside its component list.
 cell-classes-selftest:
 	scripts/run_check.sh fail $(MEASURE_BUILD)/cell_classes_selftest.log 'ends inside COMPONENTS' \
 		python3 scripts/cell_classes.py $(MEASURE_CASES)/cells_truncated.def $(addprefix --lef ,$(MEASURE_LEFS))
 
-.PHONY: flat-timing clock-table check-targets check-targets-selftest cell-classes cell-classes-selftest measure-always
+.PHONY: flat-timing clock-table check-targets check-targets-selftest cell-classes cell-classes-selftest wire-delay measure-always

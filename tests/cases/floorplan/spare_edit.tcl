@@ -1,0 +1,113 @@
+set kit $::env(FLOW_HOME)/platforms/asap7/lef
+foreach lef [list $kit/asap7_tech_1x_201209.lef $kit/asap7sc7p5t_28_R_1x_220121a.lef \
+        $kit/asap7sc7p5t_28_L_1x_220121a.lef $kit/asap7sc7p5t_28_SL_1x_220121a.lef $kit/fakeram7_64x256.lef] {
+    read_lef $lef
+}
+read_def $::env(SPARE_DEF)
+set block [ord::get_db_block]
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "$::env(SPARE_DEF) holds no $name"
+    }
+    return $inst
+}
+
+proc pin_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "[$inst getName] has no pin $pin"
+    }
+    return $iterm
+}
+
+# Removes the spare cells and ties of one cluster, with the tie nets.
+proc remove_cluster {number} {
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        if {[string match spare_${number}_tie_* [$net getName]]} {
+            odb::dbNet_destroy $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match spare_${number}_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
+# SOURCE CLUSTERS
+set clusters {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]{2})_} [$inst getName] -> number]} {
+        dict lappend clusters $number $inst
+    }
+}
+if {![dict size $clusters]} {
+    error "$::env(SPARE_DEF) holds no spare cluster"
+}
+set first [lindex [lsort [dict keys $clusters]] 0]
+
+# A logic gate from synthesis and the net that it drives, as a functional load and net.
+set gate {}
+foreach inst [$block getInsts] {
+    if {[regexp {_[0-9]+_$} [$inst getName]] && [regexp {^(NAND|NOR|AOI|OAI|AND|OR)} [[$inst getMaster] getName]]} {
+        set gate $inst
+        break
+    }
+}
+if {$gate eq ""} {
+    error "$::env(SPARE_DEF) holds no logic gate from synthesis"
+}
+foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set gate_net [$iterm getNet]
+    } elseif {[$iterm isInputSignal] && ![info exists gate_input]} {
+        set gate_input $iterm
+    }
+}
+
+# EDIT
+switch $::env(SPARE_EDIT) {
+    mix {
+        odb::dbInst_destroy [find_inst spare_${first}_NAND2x1_0]
+    }
+    ties {
+        set iterm [pin_of [find_inst spare_${first}_NAND2x1_0] A]
+        $iterm disconnect
+        $iterm connect $gate_net
+    }
+    outputs {
+        set net [odb::dbNet_create $block spare_${first}_INVx1_0_load]
+        [pin_of [find_inst spare_${first}_INVx1_0] Y] connect $net
+        $gate_input disconnect
+        $gate_input connect $net
+    }
+    flops {
+        set iterm [pin_of [find_inst spare_${first}_DFFHQNx1_0] CLK]
+        $iterm disconnect
+        $iterm connect [$block findNet scan_en]
+    }
+    distance {
+        # Every cluster west of the core's middle goes, which leaves the west end of each unit bare.
+        set core [$block getCoreArea]
+        set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+        dict for {number members} $clusters {
+            set box [[lindex $members 0] getBBox]
+            if {[$box xMin] < $middle} {
+                remove_cluster $number
+            }
+        }
+    }
+    clusters {
+        foreach number [dict keys $clusters] {
+            remove_cluster $number
+        }
+    }
+    default {
+        error "unknown edit $::env(SPARE_EDIT)"
+    }
+}
+
+write_def $::env(SPARE_OUT)
