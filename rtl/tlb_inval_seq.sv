@@ -87,6 +87,7 @@ module tlb_inval_seq
   logic [5:0]  set_count;
   logic [1:0]  finish_count;
   logic        drained;
+  logic        finishing;            // last cycle of FINISH, the acknowledge follows
 
   assign accept = cmd_valid & cmd_ready;
   assign beat = cmd_data[CMD_BEAT_LSB +: 2];
@@ -97,6 +98,10 @@ module tlb_inval_seq
   assign drained = lookups_empty & fills_quiet;
 
   // NEXT STATE
+  // The acknowledge updates read the end of FINISH directly rather than the next state, whose select
+  // also carries the command handshake and would put cmd_valid ahead of the EPT-root clock gates.
+  assign finishing = (state == FINISH) & (finish_count == 2'd0) & pipe_empty;
+
   always_comb begin
     state_next = state;
     unique case (state)
@@ -124,7 +129,7 @@ module tlb_inval_seq
         end
       end
       FINISH: begin
-        if ((finish_count == 2'd0) & pipe_empty) begin
+        if (finishing) begin
           state_next = ACK;
         end
       end
@@ -142,7 +147,7 @@ module tlb_inval_seq
   // HANDSHAKE FLOPS
   always_ff @(posedge clk) begin
     cmd_ready <= rst_n & reset_n & ((state_next == IDLE) | (state_next == SECOND));
-    cmd_ack <= rst_n & reset_n & (state == FINISH) & (state_next == ACK);
+    cmd_ack <= rst_n & reset_n & finishing;
   end
 
   // STATE
@@ -276,9 +281,9 @@ module tlb_inval_seq
 
   // ACKNOWLEDGE UPDATES
   assign root_slot = slot_choice;
-  assign root_touch = (state == FINISH) & (state_next == ACK) & vm_entry & ept_on;
+  assign root_touch = finishing & vm_entry & ept_on;
   assign root_write = root_touch & do_write;
-  assign context_load = (state == FINISH) & (state_next == ACK) & (vm_entry | (opcode == CMD_VM_EXIT) | (opcode == CMD_PCID_SWITCH));
+  assign context_load = finishing & (vm_entry | (opcode == CMD_VM_EXIT) | (opcode == CMD_PCID_SWITCH));
   assign context_pcid = word_low[CMD_PCID_LSB +: 12];
 
   always_comb begin
