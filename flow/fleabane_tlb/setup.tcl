@@ -53,7 +53,9 @@ set pin_layers_vertical {M7}
 set place_density 0.60
 set fetch_push_width 40.0   ;# west end of the spine that holds the fetch push side
 set setup_margin 20
-set repair_area_price 20      ;# percent of area that one percent of period may cost in repair
+# Repair stopped at the price of 20 with most of the spine free, 78 to 92 ps short after routing
+# (runs 306 and 307); at 50 the same layout closes with 40 ps to spare.
+set repair_area_price 50      ;# percent of area that one percent of period may cost in repair
 set scan_chains {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 set hold_margin 5
