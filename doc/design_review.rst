@@ -530,8 +530,96 @@ in the patched bench of ``eco/tb.patch``.
        second beat was also asked about; that rule is release 1.0's and is
        left as it is.
      - Review of the documents.
+   * - 40
+     - Spare cells: a spare cut into a net adds two legs of wire, and the
+       distance counted only the spare's own output, so a fix at 60 um
+       could cost about 180 ps.
+     - high
+     - Both legs are budgeted (90 ps each), and the slack that a fix at the
+       limit needs (about 196 ps) is stated.
+     - Floorplan check, spare distance per unit; wire delay, run 304.
+   * - 41
+     - Spare cells: a new flop in the invalidation sequencer had no stated
+       branch at the centre, and a station branch would leave its paths to
+       the sequencer on 330 um of unshared tree.
+     - medium
+     - Spare flops join the branch nearest in x, the centre branch for the
+       centre clusters, as the specification now states.
+     - Clock table and skew targets of the top (run 307).
+   * - 42
+     - Spare cells: spare flops are not scan flops, so a used one is not
+       tested by scan.
+     - high
+     - None. The spare flops stay out of the chains by the plan, and the
+       specification states that scan does not test a used one.
+     - Scan shift check of every chain; floorplan check, spare flops.
+   * - 43
+     - Spare cells: a new flop needs up to five cells, not one.
+     - low
+     - Stated, and the mix has inverters, NOR2 and AO22 for six new flops.
+     - Review of the documents.
+   * - 44
+     - Spare cells: a fix of the way match in ``u_bank_7`` falls on the P1
+       stage, which has about 10 ps of slack, and a partition fix changes
+       every instance.
+     - high
+     - A P1 fault is fixed at P2 by masking the registered ways. A
+       partition fix reaches all eight instances, and its views and flat
+       timing are redone.
+     - Review of the documents; partition slack, run 307.
+   * - 45
+     - Spare cells: a new flop in an end pair's station can drive a
+       partition input sooner than the 20 ps minimum at FF, and a metal fix
+       cannot run hold repair.
+     - medium
+     - New short paths are padded with the cluster's 24 spare buffers, and a
+       new partition input driver is held to the minimum that way.
+     - Review of the documents.
+   * - 46
+     - Spare cells: hold on a new short path through a spare cannot be
+       repaired with new cells, and a fix may change base layers.
+     - medium
+     - Padding with spare buffers, and the fix's sign-off holds the layout
+       to the base with ``[frozen]`` ``base_layers``.
+     - Review of the documents.
+   * - 47
+     - Spare cells: "on the root clock" read as ahead of the tree would
+       give spare flops 180 ps of skew, and "every input is tied" took in
+       the clock pins.
+     - low
+     - Reworded: ungated sinks balanced by the tree builder, clock pins not
+       tied.
+     - Clock table of both levels (run 307).
+   * - 48
+     - Spare cells: a change like release 1.1's maps onto at least 140
+       simple gates, more than a cluster of 100 held.
+     - high
+     - The cluster holds 144 gates and six flops.
+     - Floorplan check, spare mix.
+   * - 49
+     - Spare cells: the ingress, miss queue, egress, fetch return and reset
+       pipe have no cluster guaranteed within reach, and cones that end at
+       SRAM pins are not traced.
+     - medium
+     - None. The units are those where a fix is likely, as the plan chose
+       them; the centre units lie between centre clusters.
+     - Not tested.
+   * - 50
+     - Spare cells: a cluster centred on the mean of the cells in reach can
+       leave the first uncovered cell out of reach.
+     - medium
+     - The site is taken among unit cells within 25 um of the first
+       uncovered cell, as the spare step already did; the floorplan check
+       holds every unit cell to 60 um after legalization.
+     - Floorplan check, spare distance per unit.
+   * - 51
+     - Spare cells: the partition's utilization with spares was not
+       restated, and the spares serve no function.
+     - low
+     - Restated in the specification, with the reason for the spares.
+     - Floorplan check, utilization.
 
-These cases of the two reviews did not fail: a fault behind a 2 MB fill of
+These cases of the reviews did not fail: a fault behind a 2 MB fill of
 the same region, issued two cycles before the fault; a fill issued after the
 fault, which stays; a 4 KB fill to the same set two cycles before the fault,
 which is installed and then removed; a fault in the presentation cycle of
@@ -539,3 +627,8 @@ every command kind, and one cycle later, which is stale; the X + 3 guarantee
 on every port; back-to-back faults; the worst command length of 77 cycles
 with a fault in it; the current VPID as the walk's VPID; and the completion
 status and cycles.
+
+In the review of the spare plan, a spare gate cut into an existing path adds a
+stage and wire, so hold there only improves, and a new stage keeps the worst
+command within 80 cycles (78). The spare flops' latency, read as ordinary
+balanced sinks, stays within the insertion and skew targets.

@@ -7,17 +7,30 @@ on its south edge. It runs on the core clock alone and is reset with the
 core's clock domain. Its ports and behaviour are given in Fleabane-TLB
 interface, and its floorplan and clocking in Fleabane-TLB specification.
 
-Release 1.1 (commit 4df2b9b, signed off in run 303) keeps the partition, the
-outline, the pins, the grid and the clock tree of release 1.0, and changes
-the top's logic by an ECO (run 302).
-Its timing, budgets and clock table match release 1.0's to within 1 ps, except
-the top's setup at SS, +36.1 ps against +37.9 ps. Its sign-off power (494.4
-mW) and IR drop (1.10% / 1.09%) are release 1.0's. The figures in these notes are of the layouts of release 1.0
-(commit 2ac103e, run 124). These are the partition of run 120
-and the top of run 123, which the release rebuilt unchanged. That top joins its lower
-grid to the M8 and M9 mesh through M7 straps, clocks the spine stations'
-operation registers two delay cells late, and pads the paths into the
-partitions that would change sooner than their minimum input budget.
+The current release is 1.1 (commit 4df2b9b, signed off in run 303). It keeps
+the partition, the outline, the pins, the grid and the clock tree of release
+1.0, and changes the top's logic by an ECO (run 302). Its timing, budgets and
+clock table match release 1.0's to within 1 ps, except the top's setup at SS,
++36.1 ps against +37.9 ps. Its sign-off power (494.4 mW) and IR drop (1.10% /
+1.09%) are release 1.0's. The figures in these notes are of the layouts of
+release 1.0 (commit 2ac103e, run 124). These are the partition of run 120 and
+the top of run 123, which the release rebuilt unchanged. That top joins its
+lower grid to the M8 and M9 mesh through M7 straps, clocks the spine
+stations' operation registers two delay cells late, and pads the paths into
+the partitions that would change sooner than their minimum input budget.
+
+Release 2.0 is in progress on main and is not yet signed off. For the chip it
+changes the following:
+
+- Both levels are laid out again from the RTL, which now holds release 1.1's
+  fault removal, so the top's cells, placement and routing differ from 1.1's
+  while the outline, the pins, the partition budgets and the power grid stay.
+- Both levels carry spare cells for a later metal-only fix (Fleabane-TLB
+  specification, section Spare cells). Their inputs are tied low and their
+  outputs are open, so they add leakage only. The spare flops are clocked,
+  so they add a small clock load, and they are on no scan chain.
+- The timing views and the clock table are those of the new layouts. The
+  top's routed setup at SS is still open (``signoff/pending``).
 
 Pins
 ----
@@ -285,6 +298,12 @@ The lengths were traced by ``scripts/scan_chains.py`` through the final
 netlists of both levels (runs 120 and 123). A chain that inverts gives at
 ``scan_out`` the complement of the bit shifted in.
 
+The spare flops of release 2.0 (six in each spare cluster, Fleabane-TLB
+specification, section Spare cells) are not scan flops and are on no chain.
+Their data is tied low and their outputs are open, so they capture a constant
+and launch nothing, and a spare flop that a later fix uses is not tested by
+scan.
+
 The chains are stitched by location after placement. The top's scan flops
 are split by x into four groups of equal size, chain 0 the westmost, and
 each partition's into two in its own coordinates. A chain climbs the west
@@ -374,11 +393,7 @@ Hand-off views
 --------------
 
 ``make handoff`` brings both levels to their final databases and builds the
-views from them into ``build/handoff/``. The views of release 1.1 take the top
-from the functional ECO's layout (``build/fleabane_tlb_eco``, design file
-``designs/fleabane_tlb_eco.json``) under its own name ``fleabane_tlb``, and the
-partition from ``build/tlb_bank`` as in release 1.0. ``HANDOFF_TOP=fleabane_tlb``
-gives the views of release 1.0 instead. ``manifest.txt`` opens with the release
+views from them into ``build/handoff/``. ``manifest.txt`` opens with the release
 and the build folder and design file of each level, and then lists every view
 and check record with its size and SHA-256. Nothing there is committed.
 With ``HANDOFF_FLOW=`` on the command line the databases are taken as they
@@ -387,9 +402,8 @@ that fails or cannot run fails the target. ``make handoff-selftest`` gives each
 of our own checks a broken copy of a good input from ``tests/cases/handoff``
 and fails unless the check rejects it.
 
-Note that the top's netlist is proved against the RTL with the ECO's patches
-applied, and the partition's against the RTL of the checkout, so the hand-off
-fails whenever the RTL or the patches have moved on from the layout.
+Note that both netlists are proved against the RTL of the checkout, so the
+hand-off fails whenever the RTL has moved on from the layout.
 
 .. list-table::
    :header-rows: 1

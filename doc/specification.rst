@@ -732,6 +732,157 @@ beside a macro get none from the stock tap script.
 
 The pin sides are given in Fleabane-TLB integration notes, section Pins.
 
+Spare cells
+-----------
+
+From release 2.0 both levels carry clusters of spare gates and flops, so that
+a fault found after the base masks are made can be fixed in the metal and via
+layers alone. A cluster is placed wherever such a fix is likely, and each
+cluster holds the gates of a change the size of release 1.1's fault removal.
+
+Units
+~~~~~
+
+The spare step finds each unit by the names of its registers. A unit's cells
+are those registers and the logic gates of their fan-in cones, back to other
+registers, macros, partitions and ports. Buffers along the way are passed
+through and not counted, since repair places them along the long wires.
+
+============ ======================== ==========================================
+level        unit                     registers
+============ ======================== ==========================================
+top          invalidation sequencer   ``u_inval_seq.*``
+top          fill ordering            ``u_fill_order.*``
+top          EPT-root table           ``u_ept_root.*``
+top          large-page array         ``u_large_page.*``
+top          crossbar arbitration     ``u_dispatch.`` grants, exact-bank marks
+                                      and fill write slots
+top          spine stations           ``u_station_0`` to ``u_station_3``
+partition    operation decode         ``u_ctrl.p0_`` valid, kind, set and rule,
+                                      ``u_ctrl.p1_`` valid, kind and set
+partition    hit and miss resolution  ``u_ctrl.p1_`` ways, clear and selected,
+                                      ``u_ctrl.rsp_hit``
+partition    valid and LRU update     ``u_state.*``
+partition    output register          ``u_ctrl.rsp_*``
+============ ======================== ==========================================
+
+Cluster mix
+~~~~~~~~~~~
+
+Release 1.1's fault removal brought 98 logic cells beside the spine centre
+(run 302). At least 50 of them were AND-OR and OR-AND cells of three to eight
+inputs, and only an AO22 takes such a cell alone, so the change maps onto at
+least 140 two-input gates, inverters and AND-OR-inverts. A cluster holds 144
+gates, and six flops for a change that needs new state:
+
+=================== ===== =========================================
+cell                count use
+=================== ===== =========================================
+INVx1               24    inverters, select and flop output inversion
+NAND2x1             20    NAND
+NOR2x1              20    NOR, synchronous reset of a new flop
+AOI21x1             16    AND-OR-invert
+AOI22x1             16    AND-OR-invert
+XOR2x1              8     compares and parity
+AO22x1              16    2:1 multiplexers (with an inverter on the
+                          select), since the library has none, and
+                          load enables
+BUFx2               12    buffers, hold padding
+BUFx4               12    stronger buffers for the longer wires
+DFFHQNx1            6     flops
+TIELOx1             21    tie cells, at most 16 inputs each
+=================== ===== =========================================
+
+A cluster is 171 cells and 17.0 um2. The cells are RVT. A new flop takes
+up to five cells of a cluster, since DFFHQNx1 has an inverted output and
+neither reset nor enable: the flop, an inverter on its output, a NOR2 for
+the synchronous reset, and an AO22 with an inverter for a load enable.
+
+- Every input, the flops' data included, is tied low through the cluster's
+  own tie cells, and every output is left open. The flops' clock pins are
+  not tied.
+- The gates and tie cells are dont_touch, so that repair neither removes nor
+  resizes them.
+- The flops are ungated sinks of the clock tree, balanced by the tree builder
+  with the other flops of their branch. They are not dont_touch, because the
+  tree builder cannot take a dont_touch sink. In the partition they are
+  sinks of its one tree. At the top they join the branch that is nearest in
+  x, the centre branch for clusters beside the centre units and a station
+  tree for clusters beside a station, so that they share their clock with
+  the units that they serve. The clock table and the skew targets count
+  them like every other flop.
+- The flops are added after the scan chains are stitched and are not scan
+  flops, so they stay out of every chain. Their data is tied, so they launch
+  nothing and capture a constant. A spare flop that a fix uses stays out of
+  the chains, and scan does not test it.
+
+Distance
+~~~~~~~~
+
+A spare is useful only if the wires to it cost less than the path's slack.
+We measured the stage delay of two-pin nets in the routed layouts of release
+1.0 at SS, from the driver's latest input to its load, against the Manhattan
+distance between the two pins (``scripts/wire_delay.tcl``, run 304). Under
+10 um a stage takes 30 ps (median). Beyond that, an x1 gate (INVx1, NAND2x1,
+NOR2x1, AOI21x1) adds 1.2 to 2.1 ps per um, 1.5 ps per um typically, and a
+BUFx2 or BUFx4 adds 0.5 to 0.7 ps per um. Few logic nets run beyond 20 um,
+so the gates' slopes rest mostly on short nets.
+
+A spare cut into a net adds two legs: from the old driver out to the cluster
+and from the spare back to the load. The old driver cannot be resized in a
+metal change, so the outbound leg costs up to 1.5 ps per um. The return leg
+can go through a spare BUFx4. We allow each leg to cost at most 90 ps at SS,
+a tenth of the cycle, which gives 60 um at 1.5 ps per um. Every cell of every
+unit must therefore have a whole cluster within 60 um, measured from the cell
+to the farthest spare of the nearest cluster. A fix at that limit costs
+about 90 + 30 + 33 + 43 = 196 ps (outbound leg, the spare, the return leg
+and the BUFx4), so it suits paths with that much slack at SS. A path with
+less slack takes a nearer cluster, or cannot be fixed in metal. This is so
+for the partition's P1 stage, whose way match and victim choice have about
+10 ps of slack: a fault there is fixed at P2 by masking the registered ways,
+with any qualifier in a spare flop.
+
+The spare step centres the clusters within 50 um of every unit cell, which
+leaves 10 um for the cluster's own spread after legalization. The floorplan
+check holds every unit cell to the 60 um after legalization.
+
+Placement and count
+~~~~~~~~~~~~~~~~~~~
+
+The spare step runs after global placement and scan stitching at each level.
+It covers the unit cells greedily from the west. The first uncovered cell
+opens a cluster at a unit cell within 25 um of it, the one nearest the mean
+of the uncovered cells within 50 um, so that the cluster stands on placed
+logic and not on a macro, and the first cell is covered. The cells of the
+cluster start in rows around that point and are legalized with the rest.
+
+=========== ======== ======= ============== ===================================
+level       clusters cells   area           figure from
+=========== ======== ======= ============== ===================================
+partition   5        855     85 um2         run 307, placement
+top         21       3,591   357 um2        run 307, placement
+=========== ======== ======= ============== ===================================
+
+The partition's spares take 0.3% of its core, which is 62.3% used at
+placement against the 62% target (the floorplan check allows 60% to 64%).
+The spares are cells that serve no function until a fix uses them. They are
+kept because the next release is made on this base in the metal layers.
+
+Fixes
+~~~~~
+
+A fix in the partition changes the partition, and with it all eight
+instances, mirrored ones included, since every instance is the same layout.
+A fault in one instance alone cannot be fixed inside the partition. After a
+partition fix its timing views are written again and flat timing is run in
+all eight contexts.
+
+A metal-only fix adds, removes, resizes and moves no cell. It can run no hold
+repair, so a new short path is padded with spare buffers, and a new driver of
+a partition input is held at FF to the partition's 20 ps minimum input budget
+that way. The sign-off configuration of the fix holds its layout to this
+base by the ``[frozen]`` table with ``base_layers``.
+
 Clock
 -----
 
