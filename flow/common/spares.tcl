@@ -163,7 +163,7 @@ proc spare_cluster {block number centre clock_net} {
                 set tie [odb::dbInst_create $block $tie_master [format "%s_tie_%d" $prefix $ties]]
                 $tie setLocation [expr {$centre_x + $width_limit / 2}] [expr {$centre_y + ($ties % 4) * $row_height}]
                 $tie setPlacementStatus PLACED
-                set tie_net [odb::dbNet_create $block [format "%s_tie_%d" $prefix $ties]]
+                set tie_net [odb::dbNet_create $block [format "%s_low_%d" $prefix $ties]]
                 foreach tie_iterm [$tie getITerms] {
                     if {[$tie_iterm isOutputSignal]} {
                         $tie_iterm connect $tie_net

@@ -26,7 +26,7 @@ proc pin_of {inst pin} {
 proc remove_cluster {number} {
     set block [ord::get_db_block]
     foreach net [$block getNets] {
-        if {[string match spare_${number}_tie_* [$net getName]]} {
+        if {[string match spare_${number}_low_* [$net getName]]} {
             odb::dbNet_destroy $net
         }
     }
