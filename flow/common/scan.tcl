@@ -255,10 +255,11 @@ proc restitch_scan_chains_by_clock {inputs outputs} {
             lappend order {*}[lindex $entry 1]
         }
 
-        # The new head takes the old head's scan input net, behind the port's input buffer, and the
-        # buffers in front of the output port move to the new tail. Repair may have put buffers
-        # between the old tail and the port's own buffer, so the chain of buffers is followed back
-        # from the port to the one that the old tail drives.
+        # The new head takes the old head's scan input net, behind the port's input buffer. The output
+        # port keeps its buffers: the chain of buffers is followed back from the port while each net
+        # on it has no other load, and the last buffer reached moves to the new tail. A buffer that
+        # also drives functional loads stays with the old tail, since moving it would hand those
+        # loads another flop's output.
         set previous [[[lindex $flops 0] findITerm SI] getNet]
         set tail_net [[[lindex $flops end] findITerm QN] getNet]
         foreach inst $order {
@@ -268,26 +269,30 @@ proc restitch_scan_chains_by_clock {inputs outputs} {
             set previous [[$inst findITerm QN] getNet]
         }
         set port [$block findBTerm $output]
-        set moved 0
         set net [$port getNet]
-        for {set depth 0} {!$moved && $net ne "NULL" && $net ne $tail_net && $depth < 64} {incr depth} {
-            set next NULL
-            foreach driver [$net getITerms] {
-                if {![$driver isOutputSignal] || ![scan_is_buffer [[$driver getInst] getMaster]]} continue
-                foreach pin [[$driver getInst] getITerms] {
-                    if {![$pin isInputSignal]} continue
-                    if {[$pin getNet] eq $tail_net} {
-                        $pin disconnect
-                        $pin connect $previous
-                        set moved 1
-                    } else {
-                        set next [$pin getNet]
-                    }
+        set last_input NULL
+        for {set depth 0} {$net ne "NULL" && $net ne $tail_net && $depth < 64} {incr depth} {
+            set drivers {}
+            set loads [llength [$net getBTerms]]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend drivers $iterm
+                } else {
+                    incr loads
                 }
             }
-            set net $next
+            if {$loads != 1 || [llength $drivers] != 1 || ![scan_is_buffer [[[lindex $drivers 0] getInst] getMaster]]} break
+            foreach pin [[[lindex $drivers 0] getInst] getITerms] {
+                if {[$pin isInputSignal] && [[$pin getMTerm] getSigType] eq "SIGNAL"} {
+                    set last_input $pin
+                }
+            }
+            set net [$last_input getNet]
         }
-        if {!$moved} {
+        if {$last_input ne "NULL"} {
+            $last_input disconnect
+            $last_input connect $previous
+        } else {
             $port disconnect
             $port connect $previous
         }
