@@ -830,7 +830,7 @@ if {[catch {
                 lappend wrong "[$tie getName] drives no net"
                 continue
             }
-            if {[$net getName] ne [$tie getName]} {
+            if {[$net getName] ne [regsub {_tie_} [$tie getName] {_low_}]} {
                 lappend wrong "[$tie getName] drives net [$net getName]"
             }
             if {[llength [$net getBTerms]]} {
