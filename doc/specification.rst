@@ -1210,6 +1210,13 @@ runs/.
   then holds 63,214 cells (5.4% SLVT), with setup +36.1 ps at SS and hold
   +12.3 ps at FF, and flat timing, budgets and clock table as above (run
   302).
+- The layouts of release 2.0 (run 308), with spare cells: 21,755 cells in
+  the partition (855 spares) and 63,338 at the top (3,591 spares, 5.7%
+  SLVT); the partition's clock-port latency 182 to 186 ps at SS by instance;
+  insertion at most 597 ps, skew 75.5 ps across both levels and 53.7 ps
+  inside a partition at SS; inputs at most 266 ps and outputs 157 ps at SS,
+  the earliest input at FF 25.7 ps after the copy's mean clock; hold cells
+  3.1% at both levels.
 
 The ordering rules of commands, walks and fills are model-checked before the
 RTL of ``tlb_inval_seq``, ``tlb_fill_order`` and ``tlb_bank_ctrl`` is trusted.

@@ -33,8 +33,10 @@ were left for hold repair to lengthen. A setup margin of 30 ps at the routing
 stage added 3.6 ps and 0.6 points of SLVT, and was not taken.
 
 The price is now 50 in flow/fleabane_tlb/setup.tcl. The committed flow then
-gave the second row again (``build/fleabane_tlb``), with the tie nets renamed
-(see run 308).
+gave the second row again (``build/fleabane_tlb``). Run 308 found that the
+tops of this run carry a fault of the scan restitch after the clock tree,
+which gave 17 large-page gates a wrong input; their timing stands, their
+function does not.
 
 Partition
 ---------

@@ -45,3 +45,14 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 302,fleabane_tlb_eco,route,36.1,0.0,12.3,0,0,9206.1,19.4
 302,fleabane_tlb_eco,signoff,29.5,0.0,11.9,0,0,9206.1,19.4
 303,fleabane_tlb_eco,signoff,29.5,0.0,11.9,0,0,9206.1,19.4
+305,fleabane_tlb,route,-77.2,-10414.8,10.1,,0,,
+306,tlb_bank,route,15.5,0.0,7.7,,0,,
+306,fleabane_tlb,route,-110.7,-10553.4,10.7,,0,,
+306,fleabane_tlb,route,-78.2,-5952.9,6.0,,0,,
+307,fleabane_tlb,eco,-91.9,-6284.9,,,,,
+307,fleabane_tlb,route,39.5,0.0,10.8,,0,,
+307,fleabane_tlb,route,43.1,0.0,10.2,,0,,
+308,tlb_bank,route,8.9,0.0,9.8,,0,3042.7,62.8
+308,fleabane_tlb,route,34.8,0.0,10.9,,0,9413.2,
+308,tlb_bank,signoff,31.7,0.0,8.3,,0,3042.7,62.8
+308,fleabane_tlb,signoff,34.3,0.0,4.7,,0,9413.2,
