@@ -414,7 +414,7 @@ its own bank's slot, then in the final form that holds every bank for one
 cycle and sweeps the walk's set in every bank. Rows 27 to 34 come from the
 first review and rows 35 to 39 from the second. No finding of either review
 showed wrong behaviour in the RTL. Where a row names the bench, the case is
-in the patched bench of ``eco/tb.patch``.
+in the bench of release 1.1, which ``tb/`` holds from release 2.0.
 
 .. list-table::
    :header-rows: 1

@@ -202,8 +202,9 @@ count. A broken copy is made by sed, which sets one constant of the model
 true, and it passes only with exit 1 and its own failure message. Broken
 copies are generated with one thread, so that the search order and the
 first failure are the same in every run. The figures below were taken with
-three threads (``make model MODEL_THREADS=3``), and the whole target took 3
-minutes 24 and 3 minutes 26 seconds in two runs.
+three threads (``make model MODEL_THREADS=3``) on release 1.0's models, and
+the whole target took 3 minutes 24 and 3 minutes 26 seconds in two runs. From
+release 2.0 the message model holds the fault removal (below).
 
 =================================== ============ ============= ======= ========
 run                                 states       rules fired   time    memory
@@ -472,10 +473,10 @@ Release 1.1 fault removal
 -------------------------
 
 Release 1.1 adds the fault removal of Fleabane-TLB interface, section Fault
-removal, to the message model. The change is ``eco/model.patch``, so that
-``model/`` stays as release 1.0 left it, and ``make model-eco`` runs the
-patched copy that eco-source lays out, with all its broken copies and the
-same limits and pass rules as ``make model``. The bank pipeline model is
+removal, to the message model. At release 1.1 the change was a patch applied
+to a copy, so that ``model/`` stayed as release 1.0 left it. From release 2.0
+it is part of ``model/tlb_messages.m``, and ``make model`` runs it with all
+its broken copies and the limits and pass rules above. The bank pipeline model is
 unchanged, because the removal reaches the partition as a VPID sweep of one
 set, and the top keeps it out of the slots behind a fill as it does every
 sweep.
@@ -569,17 +570,19 @@ removal keys on the current VPID, as the RTL does, and that is the walk's
 VPID only because ``cmd_ack`` waits for the lookups ordered ahead.
 
 ================================= ============ ============= ========= ========
-run (``make model-eco``)          states       rules fired   time      memory
+run (``make model``)              states       rules fired   time      memory
 ================================= ============ ============= ========= ========
 release 1.1 message model         23,545,485   73,443,703    124-126 s 1.6 GB
 ================================= ============ ============= ========= ========
 
-The time is with three threads. The 19 broken copies fail after 455 to
+The time is with three threads, at release 1.1. At release 2.0, ``make model``
+with four threads explored the same 23,545,485 states and 73,443,703 rules in
+91 seconds, and every broken copy failed with its own message. The 19 broken copies fail after 455 to
 7,483,602 states. All but one fail within 17 seconds, and
 ``FAULT_REMOVE_LARGE_VPID`` takes 92 seconds, because its trace needs both
 commands of the run (host 1 GB fill, VM entry, guest fault, VM exit, host
 lookup). The whole target took 6 minutes 57 seconds on three cores
-(``make model-eco MODEL_THREADS=3``), about 2 minutes of it in compiling the
+(``MODEL_THREADS=3``), about 2 minutes of it in compiling the
 20 verifiers, and every run stayed well under its five-minute limit.
 
 We also ran copies by hand, which make does not run:
