@@ -19,8 +19,8 @@ lower grid to the M8 and M9 mesh through M7 straps, clocks the spine
 stations' operation registers two delay cells late, and pads the paths into
 the partitions that would change sooner than their minimum input budget.
 
-Release 2.0 is in progress on main and is not yet signed off. For the chip it
-changes the following:
+Release 2.0 is on main and is not yet released. For the chip it changes the
+following:
 
 - Both levels are laid out again from the RTL, which now holds release 1.1's
   fault removal, so the top's cells, placement and routing differ from 1.1's
@@ -29,8 +29,13 @@ changes the following:
   specification, section Spare cells). Their inputs are tied low and their
   outputs are open, so they add leakage only. The spare flops are clocked,
   so they add a small clock load, and they are on no scan chain.
-- The timing views and the clock table are those of the new layouts. The
-  top's routed setup at SS is still open (``signoff/pending``).
+- The timing views, the budgets and the clock table are those of the new
+  layouts (run 308): inputs at most 266 ps and outputs 157 ps at SS against
+  the 300 and 400 ps budgets, the earliest partition input 25.7 ps after the
+  copy's mean clock at FF, insertion at most 597 ps and skew 75.5 ps across
+  both levels at SS, sign-off power 494.8 mW and static IR drop of the whole
+  block 1.15%. Both levels pass their whole sign-off (run 308); the release
+  run is still to be made (run 310).
 
 Pins
 ----
