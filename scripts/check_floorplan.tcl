@@ -698,6 +698,41 @@ proc driver_of {net} {
     expr {[llength $drivers] == 1 ? [lindex $drivers 0] : {}}
 }
 
+# The port that a clock net comes from, through up to 64 repeaters and clock gates in a row (the
+# tree's buffers, inverters and delay cells, and a gate's CLK pin), or {} where it starts at any
+# other cell, at no driver or at more than one. Before the tree a spare flop's clock net is the
+# port's own net; after it, a leaf net of the tree.
+proc clock_root {net} {
+    for {set step 0} {$step <= 64 && $net ne "NULL"} {incr step} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return {}
+        }
+        if {[is_repeater $driver]} {
+            set inputs {}
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend inputs $iterm
+                }
+            }
+            if {[llength $inputs] != 1} {
+                return {}
+            }
+            set net [[lindex $inputs 0] getNet]
+        } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            return {}
+        }
+    }
+    return {}
+}
+
 # A unit is its registers, matched by name, and the logic gates of their fan-in cones up to other
 # registers, macros, partitions and ports. Buffers and ties are crossed but not counted, and clock
 # pins are not followed.
@@ -911,8 +946,8 @@ if {[catch {
                 set pin [[$iterm getMTerm] getName]
                 set net [$iterm getNet]
                 set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
-                if {[[$iterm getMTerm] getSigType] eq "CLOCK" && $net_name ne $spare_clock} {
-                    lappend wrong "[$inst getName]/$pin is on [expr {$net_name eq "" ? "no net" : "net $net_name"}], not $spare_clock"
+                if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [clock_root $net] ne $spare_clock} {
+                    lappend wrong "[$inst getName]/$pin is on [expr {$net_name eq "" ? "no net" : "net $net_name"}], not on $spare_clock or its tree"
                 }
                 if {$net_name ne "" && [info exists scan_nets($net_name)]} {
                     lappend wrong "[$inst getName]/$pin is on scan net $net_name"
@@ -922,7 +957,7 @@ if {[catch {
     }
     report [expr {$flops && ![llength $wrong]}] "spare flops" \
         [expr {!$flops ? "no spare flops" : [llength $wrong] ? "[faults $wrong]" :
-            "$flops flops clocked from $spare_clock, none a scan flop or on a scan net"}]
+            "$flops flops clocked from $spare_clock or its tree, none a scan flop or on a scan net"}]
 
     # Distance
     # The farthest spare of a cluster from a point is found from the cluster's extremes of x + y,

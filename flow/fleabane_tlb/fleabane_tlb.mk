@@ -108,6 +108,7 @@ check-floorplan-selftest:
 	$(call spare_case,ties,spare ties)
 	$(call spare_case,outputs,spare outputs)
 	$(call spare_case,flops,spare flops)
+	$(call spare_case,flop_logic,spare flops)
 	$(call spare_case,distance,spare distance [a-z_]*)
 
 .PHONY: top-synth top-floorplan top-place top-picture check-floorplan check-floorplan-selftest

@@ -89,6 +89,12 @@ switch $::env(SPARE_EDIT) {
         $iterm disconnect
         $iterm connect [$block findNet scan_en]
     }
+    flop_logic {
+        # A clock from a logic gate is no branch of the tree, though the gate is not a port.
+        set iterm [pin_of [find_inst spare_${first}_DFFHQNx1_0] CLK]
+        $iterm disconnect
+        $iterm connect $gate_net
+    }
     distance {
         # Every cluster west of the core's middle goes, which leaves the west end of each unit bare.
         set core [$block getCoreArea]
