@@ -7,35 +7,27 @@ on its south edge. It runs on the core clock alone and is reset with the
 core's clock domain. Its ports and behaviour are given in Fleabane-TLB
 interface, and its floorplan and clocking in Fleabane-TLB specification.
 
-The current release is 1.1 (commit 4df2b9b, signed off in run 303). It keeps
-the partition, the outline, the pins, the grid and the clock tree of release
-1.0, and changes the top's logic by an ECO (run 302). Its timing, budgets and
-clock table match release 1.0's to within 1 ps, except the top's setup at SS,
-+36.1 ps against +37.9 ps. Its sign-off power (494.4 mW) and IR drop (1.10% /
-1.09%) are release 1.0's. The figures in these notes are of the layouts of
-release 1.0 (commit 2ac103e, run 124). These are the partition of run 120 and
-the top of run 123, which the release rebuilt unchanged. That top joins its
-lower grid to the M8 and M9 mesh through M7 straps, clocks the spine
-stations' operation registers two delay cells late, and pads the paths into
-the partitions that would change sooner than their minimum input budget.
-
-Release 2.0 is on main and is not yet released. For the chip it changes the
-following:
+The current release is 2.0 (commit 8e210f6, signed off in run 311). Its
+layouts are those of run 308, which run 311 rebuilt unchanged, and the
+figures in these notes are of those layouts. The release before it, 1.1
+(commit 4df2b9b, run 303), kept release 1.0's layouts and changed the top's
+logic by an ECO. For the chip, release 2.0 changes the following from 1.1:
 
 - Both levels are laid out again from the RTL, which now holds release 1.1's
-  fault removal, so the top's cells, placement and routing differ from 1.1's
-  while the outline, the pins, the partition budgets and the power grid stay.
+  fault removal, so the cells, placement and routing of both levels differ
+  from 1.1's. The outline, the edge region and layers of each port group,
+  the partition budgets and the power grid stay, but the pins were placed
+  again within their regions, so their positions differ (see `Pins`_).
 - Both levels carry spare cells for a later metal-only fix (Fleabane-TLB
   specification, section Spare cells). Their inputs are tied low and their
   outputs are open, so they add leakage only. The spare flops are clocked,
   so they add a small clock load, and they are on no scan chain.
 - The timing views, the budgets and the clock table are those of the new
-  layouts (run 308): inputs at most 266 ps and outputs 157 ps at SS against
-  the 300 and 400 ps budgets, the earliest partition input 25.7 ps after the
-  copy's mean clock at FF, insertion at most 597 ps and skew 75.5 ps across
-  both levels at SS, sign-off power 494.8 mW and static IR drop of the whole
-  block 1.15%. Both levels pass their whole sign-off (run 308); the release
-  run is still to be made (run 310).
+  layouts: inputs at most 266 ps and outputs 157 ps at SS against the 300
+  and 400 ps budgets, the earliest partition input 25.7 ps after the copy's
+  mean clock at FF, insertion at most 597 ps and skew 75.5 ps across both
+  levels at SS, sign-off power 494.8 mW and static IR drop of the whole
+  block 1.15% (run 311). The sections below give them in full.
 
 Pins
 ----
@@ -49,23 +41,23 @@ channel spans x = 431.472 to 443.472 um.
 
 The floorplan places ``clk`` and gives every other group a stretch of its
 edge, in which the pin placer packs it. The spans below are read from the
-top's final DEF (run 123).
+top's final DEF (run 308, which release 2.0's run 311 rebuilt unchanged).
 
 ========================================== ===== ====== ========== =======================
 ports                                      pins  edge   layer      span
 ========================================== ===== ====== ========== =======================
-``ls0_`` (load-store 0)                    181   north  M7         x = 232.3 to 436.4 um
+``ls0_`` (load-store 0)                    181   north  M7         x = 331.2 to 436.4 um
 ``clk``                                    1     north  M7         x = 437.5 um
-``ls1_`` (load-store 1)                    181   north  M7         x = 438.5 to 477.2 um
-``if_`` (fetch)                            181   west   M4 and M6  y = 140.0 to 171.2 um
-``wk_req_`` (walk requests)                132   south  M7         x = 287.5 to 397.5 um
+``ls1_`` (load-store 1)                    181   north  M7         x = 438.5 to 481.2 um
+``if_`` (fetch)                            181   west   M4 and M6  y = 141.6 to 171.2 um
+``wk_req_`` (walk requests)                132   south  M7         x = 333.1 to 397.5 um
 ``cmd_`` (commands)                        67    south  M7         x = 397.6 to 477.5 um
-``rst_n``                                  1     south  M7         x = 437.1 um
-``wk_fill_`` (fills)                       138   south  M7         x = 477.6 to 519.8 um
+``rst_n``                                  1     south  M7         x = 425.0 um
+``wk_fill_`` (fills)                       138   south  M7         x = 477.6 to 506.3 um
 ``scan_en``, ``scan_in``, ``scan_out``     41    south  M7         x = 587.5 to 649.0 um
 ========================================== ===== ====== ========== =======================
 
-Of the fetch pins, 109 are on M4 and 72 on M6, within the spine's height and
+Of the fetch pins, 107 are on M4 and 74 on M6, within the spine's height and
 beside the fetch ingress at the west end. ``wk_req_ready`` is among the walk
 request pins and ``wk_fill_ready`` among the fill pins. The supply pins are
 described in `Supplies`_.
@@ -80,74 +72,75 @@ brings the clock to the pin and balances its own registers that face our
 ports against the block's mean arrival (see `Port timing`_).
 
 The figures below come from flat timing of both levels' routed netlists and
-SPEF with 5% derate (``make check-targets`` on the layouts of runs 120 and
-123). Arrivals count from the ``clk`` pin. Insertion is the latest late
+SPEF with 5% derate (``make check-targets`` on the layouts of release 2.0,
+run 311). Arrivals count from the ``clk`` pin. Insertion is the latest late
 arrival at any flop or SRAM clock pin, and the other figures take each pin
 midway between its early and late arrival, as the port budgets do.
 
 =============================================== ========= ========= ========
 figure                                          SS        FF        limit
 =============================================== ========= ========= ========
-insertion (``u_bank_3``)                        578.1 ps  376.2 ps  640 ps
-mean arrival at flop and SRAM clock pins        534.0 ps  352.7 ps
-skew across both levels                         78.9 ps   56.4 ps   120 ps
-skew inside a partition, worst instance         45.0 ps   25.1 ps   60 ps
+insertion (``u_bank_3``)                        596.6 ps  387.6 ps  640 ps
+mean arrival at flop and SRAM clock pins        532.4 ps  349.5 ps
+skew across both levels                         75.5 ps   52.3 ps   120 ps
+skew inside a partition, worst instance         53.7 ps   33.4 ps   60 ps
 =============================================== ========= ========= ========
 
-The limits are the specification's. The mean is taken over all 30,775 flop
+The limits are the specification's. The mean is taken over all 31,141 flop
 and SRAM clock pins of the clock table below. The table's CSV files give,
 for each instance, the mean arrival of its pins after its clock port, and
 the block's mean is the average of clock port plus that latency over the
 instances, weighted by their flop and SRAM counts. The worst partition for
-skew is ``u_bank_6`` at SS and ``u_bank_2`` at FF.
+skew is ``u_bank_0`` at SS and ``u_bank_1`` at FF.
 
-The clock table gives, for each instance, the arrival at its clock port and
-at its earliest and latest flop and SRAM clock pin. The top's own flops
-(10,303) hang on its tree from ``clk``, and each partition holds 2,551 flops
-and 8 SRAMs. The tables are ``build/measure/clock_ss.rpt`` and
+The clock table gives, for each instance, the arrival at its clock port,
+the mean latency of its flop and SRAM clock pins after that port, and the
+arrival at its earliest and latest flop and SRAM clock pin. The top's own
+flops (10,429, of which 126 are spare flops) hang on its tree from ``clk``,
+and each partition holds 2,581 flops (30 spare) and 8 SRAMs. The tables are ``build/measure/clock_ss.rpt`` and
 ``clock_ff.rpt``, and ``make clock-table`` writes them.
 
 SS, in ps:
 
-============ ============ =========== =========== =========== ===========
-instance     clock port   first flop  last flop   first SRAM  last SRAM
-============ ============ =========== =========== =========== ===========
-``u_bank_0`` 342.1        513.4       539.0       494.0       507.0
-``u_bank_1`` 342.6        514.1       539.8       494.8       507.7
-``u_bank_2`` 367.6        539.4       565.0       520.0       532.9
-``u_bank_3`` 367.7        539.6       565.2       520.2       533.1
-``u_bank_4`` 335.4        511.4       537.0       492.0       504.9
-``u_bank_5`` 350.5        526.4       552.0       507.0       519.9
-``u_bank_6`` 349.4        524.6       550.2       505.2       518.2
-``u_bank_7`` 348.1        523.0       548.6       503.6       516.5
-top          0.0          500.6       570.9       \-          \-
-============ ============ =========== =========== =========== ===========
+============ ========== ======== ========== ========= ========== =========
+instance     clock port latency  first flop last flop first SRAM last SRAM
+============ ========== ======== ========== ========= ========== =========
+``u_bank_0`` 357.2      182.1    524.6      562.4     508.7      514.0
+``u_bank_1`` 357.5      182.2    525.0      562.8     509.1      514.4
+``u_bank_2`` 362.3      182.2    529.7      567.5     513.9      519.1
+``u_bank_3`` 362.9      182.3    530.5      568.3     514.6      519.9
+``u_bank_4`` 347.5      186.3    519.0      556.8     503.2      508.4
+``u_bank_5`` 347.4      186.1    518.7      556.5     502.8      508.1
+``u_bank_6`` 339.8      184.4    509.4      547.2     493.6      498.9
+``u_bank_7`` 341.5      184.8    511.5      549.3     495.6      500.9
+top          0.0        525.7    497.1      569.1     \-         \-
+============ ========== ======== ========== ========= ========== =========
 
 FF, in ps:
 
-============ ============ =========== =========== =========== ===========
-instance     clock port   first flop  last flop   first SRAM  last SRAM
-============ ============ =========== =========== =========== ===========
-``u_bank_0`` 232.6        335.8       353.6       328.6       342.1
-``u_bank_1`` 233.1        336.5       354.3       329.3       342.8
-``u_bank_2`` 247.9        351.3       369.2       344.1       357.7
-``u_bank_3`` 248.0        351.5       369.3       344.3       357.9
-``u_bank_4`` 228.2        332.9       350.7       325.7       339.2
-``u_bank_5`` 237.2        341.7       359.5       334.5       348.0
-``u_bank_6`` 235.6        340.0       357.8       332.8       346.4
-``u_bank_7`` 234.8        338.8       356.6       331.6       345.1
-top          0.0          329.6       382.1       \-          \-
-============ ============ =========== =========== =========== ===========
+============ ========== ======== ========== ========= ========== =========
+instance     clock port latency  first flop last flop first SRAM last SRAM
+============ ========== ======== ========== ========= ========== =========
+``u_bank_0`` 241.3      112.7    345.4      373.2     339.9      344.8
+``u_bank_1`` 241.5      112.8    345.8      373.6     340.2      345.2
+``u_bank_2`` 244.9      112.7    349.0      376.8     343.5      348.4
+``u_bank_3`` 245.5      112.9    349.8      377.5     344.2      349.2
+``u_bank_4`` 235.5      114.1    341.0      368.8     335.4      340.3
+``u_bank_5`` 235.5      114.0    340.9      368.7     335.3      340.3
+``u_bank_6`` 230.5      113.5    335.4      363.2     329.8      334.8
+``u_bank_7`` 231.4      113.7    336.5      364.3     330.9      335.9
+top          0.0        345.4    325.2      372.6     \-         \-
+============ ========== ======== ========== ========= ========== =========
 
-Each partition's registers come on average 181.3 to 185.9 ps after its clock
-port at SS and 109.8 to 111.4 ps at FF, against the clock-port latency of
+Each partition's registers come on average 182.1 to 186.3 ps after its clock
+port at SS and 112.7 to 114.1 ps at FF, against the clock-port latency of
 181 ps and 110 ps that the partition budgets and the hand-off budget file use
-(Fleabane-TLB specification, section Clock). Every partition budget is met
-on this layout in all eight copies. The top's side of the crossings takes at
-most 257.4 ps of the 300 ps input budget and 165.7 ps of the 400 ps output
-budget at SS, and the earliest input at FF (``u_bank_4``, ``cfg_way_en[1]``)
-comes 27.4 ps after its copy's mean clock arrival, against the 20 ps minimum
-(run 123).
+(Fleabane-TLB specification, section Clock). The budgets are judged on the
+measured arrivals, and every partition budget is met on this layout in all
+eight copies. The top's side of the crossings takes at most 266.1 ps of the
+300 ps input budget and 157.2 ps of the 400 ps output budget at SS, and the
+earliest input at FF (``u_bank_7``, ``op_data[2]``) comes 25.7 ps after its
+copy's mean clock arrival, against the 20 ps minimum (run 311).
 
 Reset
 -----
@@ -248,12 +241,11 @@ at each corner, and the hand-off constraints name that pin (see `Hand-off
 views`_). An input budget of 360 ps thus means that the input is valid at
 most 360 ps after the clock edge reaches that pin.
 
-In flat timing of both levels the mean lies 534.0 ps after the ``clk`` pin at
-SS and 352.7 ps at FF (clock table, runs 120 and 123). Sign-off, which times
-the top with the partitions' own timing views, gives its clock arrival
-figure as 537.6 ps at SS and 367.0 ps at FF on the same layout (run 123).
-Those views give a longer insertion behind each partition's clock pin
-(Fleabane-TLB specification, section Clock).
+In flat timing of both levels the mean lies 532.4 ps after the ``clk`` pin at
+SS and 349.5 ps at FF (clock table, run 311). Sign-off, which times the top
+with the partitions' own timing views, gives its clock arrival figure as
+531.0 ps at SS and 350.9 ps at FF on the same layout (run 311), within
+1.5 ps of the flat figures.
 
 =================================================== ====== ========= ==========
 ports                                               mode   input max output max
@@ -275,10 +267,10 @@ functional constraints take both as constants and leave ``scan_out``
 untimed, and the shift constraints time all three.
 
 Sign-off's own timing of the top against these budgets passed in both modes
-at every corner on the handed-off layout, with +29.0 ps of setup (SS,
-functional) and +11.9 ps of hold (FF) (run 123). Flat timing of both levels
-on it closes in both modes with +8.9 ps of setup at SS and +12.3 ps of hold
-at FF (runs 120 and 123).
+at every corner on the handed-off layout, with +34.3 ps of setup (SS,
+functional) and +4.7 ps of hold (FF) (run 311). Flat timing of both levels
+on it closes in both modes with +14.8 ps of setup at SS and +9.8 ps of hold
+at FF (run 311).
 
 Scan
 ----
@@ -300,10 +292,10 @@ chains                  flops from                   flops        inverts
 
 That is 30,711 scan flops, 10,303 in the top and 2,551 in each partition.
 The lengths were traced by ``scripts/scan_chains.py`` through the final
-netlists of both levels (runs 120 and 123). A chain that inverts gives at
+netlists of both levels (run 311). A chain that inverts gives at
 ``scan_out`` the complement of the bit shifted in.
 
-The spare flops of release 2.0 (six in each spare cluster, Fleabane-TLB
+The spare flops (six in each spare cluster, Fleabane-TLB
 specification, section Spare cells) are not scan flops and are on no chain.
 Their data is tied low and their outputs are open, so they capture a constant
 and launch nothing, and a spare flop that a later fix uses is not tested by
@@ -321,7 +313,7 @@ Supplies
 --------
 
 The block has one supply and one ground (VDD and VSS). In the final layout
-of run 123 the top's pins for them are on M9 at both ends of each net's 35 M9
+of run 308 (release 2.0) the top's pins for them are on M9 at both ends of each net's 35 M9
 straps (2 um wide, 25 um apart), on the north and south edges. M8 pins sit at
 both ends of each net's M8 straps (1.6 um wide, 6.25 um apart) on the east
 and west edges, 46 on each edge for VDD and 45 for VSS.
@@ -334,12 +326,13 @@ each carrying 3.4 mA on average at the workload. The signed-off drop below
 holds only with this feed. Fed from flip-chip bumps alone, each on the one
 strap beneath it, the drop is 12.5% on VDD and 16.1% on VSS at a 130 um
 pitch and about 2.0% at 40 um, and fits the top's share at 30 um (run 125,
-estimates). The IR-drop limit of 2% per rail counts from the feed points, so
+estimates on release 1.0's layout; release 2.0 keeps its grid and draws
+0.1% more power). The IR-drop limit of 2% per rail counts from the feed points, so
 the drop of the chip grid down to them belongs to the budget of the chip.
 The limit is shared between the levels, since their drops add, and the IR
 checks fed each level as follows:
 
-- The partition's check (run 120) fed each net at its 22 M6 supply pins,
+- The partition's check (run 311) fed each net at its 22 M6 supply pins,
   which run across the partition's full width 5.4 um apart. The top's grid
   lands on these pins.
 - The top's check feeds each net at the planned points, on the centre line
@@ -351,16 +344,17 @@ At the typical supply of 0.7 V:
 ============ ====== ========= ==========================================
 level        share  drop      measured
 ============ ====== ========= ==========================================
-partition    0.5%   3.5 mV    0.39% (2.76 mV) on VSS and 0.29% on VDD,
-                              run 120
-top          1.5%   10.5 mV   1.10% (7.69 mV) on VDD and 1.09%
-                              (7.65 mV) on VSS, whole block, run 123
+partition    0.5%   3.5 mV    0.25% (1.74 mV) on VSS and 0.24% on VDD,
+                              run 311
+top          1.5%   10.5 mV   1.15% (8.06 mV) on VDD and 1.04%
+                              (7.30 mV) on VSS, whole block, run 311
 total        2.0%   14 mV
 ============ ====== ========= ==========================================
 
 The top's check draws the current of the whole block, the partitions'
-included, through the top's grid, and its worst drop lies in the spine just west
-of the centre channel (x = 415 um, y = 151 to 157 um). The grid of run 122
+included, through the top's grid, and its worst drop lies in the spine at the
+centre channel: on VDD at x = 418.1 um, y = 157.7 um, just west of it, and
+on VSS at x = 442.7 um, y = 156.3 um, inside it (run 311). The grid of run 122
 replaced the stacked vias from M6 to the mesh, which broke the kit's design
 rules, with M7 straps (Fleabane-TLB specification, section Power). Both
 figures rest on the SRAM power below, which is an estimate. The feed points
@@ -377,21 +371,21 @@ extracted parasitics, at the typical corner.
 ============================== ======= ======== ========= ======= ======= =====
 level                          total   internal switching leakage clock   run
 ============================== ======= ======== ========= ======= ======= =====
-``tlb_bank``, one instance     57.9 mW 26.0 mW  6.87 mW   1.06 mW 0.72 mW 120
-``fleabane_tlb``, top logic    31.0 mW 17.8 mW  13.0 mW   0.18 mW 10.1 mW 123
+``tlb_bank``, one instance     57.8 mW 26.0 mW  6.83 mW   1.06 mW 0.78 mW 311
+``fleabane_tlb``, top logic    32.1 mW 18.3 mW  13.6 mW   0.19 mW 10.7 mW 311
 ============================== ======= ======== ========= ======= ======= =====
 
 - The partition's activity is that of ``u_bank_0`` in the workload. Its total
   adds 3 mW for each of its eight SRAMs (24.0 mW), the specification's
-  estimate on an abstract model, to the 33.9 mW that the cell and SRAM models
+  estimate on an abstract model, to the 33.8 mW that the cell and SRAM models
   give. The other columns hold the models' figures alone.
 - The top's figure is its own logic. Sign-off counts the eight partitions
-  beside it at 463.4 mW, each at the ``u_bank_0`` figure above (run 123).
+  beside it at 462.7 mW, each at the ``u_bank_0`` figure above (run 311).
 - The clock column is part of the total. Glitch power is left out, since the
   activity comes from a run without cell delays.
 
 Eight partitions at the ``u_bank_0`` figure and the top logic add up to
-494.4 mW for the block, as sign-off gives it (run 123). This is an estimate,
+494.8 mW for the block, as sign-off gives it (run 311). This is an estimate,
 because it rests on the SRAM estimate and on one partition's activity.
 
 Hand-off views
