@@ -1,5 +1,6 @@
 # SYNTHESIS
 SYNTH := gatesyn tools/synth.tcl -threads 4
+SYNTH_ECO := gatesyn tools/eco_synth.tcl -threads 4
 
 # PLACE AND ROUTE
 PNR := laypnr -threads 4 -no_splash -exit
