@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 import sys
 
 # CLASSES
 # Spare cells are taken by name before anything else, since each is also a flop, a tie or a gate.
 # The kit's LEF classes and pins come next, then the names that the flow's steps give the cells
-# they insert. Order counts: a clock delay cell is also a clk_ cell.
+# they insert. Order counts: a clock delay cell is also a clk_ cell. Spares that a metal fix took
+# form a class of their own when their list is given.
+USED = ("spares, used", "named in the used list")
 CLASSES = [
     ("spare cells", "spare_*, ties included"),
     ("scan flops", "master has an SI pin"),
@@ -42,6 +45,36 @@ NAMES = [
 
 def fail(message):
     sys.exit(f"cell_classes: {message}")
+
+
+USED_HEADER = "spare,master,gate,x_um,y_um,distance_um"
+
+
+def read_used(path):
+    try:
+        with open(path) as table:
+            lines = table.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if not lines or lines[0].strip() != USED_HEADER:
+        fail(f"{path}:1: the header is not {USED_HEADER}")
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.strip().split(",")
+        try:
+            if len(fields) != 6 or not all(fields[:3]):
+                raise ValueError
+            [float(field) for field in fields[3:]]
+        except ValueError:
+            fail(f"{path}:{number}: cannot parse {line.strip()}")
+        if fields[0] in used:
+            fail(f"{path}:{number}: {fields[0]} is listed twice")
+        used[fields[0]] = fields[1]
+    if not used:
+        fail(f"{path} lists no spare")
+    return used
 
 
 def read_lef(paths):
@@ -129,8 +162,10 @@ def read_components(path):
     return units, components
 
 
-def classify(name, master):
+def classify(name, master, used):
     kind = master["class"]
+    if name in used:
+        return USED[0]
     if name.startswith("spare_"):
         return "spare cells"
     if kind == "BLOCK":
@@ -180,6 +215,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the kit, the macros and partitions")
     parser.add_argument("--csv", help="also write the counts here")
+    parser.add_argument("--used", help="list of the spares that a metal fix used")
     options = parser.parse_args()
 
     masters = read_lef(options.lef)
@@ -189,16 +225,33 @@ def main():
         fail(f"no LEF for {', '.join(missing[:5])}")
     spine = spine_rows(components, masters, units)
 
-    counts = {label: [0, 0.0, 0] for label, _ in CLASSES + APART}
+    used = read_used(options.used) if options.used else {}
+    classes = ([USED] if options.used else []) + CLASSES
+    placed = {name: master_name for name, master_name, *_ in components}
+    wrong = []
+    for name, master_name in used.items():
+        if name not in placed:
+            wrong.append(f"{name} is not placed")
+        elif not re.fullmatch(r"spare_\d{2}_[A-Za-z0-9]+_\d+", name) or "_tie_" in name:
+            wrong.append(f"{name} is not a spare gate or flop")
+        elif placed[name] != master_name:
+            wrong.append(f"{name} is a {placed[name]}, listed as {master_name}")
+    if wrong:
+        fail(f"{options.used}: {len(wrong)} of {len(used)} listed spares wrong, first {wrong[0]}")
+
+    counts = {label: [0, 0.0, 0] for label, _ in classes + APART}
     for name, master_name, x, y, orient in components:
         master = masters[master_name]
-        entry = counts[classify(name, master)]
+        entry = counts[classify(name, master, used)]
         entry[0] += 1
         entry[1] += master["size"][0] * master["size"][1]
         if spine and spine[0] <= y / units < spine[1]:
             entry[2] += 1
 
-    rows = [(label, rule, *counts[label]) for label, rule in CLASSES]
+    if options.used and counts[USED[0]][0] != len(used):
+        fail(f"{counts[USED[0]][0]} used spares counted, {len(used)} listed in {options.used}")
+
+    rows = [(label, rule, *counts[label]) for label, rule in classes]
     cells = sum(row[2] for row in rows)
     area = sum(row[3] for row in rows)
     in_spine = sum(row[4] for row in rows)
@@ -212,11 +265,12 @@ def main():
         print(f"{label:26} {rule:28} {count:8d} {cell_area:10.1f} {spine_count:9d}")
 
     if options.csv:
-        with open(options.csv, "w") as table:
-            table.write("class,cells,area_um2,in_spine\n")
-            for label, _ in CLASSES + APART:
+        with open(options.csv, "w", newline="") as table:
+            writer = csv.writer(table, lineterminator="\n")
+            writer.writerow(["class", "cells", "area_um2", "in_spine"])
+            for label, _ in classes + APART:
                 count, cell_area, spine_count = counts[label]
-                table.write(f"{label},{count},{cell_area:.3f},{spine_count}\n")
+                writer.writerow([label, count, f"{cell_area:.3f}", spine_count])
 
 
 if __name__ == "__main__":

@@ -774,6 +774,102 @@ proc faults {wrong} {
     return "$count [expr {$count == 1 ? "fault" : "faults"}], first [lindex $wrong 0]"
 }
 
+proc is_tie_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^spare_[0-9]{2}_tie_[0-9]+$} [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc has_source {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc data_inputs {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            lappend inputs $iterm
+        }
+    }
+    return $inputs
+}
+
+# A spare is in use when one of its data inputs is off the spare ties or its output has a load.
+proc in_use {inst} {
+    foreach iterm [data_inputs $inst] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![is_tie_net $net]} {
+            return 1
+        }
+    }
+    set net [output_net $inst]
+    expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}
+}
+
+# USED SPARES
+# A metal fix lists the spares that it took, one row each. The position and distance are kept for
+# the reader and only checked to be numbers.
+set spare_list_header spare,master,gate,x_um,y_um,distance_um
+
+proc read_spare_list {path} {
+    global spare_list_header
+    if {![file isfile $path] || [catch {open $path} channel]} {
+        error "cannot read $path"
+    }
+    set lines [split [read $channel] \n]
+    close $channel
+    if {[string trim [join $lines ""]] eq ""} {
+        error "$path is empty"
+    }
+    if {[string trimright [lindex $lines 0] \r] ne $spare_list_header} {
+        error "$path:1: the header is not $spare_list_header"
+    }
+    set listed {}
+    for {set number 2} {$number <= [llength $lines]} {incr number} {
+        set line [string trimright [lindex $lines [expr {$number - 1}]] \r]
+        if {[string trim $line] eq ""} continue
+        set fields [split $line ,]
+        lassign $fields spare master gate x y distance
+        if {[llength $fields] != 6 || $spare eq "" || $master eq "" || $gate eq "" ||
+                ![string is double -strict $x] || ![string is double -strict $y] || ![string is double -strict $distance]} {
+            error "$path:$number: cannot parse '$line'"
+        }
+        if {[dict exists $listed $spare]} {
+            error "$path:$number: $spare is listed twice"
+        }
+        dict set listed $spare $master
+    }
+    if {![dict size $listed]} {
+        error "$path lists no spare"
+    }
+    return $listed
+}
+
+set list_given [expr {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""}]
+set list_error {}
+set spares_listed {}
+if {$list_given && [catch {read_spare_list $::env(CHECK_SPARES_USED)} spares_listed]} {
+    set list_error $spares_listed
+    set spares_listed {}
+}
+array set used_listed {}
+foreach name [dict keys $spares_listed] {
+    set used_listed($name) 1
+}
+
 if {[catch {
     # Spare gates and flops by cluster, and the cluster's ties
     set spares {}
@@ -841,10 +937,18 @@ if {[catch {
             "[llength $clusters] clusters of $per_cluster cells each"}]
 
     # Ties
+    # A tie may be left with no net once a fix has taken every spare that it fed.
     set wrong {}
     set inputs 0
+    set apart 0
+    array set fixed_clusters {}
     dict for {number members} $spares {
         foreach inst $members {
+            if {[info exists used_listed([$inst getName])]} {
+                incr apart
+                set fixed_clusters($number) 1
+                continue
+            }
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
                 incr inputs
@@ -862,7 +966,9 @@ if {[catch {
         foreach tie $members {
             set net [output_net $tie]
             if {$net eq "NULL"} {
-                lappend wrong "[$tie getName] drives no net"
+                if {![info exists fixed_clusters($number)]} {
+                    lappend wrong "[$tie getName] drives no net"
+                }
                 continue
             }
             if {[$net getName] ne [regsub {_tie_} [$tie getName] {_low_}]} {
@@ -889,13 +995,14 @@ if {[catch {
     }
     report [expr {[llength $clusters] && ![llength $wrong]}] "spare ties" \
         [expr {![llength $clusters] ? "no spare cluster" : [llength $wrong] ? "[faults $wrong]" :
-            "$inputs inputs on $tie_count ties of their own clusters, at most $most loads each"}]
+            "$inputs inputs on $tie_count ties of their own clusters, at most $most loads each[expr {$apart ? ", $apart used spares apart" : ""}]"}]
 
     # Outputs
     set wrong {}
     set outputs 0
     dict for {number members} $spares {
         foreach inst $members {
+            if {[info exists used_listed([$inst getName])]} continue
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal]} continue
                 incr outputs
@@ -910,11 +1017,14 @@ if {[catch {
     }
     report [expr {$outputs && ![llength $wrong]}] "spare outputs" \
         [expr {!$outputs ? "no spare outputs" : [llength $wrong] ? "[llength $wrong] connected, first [lindex $wrong 0]" :
-            "$outputs outputs open"}]
+            "$outputs outputs open[expr {$apart ? ", $apart used spares apart" : ""}]"}]
 
     # Flops
     # A scan net is one on a scan or scan-enable pin of a cell, on a partition's scan pin or on a scan port.
+    # A used flop may take its data from a register whose output also feeds the next scan input, so
+    # its data input is held off the other scan nets only.
     array set scan_nets {}
+    array set shift_nets {}
     foreach inst [$block getInsts] {
         set is_block [[$inst getMaster] isBlock]
         foreach iterm [$inst getITerms] {
@@ -923,6 +1033,9 @@ if {[catch {
                 set net [$iterm getNet]
                 if {$net ne "NULL"} {
                     set scan_nets([$net getName]) 1
+                    if {$pin ne "SI"} {
+                        set shift_nets([$net getName]) 1
+                    }
                 }
             }
         }
@@ -930,15 +1043,19 @@ if {[catch {
     foreach bterm [$block getBTerms] {
         if {[string match scan* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
             set scan_nets([[$bterm getNet] getName]) 1
+            set shift_nets([[$bterm getNet] getName]) 1
         }
     }
     set wrong {}
     set flops 0
+    set used_flops 0
     dict for {number members} $spares {
         foreach inst $members {
             set master [$inst getMaster]
             if {![$master isSequential]} continue
             incr flops
+            set is_used [info exists used_listed([$inst getName])]
+            incr used_flops $is_used
             if {[is_scan_flop $inst]} {
                 lappend wrong "[$inst getName] is a scan flop"
             }
@@ -949,7 +1066,9 @@ if {[catch {
                 if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [clock_root $net] ne $spare_clock} {
                     lappend wrong "[$inst getName]/$pin is on [expr {$net_name eq "" ? "no net" : "net $net_name"}], not on $spare_clock or its tree"
                 }
-                if {$net_name ne "" && [info exists scan_nets($net_name)]} {
+                set is_data [expr {$is_used && [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"}]
+                set held [expr {$is_data ? "shift_nets" : "scan_nets"}]
+                if {$net_name ne "" && [info exists ${held}($net_name)]} {
                     lappend wrong "[$inst getName]/$pin is on scan net $net_name"
                 }
             }
@@ -957,7 +1076,69 @@ if {[catch {
     }
     report [expr {$flops && ![llength $wrong]}] "spare flops" \
         [expr {!$flops ? "no spare flops" : [llength $wrong] ? "[faults $wrong]" :
-            "$flops flops clocked from $spare_clock or its tree, none a scan flop or on a scan net"}]
+            "$flops flops[expr {$used_flops ? " ($used_flops used)" : ""}] clocked from $spare_clock or its tree, none a scan flop or on a scan net"}]
+
+    # Used spares
+    # Without a list every spare must be free. With one, the spares in use must be exactly those listed.
+    set used {}
+    dict for {number members} $spares {
+        foreach inst $members {
+            if {[in_use $inst]} {
+                dict lappend used $number [$inst getName]
+            }
+        }
+    }
+    set used_names [concat {*}[dict values $used]]
+    set used_count [llength $used_names]
+    if {$list_error ne ""} {
+        report 0 "spares used" $list_error
+    } elseif {!$list_given} {
+        report [expr {!$used_count}] "spares used" [expr {$used_count ?
+            "$used_count in use without a list of used spares, first [lindex $used_names 0]" : "none in use and none listed"}]
+    } else {
+        set wrong {}
+        dict for {name master} $spares_listed {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend wrong "$name is not in the layout"
+                continue
+            }
+            if {![regexp {^spare_[0-9]{2}_([A-Za-z0-9]+)_[0-9]+$} $name -> kind] || $kind eq "tie"} {
+                lappend wrong "$name is not a spare gate or flop"
+                continue
+            }
+            if {[[$inst getMaster] getName] ne $master} {
+                lappend wrong "$name is a [[$inst getMaster] getName], listed as $master"
+            }
+            foreach iterm [data_inputs $inst] {
+                set pin "$name/[[$iterm getMTerm] getName]"
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    lappend wrong "$pin is on no net"
+                } elseif {[is_tie_net $net]} {
+                    lappend wrong "$pin is still on tie net [$net getName]"
+                } elseif {![has_source $net]} {
+                    lappend wrong "$pin is on net [$net getName], which has no driver"
+                }
+            }
+            set net [output_net $inst]
+            if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                lappend wrong "$name drives no load"
+            }
+        }
+        foreach name $used_names {
+            if {![dict exists $spares_listed $name]} {
+                lappend wrong "$name is in use but not listed"
+            }
+        }
+        set summary "$used_count in use, [dict size $spares_listed] listed"
+        report [expr {$used_count == [dict size $spares_listed] && ![llength $wrong]}] "spares used" \
+            [expr {[llength $wrong] ? "$summary, [faults $wrong]" : "$summary, each on driven nets and with a load"}]
+        set counts [lmap number [lsort [dict keys $used]] {
+            format "%d of %d in cluster %s" [llength [dict get $used $number]] [llength [dict get $spares $number]] $number
+        }]
+        report [expr {$used_count > 0}] "spares used by cluster" [expr {$used_count ? [join $counts ", "] : "no spare in use"}]
+    }
 
     # Distance
     # The farthest spare of a cluster from a point is found from the cluster's extremes of x + y,

@@ -34,7 +34,7 @@ endef
 MEASURE_STAMP_bank_db = $(MEASURE_BANK_DB) $(MEASURE_BANK_SPEF)
 MEASURE_STAMP_top_db = $(MEASURE_TOP_DB) $(MEASURE_TOP_SPEF)
 MEASURE_STAMP_bank_def = $(MEASURE_BANK_DEF)
-MEASURE_STAMP_top_def = $(MEASURE_TOP_DEF) $(MEASURE_BANK_LEF)
+MEASURE_STAMP_top_def = $(MEASURE_TOP_DEF) $(MEASURE_BANK_LEF) $(MEASURE_SPARES_USED)
 
 $(MEASURE_BUILD)/%.stamp: measure-always
 	+mkdir -p $(@D)
@@ -80,15 +80,31 @@ MEASURE_LEFS = $(MEASURE_KIT)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(MEASURE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(MEASURE_KIT)/lef/fakeram7_64x256.lef
 
+# The spares that a metal fix of the top used, listed by its stage. Empty for a layout without a fix.
+MEASURE_SPARES_USED ?=
+
+# Every item of the floorplan check must pass. A failed check prints its failing items and leaves its
+# log as .failed.log in place of the target, so that the next run checks again.
+define floorplan_log
+	$(1) $(OPENROAD) scripts/check_floorplan.tcl > $@.new 2>&1; \
+	status=$$?; failed=$(@:.log=.failed.log); \
+	if [ $$status -ne 0 ] || grep -q '^FAIL' $@.new || ! grep -q '^[0-9]* passed, 0 failed$$' $@.new; then \
+		rm -f $@; mv $@.new $$failed; \
+		echo "floorplan check failed (exit $$status), log in $$failed"; \
+		grep '^FAIL' $$failed || tail -30 $$failed; \
+		exit 1; \
+	fi; \
+	rm -f $$failed; mv $@.new $@
+endef
+
 $(MEASURE_BUILD)/floorplan_tlb_bank.log: $(MEASURE_BUILD)/bank_def.stamp \
 		$(call sources,scripts/check_floorplan.tcl flow/tlb_bank/setup.tcl signoff/tlb_bank.limits.toml)
-	-CHECK_LEVEL=tlb_bank CHECK_DEF=$(MEASURE_BANK_DEF) CHECK_SETTINGS="flow/tlb_bank/setup.tcl" \
-		$(OPENROAD) scripts/check_floorplan.tcl > $@ 2>&1
+	$(call floorplan_log,CHECK_LEVEL=tlb_bank CHECK_DEF=$(MEASURE_BANK_DEF) CHECK_SETTINGS="flow/tlb_bank/setup.tcl")
 
 $(MEASURE_BUILD)/floorplan_fleabane_tlb.log: $(MEASURE_BUILD)/top_def.stamp \
 		$(call sources,scripts/check_floorplan.tcl flow/fleabane_tlb/setup.tcl signoff/fleabane_tlb.limits.toml)
-	-CHECK_LEVEL=fleabane_tlb CHECK_DEF=$(MEASURE_TOP_DEF) CHECK_SETTINGS="flow/fleabane_tlb/setup.tcl" \
-		CHECK_LEFS=$(MEASURE_BANK_LEF) $(OPENROAD) scripts/check_floorplan.tcl > $@ 2>&1
+	$(call floorplan_log,CHECK_LEVEL=fleabane_tlb CHECK_DEF=$(MEASURE_TOP_DEF) CHECK_SETTINGS="flow/fleabane_tlb/setup.tcl" \
+		CHECK_LEFS=$(MEASURE_BANK_LEF) CHECK_SPARES_USED="$(MEASURE_SPARES_USED)")
 
 # $(1) partition DEF, $(2) top DEF, $(3) floorplan logs, $(4) clock tables, $(5) flat timing tables,
 # $(6) budget tables, $(7) targets expected open.
@@ -124,6 +140,30 @@ check-targets-selftest:
 	done; \
 	echo "selftest: every bad item failed"
 
+# The routed top with one spare input moved off its tie must fail the rule that writes its floorplan
+# log, in a measurement folder of its own. The rule is made twice, so that a failed log is seen not
+# to stand as up to date.
+MEASURE_SELFTEST_BUILD ?= build/measure_floorplan_selftest
+
+check-targets-floorplan-selftest:
+	mkdir -p $(MEASURE_SELFTEST_BUILD)/top
+	SPARE_DEF=$(MEASURE_TOP_DEF) SPARE_LEFS=$(MEASURE_BANK_LEF) SPARE_EDIT=ties SPARE_OUT=$(MEASURE_SELFTEST_BUILD)/top/final.def \
+		$(OPENROAD) tests/cases/floorplan/spare_edit.tcl > $(MEASURE_SELFTEST_BUILD)/edit.log 2>&1 || \
+		{ echo "selftest: the edit failed"; tail -20 $(MEASURE_SELFTEST_BUILD)/edit.log; exit 1; }
+	rm -f $(MEASURE_SELFTEST_BUILD)/floorplan_fleabane_tlb.log
+	for attempt in 1 2; do \
+		$(MAKE) --no-print-directory $(MEASURE_SELFTEST_BUILD)/floorplan_fleabane_tlb.log MEASURE_BUILD=$(MEASURE_SELFTEST_BUILD) \
+			MEASURE_TOP_DB=$(MEASURE_SELFTEST_BUILD)/top/final.odb MEASURE_SPARES_USED= \
+			> $(MEASURE_SELFTEST_BUILD)/make_$$attempt.log 2>&1; \
+		status=$$?; cat $(MEASURE_SELFTEST_BUILD)/make_$$attempt.log; \
+		if [ $$status -eq 0 ]; then echo "selftest: make $$attempt passed a bad layout"; exit 1; fi; \
+		grep -q "^FAIL  spare ties:" $(MEASURE_SELFTEST_BUILD)/make_$$attempt.log || \
+			{ echo "selftest: make $$attempt printed no failure of spare ties"; exit 1; }; \
+		[ ! -e $(MEASURE_SELFTEST_BUILD)/floorplan_fleabane_tlb.log ] || \
+			{ echo "selftest: make $$attempt left its failed log as the target"; exit 1; }; \
+	done; \
+	echo "selftest: the bad top failed its floorplan log at both makes"
+
 # CELL CLASSES
 # The placed cells of both levels, counted by the LEF class and pins of their masters and by the
 # names that the flow's steps give the cells they insert.
@@ -132,7 +172,7 @@ cell-classes:
 	python3 scripts/cell_classes.py $(MEASURE_BANK_DEF) $(addprefix --lef ,$(MEASURE_LEFS)) \
 		--csv $(MEASURE_BUILD)/cell_classes_tlb_bank.csv
 	python3 scripts/cell_classes.py $(MEASURE_TOP_DEF) $(addprefix --lef ,$(MEASURE_LEFS) $(MEASURE_BANK_LEF)) \
-		--csv $(MEASURE_BUILD)/cell_classes.csv
+		--csv $(MEASURE_BUILD)/cell_classes.csv $(addprefix --used ,$(MEASURE_SPARES_USED))
 
 # WIRE DELAY
 # Stage delay against the distance from driver to load on each routed level at SS, from which the
@@ -150,9 +190,24 @@ $(MEASURE_BUILD)/wire_delay_fleabane_tlb.csv: $(MEASURE_BUILD)/top_db.stamp $(ME
 		BANK_BUILD=$(patsubst %/,%,$(dir $(MEASURE_BANK_DB))) WIRE_SDC=constraints/fleabane_tlb_func.sdc WIRE_OUT=$@ \
 		$(PNR) scripts/wire_delay.tcl,wire_delay_fleabane_tlb)
 
-# The bad DEF ends inside its component list.
+# The bad DEF ends inside its component list. The spare DEF holds two used spares, which the good
+# list names and the bad lists get wrong.
+cell_classes_used = python3 scripts/cell_classes.py $(MEASURE_CASES)/cells_spares.def $(addprefix --lef ,$(MEASURE_LEFS)) \
+	--used tests/cases/floorplan/$(1)
+
 cell-classes-selftest:
 	scripts/run_check.sh fail $(MEASURE_BUILD)/cell_classes_selftest.log 'ends inside COMPONENTS' \
 		python3 scripts/cell_classes.py $(MEASURE_CASES)/cells_truncated.def $(addprefix --lef ,$(MEASURE_LEFS))
+	scripts/run_check.sh pass $(MEASURE_BUILD)/cell_classes_used.log '^spares, used  *named in the used list  *2 ' \
+		$(call cell_classes_used,spares_used.csv)
+	scripts/run_check.sh fail $(MEASURE_BUILD)/cell_classes_used_master.log 'listed as NOR2x1' \
+		$(call cell_classes_used,spares_used_master.csv)
+	scripts/run_check.sh fail $(MEASURE_BUILD)/cell_classes_used_absent.log 'spare_00_NAND2x1_99 is not placed' \
+		$(call cell_classes_used,spares_used_absent.csv)
+	scripts/run_check.sh fail $(MEASURE_BUILD)/cell_classes_used_tie.log 'spare_00_tie_0 is not a spare gate or flop' \
+		$(call cell_classes_used,spares_used_tie.csv)
+	scripts/run_check.sh fail $(MEASURE_BUILD)/cell_classes_used_unparsed.log 'cannot parse' \
+		$(call cell_classes_used,spares_used_unparsed.csv)
 
-.PHONY: flat-timing clock-table check-targets check-targets-selftest cell-classes cell-classes-selftest wire-delay measure-always
+.PHONY: flat-timing clock-table check-targets check-targets-selftest check-targets-floorplan-selftest cell-classes cell-classes-selftest \
+	wire-delay measure-always

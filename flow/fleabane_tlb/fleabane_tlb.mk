@@ -87,15 +87,35 @@ define floorplan_case
 endef
 
 # The spare cases are copies of the placed partition, each with one fault made by spare_edit.tcl.
-define spare_case
+define spare_edit
 	SPARE_DEF=$(TOP_BANK_VIEWS)/3_place.def SPARE_EDIT=$(1) SPARE_OUT=$(TOP_BUILD)/selftest_spare_$(1).def \
 		$(OPENROAD) $(FLOORPLAN_CASES)/spare_edit.tcl > $(TOP_BUILD)/selftest_spare_$(1)_edit.log 2>&1 || \
-		{ echo "selftest spare $(1): the edit failed"; tail -20 $(TOP_BUILD)/selftest_spare_$(1)_edit.log; exit 1; }; \
+		{ echo "selftest spare $(1): the edit failed"; tail -20 $(TOP_BUILD)/selftest_spare_$(1)_edit.log; exit 1; }
+endef
+
+define spare_case
+	$(call spare_edit,$(1)); \
 	CHECK_LEVEL=tlb_bank CHECK_DEF=$(TOP_BUILD)/selftest_spare_$(1).def CHECK_SETTINGS=flow/tlb_bank/setup.tcl \
 		$(OPENROAD) scripts/check_floorplan.tcl > $(TOP_BUILD)/selftest_spare_$(1).log 2>&1; \
 	if [ $$? -eq 0 ]; then echo "selftest spare $(1): the check passed a bad case"; exit 1; fi; \
 	grep "^FAIL  $(2):" $(TOP_BUILD)/selftest_spare_$(1).log || \
 		{ echo "selftest spare $(1): no failure of $(2)"; tail -20 $(TOP_BUILD)/selftest_spare_$(1).log; exit 1; }
+endef
+
+# The used cases check a partition edited by spare_edit.tcl against a list of used spares: $(1) edit,
+# $(2) list, $(3) case, $(4) item expected to fail, or none where the spare items must all pass.
+define used_case
+	CHECK_LEVEL=tlb_bank CHECK_DEF=$(TOP_BUILD)/selftest_spare_$(1).def CHECK_SETTINGS=flow/tlb_bank/setup.tcl \
+		CHECK_SPARES_USED=$(FLOORPLAN_CASES)/$(2) $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(TOP_BUILD)/selftest_used_$(3).log 2>&1; \
+	status=$$?; log=$(TOP_BUILD)/selftest_used_$(3).log; \
+	if [ "$(4)" = none ]; then \
+		{ [ $$status -eq 0 ] && grep "^PASS  spares used" $$log && ! grep -q "^FAIL" $$log; } || \
+			{ echo "selftest used $(3): the check failed a good case"; grep "^FAIL" $$log || tail -20 $$log; exit 1; }; \
+	else \
+		if [ $$status -eq 0 ]; then echo "selftest used $(3): the check passed a bad case"; exit 1; fi; \
+		grep "^FAIL  $(4):" $$log || { echo "selftest used $(3): no failure of $(4)"; tail -20 $$log; exit 1; }; \
+	fi
 endef
 
 check-floorplan-selftest:
@@ -110,6 +130,24 @@ check-floorplan-selftest:
 	$(call spare_case,flops,spare flops)
 	$(call spare_case,flop_logic,spare flops)
 	$(call spare_case,distance,spare distance [a-z_]*)
+	$(call spare_edit,used)
+	$(call spare_edit,used_extra)
+	$(call spare_edit,used_half)
+	$(call spare_edit,used_open)
+	$(call spare_edit,used_clock)
+	$(call used_case,used,spares_used.csv,good,none)
+	$(call used_case,used,spares_used_tied.csv,tied,spares used)
+	$(call used_case,used_extra,spares_used.csv,unlisted,spares used)
+	$(call used_case,used,spares_used_master.csv,master,spares used)
+	$(call used_case,used,spares_used_tie.csv,tie,spares used)
+	$(call used_case,used,spares_used_absent.csv,absent,spares used)
+	$(call used_case,used_half,spares_used.csv,half,spares used)
+	$(call used_case,used_open,spares_used.csv,open,spares used)
+	$(call used_case,used_clock,spares_used.csv,clock,spare flops)
+	$(call used_case,used,no_such_list.csv,no_list,spares used)
+	$(call used_case,used,spares_used_empty.csv,empty,spares used)
+	$(call used_case,used,spares_used_unparsed.csv,unparsed,spares used)
+	$(call spare_case,used,spare ties)
 
 .PHONY: top-synth top-floorplan top-place top-picture check-floorplan check-floorplan-selftest
 

@@ -3,6 +3,11 @@ foreach lef [list $kit/asap7_tech_1x_201209.lef $kit/asap7sc7p5t_28_R_1x_220121a
         $kit/asap7sc7p5t_28_L_1x_220121a.lef $kit/asap7sc7p5t_28_SL_1x_220121a.lef $kit/fakeram7_64x256.lef] {
     read_lef $lef
 }
+if {[info exists ::env(SPARE_LEFS)]} {
+    foreach lef $::env(SPARE_LEFS) {
+        read_lef $lef
+    }
+}
 read_def $::env(SPARE_DEF)
 set block [ord::get_db_block]
 
@@ -37,6 +42,39 @@ proc remove_cluster {number} {
     }
 }
 
+proc data_pins {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            lappend inputs $iterm
+        }
+    }
+    return $inputs
+}
+
+# Moves a spare's data inputs, in order, from their ties to the nets given. Inputs left over stay tied.
+proc connect_inputs {spare nets} {
+    foreach iterm [data_pins $spare] net $nets {
+        if {$iterm eq "" || $net eq ""} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Cuts a spare into the net at a load pin, as a metal fix does. The net feeds the spare's first
+# data input, further inputs take the nets given, and a new net carries the output to the load.
+proc insert_spare {spare load nets} {
+    connect_inputs $spare [concat [list [$load getNet]] $nets]
+    set net [odb::dbNet_create [ord::get_db_block] [$spare getName]_fix]
+    foreach iterm [$spare getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    $load disconnect
+    $load connect $net
+}
+
 # SOURCE CLUSTERS
 set clusters {}
 foreach inst [$block getInsts] {
@@ -68,7 +106,34 @@ foreach iterm [$gate getITerms] {
     }
 }
 
+# Two-input gates from synthesis whose inputs are driven, as loads for the used spares.
+set fix_gates {}
+foreach inst [$block getInsts] {
+    if {![regexp {_[0-9]+_$} [$inst getName]] || ![regexp {^(NAND2|NOR2|AND2|OR2)x} [[$inst getMaster] getName]]} continue
+    if {$inst eq $gate} continue
+    set driven 1
+    foreach iterm [data_pins $inst] {
+        set net [$iterm getNet]
+        set drivers [expr {$net eq "NULL" ? 0 : [llength [$net getBTerms]]}]
+        foreach source [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+            incr drivers [$source isOutputSignal]
+        }
+        if {!$drivers} {
+            set driven 0
+        }
+    }
+    if {$driven} {
+        lappend fix_gates $inst
+    }
+    if {[llength $fix_gates] == 3} break
+}
+if {[llength $fix_gates] < 3} {
+    error "$::env(SPARE_DEF) holds fewer than three driven two-input gates"
+}
+lassign [lmap inst $fix_gates {data_pins $inst}] nand_loads flop_loads inverter_loads
+
 # EDIT
+# The used cases take spares of cluster 00, which the lists in this folder name.
 switch $::env(SPARE_EDIT) {
     mix {
         odb::dbInst_destroy [find_inst spare_${first}_NAND2x1_0]
@@ -110,6 +175,27 @@ switch $::env(SPARE_EDIT) {
         foreach number [dict keys $clusters] {
             remove_cluster $number
         }
+    }
+    used - used_extra - used_clock {
+        insert_spare [find_inst spare_00_NAND2x1_0] [lindex $nand_loads 0] [list [[lindex $nand_loads 1] getNet]]
+        insert_spare [find_inst spare_00_DFFHQNx1_0] [lindex $flop_loads 0] {}
+        if {$::env(SPARE_EDIT) eq "used_extra"} {
+            insert_spare [find_inst spare_00_INVx1_0] [lindex $inverter_loads 0] {}
+        }
+        if {$::env(SPARE_EDIT) eq "used_clock"} {
+            set iterm [pin_of [find_inst spare_00_DFFHQNx1_0] CLK]
+            $iterm disconnect
+            $iterm connect $gate_net
+        }
+    }
+    used_half {
+        # The second input of the NAND stays on its tie.
+        insert_spare [find_inst spare_00_NAND2x1_0] [lindex $nand_loads 0] {}
+        insert_spare [find_inst spare_00_DFFHQNx1_0] [lindex $flop_loads 0] {}
+    }
+    used_open {
+        connect_inputs [find_inst spare_00_NAND2x1_0] [lmap iterm $nand_loads {$iterm getNet}]
+        insert_spare [find_inst spare_00_DFFHQNx1_0] [lindex $flop_loads 0] {}
     }
     default {
         error "unknown edit $::env(SPARE_EDIT)"
