@@ -142,20 +142,20 @@ eco-final: $(ECO_FINAL) $(ECO_FINAL_REPORTS) $(ECO_BUILD)/final.gds
 .PHONY: eco-final
 
 # MEASUREMENTS ON THE CHANGED LAYOUT
-# Flat timing, the clock table, the targets and the floorplan check with the used spares, as for
-# the released top, in a folder of their own.
+# Flat timing, the clock table, the targets, the floorplan check and the cell classes with the used
+# spares, as for the released top, in a folder of their own.
 eco-measure:
-	$(MAKE) --no-print-directory flat-timing clock-table check-targets MEASURE_TOP_DB=$(ECO_BUILD)/final.odb \
+	$(MAKE) --no-print-directory flat-timing clock-table check-targets cell-classes MEASURE_TOP_DB=$(ECO_BUILD)/final.odb \
 		MEASURE_BUILD=build/measure_eco MEASURE_SPARES_USED=$(ECO_BUILD)/spares_used.csv
 
 # PICTURE
 eco-routed-picture: doc/images/fleabane_tlb_eco_routed.png
 
-doc/images/fleabane_tlb_eco_routed.png: $(ECO_BUILD)/final.def $(call sources,$(ECO_FLOW)/picture.tcl)
+doc/images/fleabane_tlb_eco_routed.png: $(ECO_BUILD)/final.def $(call sources,$(ECO_FLOW)/picture.py)
 	mkdir -p doc/images
-	$(call eco_run,PICTURE_DEF=$< PICTURE_BANK_LEF=$(TOP_BANK_VIEWS)/tlb_bank.lef PICTURE_FILE=$@ \
-		PICTURE_WINDOW=$(ECO_BUILD)/window.txt PICTURE_NETS=$(ECO_BUILD)/rerouted_nets.txt \
-		$(OPENROAD) $(ECO_FLOW)/picture.tcl,routed_picture)
+	$(call eco_run,PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WINDOW=$(ECO_BUILD)/window.txt PICTURE_NETS=$(ECO_BUILD)/rerouted_nets.txt \
+		PICTURE_SPARES=$(ECO_BUILD)/spares_used.csv PICTURE_PLAN=$(ECO_BUILD)/plan.tcl \
+		PICTURE_LEFS="$(filter-out %tech_1x_201209.lef %tlb_bank.lef,$(TOP_LEFS))" klayout -zz -r $(ECO_FLOW)/picture.py,routed_picture)
 
 .PHONY: eco-measure eco-routed-picture
 
