@@ -618,6 +618,77 @@ in the bench of release 1.1, which ``tb/`` holds from release 2.0.
      - low
      - Restated in the specification, with the reason for the spares.
      - Floorplan check, utilization.
+   * - 52
+     - Large-page off bit: a 2 MB fill issued in cycle c while the array is
+       off, before a configuration that turns it on, is not installed, where
+       the interface's table said it was.
+     - low
+     - The table's row gives both outcomes: installed when the array is on
+       in the fill's issue cycle, else not.
+     - Test large (fills around the acknowledge, bit set and clear).
+   * - 53
+     - Large-page off bit: the specification said that large pages are then
+       kept as 4 KB entries of the banks, but the walker is not told, so every
+       2 MB or 1 GB access walks again.
+     - medium
+     - The specification states the cost, and leaves a walker mode that
+       returns 4 KB entries to the core. The integration notes say so.
+     - Test large (off, on and off again: the pages walk while off).
+   * - 54
+     - Large-page off bit: "bits 63:17 ignored" overlapped the opcode and
+       beat fields, and software of release 2.0 that sets bit 16 now turns
+       the array off.
+     - low
+     - Bits 57:17 are ignored; release 2.0 software must write bit 16 as 0
+       (interface and integration notes).
+     - Test large (other commands and ignored bits leave the array on).
+   * - 55
+     - Release 2.1 layout: the new register's wires ran 62.5 and 60.6 um to
+       two of its gates, over the 60 um distance, since only the wires to the
+       routed logic were held to it.
+     - medium
+     - The binding holds every wire of the change, between its own gates
+       too, to 60 um, and the stage fails above it (longest 55.9 um).
+     - ECO stage, spares_used.csv (run 312).
+   * - 56
+     - Release 2.1 layout: the change adds loads to existing nets, and the
+       other endpoints of those nets were not timed.
+     - medium
+     - make eco-paths times every moved pin, every used spare and the driver
+       of every net that the change reads, against release 2.0, and the
+       record gives the whole top's figures.
+     - make eco-paths and the whole sign-off (run 312).
+   * - 57
+     - Release 2.1 layout: the document named no clock branch for the new
+       register and gave no clock figures after the change.
+     - low
+     - Named (the centre tree's leaf that its cluster was given), with the
+       clock table of the changed layout.
+     - make eco-measure, clock table (run 312).
+   * - 58
+     - Large-page off bit: the register is on no chain and gates the reset of
+       64 array registers, so after shift an ATPG capture sees them as
+       unknown.
+     - medium
+     - Scan shift clears the register (in the RTL patch), so the array's
+       reset is known at capture.
+     - Four-state reset check and equivalence of the ECO; the shift clear is
+       not simulated in the testbench, whose scan enable stays low.
+   * - 59
+     - Large-page off bit: the specification named the register by its RTL
+       name only, left ``touch_way`` out of the cleared state and called the
+       clear a reset, though lookups and fills are still taken.
+     - low
+     - The layout's flop is named, ``touch_way`` added, and the off state is
+       called a synchronous clear.
+     - Review of the documents.
+   * - 60
+     - Large-page off bit: the change held no testbench or reference-model
+       update.
+     - medium
+     - The bench patch adds the bit to the reference model and tests every
+       case of the interface's table, reset and other commands.
+     - Test large and the random runs (bench patch).
 
 These cases of the reviews did not fail: a fault behind a 2 MB fill of
 the same region, issued two cycles before the fault; a fill issued after the
@@ -627,6 +698,15 @@ every command kind, and one cycle later, which is stale; the X + 3 guarantee
 on every port; back-to-back faults; the worst command length of 77 cycles
 with a fault in it; the current VPID as the walk's VPID; and the completion
 status and cycles.
+
+In the review of release 2.1's change these cases did not fail: fills and
+lookups by cycle around the acknowledge, a fault with the array off, a VM
+entry that recycles a root slot while it is off, the bit cleared and set
+again with a fill between, hold at FF on the new register's paths (at least
+91 ps), setup at SS against the 196 ps cost of a fix at the distance limit
+(the two cut points with less slack, 96 and 149 ps, take spares within
+29 um of their drivers and loads), and the reset of
+the register, of the array after reset and during a configuration.
 
 In the review of the spare plan, a spare gate cut into an existing path adds a
 stage and wire, so hold there only improves, and a new stage keeps the worst

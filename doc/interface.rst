@@ -213,7 +213,7 @@ code   command                  beats fields
                                       second: EPTP[51:12] in 39:0
 8      VM exit                  1     host PCID in 27:16
 9      PCID switch              1     PCID in 27:16
-10     configuration            1     way enables in 15:0
+10     configuration            1     way enables in 15:0, large-page array off in 16
 ====== ======================== ===== =================================================
 
 Other codes are acknowledged and do nothing. A second beat that does not
@@ -240,7 +240,8 @@ INVEPT all             every combined and guest-physical entry
 VM entry               none, unless a root slot is recycled: then the combined and
                        guest-physical entries of that slot
 VM exit, PCID switch   none
-configuration          every entry of a disabled way
+configuration          every entry of a disabled way; with bit 16 set, every
+                       large-page entry
 ====================== ==========================================================
 
 Operation
@@ -334,7 +335,9 @@ stale and the status is entry. A 4 KB fill goes to its bank and set, a 2 MB
 or 1 GB fill to the large-page array. A fault installs nothing and completes
 with status fault. A stale walk installs nothing and completes with status
 retry. When no way of the set is enabled a 4 KB fill is not installed, but
-it still completes as filled, with its translation. The status is decided
+it still completes as filled, with its translation. In the same way, while
+the large-page array is off (see `Configuration`_) a 2 MB or 1 GB fill is not
+installed and completes as filled. The status is decided
 when the fill is issued, and every port's completion carries that status,
 ``if`` included. A fault is issued in the cycle after it is taken, whatever
 its bank is doing. A lookup accepted after the cycle of a completion with
@@ -455,6 +458,71 @@ in every set of every bank before its acknowledge. No lookup hits a
 disabled way, and no fill takes one. With no way enabled every 4 KB fill is
 dropped.
 
+From release 2.1, bit 16 of a configuration turns the large-page array off,
+so that a fault in the array can be worked around in the field. Bits 57:17
+are ignored, as the reserved bits are. A configuration sets the way enables
+and the bit together, and each keeps its meaning. Software written for
+release 2.0 must write bit 16 as 0.
+
+- Reset clears the bit, so the array is on after reset.
+- A configuration with the bit set clears every large-page entry before its
+  acknowledge. From then on no lookup hits the array, and a 2 MB or 1 GB fill
+  is not installed but completes as filled, with its translation.
+- A configuration with the bit clear turns the array on again, empty. A
+  configuration that leaves the bit clear while the array is on changes
+  nothing in it.
+- While the array is off it holds nothing, so the clears of INVVPID, INVEPT,
+  a VM entry's recycled slot and a fault's removal find no large-page entry.
+  Their other effects, in the banks and in the EPT-root table, are as usual.
+
+The array takes the bit in the cycle after the sequencer sends the way
+enables to the banks, and is cleared in every cycle while the bit is set:
+no valid entry and the pseudo-LRU bits at zero. A configuration with the bit
+clear therefore finds the tree at zero, and its first fills take entries 0,
+1, 2 and so on. The array still takes lookups and fills while it is off;
+only what they leave in it is cleared.
+
+Around the acknowledge of such a configuration, in cycle X, the command's
+rules in the Operation section on commands decide what can meet the array. ``wk_fill_ready`` and
+every ``P_req_ready`` are low from cycle c + 1 to cycle X, and a lookup
+ordered ahead of the command is granted by cycle X - 8.
+
+=============================================== ===============================================
+case (configuration acknowledged in cycle X)    outcome
+=============================================== ===============================================
+2 MB fill issued in cycle X - 2, X - 1, X or    none can be issued: the fill channel is closed
+X + 1                                           from cycle c + 1, and a fill taken in cycle c is
+                                                issued by cycle c + 1, which is before X - 5
+2 MB fill presented in cycle X - 2 to X + 1,    taken in X + 1 and issued in X + 2. Its walk was
+and issued in cycle X + 2                       allocated before the acknowledge, since no lookup
+                                                is accepted from c + 1 to X, so it is stale:
+                                                status retry, nothing installed, whatever the bit
+2 MB fill issued in cycle c or earlier          installed if the array is on in its issue cycle,
+                                                then cleared before X when the bit is set; not
+                                                installed if the array is off then, even when this
+                                                configuration turns it on; completes as filled
+large-page lookup granted in cycle X - 1, X or  none is granted: a lookup accepted by cycle c is
+X + 1                                           granted by X - 8, one accepted after c waits
+                                                until X + 1
+large-page lookup granted in cycle X + 2,       bit set: misses the array; bit clear after the
+X + 3 or X + 4 (accepted from X + 1)            array was off: misses, since the array is empty
+                                                and the first fill that can be installed is
+                                                issued in X + 13 or later; bit clear with the
+                                                array on: the array as before the configuration
+fault presented in cycle X - 1 to X + 2         none can be issued in X, since the fill channel
+                                                is closed; it is taken in X + 1 or X + 2, its
+                                                walk is stale, and it removes nothing. A fault
+                                                of a later walk removes in the banks as usual
+                                                and finds no large-page entry while the array
+                                                is off
+VM entry that recycles a root slot while off    the slot's combined and guest-physical entries
+                                                are cleared in the banks; the array holds none
+bit cleared, 2 MB fill, bit set again           the fill issued after the first acknowledge is
+                                                installed and hits; the second configuration
+                                                clears it before its acknowledge, and later
+                                                lookups of that page miss the array and walk
+=============================================== ===============================================
+
 Meeting on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -491,7 +559,8 @@ context switch against lookups in flight   lookups accepted up to cycle c use th
 lookup in the cycle after ``cmd_ack``      accepted only from the cycle after ``cmd_ack``, with
                                            the new state
 duplicate misses                           merged into one walk
-large-page and 4 KB hit on one address     the large-page entry is returned
+large-page and 4 KB hit on one address     the large-page entry is returned, unless the
+                                           large-page array is off (see `Configuration`_)
 two matching entries in one structure      miss, and both are cleared
 ========================================== ===================================================
 
@@ -506,5 +575,6 @@ has left reset, every ``P_req_ready``, ``wk_fill_ready``, ``cmd_ready`` and
 ``cmd_ack`` is low, and no ``P_rsp_valid``, ``P_cpl_valid`` or ``wk_req_valid`` is
 high. The readies rise at most 8 cycles after the first edge that samples
 ``rst_n`` high. Reset leaves every entry invalid, every walk ID and root slot
-free, the pseudo-LRU bits at zero, all ways enabled and the host context
+free, the pseudo-LRU bits at zero, all ways enabled, the large-page array on
+and the host context
 (VPID 0, PCID 0, EPT off). A two-beat command cut by reset is forgotten.

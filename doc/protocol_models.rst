@@ -626,3 +626,28 @@ The patched model leaves out:
 - entries with bad parity, which any operation that reads their set clears.
 - runs of three commands, INVEPT and the rest of what the release 1.0
   message model leaves out.
+
+Release 2.1 large-page off bit
+------------------------------
+
+Configuration bit 16 is not model-checked, because it changes no rule of
+fills against commands that the message model holds:
+
+- The configuration that sets or clears the bit is a command like any other.
+  It is presented, holds the readies low from cycle c + 1, makes the walks
+  allocated before its acknowledge stale and drains the fills already issued
+  before it takes effect, exactly as the release 1.0 model's commands do.
+- A fill's status is decided at issue from the walk's stale mark and the
+  walker's status alone, and the bit enters neither. While the array is off
+  a large fill completes as filled and installs nothing, which is the
+  model's outcome of a large fill whose entry a later command clears at once.
+  The model already allows a lookup after such a completion to miss and walk
+  again.
+- The bit's clear of the array happens before the acknowledge, inside the
+  command, where the model's commands already clear large entries (INVVPID
+  and a recycled slot), so no lookup or fill can meet a half-cleared array.
+
+The message model has no configuration command at all (see `What the models
+leave out`_), so the bit's own outcomes, by cycle around the acknowledge, are
+checked by the testbench cases of the Configuration section of the interface
+and not by a model.

@@ -128,7 +128,11 @@ the set is bits 20:15 (Fleabane-TLB interface, section Formats).
    * - large-page array
      - 16 entries of 128 bits, valid, 15 pseudo-LRU bits
      - invalid, LRU bits 0
-     - large-page fills, commands, multiple matches
+     - large-page fills, commands, multiple matches; cleared while off
+   * - large-page off (release 2.1)
+     - 1 bit, configuration bit 16
+     - 0 (array on)
+     - configuration
    * - bank valid bits
      - 64 x WAYS per bank (1,024)
      - invalid
@@ -547,6 +551,28 @@ all banks in one cycle (``cfg_valid``), after the fill wait of step 2 and
 before its acknowledge. From then on no lookup hits a disabled way and no fill
 takes one.
 
+From release 2.1, configuration bit 16 turns the large-page array off. The
+sequencer keeps the bit in its command word, and the array loads it into its
+own register (``u_large_page.u_off.off``) in the cycle after the sequencer
+sends the way enables to the spine, that is from the spine's registered
+``spine_cfg_valid``, so together with the stations. While the bit is set the
+array's valid bits, pending clears, pseudo-LRU bits, touched ways and fill
+touch flag are cleared in every cycle, by a synchronous clear that shares
+their reset's gates. Reset and scan shift clear the bit. An array held so holds no entry, so no lookup
+hits it and a 2 MB or 1 GB fill leaves nothing in it, and its completion is
+decided as before (filled). The three lookup touch flags keep the plain reset,
+since no lookup can hit an empty array. If the sequencer sends the way enables in cycle d, the last cycle of its
+drain, the bit is loaded at the end of cycle d + 1 and the array is empty from
+cycle d + 3, while the acknowledge comes in cycle d + 5 at the earliest. Clearing the bit releases the array as it was after
+reset: empty, with the tree at zero.
+
+The bit is a defeature: it works around a fault in the array in the field at
+the cost of large-page hits. Every lookup of a 2 MB or 1 GB page then misses
+and walks, since the walker's large fill completes as filled but is not kept.
+A walker that returns such translations as 4 KB entries while the bit is set
+keeps them in the banks; that choice is the core's. It is made as a metal-only change on release
+2.0 (see `Release 2.1 on spare cells`_).
+
 Command length
 ~~~~~~~~~~~~~~
 
@@ -882,6 +908,46 @@ repair, so a new short path is padded with spare buffers, and a new driver of
 a partition input is held at FF to the partition's 20 ps minimum input budget
 that way. The sign-off configuration of the fix holds its layout to this
 base by the ``[frozen]`` table with ``base_layers``.
+
+Release 2.1 on spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds the large-page off bit to release 2.0's routed top in the
+metal and via layers alone. The RTL change is kept as a patch on release
+2.0's RTL, and the layout change is derived from it in a flow stage:
+
+- The new logic, ``tlb_large_page_off`` with the gating of the array's reset,
+  is synthesized alone with only the spare cells' types allowed. Its inputs
+  are nets of the routed top: the outputs of ``u_dispatch.spine_cfg_valid``
+  and ``u_inval_seq.word_low[16]`` (their QN pins) and copies of the reset
+  tree.
+- The array's reset is replaced by cutting the reset tree at the highest
+  points beyond which every register is one that the patched RTL holds at
+  reset while the array is off. The cut pins move to the patch's outputs, one
+  for each polarity of the tree. Equivalence with the patched RTL proves the
+  cut.
+- Each gate is bound to the free spare of its type nearest its fixed pins,
+  the drivers of the nets that it reads and the pins that it takes over,
+  and every such leg is held to the 60 um of the Distance section. The flop
+  has no fixed pin, so it is bound by the gates around it. The used spares
+  lose their ties and keep their places and their dont_touch mark.
+- Only the changed nets are routed again, in a session of their own in
+  which every other wire near the change is held as an obstacle. A spare pin
+  that other wires shut in has those nets routed again with it.
+- No cell is added, removed, resized or moved, and no repair runs. Setup and
+  hold are met by the choice of spares.
+
+The new register is the spare flop that the stage binds. It is clocked by the
+tree branch that its cluster was given in release 2.0, keeps no scan cell,
+and is on no chain, so scan does not test it. Reset and shift clear it, and
+the four-state reset check includes it. In the layout of run 312 it is
+``spare_13_DFFHQNx1_4``, whose QN gives the complement of
+``u_large_page.u_off.off``, on the centre tree's leaf
+``clknet_leaf_108_clk_logic17416``. The change takes nine spares of clusters
+9, 12, 13 and 14 (a flop, two NAND2, two NOR2, three inverters and an AO22),
+whose longest wire is 55.9 um, and routes 43 nets again, all on M2 to M4.
+Equivalence pairs the flop with the register by function, since registers
+are not paired by name in that proof.
 
 Clock
 -----
