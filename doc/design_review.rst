@@ -648,7 +648,7 @@ in the bench of release 1.1, which ``tb/`` holds from release 2.0.
        routed logic were held to it.
      - medium
      - The binding holds every wire of the change, between its own gates
-       too, to 60 um, and the stage fails above it (longest 55.9 um).
+       too, to 60 um, and the stage fails above it (longest 51.7 um).
      - ECO stage, spares_used.csv (run 312).
    * - 56
      - Release 2.1 layout: the change adds loads to existing nets, and the

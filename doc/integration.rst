@@ -7,11 +7,33 @@ on its south edge. It runs on the core clock alone and is reset with the
 core's clock domain. Its ports and behaviour are given in Fleabane-TLB
 interface, and its floorplan and clocking in Fleabane-TLB specification.
 
-The current release is 2.0 (commit 8e210f6, signed off in run 311). Its
-layouts are those of run 308, which run 311 rebuilt unchanged, and the
-figures in these notes are of those layouts. The release before it, 1.1
-(commit 4df2b9b, run 303), kept release 1.0's layouts and changed the top's
-logic by an ECO. For the chip, release 2.0 changes the following from 1.1:
+Release 2.1 is release 2.0 with configuration bit 16, which turns the
+large-page array off, added to the top by a change in the metal and via
+layers alone (Fleabane-TLB specification, section Release 2.1 on spare
+cells). For the chip, release 2.1 changes the following from 2.0:
+
+- The ports, pins, outline, partition, power grid and every cell and its
+  place are release 2.0's. The top's masks M1 to M7 and their vias change
+  (45 nets routed again on M2 to M4); M8, M9 and their vias do not.
+- Configuration bit 16, which release 2.0 ignored, now turns the large-page
+  array off. Software written for release 2.0 must write it as 0 (see
+  `Command sender`_).
+- While the bit is set every access to a 2 MB or 1 GB page misses and walks,
+  since the block keeps no large-page fill. A walker that returns such pages
+  as 4 KB entries while the bit is set keeps them in the banks.
+- The new register is on no scan chain (see `Scan`_).
+- The timing views, budgets and clock table are unchanged, since the clock
+  tree and the partition are. Flat timing of both levels gives +15.1 ps of
+  setup at SS (release 2.0: +14.8 ps) and +9.8 ps of hold at FF, as before
+  (make eco-measure, run 312).
+
+The figures of these notes are those of release 2.0's layouts unless they
+name run 312, the layout of release 2.1.
+
+Release 2.0 (commit 8e210f6, signed off in run 311) has the layouts of run
+308, which run 311 rebuilt unchanged. The release before it, 1.1 (commit
+4df2b9b, run 303), kept release 1.0's layouts and changed the top's logic by
+an ECO. For the chip, release 2.0 changes the following from 1.1:
 
 - Both levels are laid out again from the RTL, which now holds release 1.1's
   fault removal, so the cells, placement and routing of both levels differ
@@ -230,6 +252,12 @@ The 80-cycle bound of a VM entry counts from its first beat, so each cycle
 that the second beat is late adds one to it. A first beat followed by anything
 else, or a second beat alone, is dropped without an acknowledge.
 
+From release 2.1, bit 16 of a configuration turns the large-page array off
+(Fleabane-TLB interface, section Configuration). A sender written for release
+2.0, which ignored the bit, must clear it, and bits 57:17 stay ignored. The
+bit is meant to work around a fault in the array in the field, at the cost of
+a walk for every large-page access while it is set.
+
 Port timing
 -----------
 
@@ -300,6 +328,13 @@ specification, section Spare cells) are not scan flops and are on no chain.
 Their data is tied low and their outputs are open, so they capture a constant
 and launch nothing, and a spare flop that a later fix uses is not tested by
 scan.
+
+Release 2.1's register for configuration bit 16 is such a spare flop
+(``spare_13_DFFHQNx1_4``, run 312). It is on no chain and is not tested by
+scan, and neither are the spare gates of its logic. Shift clears it, so
+that the large-page array's reset, which it gates, is known in the capture
+that follows. The 20 chains and their lengths are those of release 2.0, and
+the scan shift check passes on the changed top.
 
 The chains are stitched by location after placement. The top's scan flops
 are split by x into four groups of equal size, chain 0 the westmost, and
@@ -392,7 +427,10 @@ Hand-off views
 --------------
 
 ``make handoff`` brings both levels to their final databases and builds the
-views from them into ``build/handoff/``. ``manifest.txt`` opens with the release
+views from them into ``build/handoff/``. The top's views come from release
+2.1's layout (``build/fleabane_tlb_eco``) and are proved against the patched
+RTL, and ``HANDOFF_TOP=fleabane_tlb`` gives release 2.0's instead; the views
+keep the module name ``fleabane_tlb`` either way. ``manifest.txt`` opens with the release
 and the build folder and design file of each level, and then lists every view
 and check record with its size and SHA-256. Nothing there is committed.
 With ``HANDOFF_FLOW=`` on the command line the databases are taken as they

@@ -943,9 +943,11 @@ and is on no chain, so scan does not test it. Reset and shift clear it, and
 the four-state reset check includes it. In the layout of run 312 it is
 ``spare_13_DFFHQNx1_4``, whose QN gives the complement of
 ``u_large_page.u_off.off``, on the centre tree's leaf
-``clknet_leaf_108_clk_logic17416``. The change takes nine spares of clusters
-9, 12, 13 and 14 (a flop, two NAND2, two NOR2, three inverters and an AO22),
-whose longest wire is 55.9 um, and routes 43 nets again, all on M2 to M4.
+``clknet_leaf_108_clk_logic17416``. The change takes ten spares of clusters
+9, 12, 13 and 14 (a flop, a BUFx4, two NAND2, two NOR2, three inverters and
+an AO22), whose longest wire is 51.7 um, and routes 45 nets again, all on M2
+to M4. The flop's output reaches gates 85 um apart, so it drives them through
+the BUFx4 beside it, since an x1 output missed the 320 ps slew limit there.
 Equivalence pairs the flop with the register by function, since registers
 are not paired by name in that proof.
 

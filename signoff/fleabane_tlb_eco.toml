@@ -32,9 +32,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The nets of the change: the 24 nets that it edits (9 new, the 7 that it reads or cuts, and 8 tie
-# nets that its spares leave) and the 19 nets moved off spare pins that other wires shut in or
-# crowd, each routed once (run 312).
+# The nets of the change: the 26 nets that it edits (10 new; the 7 that it reads or cuts, which are
+# two register outputs, four nets of the reset tree and one of the scan enable's; and 9 tie nets
+# that its spares leave) and the 19 nets moved off spare pins that other wires shut in or crowd,
+# each routed once (run 312).
 [[goal]]
 figure = "nets_rerouted"
-max = 43
+max = 45

@@ -190,6 +190,62 @@ for {set round 1} {$round <= 10} {incr round} {
     if {!$moved} break
 }
 
+# BUFFERS
+# An x1 gate of the patch cannot drive a long net within the slew limit. A net of the patch whose pins
+# span more than eco_buffer_span is driven through a spare BUFx4 bound next to its driver, as the
+# specification's distance allows for the return leg; its loads move to the buffer's output.
+set span [expr {round($eco_buffer_span * $dbu)}]
+set renamed [dict create]
+foreach gate $eco_gates {
+    lassign $gate name master pins
+    foreach {pin net} $pins {
+        if {$pin ni {Y QN}} continue
+        set points [list [centre [dict get $place $name]]]
+        if {[dict exists $anchors $net]} { lappend points {*}[dict get $anchors $net] }
+        foreach other $eco_gates {
+            lassign $other other_name other_master other_pins
+            foreach {other_pin other_net} $other_pins {
+                if {$other_net eq $net && $other_pin ni {Y QN}} { lappend points [centre [dict get $place $other_name]] }
+            }
+        }
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$extent <= $span} continue
+        dict set renamed $net ${net}_far
+    }
+}
+set buffers {}
+foreach {net far} $renamed {
+    set driver ""
+    foreach gate $eco_gates {
+        foreach {pin gate_net} [lindex $gate 2] {
+            if {$gate_net eq $net && $pin in {Y QN}} { set driver [lindex $gate 0] }
+        }
+    }
+    set eco_gates [lmap gate $eco_gates {
+        lassign $gate name master pins
+        if {$name ne $driver} {
+            set pins [lmap {pin gate_net} $pins {list $pin [expr {$gate_net eq $net && $pin ni {Y QN} ? $far : $gate_net}]}]
+            set pins [concat {*}$pins]
+        }
+        list $name $master $pins
+    }]
+    if {[dict exists $anchors $net]} {
+        dict set anchors $far [dict get $anchors $net]
+        dict unset anchors $net
+    }
+    set buffer [list buffer_[string trim $net _] BUFx4_ASAP7_75t_R [list A $net Y $far]]
+    lappend eco_gates $buffer
+    take_spare [lindex $buffer 0] BUFx4_ASAP7_75t_R \
+        [nearest_spare BUFx4_ASAP7_75t_R [list [centre [dict get $place $driver]]] [gate_legs $buffer 1]]
+    puts "eco: [lindex $buffer 0] drives $net beyond $eco_buffer_span um"
+}
+set eco_moves [lmap move $eco_moves {
+    lassign $move cell pin old port
+    list $cell $pin $old [expr {[dict exists $renamed $port] ? [dict get $renamed $port] : $port}]
+}]
+
 set used {}
 foreach gate $eco_gates {
     lassign $gate name master pins
