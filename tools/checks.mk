@@ -75,9 +75,24 @@ reset-x:
 	scripts/run_check.sh pass $(CHECK_BUILD)/reset_x/sim.log '^RESET X CHECK PASS' \
 		$(CHECK_SIM) $(CHECK_RESET_MODELS) $(call check_files,fleabane_tlb) tb/tlb_reset_x_tb.sv --top tlb_reset_x_tb --seed 1
 
+# The ECO's copy of the check also wants its new register known after shift.
 reset-x-eco: eco-source
 	scripts/run_check.sh pass $(CHECK_BUILD)/reset_x_eco/sim.log '^RESET X CHECK PASS' \
-		$(CHECK_SIM) $(CHECK_RESET_MODELS) $(call check_files,fleabane_tlb_eco) tb/tlb_reset_x_tb.sv --top tlb_reset_x_tb --seed 1
+		$(CHECK_SIM) $(CHECK_RESET_MODELS) $(call check_files,fleabane_tlb_eco) $(ECO_SOURCE)/tb/tlb_reset_x_tb.sv \
+		--top tlb_reset_x_tb --seed 1
+
+# A copy of the patched RTL whose new register shift does not clear.
+CHECK_RESET_ECO_COPY := $(CHECK_BUILD)/reset_x_eco_selftest
+
+reset-x-eco-selftest: eco-source
+	rm -rf $(CHECK_RESET_ECO_COPY)
+	mkdir -p $(CHECK_RESET_ECO_COPY)
+	cp --parents $(call check_files,fleabane_tlb_eco) $(CHECK_RESET_ECO_COPY)
+	sed -i -f tests/cases/checks/reset_x_no_shift_clear.sed $(CHECK_RESET_ECO_COPY)/$(ECO_SOURCE)/rtl/tlb_large_page_off.sv
+	! cmp -s $(ECO_SOURCE)/rtl/tlb_large_page_off.sv $(CHECK_RESET_ECO_COPY)/$(ECO_SOURCE)/rtl/tlb_large_page_off.sv
+	scripts/run_check.sh fail $(CHECK_RESET_ECO_COPY)/sim.log 'RESET X CHECK FAIL' \
+		$(CHECK_SIM) $(CHECK_RESET_MODELS) $(addprefix $(CHECK_RESET_ECO_COPY)/,$(call check_files,fleabane_tlb_eco)) \
+		$(ECO_SOURCE)/tb/tlb_reset_x_tb.sv --top tlb_reset_x_tb --seed 1
 
 # The copy of the RTL leaves one ingress ready without its reset.
 reset-x-selftest:
@@ -175,8 +190,8 @@ scan-shift-selftest: $(CHECK_CELL_MODELS)
 # ALL CHECKS
 checks: reset-x equiv scan-shift
 checks-eco: reset-x-eco equiv-eco scan-shift-eco
-checks-selftest: reset-x-selftest equiv-selftest scan-shift-selftest
+checks-selftest: reset-x-selftest reset-x-eco-selftest equiv-selftest scan-shift-selftest
 
 .PHONY: reset-x reset-x-selftest equiv equiv-bank equiv-top equiv-selftest
 .PHONY: scan-shift scan-shift-bank scan-shift-top scan-shift-selftest checks checks-selftest
-.PHONY: reset-x-eco equiv-eco scan-shift-eco checks-eco
+.PHONY: reset-x-eco reset-x-eco-selftest equiv-eco scan-shift-eco checks-eco
