@@ -40,7 +40,14 @@ endef
 
 eco-synth: $(ECO_BUILD)/synth.v
 
-$(ECO_BUILD)/synth.v: $(ECO_SOURCE)/.applied $(call outputs,$(TOP_BANK_VIEWS)/tlb_bank_ss.lib) \
+# The patched RTL's content decides, so that a change of the bench patch, or of files that the
+# patches leave alone, does not start the change's layout again.
+$(ECO_BUILD)/rtl.stamp: $(ECO_SOURCE)/.applied
+	mkdir -p $(ECO_BUILD)
+	sha256sum $(ECO_RTL) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/rtl.stamp $(call outputs,$(TOP_BANK_VIEWS)/tlb_bank_ss.lib) \
 		$(call sources,designs/fleabane_tlb_eco.json $(TOP_SDC) tools/synth.tcl)
 	mkdir -p $(ECO_BUILD)
 	$(call eco_run,$(SYNTH) -top fleabane_tlb -sdc $(TOP_SDC) -out $@ -report $(ECO_BUILD)/synth.rpt \
@@ -59,7 +66,7 @@ ECO_PATCH_LIBS := $(foreach kind,AO_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm
 	OA_RVT_SS_nldm_211120.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib,\
 	$(TOP_KIT)/lib/NLDM/asap7sc7p5t_$(kind))
 
-$(ECO_BUILD)/patch.v: $(ECO_SOURCE)/.applied $(call sources,$(ECO_FLOW)/patch_ports.sv flow/common/spares.tcl tools/eco_synth.tcl)
+$(ECO_BUILD)/patch.v: $(ECO_BUILD)/rtl.stamp $(call sources,$(ECO_FLOW)/patch_ports.sv flow/common/spares.tcl tools/eco_synth.tcl)
 	mkdir -p $(ECO_BUILD)
 	$(call eco_run,$(SYNTH_ECO) -top tlb_eco_patch -out $@ $(addprefix -lib ,$(ECO_PATCH_LIBS)) \
 		$(addprefix -cell ,$(ECO_SPARE_CELLS)) -file $(ECO_SOURCE)/rtl/tlb_large_page_off.sv \

@@ -1,0 +1,1 @@
+s/if (!reset_n || scan_en) begin/if (!reset_n) begin/
