@@ -703,9 +703,9 @@ In the review of release 2.1's change these cases did not fail: fills and
 lookups by cycle around the acknowledge, a fault with the array off, a VM
 entry that recycles a root slot while it is off, the bit cleared and set
 again with a fill between, hold at FF on the new register's paths (at least
-91 ps), setup at SS against the 196 ps cost of a fix at the distance limit
-(the two cut points with less slack, 96 and 149 ps, take spares within
-29 um of their drivers and loads), and the reset of
+87 ps in run 312), setup at SS against the 196 ps cost of a fix at the
+distance limit (the two cut points with less slack, 115 and 161 ps in run
+312, take spares within 34 um of their drivers and loads), and the reset of
 the register, of the array after reset and during a configuration.
 
 In the review of the spare plan, a spare gate cut into an existing path adds a

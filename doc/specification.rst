@@ -1285,6 +1285,10 @@ runs/.
   inside a partition at SS; inputs at most 266 ps and outputs 157 ps at SS,
   the earliest input at FF 25.7 ps after the copy's mean clock; hold cells
   3.1% at both levels.
+- Release 2.1's change on that top (run 312): 10 spares used, 45 nets routed
+  again, no cell added, removed, resized or moved; sign-off setup +34.3 ps
+  at SS and hold +4.8 ps at FF, flat setup +15.1 ps and hold +9.8 ps, and
+  clock table, budgets, IR drop and power as for release 2.0.
 
 The ordering rules of commands, walks and fills are model-checked before the
 RTL of ``tlb_inval_seq``, ``tlb_fill_order`` and ``tlb_bank_ctrl`` is trusted.

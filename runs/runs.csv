@@ -60,3 +60,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 310,tlb_bank,signoff,31.7,0.0,8.3,,0,3042.7,62.8
 311,tlb_bank,signoff,31.7,0.0,8.3,,0,3042.7,62.8
 311,fleabane_tlb,signoff,34.3,0.0,4.7,,0,9413.2,
+312,fleabane_tlb_eco,signoff,34.3,0.0,4.8,,0,9413.2,

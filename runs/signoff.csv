@@ -17,18 +17,18 @@ fleabane_tlb,wire_length_um,949266
 fleabane_tlb_eco,bench_hit_latency_cycles,9
 fleabane_tlb_eco,bench_lookups_per_cycle,3
 fleabane_tlb_eco,bench_sweep_cycles,77
-fleabane_tlb_eco,cell_area_um2,9206.1
+fleabane_tlb_eco,cell_area_um2,9413.18
 fleabane_tlb_eco,core_area_um2,246411
 fleabane_tlb_eco,die_area_um2,260100
 fleabane_tlb_eco,excepted_endpoints,20
 fleabane_tlb_eco,exceptions,4
-fleabane_tlb_eco,hold_slack_ns,0.011936
+fleabane_tlb_eco,hold_slack_ns,0.004757
 fleabane_tlb_eco,period_ns,0.9
-fleabane_tlb_eco,power_mw,494.434
-fleabane_tlb_eco,setup_slack_ns,0.02948
-fleabane_tlb_eco,synth_cells,35828
-fleabane_tlb_eco,timed_endpoints,44988
-fleabane_tlb_eco,wire_length_um,951391
+fleabane_tlb_eco,power_mw,494.762
+fleabane_tlb_eco,setup_slack_ns,0.034272
+fleabane_tlb_eco,synth_cells,36248
+fleabane_tlb_eco,timed_endpoints,44989
+fleabane_tlb_eco,wire_length_um,949732
 tlb_bank,bench_hit_latency_cycles,9
 tlb_bank,bench_lookups_per_cycle,3
 tlb_bank,bench_sweep_cycles,77
