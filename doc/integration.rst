@@ -22,13 +22,17 @@ cells). For the chip, release 2.1 changes the following from 2.0:
   since the block keeps no large-page fill. A walker that returns such pages
   as 4 KB entries while the bit is set keeps them in the banks.
 - The new register is on no scan chain (see `Scan`_).
-- The timing views, budgets and clock table are unchanged, since the clock
-  tree and the partition are. Flat timing of both levels gives +15.1 ps of
-  setup at SS (release 2.0: +14.8 ps) and +9.8 ps of hold at FF, as before
-  (make eco-measure, run 312).
+- The partition's views, the budgets and the clock table are unchanged,
+  since the clock tree and the partition are. Flat timing of both levels
+  gives +15.1 ps of setup at SS (release 2.0: +14.8 ps) and +9.8 ps of hold
+  at FF, as before (make eco-measure, run 312). Sign-off times the top at
+  +34.3 ps of setup at SS and +4.8 ps of hold at FF, and gives 494.8 mW and
+  1.15% of static IR drop, as for release 2.0 (run 312).
 
-The figures of these notes are those of release 2.0's layouts unless they
-name run 312, the layout of release 2.1.
+Release 2.1's change is signed off (run 312) but its release run is still to
+be made, so release 2.0 is the current release. The figures of these notes
+are those of release 2.0's layouts unless they name run 312, the layout of
+release 2.1.
 
 Release 2.0 (commit 8e210f6, signed off in run 311) has the layouts of run
 308, which run 311 rebuilt unchanged. The release before it, 1.1 (commit
