@@ -144,7 +144,8 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(call outputs,$(TOP_BANK_VIEWS)/
 	$(call eco_run,STREAM_TECH=$(TOP_KIT)/KLayout/asap7.lyt STREAM_LEFS="$(TOP_LEFS)" STREAM_GDS="$(TOP_CELL_GDS)" \
 		STREAM_BLOCK_GDS=$(TOP_BANK_VIEWS)/final.gds STREAM_DEF=$< STREAM_OUT=$@ klayout -zz -r flow/common/stream.py,gds)
 
-eco-final: $(ECO_FINAL) $(ECO_FINAL_REPORTS) $(ECO_BUILD)/final.gds
+# The patched RTL's synthesis comes with it: sign-off reads it, and equivalence takes its stages.
+eco-final: $(ECO_FINAL) $(ECO_FINAL_REPORTS) $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
 
 .PHONY: eco-final
 
