@@ -142,7 +142,8 @@ equiv-bank:
 equiv-top:
 	$(call check_equiv,fleabane_tlb,tlb_bank,pass,$(CHECK_BUILD)/equiv/fleabane_tlb)
 
-equiv-eco: eco-source
+# The proof of the change's layout needs the stages of the patched top's synthesis.
+equiv-eco: eco-source $(ECO_BUILD)/synth.v
 	$(call check_equiv,fleabane_tlb_eco,tlb_bank,pass,$(CHECK_BUILD)/equiv/fleabane_tlb_eco)
 
 # One gate of a copy of the partition netlist has its function changed.
