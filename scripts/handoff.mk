@@ -17,7 +17,7 @@ HANDOFF_RELEASE_fleabane_tlb_eco := 2.1
 HANDOFF_FINAL_fleabane_tlb := top-final
 HANDOFF_FINAL_fleabane_tlb_eco := top-final eco-final
 HANDOFF_EQUIV_fleabane_tlb := equiv-top
-HANDOFF_EQUIV_fleabane_tlb_eco := equiv-eco
+HANDOFF_EQUIV_fleabane_tlb_eco :=
 HANDOFF_RTL_fleabane_tlb_eco := eco-source
 
 ifeq ($(HANDOFF_RELEASE_$(HANDOFF_TOP)),)
@@ -174,7 +174,21 @@ $(HANDOFF)/checks/equiv.txt: $(HANDOFF_BANK_STAMP) $(HANDOFF_TOP_STAMP) $(HANDOF
 	mkdir -p $(@D)
 	$(MAKE) --no-print-directory equiv-bank $(HANDOFF_EQUIV_$(HANDOFF_TOP)) CHECK_BUILD=$(HANDOFF_WORK)/checks \
 		> $(HANDOFF_WORK)/equiv.log 2>&1 || (rm -f $@; tail -30 $(HANDOFF_WORK)/equiv.log; exit 1)
-	grep -H 'Verdict' $(foreach design,$(HANDOFF_DESIGNS),$(HANDOFF_WORK)/checks/equiv/$(design)/run.log) > $@
+	$(if $(filter fleabane_tlb_eco,$(HANDOFF_TOP)),$(call handoff_eco_equiv))
+	grep -H 'Verdict' $(foreach design,$(filter-out fleabane_tlb_eco,$(HANDOFF_DESIGNS)),$(HANDOFF_WORK)/checks/equiv/$(design)/run.log) > $@
+	$(if $(filter fleabane_tlb_eco,$(HANDOFF_TOP)),grep -H '^PASS  \(equiv\|rtl\) ' $(HANDOFF_WORK)/signoff_eco.log >> $@)
+
+# The changed top of release 2.1 is proved by sign-off's equiv check, against the patched top's
+# synthesis, and its rtl check, against the patched RTL. Our own proof of that top did not decide
+# within its budget (run 312). Its netlist is written from the final DEF as for the other levels.
+define handoff_eco_equiv
+	signoff run signoff/fleabane_tlb_eco.toml -j 4 --only equiv,rtl --out $(HANDOFF_WORK)/signoff_eco \
+		> $(HANDOFF_WORK)/signoff_eco.log 2>&1 || (rm -f $@; cat $(HANDOFF_WORK)/signoff_eco.log; exit 1)
+	grep -q '^PASS  equiv ' $(HANDOFF_WORK)/signoff_eco.log && grep -q '^PASS  rtl ' $(HANDOFF_WORK)/signoff_eco.log || \
+		(rm -f $@; cat $(HANDOFF_WORK)/signoff_eco.log; exit 1)
+	mkdir -p $(HANDOFF_WORK)/checks/equiv/fleabane_tlb_eco
+	$(call check_netlist,fleabane_tlb_eco,$(call handoff_source,fleabane_tlb)/final.def,$(HANDOFF_WORK)/checks/equiv/fleabane_tlb_eco/netlist.v,$(CHECK_BANK_LEF))
+endef
 
 # The handed-off netlist keeps the taps, which the proved one leaves out. Apart from them both must
 # hold the same cells and connections.

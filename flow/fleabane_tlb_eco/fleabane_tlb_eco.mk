@@ -52,7 +52,7 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/rtl.stamp $(call outputs,$(TOP_BANK_VIEWS)/tl
 	mkdir -p $(ECO_BUILD)
 	$(call eco_run,$(SYNTH) -top fleabane_tlb -sdc $(TOP_SDC) -out $@ -report $(ECO_BUILD)/synth.rpt \
 		$(addprefix -lib ,$(TOP_LIBS)) -lef $(TOP_KIT)/lef/asap7_tech_1x_201209.lef -blackbox tlb_bank \
-		-stages $(ECO_BUILD)/stages $(addprefix -file ,$(ECO_RTL)),1_synth)
+		$(addprefix -file ,$(ECO_RTL)),1_synth)
 
 .PHONY: eco-synth
 
@@ -72,6 +72,8 @@ $(ECO_BUILD)/patch.v: $(ECO_BUILD)/rtl.stamp $(call sources,$(ECO_FLOW)/patch_po
 		$(addprefix -cell ,$(ECO_SPARE_CELLS)) -file $(ECO_SOURCE)/rtl/tlb_large_page_off.sv \
 		-file $(ECO_FLOW)/patch_ports.sv,1_patch_synth)
 
+# Instance path of tlb_large_page_off's parent in the top.
+ECO_PATCH_SCOPE := u_large_page
 ECO_TARGETS := '^u_large_page\.(entry_valid|clear_pending|tree|touch_way)\[' '^u_large_page\.touch_pending\[3\]'
 
 $(ECO_BUILD)/plan.tcl: $(ECO_BUILD)/patch.v $(call outputs,$(TOP_BUILD)/final.v $(TOP_BUILD)/final.def) \
@@ -144,7 +146,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(call outputs,$(TOP_BANK_VIEWS)/
 	$(call eco_run,STREAM_TECH=$(TOP_KIT)/KLayout/asap7.lyt STREAM_LEFS="$(TOP_LEFS)" STREAM_GDS="$(TOP_CELL_GDS)" \
 		STREAM_BLOCK_GDS=$(TOP_BANK_VIEWS)/final.gds STREAM_DEF=$< STREAM_OUT=$@ klayout -zz -r flow/common/stream.py,gds)
 
-# The patched RTL's synthesis comes with it: sign-off reads it, and equivalence takes its stages.
+# The patched RTL's synthesis comes with it, since sign-off reads it.
 eco-final: $(ECO_FINAL) $(ECO_FINAL_REPORTS) $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
 
 .PHONY: eco-final
