@@ -495,7 +495,9 @@ hand-off fails whenever the RTL has moved on from the layout.
        flow writes no netlist with supply connections.
      - equivalence with the RTL (``make equiv``) on the netlist written from
        the same database's DEF, which must hold the same cells and
-       connections apart from the taps
+       connections apart from the taps; for release 2.1's top, sign-off's
+       ``equiv`` and ``rtl`` checks in place of our own proof, which does
+       not decide on that top (run 312)
      - the scan outputs, which equivalence leaves out
    * - ``spef/{tlb_bank,fleabane_tlb}_{ss,ff}.spef``
      - parasitics. SS is the flow's own file, and FF is extracted by the

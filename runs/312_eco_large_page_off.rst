@@ -133,9 +133,25 @@ layout's netlist equal to the patched RTL's synthesis and to the patched
 RTL, with registers paired by function, so the spare flop stands for
 ``u_large_page.u_off.off``.
 
+The whole run read as ``files.synth`` a synthesis of the first form of the
+patched RTL (before the register moved into a module of its own and took
+the scan enable), because ``make eco-final`` did not then synthesize the
+patched top; the layout, the RTL and the bench were of the final form.
+``size``, ``equiv``, ``rtl`` and ``gatesim`` were run again on the final form's synthesis
+and passed, with ``synth_cells`` 35,662 against the recorded 36,248, within
+the record check's 2%. ``make eco-final`` now synthesizes the patched top.
+
+Our own equivalence job of the changed top (``make equiv-eco``) passed once
+on that early synthesis's hints, but on the final form it ended without an
+answer after 9 minutes in a clean CI run (the spare flop had no partner),
+and did not decide in four more runs of 5 to 15 minutes with the reset
+named, the flop given the register's name, or other hints. It stays a
+target outside the checks; the changed top's equivalence rests on
+sign-off's ``equiv`` and ``rtl`` checks, which ``make handoff`` also runs.
+
 The project's scripts on the same layout: ``make checks-eco`` passed
-(four-state reset with the shift clear, equivalence, scan shift through all
-20 chains, whose lengths are release 2.0's); ``make eco-measure`` gave
+(four-state reset with the shift clear, and scan shift through all 20
+chains, whose lengths are release 2.0's); ``make eco-measure`` gave
 "every target met", with the floorplan check passing every item with the
 list of used spares (10 in use, 10 listed; 2 of 150 in cluster 09, 2 in 12,
 4 in 13 and 2 in 14), and the cell classes count
