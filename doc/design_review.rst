@@ -672,8 +672,10 @@ in the bench of release 1.1, which ``tb/`` holds from release 2.0.
      - medium
      - Scan shift clears the register (in the RTL patch), so the array's
        reset is known at capture.
-     - Four-state reset check and equivalence of the ECO; the shift clear is
-       not simulated in the testbench, whose scan enable stays low.
+     - Four-state reset check of the patched top, which starts with three
+       shift cycles and wants the register at 0 (``make reset-x-eco``; its
+       selftest fails on a copy without the clear). The testbench holds the
+       scan enable low.
    * - 59
      - Large-page off bit: the specification named the register by its RTL
        name only, left ``touch_way`` out of the cleared state and called the
