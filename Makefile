@@ -38,14 +38,12 @@ outputs = $(foreach file,$(filter-out $(basename $(wildcard $(1:=.sha256))),$(wi
 -include model/model.mk
 -include flow/tlb_bank/tlb_bank.mk
 -include flow/fleabane_tlb/fleabane_tlb.mk
--include flow/fleabane_tlb_eco/fleabane_tlb_eco.mk
 -include tools/checks.mk
 -include scripts/measure.mk
 -include scripts/flow_gate.mk
 -include scripts/handoff.mk
 
 LEVELS := tlb_bank fleabane_tlb
-ECO_LEVELS := fleabane_tlb_eco
 SIGNOFF_JOBS ?= 8
 # Flags for the whole sign-off runs of make signoff: a release is made with SIGNOFF_FLAGS=--release,
 # so that the same runs apply the release bars.
@@ -57,9 +55,8 @@ help:
 	@echo "make bank-place     partition to placement"
 	@echo "make top-place      top to placement"
 	@echo "make check-floorplan"
-	@echo "make eco-final      release 2.1's metal-only change on the routed top, to GDS"
 	@echo "make ci             what CI runs"
-	@echo "make signoff        both levels and the change to GDS, the sign-off command and own measurements"
+	@echo "make signoff        both levels to GDS, the sign-off command and own measurements"
 
 # DOCUMENTS
 docs:
@@ -69,13 +66,13 @@ docs:
 	done
 
 # FUNCTION
-bench: eco-source
-	for level in $(LEVELS) $(ECO_LEVELS); do \
+bench:
+	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
 
-function: eco-source
-	for level in $(LEVELS) $(ECO_LEVELS); do \
+function:
+	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$$level.function || exit 1; \
 	done
 
@@ -85,13 +82,11 @@ early: bank-place bank-abstract top-place
 	signoff run signoff/fleabane_tlb.toml -j $(SIGNOFF_JOBS) --early build/fleabane_tlb/3_place.def --out build/signoff/fleabane_tlb.early
 
 # CI
-# The flow runs at full size through detailed routing at both levels, the metal-only change of
-# release 2.1 is made on the routed top, and the gate then holds every level's last reports to the
-# pending list. The hand-off
-# views are built and checked from the same databases, and their own checks are given bad inputs.
+# The flow runs at full size through detailed routing at both levels, and the gate then holds every
+# level's last reports to the pending list. The hand-off views are built and checked from the same databases, and their own checks are given bad inputs.
 # The function checks read no layout, so they run beside the layout steps, which run one after
 # another; the function's output is kept in a log and printed when it ends.
-CI_LAYOUT := docs bank-final top-final eco-final early check-floorplan check-floorplan-selftest checks checks-eco \
+CI_LAYOUT := docs bank-final top-final early check-floorplan check-floorplan-selftest checks \
 	cell-classes-selftest check-targets-floorplan-selftest \
 	checks-selftest flow-gate flow-gate-selftest handoff handoff-selftest
 
@@ -107,16 +102,14 @@ ci-layout:
 	$(MAKE) --no-print-directory -j1 $(CI_LAYOUT)
 
 # SIGN-OFF
-# Both levels and the metal-only change are built to GDS and judged whole, one at a time, and the
-# project's own scripts measure what the command does not, on release 2.0's top and on the
-# change's. Every level is judged before the target fails.
-signoff: bank-final top-final eco-final
+# Both levels are built to GDS and judged whole, one at a time, and the project's own scripts
+# measure what the command does not. Every level is judged before the target fails.
+signoff: bank-final top-final
 	status=0; \
-	for level in $(LEVELS) $(ECO_LEVELS); do \
+	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks flat-timing clock-table check-targets || status=1; \
-	$(MAKE) --no-print-directory checks-eco eco-measure || status=1; \
 	exit $$status
 
 .PHONY: help docs bench function early ci ci-function ci-layout signoff

@@ -13,6 +13,7 @@
     "rtl/tlb_reset_pipe.sv",
     "rtl/tlb_ingress.sv",
     "rtl/tlb_dispatch.sv",
+    "rtl/tlb_large_page_off.sv",
     "rtl/tlb_large_page.sv",
     "rtl/tlb_ept_root.sv",
     "rtl/tlb_inval_seq.sv",

@@ -218,6 +218,7 @@ module fleabane_tlb
   logic             clear_valid;
   logic             config_valid;
   logic [15:0]      config_way_en;
+  logic             config_large_off;
   logic             context_load;
   logic [15:0]      context_vpid;
   logic [11:0]      context_pcid;
@@ -386,7 +387,9 @@ module fleabane_tlb
     .clear_vpid      (sweep_key[TAG_VPID_LSB +: 16]),
     .clear_region    (sweep_key[26:9]),
     .clear_slot      (sweep_key[TAG_SLOT_LSB +: 4]),
-    .purge_valid     (purge_valid)
+    .purge_valid     (purge_valid),
+    .config_load     (spine_cfg_valid),
+    .config_off      (config_large_off)
   );
 
   // STATIONS
@@ -973,6 +976,7 @@ module fleabane_tlb
     .clear_valid      (clear_valid),
     .config_valid     (config_valid),
     .config_way_en    (config_way_en),
+    .config_large_off (config_large_off),
     .ctx_vpid         (ctx_vpid),
     .ctx_ept_en       (ctx_ept_en),
     .ctx_slot         (ctx_slot),

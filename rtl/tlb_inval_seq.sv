@@ -40,6 +40,7 @@ module tlb_inval_seq
   output logic        clear_valid,
   output logic        config_valid,
   output logic [15:0] config_way_en,
+  output logic        config_large_off,
 
   // CONTEXT
   input  logic [15:0] ctx_vpid,
@@ -260,6 +261,7 @@ module tlb_inval_seq
   assign clear_valid = sweep_valid & (set_count == 6'd0);
   assign config_valid = (state == DRAIN) & drained & do_config;
   assign config_way_en = word_low[15:0];
+  assign config_large_off = word_low[16];
 
   always_comb begin
     sweep_key = 64'd0;

@@ -34,7 +34,11 @@ module tlb_large_page
   input  logic [3:0]       clear_slot,
 
   // FAULT REMOVAL
-  input  logic             purge_valid
+  input  logic             purge_valid,
+
+  // CONFIGURATION
+  input  logic             config_load,        // one cycle after the sequencer's configuration
+  input  logic             config_off
 );
 
   localparam int ENTRIES = LARGE_ENTRIES;
@@ -64,6 +68,8 @@ module tlb_large_page
   logic [3:0][3:0]                    touch_way;
   logic                               install_parity_good;
   logic                               any_read;
+  logic                               large_off;         // configuration bit 16
+  logic                               array_reset_n;
 
   // ENTRY FIELDS
   always_comb begin
@@ -282,19 +288,40 @@ module tlb_large_page
     end
   end
 
+  // DEFEATURE
+  tlb_large_page_off u_off (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .scan_en     (scan_en),
+    .config_load (config_load),
+    .config_off  (config_off),
+    .off         (large_off)
+  );
+
+  assign array_reset_n = reset_n & !large_off;
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!array_reset_n) begin
       entry_valid <= '0;
       clear_pending <= '0;
       tree <= '0;
-      touch_pending <= 4'b0000;
+      touch_pending[3] <= 1'b0;
       touch_way <= '0;
     end else begin
       entry_valid <= valid_next;
       clear_pending <= clear_next;
       tree <= tree_now;
-      touch_pending <= {install_valid, granted & hit};
+      touch_pending[3] <= install_valid;
       touch_way <= {encode(install_select), encode(match[2]), encode(match[1]), encode(match[0])};
+    end
+  end
+
+  // The lookup touch flags keep the plain reset, since no lookup hits an array held at reset.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      touch_pending[2:0] <= 3'b000;
+    end else begin
+      touch_pending[2:0] <= granted & hit;
     end
   end
 

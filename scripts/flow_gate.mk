@@ -5,7 +5,7 @@
 # open_supply_nets, unrouted_nets and drc. Unrouted nets and DRC are judged on routed stages only.
 FLOW_GATE := tclsh scripts/flow_gate.tcl
 FLOW_GATE_BUILD := build/flow_gate
-FLOW_GATE_LEVELS := tlb_bank fleabane_tlb fleabane_tlb_eco
+FLOW_GATE_LEVELS := tlb_bank fleabane_tlb
 
 # Both levels are judged before the target fails.
 flow-gate:

@@ -8,25 +8,10 @@ HANDOFF_LEVELS := tlb_bank fleabane_tlb
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_TOLERANCE := 5.0
 
-# The top is taken from the design named by HANDOFF_TOP, whose layout is in the build folder of the
-# same name: release 2.1's metal-only change by default, or release 2.0 with HANDOFF_TOP=fleabane_tlb.
-# Its views keep the module's name fleabane_tlb either way. The manifest opens with the release.
-HANDOFF_TOP ?= fleabane_tlb_eco
-HANDOFF_RELEASE_fleabane_tlb := 2.0
-HANDOFF_RELEASE_fleabane_tlb_eco := 2.1
-HANDOFF_FINAL_fleabane_tlb := top-final
-HANDOFF_FINAL_fleabane_tlb_eco := top-final eco-final
-HANDOFF_EQUIV_fleabane_tlb := equiv-top
-HANDOFF_EQUIV_fleabane_tlb_eco :=
-HANDOFF_RTL_fleabane_tlb_eco := eco-source
-
-ifeq ($(HANDOFF_RELEASE_$(HANDOFF_TOP)),)
-$(error HANDOFF_TOP=$(HANDOFF_TOP) names no layout of the top (fleabane_tlb or fleabane_tlb_eco))
-endif
-
-HANDOFF_FLOW ?= bank-final $(HANDOFF_FINAL_$(HANDOFF_TOP))
-handoff_design = $(if $(filter fleabane_tlb,$(1)),$(HANDOFF_TOP),$(1))
-handoff_source = build/$(call handoff_design,$(1))
+# The manifest opens with the release that the views belong to.
+HANDOFF_RELEASE := 2.2
+HANDOFF_FLOW ?= bank-final top-final
+handoff_source = build/$(1)
 
 # Each stamp holds the content hashes of a level's final files and changes only with them. A
 # missing file fails here. The stamps are also kept under make -n, so that a dry run lists only the
@@ -163,39 +148,21 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 # level is proved against the RTL of its design file.
 
 # The RTL is stamped by content, so that the proof runs again only when a design file or its RTL changes.
-HANDOFF_DESIGNS = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_design,$(level)))
-HANDOFF_STAMP_rtl = $(foreach design,$(HANDOFF_DESIGNS),designs/$(design).json $(call check_files,$(design)))
-
-# The ECO's patched copy is written before its content is stamped.
-$(HANDOFF_WORK)/rtl.stamp: $(HANDOFF_RTL_$(HANDOFF_TOP))
+HANDOFF_STAMP_rtl = $(foreach design,$(HANDOFF_LEVELS),designs/$(design).json $(call check_files,$(design)))
 
 $(HANDOFF)/checks/equiv.txt: $(HANDOFF_BANK_STAMP) $(HANDOFF_TOP_STAMP) $(HANDOFF_WORK)/rtl.stamp \
 		$(call sources,tools/equiv/job.yaml.in)
 	mkdir -p $(@D)
-	$(MAKE) --no-print-directory equiv-bank $(HANDOFF_EQUIV_$(HANDOFF_TOP)) CHECK_BUILD=$(HANDOFF_WORK)/checks \
+	$(MAKE) --no-print-directory equiv-bank equiv-top CHECK_BUILD=$(HANDOFF_WORK)/checks \
 		> $(HANDOFF_WORK)/equiv.log 2>&1 || (rm -f $@; tail -30 $(HANDOFF_WORK)/equiv.log; exit 1)
-	$(if $(filter fleabane_tlb_eco,$(HANDOFF_TOP)),$(call handoff_eco_equiv))
-	grep -H 'Verdict' $(foreach design,$(filter-out fleabane_tlb_eco,$(HANDOFF_DESIGNS)),$(HANDOFF_WORK)/checks/equiv/$(design)/run.log) > $@
-	$(if $(filter fleabane_tlb_eco,$(HANDOFF_TOP)),grep -H '^PASS  \(equiv\|rtl\) ' $(HANDOFF_WORK)/signoff_eco.log >> $@)
-
-# The changed top of release 2.1 is proved by sign-off's equiv check, against the patched top's
-# synthesis, and its rtl check, against the patched RTL. Our own proof of that top did not decide
-# within its budget (run 312). Its netlist is written from the final DEF as for the other levels.
-define handoff_eco_equiv
-	signoff run signoff/fleabane_tlb_eco.toml -j 4 --only equiv,rtl --out $(HANDOFF_WORK)/signoff_eco \
-		> $(HANDOFF_WORK)/signoff_eco.log 2>&1 || (rm -f $@; cat $(HANDOFF_WORK)/signoff_eco.log; exit 1)
-	grep -q '^PASS  equiv ' $(HANDOFF_WORK)/signoff_eco.log && grep -q '^PASS  rtl ' $(HANDOFF_WORK)/signoff_eco.log || \
-		(rm -f $@; cat $(HANDOFF_WORK)/signoff_eco.log; exit 1)
-	mkdir -p $(HANDOFF_WORK)/checks/equiv/fleabane_tlb_eco
-	$(call check_netlist,fleabane_tlb_eco,$(call handoff_source,fleabane_tlb)/final.def,$(HANDOFF_WORK)/checks/equiv/fleabane_tlb_eco/netlist.v,$(CHECK_BANK_LEF))
-endef
+	grep -H 'Verdict' $(foreach design,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/checks/equiv/$(design)/run.log) > $@
 
 # The handed-off netlist keeps the taps, which the proved one leaves out. Apart from them both must
 # hold the same cells and connections.
 handoff_same_netlist = python3 scripts/handoff_same_netlist.py $(2) $(3) --top $(1)
 
 $(HANDOFF)/checks/netlist_%.txt: $(HANDOFF)/verilog/%.v $(HANDOFF)/checks/equiv.txt $(call sources,scripts/handoff_same_netlist.py)
-	$(call handoff_run,$(call handoff_same_netlist,$*,$<,$(HANDOFF_WORK)/checks/equiv/$(call handoff_design,$*)/netlist.v),netlist_$*)
+	$(call handoff_run,$(call handoff_same_netlist,$*,$<,$(HANDOFF_WORK)/checks/equiv/$*/netlist.v),netlist_$*)
 	cp $(HANDOFF_WORK)/netlist_$*.log $@
 
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/checks/lef_gds_$(level).txt \
@@ -207,8 +174,8 @@ HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/checks/lef_gds_$(
 # with its size in bytes and SHA-256.
 $(HANDOFF_WORK)/release.txt: handoff-always
 	+mkdir -p $(@D)
-	+printf '%s\n' "release $(HANDOFF_RELEASE_$(HANDOFF_TOP))" $(foreach level,fleabane_tlb tlb_bank,\
-		"$(level) from $(call handoff_source,$(level)) with designs/$(call handoff_design,$(level)).json") > $@.new
+	+printf '%s\n' "release $(HANDOFF_RELEASE)" $(foreach level,fleabane_tlb tlb_bank,\
+		"$(level) from $(call handoff_source,$(level)) with designs/$(level).json") > $@.new
 	+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(HANDOFF)/manifest.txt: $(HANDOFF_WORK)/release.txt $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)

@@ -53,6 +53,7 @@ package tlb_ref_model_pkg;
     logic [47:0] va;
     int          slot;         // swept root slot, -1 for none
     logic [15:0] way_en;
+    bit          large_off;    // configuration bit 16
   } tlb_rule_t;
 
   typedef struct packed {
@@ -76,6 +77,8 @@ package tlb_ref_model_pkg;
   localparam int REMOVAL_LARGE_GRANT = 2;
   localparam int REMOVAL_BANK_GRANT = 4;
   localparam int REMOVED_KEPT = 48;       // cycles in which an answer of an earlier grant can still come
+
+  localparam int CONFIG_LARGE_OFF = 16;   // configuration bit that turns the large-page array off
 
   // ENTRY FIELDS
   function automatic bit parity_ok(logic [63:0] word);
@@ -169,6 +172,8 @@ package tlb_ref_model_pkg;
     tlb_removed_t      removed[$];
     logic [15:0]       way_en;           // as applied to the contents
     logic [15:0]       way_en_acked;     // as acknowledged
+    bit                large_off;        // large-page array off, as applied to the contents
+    bit                large_off_acked;  // as acknowledged
     bit                slot_used[ROOT_SLOTS];
     logic [39:0]       slot_eptp[ROOT_SLOTS];
     longint            slot_stamp[ROOT_SLOTS];
@@ -207,6 +212,8 @@ package tlb_ref_model_pkg;
       removed.delete();
       way_en = all_ways();
       way_en_acked = all_ways();
+      large_off = 0;
+      large_off_acked = 0;
       foreach (slot_used[i]) begin
         slot_used[i] = 0;
         slot_eptp[i] = '0;
@@ -285,6 +292,7 @@ package tlb_ref_model_pkg;
         CMD_INVEPT_CONTEXT:  return rule.slot >= 0 && slotted && int'(tag[58:55]) == rule.slot;
         CMD_INVEPT_ALL:      return slotted;
         CMD_VM_ENTRY:        return rule.slot >= 0 && slotted && int'(tag[58:55]) == rule.slot;
+        CMD_CONFIG:          return is_large && rule.large_off;
         default:             return 0;
       endcase
     endfunction
@@ -362,6 +370,7 @@ package tlb_ref_model_pkg;
       rule.va = {first[35:0], 12'b0};
       rule.slot = -1;
       rule.way_en = way_en_acked;
+      rule.large_off = 0;
       case (rule.opcode)
         CMD_INVEPT_CONTEXT: rule.slot = slot_of(first[39:0]);
         CMD_VM_ENTRY: begin
@@ -395,7 +404,9 @@ package tlb_ref_model_pkg;
         CMD_PCID_SWITCH: c.pcid = first[27:16];
         CMD_CONFIG: begin
           way_en_acked = first[15:0] & all_ways();
+          large_off_acked = first[CONFIG_LARGE_OFF];
           rule.way_en = way_en_acked;
+          rule.large_off = large_off_acked;
         end
         default: ;
       endcase
@@ -431,6 +442,15 @@ package tlb_ref_model_pkg;
           large_array.exact = 0;
           large_array.settle();
         end
+
+        // Turned off, or on again, the array is as at reset. Every lookup that could still see its
+        // earlier fills or removed entries has been checked by now.
+        if (rule.large_off || large_off) begin
+          large_array.clear();
+          for (int k = pending.size() - 1; k >= 0; k--) if (pending[k].in_large && !pending[k].removal) pending.delete(k);
+          for (int k = removed.size() - 1; k >= 0; k--) if (removed[k].in_large) removed.delete(k);
+        end
+        large_off = rule.large_off;
       end
       applied.push_back(rule);
     endfunction
@@ -536,6 +556,9 @@ package tlb_ref_model_pkg;
     function int fill_taken(bit is_large, int set_index, logic [63:0] tag, logic [63:0] payload, longint now);
       tlb_pending_fill_t p;
       p.id = next_fill_id++;
+
+      // with the large-page array off a large fill completes as filled and leaves no trace
+      if (is_large && large_off_acked) return p.id;
       p.in_large = is_large;
       p.set_index = set_index;
       p.tag = tag;

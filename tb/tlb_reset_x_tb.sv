@@ -4,6 +4,7 @@ module tlb_reset_x_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   logic settled = 1'b0;
   int errors = 0;
 
@@ -28,7 +29,7 @@ module tlb_reset_x_tb;
 
   fleabane_tlb dut (
     .clk (clk), .rst_n (rst_n),
-    .scan_en (1'b0), .scan_in (20'b0), .scan_out (scan_out),
+    .scan_en (scan_en), .scan_in (20'b0), .scan_out (scan_out),
     .ls0_req_valid (ls0_req_valid), .ls0_req_ready (ls0_req_ready), .ls0_req_addr (ls0_req_addr),
     .ls0_req_type (ls0_req_type), .ls0_req_tag (ls0_req_tag),
     .ls0_rsp_valid (ls0_rsp_valid), .ls0_rsp_tag (), .ls0_rsp_status (), .ls0_rsp_walk (),
@@ -81,6 +82,20 @@ module tlb_reset_x_tb;
     wk_fill_size = 'x;
     wk_fill_data = 'x;
     cmd_data = 'x;
+
+    // SHIFT CLEAR
+    // Release 2.1's register for configuration bit 16 is on no chain, and shift must leave it known
+    // from an unknown start, with the reset pin high.
+    rst_n = 1'b1;
+    scan_en = 1'b1;
+    repeat (3) @(posedge clk);
+    #0.1;
+    if (dut.u_large_page.u_off.off !== 1'b0) begin
+      errors++;
+      $display("large-page off bit is %b after shift, expected 0", dut.u_large_page.u_off.off);
+    end
+    scan_en = 1'b0;
+    rst_n = 1'b0;
     repeat (2) @(posedge clk);
     settled <= 1'b1;
     repeat (6) @(posedge clk);
@@ -91,7 +106,7 @@ module tlb_reset_x_tb;
     if (errors == 0) begin
       $display("RESET X CHECK PASS");
     end else begin
-      $error("RESET X CHECK FAIL: %0d unknown control outputs", errors);
+      $error("RESET X CHECK FAIL: %0d unknown control outputs or registers", errors);
     end
     $finish;
   end

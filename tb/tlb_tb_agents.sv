@@ -236,8 +236,8 @@ package tlb_tb_agents_pkg;
     return {opcode, BEAT_SINGLE, 30'b0, pcid, 16'b0};
   endfunction
 
-  function automatic logic [63:0] command_config(logic [15:0] way_en);
-    return {CMD_CONFIG, BEAT_SINGLE, 42'b0, way_en};
+  function automatic logic [63:0] command_config(logic [15:0] way_en, bit large_off = 0);
+    return {CMD_CONFIG, BEAT_SINGLE, 41'b0, large_off, way_en};
   endfunction
 
   typedef struct {

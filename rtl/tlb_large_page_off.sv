@@ -1,0 +1,21 @@
+// Configuration bit 16 of the large-page array: while it is set, the array is held at reset.
+module tlb_large_page_off (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic scan_en,
+  input  logic config_load,
+  input  logic config_off,
+  output logic off
+);
+
+  // The register is on no scan chain. Shift clears it, so that a capture after shift finds the
+  // array's reset known.
+  always_ff @(posedge clk) begin
+    if (!reset_n || scan_en) begin
+      off <= 1'b0;
+    end else if (config_load) begin
+      off <= config_off;
+    end
+  end
+
+endmodule
