@@ -2,8 +2,6 @@
 CHECK_BUILD := build/checks
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 check_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
-# The ECO's level has the top's module under its own design file and build folder.
-check_top = $(patsubst %_eco,%,$(1))
 
 check_libs = $(foreach vt,$(1),\
 	$(CHECK_KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -57,13 +55,6 @@ $(CHECK_BUILD)/fleabane_tlb/synth.v: $(call sources,$(call check_files,fleabane_
 		$(addprefix -lib ,$(call check_libs,RVT LVT)) -lef $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
 		$(addprefix -file ,$(call check_files,fleabane_tlb)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
-$(CHECK_BUILD)/fleabane_tlb_eco/synth.v: $(ECO_SOURCE)/.applied $(call sources,designs/fleabane_tlb_eco.json \
-		constraints/fleabane_tlb_func.sdc tools/synth.tcl)
-	mkdir -p $(@D)
-	$(SYNTH) -top fleabane_tlb -sdc constraints/fleabane_tlb_func.sdc -out $@ -stages $(@D)/stages -blackbox tlb_bank \
-		$(addprefix -lib ,$(call check_libs,RVT LVT)) -lef $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
-		$(addprefix -file ,$(call check_files,fleabane_tlb_eco)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-
 # SIMULATION
 CHECK_SIM := $(SIM) --threads 4
 
@@ -75,24 +66,18 @@ reset-x:
 	scripts/run_check.sh pass $(CHECK_BUILD)/reset_x/sim.log '^RESET X CHECK PASS' \
 		$(CHECK_SIM) $(CHECK_RESET_MODELS) $(call check_files,fleabane_tlb) tb/tlb_reset_x_tb.sv --top tlb_reset_x_tb --seed 1
 
-# The ECO's copy of the check also wants its new register known after shift.
-reset-x-eco: eco-source
-	scripts/run_check.sh pass $(CHECK_BUILD)/reset_x_eco/sim.log '^RESET X CHECK PASS' \
-		$(CHECK_SIM) $(CHECK_RESET_MODELS) $(call check_files,fleabane_tlb_eco) $(ECO_SOURCE)/tb/tlb_reset_x_tb.sv \
-		--top tlb_reset_x_tb --seed 1
+# A copy of the RTL whose large-page off register shift does not clear.
+CHECK_RESET_SHIFT_COPY := $(CHECK_BUILD)/reset_x_shift_selftest
 
-# A copy of the patched RTL whose new register shift does not clear.
-CHECK_RESET_ECO_COPY := $(CHECK_BUILD)/reset_x_eco_selftest
-
-reset-x-eco-selftest: eco-source
-	rm -rf $(CHECK_RESET_ECO_COPY)
-	mkdir -p $(CHECK_RESET_ECO_COPY)
-	cp --parents $(call check_files,fleabane_tlb_eco) $(CHECK_RESET_ECO_COPY)
-	sed -i -f tests/cases/checks/reset_x_no_shift_clear.sed $(CHECK_RESET_ECO_COPY)/$(ECO_SOURCE)/rtl/tlb_large_page_off.sv
-	! cmp -s $(ECO_SOURCE)/rtl/tlb_large_page_off.sv $(CHECK_RESET_ECO_COPY)/$(ECO_SOURCE)/rtl/tlb_large_page_off.sv
-	scripts/run_check.sh fail $(CHECK_RESET_ECO_COPY)/sim.log 'RESET X CHECK FAIL' \
-		$(CHECK_SIM) $(CHECK_RESET_MODELS) $(addprefix $(CHECK_RESET_ECO_COPY)/,$(call check_files,fleabane_tlb_eco)) \
-		$(ECO_SOURCE)/tb/tlb_reset_x_tb.sv --top tlb_reset_x_tb --seed 1
+reset-x-shift-selftest:
+	rm -rf $(CHECK_RESET_SHIFT_COPY)
+	mkdir -p $(CHECK_RESET_SHIFT_COPY)
+	cp --parents $(call check_files,fleabane_tlb) $(CHECK_RESET_SHIFT_COPY)
+	sed -i -f tests/cases/checks/reset_x_no_shift_clear.sed $(CHECK_RESET_SHIFT_COPY)/rtl/tlb_large_page_off.sv
+	! cmp -s rtl/tlb_large_page_off.sv $(CHECK_RESET_SHIFT_COPY)/rtl/tlb_large_page_off.sv
+	scripts/run_check.sh fail $(CHECK_RESET_SHIFT_COPY)/sim.log 'RESET X CHECK FAIL' \
+		$(CHECK_SIM) $(CHECK_RESET_MODELS) $(addprefix $(CHECK_RESET_SHIFT_COPY)/,$(call check_files,fleabane_tlb)) \
+		tb/tlb_reset_x_tb.sv --top tlb_reset_x_tb --seed 1
 
 # The copy of the RTL leaves one ingress ready without its reset.
 reset-x-selftest:
@@ -109,7 +94,6 @@ reset-x-selftest:
 EQUIV_REFERENCE := gatesyn ref --threads 4
 EQUIV_JOB := $(firstword $(EQUIV)) --config
 EQUIV_BUDGET_S ?= 1800
-EQUIV_ECO_RESET := reset: {rst_n: 0}\nreset_cycles: 4
 EQUIV_LIBERTY = $(subst $() $(),$(comma) ,$(patsubst %,'%',$(strip $(call check_libs,RVT LVT SLVT))))
 comma := ,
 
@@ -122,17 +106,15 @@ define check_equiv
 	rm -rf $(4)
 	mkdir -p $(4)/in $(4)/out
 	$(call check_netlist,$(1),$(call check_source,$(1)),$(4)/netlist.v,$(if $(2),$(CHECK_BANK_LEF)))
-	$(EQUIV_REFERENCE) --top $(call check_top,$(1)) $(addprefix --lib ,$(call check_libs,RVT LVT SLVT)) $(addprefix --blackbox ,$(2)) \
+	$(EQUIV_REFERENCE) --top $(1) $(addprefix --lib ,$(call check_libs,RVT LVT SLVT)) $(addprefix --blackbox ,$(2)) \
 		--remove-port scan_out --findings $(4)/in/ref.findings -o $(4)/in/ref.v $(call check_files,$(1)) \
 		> $(4)/ref.log 2>&1 || (tail -20 $(4)/ref.log; exit 1)
-	$(if $(filter %_eco,$(1)),python3 scripts/eco_register_names.py $(4)/netlist.v --spares $(ECO_BUILD)/spares_used.csv \
-		--scope $(ECO_PATCH_SCOPE) --out $(4)/named.v && mv $(4)/named.v $(4)/netlist.v)
-	python3 scripts/drop_port.py $(4)/netlist.v $(4)/in/net.v --top $(call check_top,$(1)) --port scan_out
+	python3 scripts/drop_port.py $(4)/netlist.v $(4)/in/net.v --top $(1) --port scan_out
 	$(if $(5),cp $(4)/in/net.v $(4)/intact.v && sed -i -f $(5) $(4)/in/net.v && ! cmp -s $(4)/intact.v $(4)/in/net.v)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_BUILD)/$(1)/synth.v
 	cp -r $(firstword $(wildcard $(dir $(call check_source,$(1)))stages) $(CHECK_BUILD)/$(1)/stages) $(4)/in/stages
-	sed -e "s|@TOP@|$(call check_top,$(1))|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
-		-e "s|@RESET@|$(if $(filter %_eco,$(1)),$(EQUIV_ECO_RESET))|" tools/equiv/job.yaml.in > $(4)/job.yaml
+	sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
+		tools/equiv/job.yaml.in > $(4)/job.yaml
 	cd "$$(realpath $(4))" && $(CURDIR)/scripts/run_check.sh $(3) "$$(pwd)/run.log" \
 		'Verdict: $(if $(filter pass,$(3)),EQUIVALENT,NOT-EQUIVALENT)' $(EQUIV_JOB) job.yaml
 endef
@@ -144,9 +126,6 @@ equiv-bank:
 
 equiv-top:
 	$(call check_equiv,fleabane_tlb,tlb_bank,pass,$(CHECK_BUILD)/equiv/fleabane_tlb)
-
-equiv-eco: eco-source
-	$(call check_equiv,fleabane_tlb_eco,tlb_bank,pass,$(CHECK_BUILD)/equiv/fleabane_tlb_eco)
 
 # One gate of a copy of the partition netlist has its function changed.
 equiv-selftest:
@@ -164,14 +143,14 @@ define check_scan
 	mkdir -p $(4)
 	$(call check_netlist,tlb_bank,$(call check_scan_layout,tlb_bank),$(4)/tlb_bank.v)
 	$(if $(filter fleabane_tlb%,$(1)),$(call check_netlist,$(1),$(call check_scan_layout,$(1)),$(4)/fleabane_tlb.v,$(CHECK_BANK_LEF)))
-	$(if $(5),cp $(4)/$(call check_top,$(1)).v $(4)/intact.v && sed -i -f $(5) $(4)/$(call check_top,$(1)).v && ! cmp -s $(4)/intact.v $(4)/$(call check_top,$(1)).v)
+	$(if $(5),cp $(4)/$(1).v $(4)/intact.v && sed -i -f $(5) $(4)/$(1).v && ! cmp -s $(4)/intact.v $(4)/$(1).v)
 	python3 scripts/scan_chains.py $(4)/tlb_bank.v $(if $(filter fleabane_tlb%,$(1)),$(4)/fleabane_tlb.v) \
-		--top $(call check_top,$(1)) $(addprefix --lef ,$(CHECK_LEFS)) --out $(4)/chains.txt > $(4)/trace.log 2>&1; \
+		--top $(1) $(addprefix --lef ,$(CHECK_LEFS)) --out $(4)/chains.txt > $(4)/trace.log 2>&1; \
 		echo $$? > $(4)/trace.status; cat $(4)/trace.log
 	scripts/run_check.sh $(3) $(4)/sim.log 'SCAN SHIFT $(if $(filter pass,$(3)),PASS,FAIL)' \
 		$(CHECK_SIM) -nospecify $(addprefix -v ,$(CHECK_CELL_MODELS)) -v tb/models/fakeram7_64x256.sv \
 		$(4)/tlb_bank.v $(if $(filter fleabane_tlb%,$(1)),$(4)/fleabane_tlb.v) tb/tlb_scan_shift_tb.sv \
-		-DSCAN_DUT=$(call check_top,$(1)) -DSCAN_CHAINS=$(2) --top tlb_scan_shift_tb --seed 1 +chains=$(4)/chains.txt
+		-DSCAN_DUT=$(1) -DSCAN_CHAINS=$(2) --top tlb_scan_shift_tb --seed 1 +chains=$(4)/chains.txt
 	$(if $(filter pass,$(3)),test "$$(cat $(4)/trace.status)" = 0)
 endef
 
@@ -183,20 +162,14 @@ scan-shift-bank: $(CHECK_CELL_MODELS)
 scan-shift-top: $(CHECK_CELL_MODELS)
 	$(call check_scan,fleabane_tlb,20,pass,$(CHECK_BUILD)/scan/fleabane_tlb)
 
-scan-shift-eco: $(CHECK_CELL_MODELS)
-	$(call check_scan,fleabane_tlb_eco,20,pass,$(CHECK_BUILD)/scan/fleabane_tlb_eco)
-
 # One scan input of a copy of the placed partition is left open.
 scan-shift-selftest: $(CHECK_CELL_MODELS)
 	$(call check_scan,tlb_bank,2,fail,$(CHECK_BUILD)/scan/tlb_bank_selftest,tests/cases/checks/scan_cut_chain.sed)
 
 # ALL CHECKS
 checks: reset-x equiv scan-shift
-# Our proof of the changed top (equiv-eco) did not decide within its budget in several runs, so it
-# stays out of the checks; sign-off's equiv and rtl checks prove that top.
-checks-eco: reset-x-eco scan-shift-eco
-checks-selftest: reset-x-selftest reset-x-eco-selftest equiv-selftest scan-shift-selftest
+checks-selftest: reset-x-selftest reset-x-shift-selftest equiv-selftest scan-shift-selftest
 
 .PHONY: reset-x reset-x-selftest equiv equiv-bank equiv-top equiv-selftest
 .PHONY: scan-shift scan-shift-bank scan-shift-top scan-shift-selftest checks checks-selftest
-.PHONY: reset-x-eco reset-x-eco-selftest equiv-eco scan-shift-eco checks-eco
+.PHONY: reset-x-shift-selftest
