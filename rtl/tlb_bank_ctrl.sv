@@ -98,6 +98,9 @@ module tlb_bank_ctrl
   logic            fill_write;
   logic            victim_odd;
   logic [WAYS-1:0] touch_ways;
+  logic [WAYS-1:0] written_ways;        // ways that the fill in the last P2 wrote
+  logic [5:0]      written_set;
+  logic [WAYS-1:0] spared_ways;
   logic            rsp_data_enable;
   logic            rsp_clk;
 
@@ -267,9 +270,29 @@ module tlb_bank_ctrl
   // STATE UPDATE
   assign update_valid = p1_valid;
   assign update_set = p1_set;
-  assign clear_ways = p1_clear | (p1_ways & {WAYS{p1_lookup & ways_multiple}});
+  assign clear_ways = (p1_clear | (p1_ways & {WAYS{p1_lookup & ways_multiple}})) & ~spared_ways;
   assign set_ways = p1_ways & {WAYS{p1_fill}};
   assign touch_ways = p1_ways & {WAYS{lookup_hit | fill_write}};
+
+  // LAST FILL WRITE
+  // An operation one slot behind a fill read its set before the fill's write, so its clears must
+  // spare the way that the fill has just written. Without this, a double match or a parity clear
+  // of the old entry removes the new one.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      written_ways <= '0;
+    end else begin
+      written_ways <= set_ways & {WAYS{fill_write}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_write) begin
+      written_set <= p1_set;
+    end
+  end
+
+  assign spared_ways = written_ways & {WAYS{written_set == p1_set}};
 
   // A hit or fill on way w turns every node on its path away from w.
   always_comb begin

@@ -73,6 +73,7 @@ module tlb_fill_order
   localparam int CONTEXT_BITS = 16 + 12 + 1 + 4 + 40;
   localparam int RECORD_BITS = 4 + 2 + 50;   // walk, status, frame, permissions, memory type, size
   localparam int DELAY = 8;
+  localparam int CONTEXT_EPT_EN = 4 + 40;   // above the slot and the EPTP
 
   // WALK STATE
   logic [15:0]                    in_use;
@@ -93,6 +94,7 @@ module tlb_fill_order
   logic [127:0]                   buffer_data;
   logic                           outstanding;
   logic                           large_entry;
+  logic                           installable;
   logic                           decide;
   logic                           complete;
   logic [1:0]                     outcome;
@@ -166,12 +168,16 @@ module tlb_fill_order
     end
   end
 
-  assign bank_fill_valid = buffer_valid & outstanding & (outcome == CPL_FILLED) & !large_entry;
+  // A guest-physical walk made with EPT off has no root to tag its entry with, so its fill is not
+  // installed and completes without a bank slot.
+  assign installable = (walk_type[buffer_walk] == REQ_LINEAR) | walk_context[buffer_walk][CONTEXT_EPT_EN];
+
+  assign bank_fill_valid = buffer_valid & outstanding & (outcome == CPL_FILLED) & installable & !large_entry;
   assign bank_fill_bank = walk_addr[buffer_walk][14:12];
   assign bank_fill_set = walk_addr[buffer_walk][20:15];
   assign bank_fill_tag = buffer_data[127:64];
   assign bank_fill_data = buffer_data[63:0];
-  assign large_fill_valid = buffer_valid & outstanding & (outcome == CPL_FILLED) & large_entry;
+  assign large_fill_valid = buffer_valid & outstanding & (outcome == CPL_FILLED) & installable & large_entry;
   assign large_fill_tag = buffer_data[127:64];
   assign large_fill_payload = buffer_data[63:0];
   assign large_fill_size = buffer_size;
