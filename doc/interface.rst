@@ -65,7 +65,9 @@ port                    dir   width  meaning
 ======================= ===== ====== ==============================================
 
 On a miss the frame, permission, memory-type and size fields are zero. On a
-hit the walk field is zero. The response frame of a large page is the frame
+hit the walk field is zero. With status 2 the walk field, and in a completion
+with status fault or retry the frame, permission, memory-type and size
+fields, are undefined. The response frame of a large page is the frame
 of the 4 KB page that holds the address: ``{frame[39:9], addr[20:12]}`` for
 2 MB and ``{frame[39:18], addr[29:12]}`` for 1 GB. The fields of a response
 or a completion are defined only in a cycle in which its valid is high.
@@ -84,8 +86,8 @@ port                    dir   width  meaning
 ``wk_req_vpid``         out   16     context of the lookup
 ``wk_req_pcid``         out   12
 ``wk_req_ept_en``       out   1
-``wk_req_slot``         out   4      EPT-root slot
-``wk_req_eptp``         out   40     EPT root, EPTP[51:12]
+``wk_req_slot``         out   4      EPT-root slot, zero with EPT off
+``wk_req_eptp``         out   40     EPT root, EPTP[51:12], zero with EPT off
 ``wk_fill_valid``       in    1      walk result
 ``wk_fill_ready``       out   1      result taken
 ``wk_fill_walk``        in    4      walk ID
@@ -216,7 +218,8 @@ code   command                  beats fields
 10     configuration            1     way enables in 15:0, large-page array off in 16
 ====== ======================== ===== =================================================
 
-Other codes are acknowledged and do nothing. A second beat that does not
+Other codes are processed as commands without sweeps, with the same stale
+marking, readies and acknowledge, and change nothing else. A second beat that does not
 follow a first beat is taken and dropped without an acknowledge. A first
 beat followed by anything but a second beat is dropped without an
 acknowledge, and the new beat is processed as it stands.
@@ -284,8 +287,9 @@ and completions`_.
 
 Each bank takes one lookup per cycle, so three lookups per cycle to distinct
 banks are all accepted and answered every cycle, apart from the cycles in the
-list above. Responses of one port come
-back in request order.
+list above. Outside reset and commands, ``P_req_ready`` is high in every cycle
+that follows two cycles in which the port's ingress held no lookup. Responses
+of one port come back in request order.
 
 The result is chosen as follows:
 
@@ -315,12 +319,14 @@ A fill taken in cycle h is issued in cycle h + 1, or in cycle h + 2 when it
 is a 4 KB entry of a walk that is not stale and the previous such fill to the
 same bank was issued in cycle h - 1. Large-page fills, faults and stale fills
 never wait. ``wk_fill_ready`` is low from the cycle after a handshake up to
-the cycle in which that fill is issued, so two fills are issued at least two
+and including the cycle in which that fill is issued, and high in every other
+cycle outside reset and commands, so two fills are issued at least two
 cycles apart. A 2 MB or 1 GB fill issued in cycle X is written into the
 large-page array at the end of cycle X. A fill issued in cycle X has its
 completion in cycle X + 9 at ``ls0`` and ``ls1`` and in cycle X + 10 at
 ``if``, so at most 11 and 12 cycles after the fill handshake, within the 16
-allowed. On each port, no response names the walk after the port's completion.
+allowed. A miss answered in cycle X + 10 or later at ``ls0`` and ``ls1``, or
+X + 11 or later at ``if``, can be given the ID again. On each port, no response names the walk after the port's completion.
 The last response that names it comes at least one cycle before the completion
 when the fill is a 4 KB entry issued to its bank, and can come in the same
 cycle otherwise.
@@ -419,7 +425,7 @@ One command is processed at a time. A command is presented in cycle c, the
 first cycle in which ``cmd_valid`` is high with no earlier command waiting for
 its acknowledge. Lookups accepted in cycle c or before are ordered ahead of
 the command and answered with the old context and old entries. From cycle
-c + 1 until the cycle after ``cmd_ack``, every ``P_req_ready`` and
+c + 1 to the cycle of ``cmd_ack``, every ``P_req_ready`` and
 ``wk_fill_ready`` is low. The response to a lookup ordered ahead of the
 command comes before ``cmd_ack`` at a load-store port, and at the fetch port
 no later than the cycle of ``cmd_ack``. Before its first bank operation, a

@@ -461,8 +461,7 @@ Commands
 
 One command is processed at a time. A command at the head of the channel stops
 new lookups and fills at once, so ``P_req_ready`` and ``wk_fill_ready`` are
-low from the cycle after it is presented until the cycle after its
-``cmd_ack``. Lookups accepted up to the cycle of presentation are answered
+low from the cycle after it is presented to the cycle of its ``cmd_ack``. Lookups accepted up to the cycle of presentation are answered
 with the old context and the old entries.
 
 The sequencer then works in this order:
@@ -638,7 +637,8 @@ while the worst case stays at 77 because the blocked slot moves from 3 to 4.
 The worst case leaves three cycles to the bound.
 
 Commands without sweeps (VM entry without recycling, VM exit, PCID switch,
-configuration and INVEPT of an EPTP that holds no slot) wait for the same
+configuration, INVEPT of an EPTP that holds no slot, and the undefined
+opcodes) wait for the same
 drain and fill wait until cycle Y, in which a configuration also sends
 its way-disable clear. The sequencer then counts three cycles for the clear
 to reach the partitions, and also waits until the tag delay lines of the
