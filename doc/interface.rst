@@ -265,7 +265,9 @@ use:
 
 An entry matches only if its way is enabled, it is valid, and both its parity
 bits are right. A way whose parity is wrong is cleared by the next operation
-that reads its set.
+that reads its set. An operation one slot behind a fill at the bank sees the
+set as it was before the fill, and its clears (double matches, parity,
+sweeps) never remove the entry that the fill wrote.
 
 A lookup granted its bank in cycle g has its response in cycle g + 7 at
 ``ls0`` and ``ls1`` and in cycle g + 8 at ``if``. A lookup accepted in cycle
@@ -317,8 +319,8 @@ status-1 response naming a walk gets exactly one completion for it on its
 
 A fill taken in cycle h is issued in cycle h + 1, or in cycle h + 2 when it
 is a 4 KB entry of a walk that is not stale and the previous such fill to the
-same bank was issued in cycle h - 1. Large-page fills, faults and stale fills
-never wait. ``wk_fill_ready`` is low from the cycle after a handshake up to
+same bank was issued in cycle h - 1. Large-page fills, faults, stale fills
+and fills of guest-physical walks made with EPT off never wait. ``wk_fill_ready`` is low from the cycle after a handshake up to
 and including the cycle in which that fill is issued, and high in every other
 cycle outside reset and commands, so two fills are issued at least two
 cycles apart. A 2 MB or 1 GB fill issued in cycle X is written into the
@@ -341,7 +343,9 @@ stale and the status is entry. A 4 KB fill goes to its bank and set, a 2 MB
 or 1 GB fill to the large-page array. A fault installs nothing and completes
 with status fault. A stale walk installs nothing and completes with status
 retry. When no way of the set is enabled a 4 KB fill is not installed, but
-it still completes as filled, with its translation. In the same way, while
+it still completes as filled, with its translation. A fill of a
+guest-physical walk made with EPT off is not installed either, whatever its
+size, and completes as filled, with its translation. In the same way, while
 the large-page array is off (see `Configuration`_) a 2 MB or 1 GB fill is not
 installed and completes as filled. The status is decided
 when the fill is issued, and every port's completion carries that status,
@@ -540,8 +544,9 @@ two or three ports to one bank, one cycle  one is granted, round-robin between p
                                            each result is correct
 fill and lookup to one bank, one cycle     the fill is issued first; the lookup also waits
                                            out the fill's write slot two cycles later
-lookup k cycles behind a fill to its set   k = 1: sees the set as it was before the fill;
-(presented at the bank)                    k = 2: never issued (write slot); k >= 3: sees the fill
+lookup k cycles behind a fill to its set   k = 1: sees the set as it was before the fill, and
+(presented at the bank)                    its clears spare the fill's entry; k = 2: never
+                                           issued (write slot); k >= 3: sees the fill
 fill against an invalidation               a fill issued up to cycle c is installed and then
                                            cleared by the command where it covers the fill;
                                            a fill of a walk allocated before ``cmd_ack`` and

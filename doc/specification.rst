@@ -313,11 +313,17 @@ The victim is chosen among enabled ways only, in this order: a valid way
 holding the same tag, the lowest invalid way, the pseudo-LRU way with the tree
 masked by the enables. The pseudo-LRU flops are reset, so the choice is known
 from the first fill. With no way enabled the fill is not installed but still
-completes as filled. Large-page fills are compared against the 16 entries and
+completes as filled. A fill of a guest-physical walk made with EPT off has no
+root slot to tag its entry with, so fill ordering installs it nowhere and
+completes it as filled without a bank slot. Large-page fills are compared against the 16 entries and
 overwrite a match, so the array holds no tag twice.
 
 An entry with bad parity in its tag or payload does not match, and the next
-operation that reads its set clears it at P2.
+operation that reads its set clears it at P2. An operation one slot behind a
+fill took its snapshot before the fill's write, so its P2 clears are masked
+with the ways that the fill wrote in the previous cycle when the set is the
+same. Without the mask a double match or a parity clear of the old entry
+removes the new one.
 
 Lookups
 ~~~~~~~
