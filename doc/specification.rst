@@ -1033,13 +1033,16 @@ partition column (0.544 um wide), cross every M6 strap and the partitions'
 M6 supply pins and join them to an M8 and M9 mesh over the whole die, one via
 level at a time. A stack straight from M6 to M8 or M9 would take the full
 crossing on every layer between, wider than M6 and M7 may be drawn, and is
-dropped where it meets a strap of the other net. M9 straps are 2 um wide at a
-25 um pitch, and M8 straps 1.6 um at a quarter of that pitch, so that the M7
-straps reach M8 within a few microns and M8 spreads each partition's current
-over several M9 straps. The straps take about 17% of the M7 tracks, of which
-the top's signals use about 3%. The top is fed at points on
-each M9 strap every 50 um, where the chip grid above crosses it, and not
-along whole straps.
+dropped where it meets a strap of the other net. M8 and M9 straps are 2 um
+wide, the kit's widest, at its 1 um spacing for wide metal, so each net covers
+a third of both layers and a bump's current spreads in both directions. The
+straps take about 17% of the M7 tracks, of which the top's signals use about
+3%.
+
+The block is fed from the chip's bumps above it and not at its edges, so the
+mesh ends at the core. Its supply pins are the pieces of M9 strap of each net
+below the pads of the bumps (see `Bump pitch`_), and the top's IR check feeds
+each net at those pins alone.
 
 The IR-drop limit of 2% per rail is split between the levels, since their
 drops add. At the typical supply of 0.7 V:
@@ -1061,37 +1064,38 @@ Bump pitch
 ~~~~~~~~~~
 
 We take the die to be mounted as a flip chip, so that the block's supply
-comes down from the bumps above it, and estimate the pitch that the block can
-expect from its current:
+comes down from the bumps above it, and derive the array that feeds it:
 
-- The block draws 494.4 mW at the workload (Fleabane-TLB integration notes,
-  section Power, an estimate), which is 706 mA in each of VDD and VSS at
+- The block draws 495.1 mW at the workload (Fleabane-TLB integration notes,
+  section Power, an estimate), which is 707 mA in each of VDD and VSS at
   0.7 V.
 - Its outline of 874.962 x 297.27 um covers A = 0.260 mm2, so it draws
   about 2.7 A/mm2.
-- We allow each bump 100 mA, a usual electromigration allowance for a
-  solder (C4) bump at 100 C. Such bumps stand at pitches of about 130 to
-  200 um. Micro-bumps, at a few tens of microns, join stacked dies rather
-  than a die to its package.
-- On a square array of pitch p with VDD and VSS alternating, the block lies
-  under A / (2p²) bumps of each net, and 706 mA at 100 mA a bump needs at
-  least 7.06 of them. The pitch must therefore be at most
-  √(A x 100 mA / (2 x 706 mA)), about 136 um.
+- We allow each bump 100 mA, a usual electromigration allowance at 100 C. On
+  a square array of pitch p with VDD and VSS alternating, the block lies
+  under A / (2p²) bumps of each net, which need at least 7.07 of them. The
+  pitch must therefore be at most about 136 um.
+- Solder (C4) bumps stand at pitches of about 130 to 200 um and copper-pillar
+  bumps at about 100 um and up. Micro-bumps, at a few tens of microns, join
+  stacked dies rather than a die to its package.
 
-We take 130 um, the fine end of the usual C4 range, with every bump over the
-block given to VDD or VSS. The block then lies under 7.7 bumps of each net on
-average, and under 7 of each (about 101 mA a bump) when the array starts half
-a pitch from its south-west corner.
+Current alone allows C4 bumps at 130 um, but the drop does not. Fed at
+130 um, with each bump's pad on the M9 straps of its net under a 50 um
+square, the top's drop is 1.78% (run 313), over the top's share of 1.5%.
+Most of it is not in the mesh between the bumps. Each partition's current
+rises from its M6 pins into the M7 straps beside its middle, where the
+analysis draws it, and the drop there is about 5 mV even under a bump.
+Wider or more M7 straps did not help (2.16%, run 313), and they take the
+only layer that the top's signals have over the partitions.
 
-Fed only at those bumps, each on the M9 strap of its net beneath it, the
-top's static drop is 12.5% on VDD and 16.1% on VSS (run 125), eight to
-eleven times the top's share of 1.5%. Most of it arises within 20 um of each
-feed point, where a whole bump's current enters one 2 um strap. The drop is
-still 2.02% and 2.04% at a 40 um pitch, and fits the share at 30 um (1.23%
-and 1.27%, run 125), which is finer than the bumps that join a die to its
-package. The block therefore needs the chip grid above M9 to spread each
-bump's current and feed it at the density given in Fleabane-TLB integration
-notes, section Supplies. These figures rest on the SRAM power estimate.
+We therefore take copper-pillar bumps at 100 um, with the nets alternating
+on a checkerboard that starts half a pitch from the die's south-west
+corner, and a pad that meets the M9 straps under a 40 um square. The block
+lies under 13 or 14 bumps of each net, about 54 mA a bump. The chip must
+place the block on its bump array with that offset, so that the block's
+supply pins lie under the bumps (Fleabane-TLB integration notes, section
+Supplies). Fed there, the top's drop is given in `Measured figures`_.
+These figures rest on the SRAM power estimate.
 
 Timing budgets
 --------------

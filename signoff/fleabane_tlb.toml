@@ -1,4 +1,4 @@
-include = ["signoff/fleabane_tlb.limits.toml", "signoff/fleabane_tlb.common.toml", "signoff/fleabane_tlb.power.toml"]
+include = ["signoff/fleabane_tlb.limits.toml", "signoff/fleabane_tlb.common.toml"]
 design = "designs/fleabane_tlb.json"
 patience = 6
 

@@ -31,11 +31,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 
 # MESH
-# M8 and M9 carry power alone. M9 takes the kit's widest 2 um, and M8 runs at a quarter of the M9
-# pitch, so that the M7 straps reach M8 within a few microns and M8 spreads each partition's current
-# over several M9 straps.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 6.25 -offset 3.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 25.0 -offset 3.0 -extend_to_boundary
+# M8 and M9 carry power alone. Both take the kit's widest 2 um at its 1 um spacing for wide metal,
+# so that each net covers a third of both layers and spreads a bump's current in both directions.
+# The straps end at the core, since the block is fed from the bumps above it and not at its edges.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
@@ -45,3 +45,46 @@ define_pdn_grid -name bank -macro -cells tlb_bank -voltage_domains CORE -halo {0
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# BUMP PINS
+# The chip's bumps stand on a square array of 100 um with the nets alternating, starting half a pitch
+# from the south-west corner of the die. Each bump's pad reaches the M9 straps of its net below a
+# 40 um square, and those pieces of strap are the block's supply pins.
+set bump_pitch 100.0
+set bump_pad 40.0
+set dbu [$block getDefUnits]
+set bump_count 0
+foreach net_name {VDD VSS} parity {0 1} {
+    set net [$block findNet $net_name]
+    set port [$block findBTerm $net_name]
+    if {$port eq "NULL"} {
+        set port [odb::dbBTerm_create $net $net_name]
+    }
+    $port setSigType [$net getSigType]
+    $port setIoType INOUT
+    for {set column 0} {($column + 0.5) * $bump_pitch < $die_width} {incr column} {
+        for {set row 0} {($row + 0.5) * $bump_pitch < $die_height} {incr row} {
+            if {($column + $row) % 2 != $parity} continue
+            set x0 [expr {round((($column + 0.5) * $bump_pitch - $bump_pad / 2) * $dbu)}]
+            set y0 [expr {round((($row + 0.5) * $bump_pitch - $bump_pad / 2) * $dbu)}]
+            set x1 [expr {$x0 + round($bump_pad * $dbu)}]
+            set y1 [expr {$y0 + round($bump_pad * $dbu)}]
+            set pin [odb::dbBPin_create $port]
+            foreach wire [$net getSWires] {
+                foreach box [$wire getWires] {
+                    if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+                    set left [expr {max($x0, [$box xMin])}]
+                    set right [expr {min($x1, [$box xMax])}]
+                    set bottom [expr {max($y0, [$box yMin])}]
+                    set top [expr {min($y1, [$box yMax])}]
+                    if {$left < $right && $bottom < $top} {
+                        odb::dbBox_create $pin [$box getTechLayer] $left $bottom $right $top
+                    }
+                }
+            }
+            $pin setPlacementStatus FIRM
+            incr bump_count
+        }
+    }
+}
+puts "pdn: $bump_count bump pins"
