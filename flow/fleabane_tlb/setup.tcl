@@ -50,7 +50,10 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M7}
 
 # PLACEMENT
-set place_density 0.60
+# At 0.60 the logic gathered where the middle channel meets the spine, every signal layer there was
+# full in x, and setup fell by 90 ps from placement to global routing. At 0.50 the spine, which is
+# mostly free, takes the logic more widely.
+set place_density 0.50
 set fetch_push_width 40.0   ;# west end of the spine that holds the fetch push side
 set setup_margin 20
 # Repair stopped at the price of 20 with most of the spine free, 78 to 92 ps short after routing
