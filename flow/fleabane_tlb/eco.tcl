@@ -4,7 +4,22 @@ source [file dirname [info script]]/../common/latency.tcl
 
 read_db $build/5_route.odb
 set ::clock_tree_built 1
+# Flat timing finds the reference register of the port budgets inside a partition, so an input's
+# path keeps less of its clock path in common with it than in the layout's timing (31 ps less for
+# cmd_data to the fill ordering's stale flags, run 313). Setup at the inputs is therefore repaired
+# against inputs that come eco_input_setup_margin late: the constraints are read with every maximum
+# input delay raised by it.
+rename set_input_delay set_input_delay_as_given
+proc set_input_delay {args} {
+    set at [lsearch -exact $args -max]
+    if {$at >= 0} {
+        lset args [expr {$at + 1}] [expr {[lindex $args [expr {$at + 1}]] + $::eco_input_setup_margin}]
+    }
+    uplevel 1 [list set_input_delay_as_given {*}$args]
+}
 read_sdc constraints/fleabane_tlb_func.sdc
+rename set_input_delay {}
+rename set_input_delay_as_given set_input_delay
 # Sign-off gives an input's path no credit for the clock path that it shares with the reference
 # register, which the layout's timing does, so hold at the inputs is repaired against an input
 # that comes eco_input_hold_margin early.

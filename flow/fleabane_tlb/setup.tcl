@@ -100,6 +100,7 @@ set route_setup_margin 10
 set eco_setup_margin 40
 set eco_hold_margin 10
 set eco_input_hold_margin 20
+set eco_input_setup_margin 30
 set rc_rules $platform/rcx_patterns.rules
 set fill_cells {}
 foreach vt {R L SL} {
