@@ -691,6 +691,104 @@ in the bench of release 1.1, which ``tb/`` holds from release 2.0.
      - The bench patch adds the bit to the reference model and tests every
        case of the interface's table, reset and other commands.
      - Test large and the random runs (bench patch).
+   * - 61
+     - The top's drop at the 100 um bump feed had no figure in the documents,
+       the 130 um figure was over the share, and the text did not say whether
+       the top's figure includes the partition's.
+     - high
+     - The run of the chosen feed is recorded and named in Measured figures;
+       the specification says that the top's check ends at the partitions' M6
+       pins and that the block's drop is the sum of both figures. The 2.16%
+       of a layout with wider M7 straps is left to the run record, which says
+       it is not explained.
+     - Run 313 (IR of the release 2.2 layout fed at its bump pins).
+   * - 62
+     - The IR shares were turned into millivolts at 0.7 V while the targets
+       are given at SS, 0.63 V, and the corner of the check was not named.
+     - medium
+     - The specification says that both checks run at the typical corner,
+       where the workload's power is found, and takes the shares at 0.7 V
+       there.
+     - Review of the documents.
+   * - 63
+     - The bump count used the average A / (2p²): at 130 um only 7 bumps of a
+       net fit (101 mA each), so 'current alone allows 130 um' was wrong.
+     - low
+     - Whole bumps are counted: 130 um is over the allowance, three rows fit
+       up to about 118 um, and 100 um gives 14 and 13 bumps (about 54 mA).
+     - Review of the documents.
+   * - 64
+     - A 40 um pad cannot be drawn in M9, whose widest metal is 2 um, and a
+       40 um square crosses straps of both nets.
+     - medium
+     - The pad is the chip's, on its Pad layer above M9, and reaches only its
+       own net's M9 straps through V9; those strap pieces are the block's
+       supply pins.
+     - Review of the documents; the pins are in the top's LEF (make handoff).
+   * - 65
+     - The bump array was placed from the die's corner, not the block's, and
+       the net of the first bump and the allowed orientation were not given.
+     - medium
+     - The array starts half a pitch from the block's south-west corner with
+       a VDD bump at (50, 50) um, and the block is placed unmirrored; the
+       integration notes list the pins.
+     - Review of the documents.
+   * - 66
+     - 'A lookup accepted after a completion with status filled sees the
+       fill' also covered fills that are not installed (guest-physical with
+       EPT off, no way enabled, array off) and left out later evictions.
+     - high
+     - The rule holds only for an installed fill, and later fills, double
+       matches and parity clears are listed with commands and faults.
+     - Review of the documents; the bench's guest-physical test checks the
+       miss after such a fill.
+   * - 67
+     - A guest-physical fill made with EPT off still counted as a 4 KB fill
+       in the bank-slot rule, the grant-delay list and the table, so a bank
+       fill behind it would be expected a cycle late.
+     - medium
+     - One term, bank fill, is defined in Walks and completions and used in
+       all four places; a fill with no way enabled still takes its slot.
+     - Review of the documents; the bench's guest-physical test takes the
+       following fill.
+   * - 68
+     - The specification masked 'the ways that the fill wrote', which would
+       include the partner way that the fill rewrites with its old content,
+       and keep a doubly matching partner valid.
+     - medium
+     - The mask is the victim way alone, whose valid bit the fill sets, as
+       the RTL has it; the specification says so.
+     - Review of the documents; the bench's one-slot-behind test.
+   * - 69
+     - A large-page fill and a double-match clear of the same entry at one
+       edge had no stated outcome.
+     - medium
+     - An install wins over a double-match, parity or sweep clear at the same
+       edge, as the array's logic has it; a row of the table of meetings says
+       so.
+     - Review of the documents.
+   * - 70
+     - Configuration said that with no way enabled every 4 KB fill is
+       dropped, which elsewhere means a retry.
+     - low
+     - It now says the fill is not installed and completes as filled.
+     - Review of the documents.
+   * - 71
+     - The documents said that the large-page off register is on no chain and
+       cleared by shift, which holds only on spare cells.
+     - high
+     - The register is an ordinary scan flop on a chain; reset clears it. Its
+       input also clears while scan_en is high, which shift does not see, and
+       that term is kept from release 2.1's RTL.
+     - make scan-shift (20 chains) and make reset-x on the release 2.2
+       layout.
+   * - 72
+     - Text on the bit still described the spare-cell change, and Reset left
+       the array's state out.
+     - medium
+     - Release 2.1 on spare cells is cut to what it did and where it runs
+       (commit 3347701), and Reset lists the array as on.
+     - Review of the documents.
 
 These cases of the reviews did not fail: a fault behind a 2 MB fill of
 the same region, issued two cycles before the fault; a fill issued after the

@@ -276,7 +276,7 @@ holds in cycle 1:
 
 - an earlier lookup of the same port is still waiting;
 - another port is granted the bank;
-- a 4 KB fill is issued to the bank, since fills go ahead of lookups;
+- a bank fill is issued to the bank, since fills go ahead of lookups;
 - the bank is reserved for the write of a fill issued to it in cycle -1;
 - a fault of a linear walk that was not stale was issued in cycle 0, since
   its removal takes every bank in cycle 1 (see `Fault removal`_).
@@ -317,10 +317,12 @@ completion. Every port that got a
 status-1 response naming a walk gets exactly one completion for it on its
 ``P_cpl_`` channel.
 
-A fill taken in cycle h is issued in cycle h + 1, or in cycle h + 2 when it
-is a 4 KB entry of a walk that is not stale and the previous such fill to the
-same bank was issued in cycle h - 1. Large-page fills, faults, stale fills
-and fills of guest-physical walks made with EPT off never wait. ``wk_fill_ready`` is low from the cycle after a handshake up to
+A bank fill is a 4 KB fill with status entry of a walk that is not stale,
+other than a guest-physical walk made with EPT off. It goes to its bank and
+takes a slot there, also when no way of its set is enabled. A fill taken in
+cycle h is issued in cycle h + 1, or in cycle h + 2 when it is a bank fill
+and the previous bank fill to the same bank was issued in cycle h - 1. Other
+fills and faults never wait. ``wk_fill_ready`` is low from the cycle after a handshake up to
 and including the cycle in which that fill is issued, and high in every other
 cycle outside reset and commands, so two fills are issued at least two
 cycles apart. A 2 MB or 1 GB fill issued in cycle X is written into the
@@ -351,9 +353,10 @@ installed and completes as filled. The status is decided
 when the fill is issued, and every port's completion carries that status,
 ``if`` included. A fault is issued in the cycle after it is taken, whatever
 its bank is doing. A lookup accepted after the cycle of a completion with
-status filled sees the fill, unless a command acknowledged after the fill
-was issued removed it or changed the context, or a fault issued after the
-fill removed it.
+status filled sees the fill if it was installed, unless a command
+acknowledged after the fill was issued removed it or changed the context, a
+fault issued after the fill removed it, or a later fill, a double match or a
+parity clear took its way or entry.
 
 Fault removal
 ~~~~~~~~~~~~~
@@ -466,7 +469,7 @@ The way-enable register holds 16 bits, bit w for way w; bits at and above
 WAYS are ignored. A configuration clears the valid bits of every disabled way
 in every set of every bank before its acknowledge. No lookup hits a
 disabled way, and no fill takes one. With no way enabled every 4 KB fill is
-dropped.
+not installed and completes as filled.
 
 From release 2.1, bit 16 of a configuration turns the large-page array off,
 so that a fault in the array can be worked around in the field. Bits 57:17
@@ -542,8 +545,8 @@ case                                       outcome
 two or three ports to one bank, one cycle  one is granted, round-robin between ports; the
                                            others wait in their ingress; the order is free,
                                            each result is correct
-fill and lookup to one bank, one cycle     the fill is issued first; the lookup also waits
-                                           out the fill's write slot two cycles later
+bank fill and lookup to one bank, same     the fill is issued first; the lookup also waits
+cycle                                      out the fill's write slot two cycles later
 lookup k cycles behind a fill to its set   k = 1: sees the set as it was before the fill, and
 (presented at the bank)                    its clears spare the fill's entry; k = 2: never
                                            issued (write slot); k >= 3: sees the fill
@@ -573,6 +576,8 @@ duplicate misses                           merged into one walk
 large-page and 4 KB hit on one address     the large-page entry is returned, unless the
                                            large-page array is off (see `Configuration`_)
 two matching entries in one structure      miss, and both are cleared
+large-page fill and a clear of its entry,  the fill's entry stays: an install wins over a
+same edge                                  double-match, parity or sweep clear
 ========================================== ===================================================
 
 Reset

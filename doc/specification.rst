@@ -321,8 +321,9 @@ overwrite a match, so the array holds no tag twice.
 An entry with bad parity in its tag or payload does not match, and the next
 operation that reads its set clears it at P2. An operation one slot behind a
 fill took its snapshot before the fill's write, so its P2 clears are masked
-with the ways that the fill wrote in the previous cycle when the set is the
-same. Without the mask a double match or a parity clear of the old entry
+with the fill's victim way, whose valid bit the fill set in the previous
+cycle, when the set is the same. The partner way that the fill rewrites with
+its own content is not masked. Without the mask a double match or a parity clear of the old entry
 removes the new one.
 
 Lookups
@@ -365,12 +366,11 @@ this includes the lookup one slot behind it, which still misses. This keeps
 lookups in flight from starting a second walk for the page.
 
 The fill ordering issues each fill in the cycle X in which it leaves its
-buffer, and decides its outcome then. A 4 KB entry of a walk that is not stale
-passes DS at edge X + 1, and a fault, a stale walk or a large-page fill is
-decided without waiting for a bank slot. A fill taken in cycle h leaves its
-buffer in cycle h + 1, or in cycle h + 2 when it is a 4 KB entry of a walk
-that is not stale and the previous such fill to the same bank was issued in
-cycle h - 1. The outcome enters an eight-stage delay line, and the walk stays
+buffer, and decides its outcome then. A bank fill (Fleabane-TLB interface,
+section Walks and completions) passes DS at edge X + 1, and every other fill
+or fault is decided without waiting for a bank slot. A fill taken in cycle h
+leaves its buffer in cycle h + 1, or in cycle h + 2 when it is a bank fill and
+the previous bank fill to the same bank was issued in cycle h - 1. The outcome enters an eight-stage delay line, and the walk stays
 matchable while it is there. The lookups resolved at SR up to
 cycle X + 8 can therefore still merge into the walk, and the completion is
 sent in cycle X + 9 at the load-store ports and X + 10 at the fetch port. That
@@ -556,14 +556,16 @@ all banks in one cycle (``cfg_valid``), after the fill wait of step 2 and
 before its acknowledge. From then on no lookup hits a disabled way and no fill
 takes one.
 
-From release 2.1, configuration bit 16 turns the large-page array off. The
+Configuration bit 16 turns the large-page array off. The
 sequencer keeps the bit in its command word, and the array loads it into its
 own register (``u_large_page.u_off.off``) in the cycle after the sequencer
 sends the way enables to the spine, that is from the spine's registered
 ``spine_cfg_valid``, so together with the stations. While the bit is set the
 array's valid bits, pending clears, pseudo-LRU bits, touched ways and fill
-touch flag are cleared in every cycle, by a synchronous clear that shares
-their reset's gates. Reset and scan shift clear the bit. An array held so holds no entry, so no lookup
+touch flag are cleared in every cycle, as by their reset. Reset clears the
+bit, and the register is on a scan chain like every other. Its input is
+also cleared while ``scan_en`` is high, which shift does not see, since the
+chain then loads the register. An array held so holds no entry, so no lookup
 hits it and a 2 MB or 1 GB fill leaves nothing in it, and its completion is
 decided as before (filled). The three lookup touch flags keep the plain reset,
 since no lookup can hit an empty array. If the sequencer sends the way enables in cycle d, the last cycle of its
@@ -575,8 +577,9 @@ The bit is a defeature: it works around a fault in the array in the field at
 the cost of large-page hits. Every lookup of a 2 MB or 1 GB page then misses
 and walks, since the walker's large fill completes as filled but is not kept.
 A walker that returns such translations as 4 KB entries while the bit is set
-keeps them in the banks; that choice is the core's. It is made as a metal-only change on release
-2.0 (see `Release 2.1 on spare cells`_).
+keeps them in the banks; that choice is the core's. Release 2.1 added it to
+release 2.0 as a metal-only change on spare cells; from release 2.2 it is
+laid out from the RTL.
 
 Command length
 ~~~~~~~~~~~~~~
@@ -673,8 +676,9 @@ The minimum assertion is 16 cycles. Reset reaches all partition registers
 within three cycles and clears the valid bit of each stage on the way, so the
 block is fully reset well inside that length. Until all stages have left
 reset, the readies and ``cmd_ack`` are low and no response, completion or walk
-request is valid. Reset leaves the host context, all ways enabled, all entries
-invalid, and all walk IDs and root slots free.
+request is valid. Reset leaves the host context, all ways enabled, the
+large-page array on, all entries invalid, and all walk IDs and root slots
+free.
 
 Reset of the walker with the block is what keeps the walk IDs consistent. A
 fill for a walk issued before reset would otherwise install a translation of
@@ -918,44 +922,13 @@ base by the ``[frozen]`` table with ``base_layers``.
 Release 2.1 on spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 adds the large-page off bit to release 2.0's routed top in the
-metal and via layers alone. The RTL change is kept as a patch on release
-2.0's RTL, and the layout change is derived from it in a flow stage:
-
-- The new logic, ``tlb_large_page_off`` with the gating of the array's reset,
-  is synthesized alone with only the spare cells' types allowed. Its inputs
-  are nets of the routed top: the outputs of ``u_dispatch.spine_cfg_valid``
-  and ``u_inval_seq.word_low[16]`` (their QN pins) and copies of the reset
-  tree.
-- The array's reset is replaced by cutting the reset tree at the highest
-  points beyond which every register is one that the patched RTL holds at
-  reset while the array is off. The cut pins move to the patch's outputs, one
-  for each polarity of the tree. Equivalence with the patched RTL proves the
-  cut.
-- Each gate is bound to the free spare of its type nearest its fixed pins,
-  the drivers of the nets that it reads and the pins that it takes over,
-  and every such leg is held to the 60 um of the Distance section. The flop
-  has no fixed pin, so it is bound by the gates around it. The used spares
-  lose their ties and keep their places and their dont_touch mark.
-- Only the changed nets are routed again, in a session of their own in
-  which every other wire near the change is held as an obstacle. A spare pin
-  that other wires shut in has those nets routed again with it.
-- No cell is added, removed, resized or moved, and no repair runs. Setup and
-  hold are met by the choice of spares.
-
-The new register is the spare flop that the stage binds. It is clocked by the
-tree branch that its cluster was given in release 2.0, keeps no scan cell,
-and is on no chain, so scan does not test it. Reset and shift clear it, and
-the four-state reset check includes it. In the layout of run 312 it is
-``spare_13_DFFHQNx1_4``, whose QN gives the complement of
-``u_large_page.u_off.off``, on the centre tree's leaf
-``clknet_leaf_108_clk_logic17416``. The change takes ten spares of clusters
-9, 12, 13 and 14 (a flop, a BUFx4, two NAND2, two NOR2, three inverters and
-an AO22), whose longest wire is 51.7 um, and routes 45 nets again, all on M2
-to M4. The flop's output reaches gates 85 um apart, so it drives them through
-the BUFx4 beside it, since an x1 output missed the 320 ps slew limit there.
-Equivalence pairs the flop with the register by function, since registers
-are not paired by name in that proof.
+Release 2.1 added the large-page off bit to release 2.0's routed top in the
+metal and via layers alone, with ten spares and 45 nets routed again (run
+312). Its patches, stage and sign-off configuration stay in ``eco/``,
+``flow/fleabane_tlb_eco/`` and ``signoff/fleabane_tlb_eco.toml`` and run at
+commit 3347701. From release 2.2 both levels are laid out from RTL that holds
+the bit, so the bit's register is an ordinary scan flop and every spare of
+both levels is free.
 
 Clock
 -----
@@ -1030,7 +1003,7 @@ Partitions carry M1 and M2 rails and M5 and M6 straps, with M5 straps over the
 M4 supply pins of each SRAM and the partition supply pins on M6. The top
 carries the same grid in the spine and channels. M7 straps, 32 pairs to each
 partition column (0.544 um wide), cross every M6 strap and the partitions'
-M6 supply pins and join them to an M8 and M9 mesh over the whole die, one via
+M6 supply pins and join them to an M8 and M9 mesh over the whole block, one via
 level at a time. A stack straight from M6 to M8 or M9 would take the full
 crossing on every layer between, wider than M6 and M7 may be drawn, and is
 dropped where it meets a strap of the other net. M8 and M9 straps are 2 um
@@ -1045,7 +1018,10 @@ below the pads of the bumps (see `Bump pitch`_), and the top's IR check feeds
 each net at those pins alone.
 
 The IR-drop limit of 2% per rail is split between the levels, since their
-drops add. At the typical supply of 0.7 V:
+drops add. The top's check ends at the partitions' M6 pins, where it draws
+each partition's current, and the partition's check starts there, so the
+block's drop is the sum of the two. Both checks run at the typical corner,
+where the workload's power is found, so the shares are taken at 0.7 V:
 
 ============ ====== =========
 level        share  drop
@@ -1072,30 +1048,32 @@ comes down from the bumps above it, and derive the array that feeds it:
 - Its outline of 874.962 x 297.27 um covers A = 0.260 mm2, so it draws
   about 2.7 A/mm2.
 - We allow each bump 100 mA, a usual electromigration allowance at 100 C. On
-  a square array of pitch p with VDD and VSS alternating, the block lies
-  under A / (2p²) bumps of each net, which need at least 7.07 of them. The
-  pitch must therefore be at most about 136 um.
+  a square array of pitch p with VDD and VSS alternating on a checkerboard
+  that starts half a pitch from the block's south-west corner, whole bumps
+  count. At 130 um, 7 columns and 2 rows fit, 7 bumps of each net, about
+  101 mA a bump. Three rows, and so enough bumps, fit up to a pitch of about
+  118 um.
 - Solder (C4) bumps stand at pitches of about 130 to 200 um and copper-pillar
   bumps at about 100 um and up. Micro-bumps, at a few tens of microns, join
   stacked dies rather than a die to its package.
 
-Current alone allows C4 bumps at 130 um, but the drop does not. Fed at
-130 um, with each bump's pad on the M9 straps of its net under a 50 um
-square, the top's drop is 1.78% (run 313), over the top's share of 1.5%.
-Most of it is not in the mesh between the bumps. Each partition's current
-rises from its M6 pins into the M7 straps beside its middle, where the
-analysis draws it, and the drop there is about 5 mV even under a bump.
-Wider or more M7 straps did not help (2.16%, run 313), and they take the
-only layer that the top's signals have over the partitions.
+C4 bumps at 130 um are over the current allowance, and the drop is over the
+top's share too. Fed at 130 um, with each bump's pad on the M9 straps of its
+net under a 50 um square, the top's drop is 1.78% (run 313). Most of it is
+not in the mesh between the bumps. Each partition's current rises from its
+M6 pins into the M7 straps beside its middle, where the analysis draws it,
+and the drop there is about 5 mV even under a bump.
 
 We therefore take copper-pillar bumps at 100 um, with the nets alternating
-on a checkerboard that starts half a pitch from the die's south-west
-corner, and a pad that meets the M9 straps under a 40 um square. The block
-lies under 13 or 14 bumps of each net, about 54 mA a bump. The chip must
-place the block on its bump array with that offset, so that the block's
-supply pins lie under the bumps (Fleabane-TLB integration notes, section
-Supplies). Fed there, the top's drop is given in `Measured figures`_.
-These figures rest on the SRAM power estimate.
+on a checkerboard that starts half a pitch from the block's south-west
+corner, a VDD bump at (50, 50) um. Nine columns and three rows fit, 14 bumps
+of VDD and 13 of VSS, about 54 mA a bump. Each bump's pad lies on the chip's
+Pad layer above M9 and reaches, through V9, only the M9 straps of its own net
+under a 40 um square. Those pieces of strap are the block's supply pins in
+its abstract (Fleabane-TLB integration notes, section Supplies). The chip
+places the block unmirrored on its bump array with that offset. Fed there,
+the top's drop is given in `Measured figures`_. These figures rest on the
+SRAM power estimate.
 
 Timing budgets
 --------------
