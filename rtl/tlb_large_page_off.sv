@@ -8,8 +8,8 @@ module tlb_large_page_off (
   output logic off
 );
 
-  // The register is on no scan chain. Shift clears it, so that a capture after shift finds the
-  // array's reset known.
+  // The clear on scan_en is kept from release 2.1, where the register was a spare flop on no
+  // chain. On a scan flop, shift loads the chain instead.
   always_ff @(posedge clk) begin
     if (!reset_n || scan_en) begin
       off <= 1'b0;
