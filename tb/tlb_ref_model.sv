@@ -553,12 +553,17 @@ package tlb_ref_model_pkg;
     endfunction
 
     // PENDING FILLS
-    function int fill_taken(bit is_large, int set_index, logic [63:0] tag, logic [63:0] payload, longint now);
+    function int fill_taken(bit is_large, int set_index, logic [63:0] tag, logic [63:0] payload, bit physical_without_ept,
+                            longint now);
       tlb_pending_fill_t p;
       p.id = next_fill_id++;
 
       // with the large-page array off a large fill completes as filled and leaves no trace
       if (is_large && large_off_acked) return p.id;
+
+      // A guest-physical walk made with EPT off has no root to tag its entry with, so its fill is installed
+      // neither in a bank nor in the large-page array, whatever slot the walker put in the tag.
+      if (physical_without_ept) return p.id;
       p.in_large = is_large;
       p.set_index = set_index;
       p.tag = tag;

@@ -108,7 +108,7 @@ package tlb_tb_scoreboard_pkg;
     longint              port_last_seen[3];
     longint              bank_last_response[BANKS];
     longint              last_fill_handshake;
-    longint              last_entry_handshake;   // fills with status entry, which may take a bank slot
+    longint              last_entry_handshake;   // fills that may take a bank slot
     longint              removal_takes[$];       // cycles in which a fault's removal takes every bank
     tlb_lookup_t         answered[3];            // the lookup of each port's last response
     tlb_busy_check_t     busy_checks[$];
@@ -542,9 +542,20 @@ package tlb_tb_scoreboard_pkg;
       endcase
     endfunction
 
+    // The context that a walk was made with, as its request carried it.
+    function tlb_context_t walk_context(int w);
+      return walk_requested[w] ? walk_request_context[w] : model.context_of_epoch[walk_epoch[w]];
+    endfunction
+
+    // A guest-physical walk made with EPT off installs nothing and takes no bank slot.
+    function bit physical_without_ept(int w);
+      tlb_context_t c = walk_context(w);
+      return walk_state[w] != WALK_FREE && walk_type[w] == REQ_GUEST_PHYSICAL && !c.ept_en;
+    endfunction
+
     function void fill_taken(int w, logic [1:0] status, logic [1:0] size, logic [127:0] data);
       last_fill_handshake = now;
-      if (status == FILL_ENTRY) last_entry_handshake = now;
+      if (status == FILL_ENTRY && !physical_without_ept(w)) last_entry_handshake = now;
       fills_taken++;
       if (walk_state[w] == WALK_FREE || walk_filled[w]) return;
       walk_filled[w] = 1;
@@ -556,10 +567,11 @@ package tlb_tb_scoreboard_pkg;
       walk_fill_presented[w] = commands_presented;
       walk_fill_modelled[w] = 0;
       if (status == FILL_ENTRY) begin
-        walk_fill_id[w] = model.fill_taken(size != SIZE_4K, set_index_of(walk_addr[w]), data[127:64], data[63:0], now);
+        walk_fill_id[w] = model.fill_taken(size != SIZE_4K, set_index_of(walk_addr[w]), data[127:64], data[63:0],
+                                           physical_without_ept(w), now);
         walk_fill_modelled[w] = 1;
       end else if (walk_type[w] == REQ_LINEAR && !fault_stale(w)) begin
-        tlb_context_t c = walk_requested[w] ? walk_request_context[w] : model.context_of_epoch[walk_epoch[w]];
+        tlb_context_t c = walk_context(w);
         walk_fault_id[w] = model.fault_taken(walk_addr[w], c.vpid, now);
         removal_takes.push_back(now + 2);
         while (removal_takes[0] < now - MAX_LATENCY - 8) void'(removal_takes.pop_front());

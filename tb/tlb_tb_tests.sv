@@ -802,26 +802,88 @@
     end
   endtask
 
-  // The walker may answer a guest-physical walk made with EPT off with an entry. No lookup matches that
-  // entry while EPT is off, so the next walk of the address fills the same tag, and the fill must take the
-  // way that holds it, at ways 1, 6 and 15 of bank 0. Reset leaves slot 0 free, so the entry can be looked
-  // up after a VM entry with EPT on.
-  task automatic fills_same_tag();
-    tlb_context_t host = context_for(16'd0, 12'd0, 1'b0, 40'd0);
-    int positions[3] = '{1, 6, 15};
-    logic [51:0] physical[3];
-    apply_reset(16);
-    foreach (positions[k]) begin
-      physical[k] = address(0, 10 + k, 27'h0D_1000 + 27'(k)) | {4'h2, 48'h0};
-      for (int way = 0; way < positions[k]; way++)
-        settle_one(way % 3, address(0, 10 + k, 27'h0D_0000 + 27'(way)), REQ_LINEAR, EXPECT_MISS);
-      pages.set_override(REQ_GUEST_PHYSICAL, host, physical[k], translation(SIZE_4K, 40'h0_0D10_0000 + 40'(k)));
-      settle_one(0, physical[k], REQ_GUEST_PHYSICAL, EXPECT_MISS);
-      pages.set_override(REQ_GUEST_PHYSICAL, host, physical[k], translation(SIZE_4K, 40'h0_0D20_0000 + 40'(k)));
-      settle_one(1, physical[k], REQ_GUEST_PHYSICAL, EXPECT_MISS);
+  // WALK REQUESTS
+  // Slot and EPTP of a request are checked only with EPT on, since with EPT off no root belongs to them.
+  function automatic void expect_request(string what, int walk, logic req_type, tlb_context_t c, bit full_context);
+    tlb_walk_request_t r = '0;
+    bit found = 0;
+    if (walk < 0) return;
+    foreach (walker.jobs[k]) begin
+      if (walker.jobs[k].walk == walk) begin
+        r = walker.jobs[k].request;
+        found = 1;
+      end
     end
+    if (!found) begin
+      sb.fail($sformatf("%s: the walker holds no request of walk %0d", what, walk));
+      return;
+    end
+    if (r.req_type != req_type || r.vpid != c.vpid || r.ept_en != c.ept_en ||
+        (full_context && (r.pcid != c.pcid || r.slot != c.slot || r.eptp != c.eptp)))
+      sb.fail($sformatf({"%s: wk_req of walk %0d with type %0d, VPID %0d, PCID %0d, EPT %0d, slot %0d, EPTP %h; ",
+                         "expected type %0d, VPID %0d, PCID %0d, EPT %0d, slot %0d, EPTP %h"}, what, walk, r.req_type,
+                        r.vpid, r.pcid, r.ept_en, r.slot, r.eptp, req_type, c.vpid, c.pcid, c.ept_en, c.slot, c.eptp));
+  endfunction
+
+  // GUEST-PHYSICAL WALKS WITH EPT OFF
+  // Such a walk has no root. The walker still builds an entry from its request, which carries slot 0 after
+  // reset, and the fill must complete as filled without being installed or taking a bank slot. The 4 KB fill
+  // is taken right behind a linear fill to its bank, which would hold a fill bound for the bank back one
+  // cycle. A VM entry then takes slot 0, and both addresses must miss and walk with the guest's context.
+  task automatic fills_physical_without_ept();
+    tlb_context_t host = context_for(16'd0, 12'd0, 1'b0, 40'd0);
+    tlb_context_t guest = context_for(16'd1, 12'd1, 1'b1, eptp_of(30));
+    logic [51:0] physical = address(3, 20, 27'h0D_1000) | {4'h2, 48'h0};
+    logic [51:0] physical_large = address(4, 21, 27'h0D_1001) | {4'h2, 48'h0};
+    logic [51:0] linear = address(3, 22, 27'h0D_1002);
+    string what = "guest-physical walk made with EPT off";
+    int linear_walk;
+    int physical_walk;
+    int large_walk;
+    longint taken;
+    apply_reset(16);
+    pages.set_override(REQ_GUEST_PHYSICAL, host, physical, translation(SIZE_4K, 40'h0_0D10_0000));
+    pages.set_override(REQ_GUEST_PHYSICAL, host, physical_large, translation(SIZE_2M, 40'h0_0D20_0000));
+    map_4k(linear, 40'h0_0D30_0000);
+    held_walk(linear, 3'b010, linear_walk);
+    held_walk_of(physical, REQ_GUEST_PHYSICAL, 3'b101, physical_walk);
+    held_walk_of(physical_large, REQ_GUEST_PHYSICAL, 3'b101, large_walk);
+    expect_request(what, physical_walk, REQ_GUEST_PHYSICAL, host, 0);
+    expect_request(what, large_walk, REQ_GUEST_PHYSICAL, host, 0);
+
+    // linear fill issued in cycle h - 1, guest-physical 4 KB fill taken in h and 2 MB fill in h + 2
+    taken = cycle + 6;
+    release_at(taken - 3, linear_walk);
+    release_at(taken - 1, physical_walk);
+    release_at(taken + 1, large_walk);
+    while (cycle < taken + 4) tick();
+    walker.hold = 0;
+    wait_settled();
+    expect_cycle("linear fill taken", fill_at[linear_walk], taken - 2);
+    expect_cycle("4 KB guest-physical fill taken", fill_at[physical_walk], taken);
+    expect_cycle("2 MB guest-physical fill taken", fill_at[large_walk], taken + 2);
+    expect_completion("linear fill issued in cycle h - 1", linear_walk, 1, taken - 1 + 9, CPL_FILLED);
+    for (int p = 0; p < 3; p += 2) begin
+      expect_completion({what, ", 4 KB fill taken in cycle h"}, physical_walk, p, taken + 1 + 9 + return_delay(p),
+                        CPL_FILLED);
+      expect_completion({what, ", 2 MB fill taken in cycle h + 2"}, large_walk, p, taken + 3 + 9 + return_delay(p),
+                        CPL_FILLED);
+    end
+
+    // the guest's walks
     vm_entry(16'd1, 12'd1, 1'b1, eptp_of(30));
-    foreach (physical[k]) settle_one(2, physical[k], REQ_GUEST_PHYSICAL, EXPECT_HIT);
+    map_page(physical, REQ_GUEST_PHYSICAL, translation(SIZE_4K, 40'h0_0D40_0000));
+    map_page(physical_large, REQ_GUEST_PHYSICAL, translation(SIZE_2M, 40'h0_0D50_0000));
+    held_walk_of(physical | 52'h40, REQ_GUEST_PHYSICAL, 3'b010, physical_walk);
+    held_walk_of(physical_large | 52'h40, REQ_GUEST_PHYSICAL, 3'b001, large_walk);
+    expect_request("4 KB guest-physical walk after a VM entry to slot 0", physical_walk, REQ_GUEST_PHYSICAL, guest, 1);
+    expect_request("2 MB guest-physical walk after a VM entry to slot 0", large_walk, REQ_GUEST_PHYSICAL, guest, 1);
+    walker.release_all();
+    walker.hold = 0;
+    wait_settled();
+    lookup(2, physical | 52'h80, REQ_GUEST_PHYSICAL, EXPECT_HIT);
+    lookup(0, physical_large | 52'h80, REQ_GUEST_PHYSICAL, EXPECT_HIT);
+    wait_settled();
     command(command_pcid(CMD_VM_EXIT, 12'd0));
   endtask
 
@@ -1380,7 +1442,7 @@
     fills_invalidation_behind_fill();
     fills_around_recycling();
     fills_completion_ports();
-    fills_same_tag();
+    fills_physical_without_ept();
     fills_fault_removal();
   endtask
 
