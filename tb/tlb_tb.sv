@@ -176,6 +176,7 @@ module tlb_tb;
     logic [51:0]  addr;
     logic [1:0]   status;
     int           walk;
+    tlb_result_t  result;
   } tlb_answer_t;
 
   tlb_random         random;
@@ -278,7 +279,7 @@ module tlb_tb;
       sb.response(p, rsp_tag[p], rsp_status[p], rsp_walk[p], response_result(p));
       if (recording)
         answers.push_back('{port: p, accepted: sb.answered[p].accepted, responded: cycle, addr: sb.answered[p].addr,
-                            status: rsp_status[p], walk: int'(rsp_walk[p])});
+                            status: rsp_status[p], walk: int'(rsp_walk[p]), result: response_result(p)});
       drivers[p].responded(rsp_tag[p]);
       responded_at[p] = cycle;
     end else if (rsp_valid[p] !== 1'b0) begin

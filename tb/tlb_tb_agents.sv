@@ -334,6 +334,7 @@ package tlb_tb_agents_pkg;
     int                percent_ready = 100;
     int                percent_fault = 0;
     int                percent_bad_parity = 0;
+    bit                bad_tag_parity[int];   // walk IDs whose next entry carries a wrong tag parity
     bit                hold;            // no new fill is presented
     bit                request_hold;    // wk_req_ready stays low
     int                requests_seen;
@@ -356,6 +357,7 @@ package tlb_tb_agents_pkg;
     function void reset();
       jobs.delete();
       release_order.delete();
+      bad_tag_parity.delete();
       presenting = 0;
       fill_walk = 0;
       fill_status = '0;
@@ -429,7 +431,10 @@ package tlb_tb_agents_pkg;
         return;
       end
       fill_status = FILL_ENTRY;
-      if (random.chance(percent_bad_parity)) begin
+      if (bad_tag_parity.exists(job.walk)) begin
+        tag[63] = !tag[63];
+        bad_tag_parity.delete(job.walk);
+      end else if (random.chance(percent_bad_parity)) begin
         if (random.chance(50)) tag[63] = !tag[63];
         else payload[63] = !payload[63];
       end

@@ -802,7 +802,7 @@
     end
   endtask
 
-  // WALK REQUESTS
+  // WALK REQUESTS AND RECORDED ANSWERS
   // Slot and EPTP of a request are checked only with EPT on, since with EPT off no root belongs to them.
   function automatic void expect_request(string what, int walk, logic req_type, tlb_context_t c, bit full_context);
     tlb_walk_request_t r = '0;
@@ -823,6 +823,20 @@
       sb.fail($sformatf({"%s: wk_req of walk %0d with type %0d, VPID %0d, PCID %0d, EPT %0d, slot %0d, EPTP %h; ",
                          "expected type %0d, VPID %0d, PCID %0d, EPT %0d, slot %0d, EPTP %h"}, what, walk, r.req_type,
                         r.vpid, r.pcid, r.ept_en, r.slot, r.eptp, req_type, c.vpid, c.pcid, c.ept_en, c.slot, c.eptp));
+  endfunction
+
+  // Finds the recorded answer to a port's lookup accepted in a given cycle and checks its response cycle.
+  function automatic bit answer_of(string what, int port, longint accepted, longint responded, output tlb_answer_t found);
+    found = '{port: port, accepted: -1, responded: -1, addr: '0, status: '0, walk: -1, result: '0};
+    foreach (answers[k]) begin
+      if (answers[k].port == port && answers[k].accepted == accepted) begin
+        found = answers[k];
+        expect_cycle($sformatf("%s: %s_rsp", what, port_name(port)), found.responded, responded);
+        return 1;
+      end
+    end
+    sb.fail($sformatf("%s: no %s lookup accepted in cycle %0d was answered", what, port_name(port), accepted));
+    return 0;
   endfunction
 
   // GUEST-PHYSICAL WALKS WITH EPT OFF
@@ -885,6 +899,126 @@
     lookup(0, physical_large | 52'h80, REQ_GUEST_PHYSICAL, EXPECT_HIT);
     wait_settled();
     command(command_pcid(CMD_VM_EXIT, 12'd0));
+  endtask
+
+  // CLEARS ONE SLOT BEHIND A FILL
+  // Page P sits twice in set 30 of bank 0: a non-global entry under PCID 1 in way 0 and a global one under
+  // PCID 2 in way 1. Other pages fill the remaining ways in order, so the tree points at way 0. The fill of N
+  // is taken in cycle X - 1 and issued in X, and an ls1 lookup of P accepted in X is granted in X + 1, one
+  // slot behind it. That lookup sees the set before the fill, finds two matches and clears them, and must
+  // spare way 0, which then holds N. An ls0 lookup of P granted in X + 3 sees the fill but not yet those
+  // clears, so it hits on the global entry only if N took way 0.
+  task automatic fills_clear_behind_fill_pcid();
+    tlb_context_t second_pcid = context_for(16'd0, 12'd2, 1'b0, 40'd0);
+    logic [51:0] page = address(0, 30, 27'h0E_0001);
+    logic [51:0] incoming = address(0, 30, 27'h0E_0002);
+    logic [39:0] global_frame = 40'h0_0E20_0001;
+    logic [51:0] others[$];
+    string what = "double match one slot behind a fill";
+    tlb_answer_t found;
+    int walk;
+    longint at;
+    command(command_pcid(CMD_PCID_SWITCH, 12'd1));
+    map_4k(page, 40'h0_0E10_0001);
+    settle_one(0, page, REQ_LINEAR, EXPECT_MISS);
+    command(command_pcid(CMD_PCID_SWITCH, 12'd2));
+    pages.set_override(REQ_LINEAR, second_pcid, page, translation(SIZE_4K, global_frame, 1));
+    settle_one(1, page, REQ_LINEAR, EXPECT_MISS);
+    command(command_pcid(CMD_PCID_SWITCH, 12'd1));
+    for (int way = 2; way < WAYS; way++) begin
+      others.push_back(address(0, 30, 27'h0E_0100 + 27'(way)));
+      map_4k(others[others.size() - 1], 40'h0_0E30_0000 + 40'(way));
+      settle_one(way % 3, others[others.size() - 1], REQ_LINEAR, EXPECT_MISS);
+    end
+
+    map_4k(incoming, 40'h0_0E40_0002);
+    held_walk(incoming, 3'b001, walk);
+    at = cycle + 6;
+    release_at(at - 2, walk);
+    answers.delete();
+    recording = 1;
+    lookup_at(at - 1, 1, page | 52'h10, REQ_LINEAR, EXPECT_MISS);
+    lookup_at(at, 0, page | 52'h20, REQ_LINEAR, EXPECT_HIT);
+    while (cycle < at + 14) tick();
+    recording = 0;
+    expect_cycle("fill of page N taken", fill_at[walk], at - 1);
+    expect_completion(what, walk, 0, at + 9, CPL_FILLED);
+    if (answer_of(what, 1, at, at + LATENCY, found))
+      expect_true(found.status == RSP_MISS_WALK, $sformatf("%s: ls1 lookup of P granted in cycle X + 1 got status %0d",
+                                                           what, found.status));
+    if (answer_of(what, 0, at + 1, at + LATENCY + 2, found))
+      expect_true(found.status == RSP_HIT && found.result.frame == global_frame,
+                  $sformatf("%s: ls0 lookup of P granted in cycle X + 3 got status %0d, frame %h, so N is not in way 0",
+                            what, found.status, found.result.frame));
+
+    // The walk that the ls1 lookup started is held until N has been looked up, since the victim of its
+    // fill is not known to the model and could be N.
+    lookup(2, incoming, REQ_LINEAR, EXPECT_HIT);
+    wait_lookups();
+    walker.release_all();
+    walker.hold = 0;
+    wait_settled();
+    expect_all(others, EXPECT_HIT);
+  endtask
+
+  // With way 0 alone enabled, page A is filled with a wrong tag parity. The fill of page B, taken in the
+  // cycle after A's is issued, waits for the bank and is issued three cycles after A's, into the same way.
+  // An ls1 lookup of B granted one slot behind it reads A's entry and clears the way for its parity, which
+  // must spare B. A later lookup of B hits. Beforehand, A's fill is seen to evict page C, and at the end C's
+  // fill evicts B, so A and B did share the one way.
+  task automatic fills_clear_behind_fill_parity();
+    logic [51:0] first = address(0, 31, 27'h0E_1001);
+    logic [51:0] second = address(0, 31, 27'h0E_1002);
+    logic [51:0] third = address(0, 31, 27'h0E_1003);
+    string what = "parity clear one slot behind a fill";
+    tlb_answer_t found;
+    int first_walk;
+    int second_walk;
+    longint at;
+    command(command_config(16'h0001));
+    map_4k(first, 40'h0_0E50_1001);
+    map_4k(second, 40'h0_0E50_1002);
+    map_4k(third, 40'h0_0E50_1003);
+
+    // a fill with a wrong tag parity takes the way
+    settle_one(2, third, REQ_LINEAR, EXPECT_MISS);
+    held_walk(first, 3'b001, first_walk);
+    walker.bad_tag_parity[first_walk] = 1;
+    walker.release_all();
+    walker.hold = 0;
+    wait_settled();
+    settle_one(2, third, REQ_LINEAR, EXPECT_MISS);
+
+    held_walk(first, 3'b001, first_walk);
+    held_walk(second, 3'b010, second_walk);
+    walker.bad_tag_parity[first_walk] = 1;
+
+    // A issued in cycle X, B taken in X + 1 and issued in X + 3, the lookup accepted in X + 3
+    at = cycle + 6;
+    release_at(at - 2, first_walk);
+    release_at(at, second_walk);
+    answers.delete();
+    recording = 1;
+    lookup_at(at + 2, 1, second | 52'h30, REQ_LINEAR, EXPECT_MISS);
+    while (cycle < at + 16) tick();
+    recording = 0;
+    walker.hold = 0;
+    wait_settled();
+    expect_cycle("fill of page A taken", fill_at[first_walk], at - 1);
+    expect_cycle("fill of page B taken", fill_at[second_walk], at + 1);
+    expect_completion({what, ", page A"}, first_walk, 0, at + 9, CPL_FILLED);
+    expect_completion({what, ", page B"}, second_walk, 1, at + 12, CPL_FILLED);
+    if (answer_of(what, 1, at + 3, at + 3 + LATENCY, found))
+      expect_true(found.status == RSP_MISS_WALK && found.walk == second_walk,
+                  $sformatf("%s: ls1 lookup of B granted in cycle X + 4 got status %0d, walk %0d; B's walk is %0d", what,
+                            found.status, found.walk, second_walk));
+
+    settle_one(2, second, REQ_LINEAR, EXPECT_HIT);
+
+    // one way: C's fill evicts B
+    settle_one(0, third, REQ_LINEAR, EXPECT_MISS);
+    settle_one(1, second | 52'h50, REQ_LINEAR, EXPECT_MISS);
+    command(command_config(16'hFFFF));
   endtask
 
   // FAULT REMOVAL
@@ -1443,6 +1577,8 @@
     fills_around_recycling();
     fills_completion_ports();
     fills_physical_without_ept();
+    fills_clear_behind_fill_pcid();
+    fills_clear_behind_fill_parity();
     fills_fault_removal();
   endtask
 
