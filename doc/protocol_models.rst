@@ -651,3 +651,23 @@ The message model has no configuration command at all (see `What the models
 leave out`_), so the bit's own outcomes, by cycle around the acknowledge, are
 checked by the testbench cases of the Configuration section of the interface
 and not by a model.
+
+Release 2.2 function mends
+--------------------------
+
+Neither mend of release 2.2 is model-checked, because each lies where the
+models leave out (see `What the models leave out`_):
+
+- The P2 mask spares the way that a fill wrote from the clears of the
+  operation one slot behind it. Those clears come from double matches and
+  parity, which neither model holds: the message model has no PCID or
+  global entry and no parity, and the bank pipeline model has neither
+  parity nor two entries that match one tag. The mask changes no slot,
+  stall or bypass that the pipeline model checks.
+- A fill of a guest-physical walk made with EPT off is not installed. The
+  message model has no guest-physical lookup in the host context. The fill's
+  status is still decided at issue from the stale mark and the walker's
+  status alone, as the model has it.
+
+The testbench's test fills checks both, in cases that fail on the RTL
+before the mends (run 313).
