@@ -907,11 +907,13 @@
   // is taken in cycle X - 1 and issued in X, and an ls1 lookup of P accepted in X is granted in X + 1, one
   // slot behind it. That lookup sees the set before the fill, finds two matches and clears them, and must
   // spare way 0, which then holds N. An ls0 lookup of P granted in X + 3 sees the fill but not yet those
-  // clears, so it hits on the global entry only if N took way 0.
+  // clears, so it hits on the global entry only if N took way 0. An if lookup of set 29 is granted in
+  // X - 1, so that the slot ahead of the fill goes to another set of the bank.
   task automatic fills_clear_behind_fill_pcid();
     tlb_context_t second_pcid = context_for(16'd0, 12'd2, 1'b0, 40'd0);
     logic [51:0] page = address(0, 30, 27'h0E_0001);
     logic [51:0] incoming = address(0, 30, 27'h0E_0002);
+    logic [51:0] neighbour = address(0, 29, 27'h0E_0003);
     logic [39:0] global_frame = 40'h0_0E20_0001;
     logic [51:0] others[$];
     string what = "double match one slot behind a fill";
@@ -937,12 +939,14 @@
     release_at(at - 2, walk);
     answers.delete();
     recording = 1;
+    lookup_at(at - 3, 2, neighbour, REQ_LINEAR);
     lookup_at(at - 1, 1, page | 52'h10, REQ_LINEAR, EXPECT_MISS);
     lookup_at(at, 0, page | 52'h20, REQ_LINEAR, EXPECT_HIT);
     while (cycle < at + 14) tick();
     recording = 0;
     expect_cycle("fill of page N taken", fill_at[walk], at - 1);
     expect_completion(what, walk, 0, at + 9, CPL_FILLED);
+    void'(answer_of(what, 2, at - 2, at - 2 + LATENCY + return_delay(2), found));
     if (answer_of(what, 1, at, at + LATENCY, found))
       expect_true(found.status == RSP_MISS_WALK, $sformatf("%s: ls1 lookup of P granted in cycle X + 1 got status %0d",
                                                            what, found.status));
