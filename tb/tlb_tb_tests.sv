@@ -902,38 +902,42 @@
   endtask
 
   // CLEARS ONE SLOT BEHIND A FILL
-  // Page P sits twice in set 30 of bank 0: a non-global entry under PCID 1 in way 0 and a global one under
+  // Both cases run in every bank, at complementary sets (30 and 33), so that each bank's sparing is seen with
+  // every bit of the set at 0 and at 1.
+
+  // Page P sits twice in set 30: a non-global entry under PCID 1 in way 0 and a global one under
   // PCID 2 in way 1. Other pages fill the remaining ways in order, so the tree points at way 0. The fill of N
   // is taken in cycle X - 1 and issued in X, and an ls1 lookup of P accepted in X is granted in X + 1, one
   // slot behind it. That lookup sees the set before the fill, finds two matches and clears them, and must
   // spare way 0, which then holds N. An ls0 lookup of P granted in X + 3 sees the fill but not yet those
   // clears, so it hits on the global entry only if N took way 0. An if lookup of set 29 is granted in
   // X - 1, so that the slot ahead of the fill goes to another set of the bank.
-  task automatic fills_clear_behind_fill_pcid();
+  task automatic fills_clear_behind_fill_pcid(int bank);
     tlb_context_t second_pcid = context_for(16'd0, 12'd2, 1'b0, 40'd0);
-    logic [51:0] page = address(0, 30, 27'h0E_0001);
-    logic [51:0] incoming = address(0, 30, 27'h0E_0002);
-    logic [51:0] neighbour = address(0, 29, 27'h0E_0003);
-    logic [39:0] global_frame = 40'h0_0E20_0001;
+    logic [51:0] page = address(bank, 30, 27'h0E_0001);
+    logic [51:0] incoming = address(bank, 30, 27'h0E_0002);
+    logic [51:0] neighbour = address(bank, 29, 27'h0E_0003);
+    logic [39:0] offset = 40'(bank * 40'h100);
+    logic [39:0] global_frame = 40'h0_0E20_0001 + offset;
     logic [51:0] others[$];
-    string what = "double match one slot behind a fill";
+    string what = $sformatf("double match one slot behind a fill in bank %0d", bank);
     tlb_answer_t found;
     int walk;
     longint at;
     command(command_pcid(CMD_PCID_SWITCH, 12'd1));
-    map_4k(page, 40'h0_0E10_0001);
+    map_4k(page, 40'h0_0E10_0001 + offset);
     settle_one(0, page, REQ_LINEAR, EXPECT_MISS);
     command(command_pcid(CMD_PCID_SWITCH, 12'd2));
     pages.set_override(REQ_LINEAR, second_pcid, page, translation(SIZE_4K, global_frame, 1));
     settle_one(1, page, REQ_LINEAR, EXPECT_MISS);
     command(command_pcid(CMD_PCID_SWITCH, 12'd1));
     for (int way = 2; way < WAYS; way++) begin
-      others.push_back(address(0, 30, 27'h0E_0100 + 27'(way)));
-      map_4k(others[others.size() - 1], 40'h0_0E30_0000 + 40'(way));
+      others.push_back(address(bank, 30, 27'h0E_0100 + 27'(way)));
+      map_4k(others[others.size() - 1], 40'h0_0E30_0000 + offset + 40'(way));
       settle_one(way % 3, others[others.size() - 1], REQ_LINEAR, EXPECT_MISS);
     end
 
-    map_4k(incoming, 40'h0_0E40_0002);
+    map_4k(incoming, 40'h0_0E40_0002 + offset);
     held_walk(incoming, 3'b001, walk);
     at = cycle + 6;
     release_at(at - 2, walk);
@@ -944,7 +948,7 @@
     lookup_at(at, 0, page | 52'h20, REQ_LINEAR, EXPECT_HIT);
     while (cycle < at + 14) tick();
     recording = 0;
-    expect_cycle("fill of page N taken", fill_at[walk], at - 1);
+    expect_cycle({what, ": fill of page N taken"}, fill_at[walk], at - 1);
     expect_completion(what, walk, 0, at + 9, CPL_FILLED);
     void'(answer_of(what, 2, at - 2, at - 2 + LATENCY + return_delay(2), found));
     if (answer_of(what, 1, at, at + LATENCY, found))
@@ -970,19 +974,20 @@
   // An ls1 lookup of B granted one slot behind it reads A's entry and clears the way for its parity, which
   // must spare B. A later lookup of B hits. Beforehand, A's fill is seen to evict page C, and at the end C's
   // fill evicts B, so A and B did share the one way.
-  task automatic fills_clear_behind_fill_parity();
-    logic [51:0] first = address(0, 31, 27'h0E_1001);
-    logic [51:0] second = address(0, 31, 27'h0E_1002);
-    logic [51:0] third = address(0, 31, 27'h0E_1003);
-    string what = "parity clear one slot behind a fill";
+  task automatic fills_clear_behind_fill_parity(int bank);
+    logic [51:0] first = address(bank, 33, 27'h0E_1001);
+    logic [51:0] second = address(bank, 33, 27'h0E_1002);
+    logic [51:0] third = address(bank, 33, 27'h0E_1003);
+    logic [39:0] offset = 40'(bank * 40'h100);
+    string what = $sformatf("parity clear one slot behind a fill in bank %0d", bank);
     tlb_answer_t found;
     int first_walk;
     int second_walk;
     longint at;
     command(command_config(16'h0001));
-    map_4k(first, 40'h0_0E50_1001);
-    map_4k(second, 40'h0_0E50_1002);
-    map_4k(third, 40'h0_0E50_1003);
+    map_4k(first, 40'h0_0E50_0001 + offset);
+    map_4k(second, 40'h0_0E50_0002 + offset);
+    map_4k(third, 40'h0_0E50_0003 + offset);
 
     // a fill with a wrong tag parity takes the way
     settle_one(2, third, REQ_LINEAR, EXPECT_MISS);
@@ -1008,8 +1013,8 @@
     recording = 0;
     walker.hold = 0;
     wait_settled();
-    expect_cycle("fill of page A taken", fill_at[first_walk], at - 1);
-    expect_cycle("fill of page B taken", fill_at[second_walk], at + 1);
+    expect_cycle({what, ": fill of page A taken"}, fill_at[first_walk], at - 1);
+    expect_cycle({what, ": fill of page B taken"}, fill_at[second_walk], at + 1);
     expect_completion({what, ", page A"}, first_walk, 0, at + 9, CPL_FILLED);
     expect_completion({what, ", page B"}, second_walk, 1, at + 12, CPL_FILLED);
     if (answer_of(what, 1, at + 3, at + 3 + LATENCY, found))
@@ -1581,8 +1586,10 @@
     fills_around_recycling();
     fills_completion_ports();
     fills_physical_without_ept();
-    fills_clear_behind_fill_pcid();
-    fills_clear_behind_fill_parity();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      fills_clear_behind_fill_pcid(bank);
+      fills_clear_behind_fill_parity(bank);
+    end
     fills_fault_removal();
   endtask
 
