@@ -7,53 +7,41 @@ on its south edge. It runs on the core clock alone and is reset with the
 core's clock domain. Its ports and behaviour are given in Fleabane-TLB
 interface, and its floorplan and clocking in Fleabane-TLB specification.
 
-Release 2.1 is release 2.0 with configuration bit 16, which turns the
-large-page array off, added to the top by a change in the metal and via
-layers alone (Fleabane-TLB specification, section Release 2.1 on spare
-cells). For the chip, release 2.1 changes the following from 2.0:
+Release 2.2 has both levels laid out again from RTL that holds configuration
+bit 16 and two function fixes, and its top is fed from bumps above the block.
+For the chip, release 2.2 changes the following from release 2.0:
 
-- The ports, pins, outline, partition, power grid and every cell and its
-  place are release 2.0's. The top's masks M1 to M7 and their vias change
-  (45 nets routed again on M2 to M4); M8, M9 and their vias do not.
-- Configuration bit 16, which release 2.0 ignored, now turns the large-page
-  array off. Software written for release 2.0 must write it as 0 (see
-  `Command sender`_).
-- While the bit is set every access to a 2 MB or 1 GB page misses and walks,
-  since the block keeps no large-page fill. A walker that returns such pages
-  as 4 KB entries while the bit is set keeps them in the banks.
-- The new register is on no scan chain (see `Scan`_).
-- The partition's views, the budgets and the clock table are unchanged,
-  since the clock tree and the partition are. Flat timing of both levels
-  gives +15.1 ps of setup at SS (release 2.0: +14.8 ps) and +9.8 ps of hold
-  at FF, as before (make eco-measure, run 312). Sign-off times the top at
-  +34.3 ps of setup at SS and +4.8 ps of hold at FF, and gives 494.8 mW and
-  1.15% of static IR drop, as for release 2.0 (run 312).
-
-Release 2.1's change is signed off (run 312) but its release run is still to
-be made, so release 2.0 is the current release. The figures of these notes
-are those of release 2.0's layouts unless they name run 312, the layout of
-release 2.1.
-
-Release 2.0 (commit 8e210f6, signed off in run 311) has the layouts of run
-308, which run 311 rebuilt unchanged. The release before it, 1.1 (commit
-4df2b9b, run 303), kept release 1.0's layouts and changed the top's logic by
-an ECO. For the chip, release 2.0 changes the following from 1.1:
-
-- Both levels are laid out again from the RTL, which now holds release 1.1's
-  fault removal, so the cells, placement and routing of both levels differ
-  from 1.1's. The outline, the edge region and layers of each port group,
-  the partition budgets and the power grid stay, but the pins were placed
-  again within their regions, so their positions differ (see `Pins`_).
-- Both levels carry spare cells for a later metal-only fix (Fleabane-TLB
-  specification, section Spare cells). Their inputs are tied low and their
-  outputs are open, so they add leakage only. The spare flops are clocked,
-  so they add a small clock load, and they are on no scan chain.
+- Every mask of both levels changes. The outline, the places of the
+  partitions and the edge region and layer of each port group stay, but the
+  pins were placed again within their regions, so their positions differ
+  (see `Pins`_).
+- The block has no supply pins at its edges. Its supply pins are pieces of
+  M9 strap under the pads of a bump array, and the chip must provide those
+  bumps (see `Supplies`_). The top's M8 and M9 straps are 2 um wide at 1 um
+  spacing and end at the core, and no chip grid above M9 is assumed.
+- Configuration bit 16, which release 2.0 ignored, turns the large-page array
+  off. Software written for release 2.0 must write it as 0 (see `Command
+  sender`_).
+- A clear made by an operation one slot behind a fill at the same bank no
+  longer removes the entry that the fill wrote (Fleabane-TLB interface,
+  section Lookups).
+- A fill of a guest-physical walk made with EPT off is not installed. It
+  completes as filled, with its translation, and takes no bank slot, so it
+  never waits (Fleabane-TLB interface, section Walks and completions).
+- The register of bit 16 is an ordinary scan flop on one of the top's chains,
+  and reset clears it. Chain lengths and inversions change (see `Scan`_).
 - The timing views, the budgets and the clock table are those of the new
-  layouts: inputs at most 266 ps and outputs 157 ps at SS against the 300
-  and 400 ps budgets, the earliest partition input 25.7 ps after the copy's
-  mean clock at FF, insertion at most 597 ps and skew 75.5 ps across both
-  levels at SS, sign-off power 494.8 mW and static IR drop of the whole
-  block 1.15% (run 311). The sections below give them in full.
+  layouts (see `Clock`_ and `Port timing`_).
+
+Release 2.2 is signed off (run 313), but its release run is still to be
+made. Until then release 2.0 (commit 8e210f6, signed off in run 311) is the
+current release, and its integration notes are those of that commit. Release
+2.1 added bit 16 to release 2.0's routed top in the metal and via layers
+alone. It was signed off in run 312 but never released, and release 2.2
+supersedes it.
+
+Every layout figure below names its run, and all are from the layouts of
+release 2.2 (run 313).
 
 Pins
 ----
@@ -66,24 +54,24 @@ The spine between the two rows spans y = 126.09 to 171.18 um, and the centre
 channel spans x = 431.472 to 443.472 um.
 
 The floorplan places ``clk`` and gives every other group a stretch of its
-edge, in which the pin placer packs it. The spans below are read from the
-top's final DEF (run 308, which release 2.0's run 311 rebuilt unchanged).
+edge, in which the pin placer packs it. The spans below are those of the pin
+centres in the top's final DEF (run 313).
 
 ========================================== ===== ====== ========== =======================
 ports                                      pins  edge   layer      span
 ========================================== ===== ====== ========== =======================
-``ls0_`` (load-store 0)                    181   north  M7         x = 331.2 to 436.4 um
+``ls0_`` (load-store 0)                    181   north  M7         x = 335.5 to 436.4 um
 ``clk``                                    1     north  M7         x = 437.5 um
-``ls1_`` (load-store 1)                    181   north  M7         x = 438.5 to 481.2 um
-``if_`` (fetch)                            181   west   M4 and M6  y = 141.6 to 171.2 um
-``wk_req_`` (walk requests)                132   south  M7         x = 333.1 to 397.5 um
+``ls1_`` (load-store 1)                    181   north  M7         x = 438.5 to 482.7 um
+``if_`` (fetch)                            181   west   M4 and M6  y = 143.1 to 171.2 um
+``wk_req_`` (walk requests)                132   south  M7         x = 287.5 to 397.5 um
 ``cmd_`` (commands)                        67    south  M7         x = 397.6 to 477.5 um
-``rst_n``                                  1     south  M7         x = 425.0 um
-``wk_fill_`` (fills)                       138   south  M7         x = 477.6 to 506.3 um
+``rst_n``                                  1     south  M7         x = 412.7 um
+``wk_fill_`` (fills)                       138   south  M7         x = 477.6 to 507.2 um
 ``scan_en``, ``scan_in``, ``scan_out``     41    south  M7         x = 587.5 to 649.0 um
 ========================================== ===== ====== ========== =======================
 
-Of the fetch pins, 107 are on M4 and 74 on M6, within the spine's height and
+Of the fetch pins, 105 are on M4 and 76 on M6, within the spine's height and
 beside the fetch ingress at the west end. ``wk_req_ready`` is among the walk
 request pins and ``wk_fill_ready`` among the fill pins. The supply pins are
 described in `Supplies`_.
@@ -98,75 +86,77 @@ brings the clock to the pin and balances its own registers that face our
 ports against the block's mean arrival (see `Port timing`_).
 
 The figures below come from flat timing of both levels' routed netlists and
-SPEF with 5% derate (``make check-targets`` on the layouts of release 2.0,
-run 311). Arrivals count from the ``clk`` pin. Insertion is the latest late
-arrival at any flop or SRAM clock pin, and the other figures take each pin
-midway between its early and late arrival, as the port budgets do.
+SPEF with 5% derate (``make check-targets``, run 313). Arrivals count from
+the ``clk`` pin. Insertion is the latest late arrival at any flop or SRAM
+clock pin, and the other figures take each pin midway between its early and
+late arrival, as the port budgets do.
 
 =============================================== ========= ========= ========
 figure                                          SS        FF        limit
 =============================================== ========= ========= ========
-insertion (``u_bank_3``)                        596.6 ps  387.6 ps  640 ps
-mean arrival at flop and SRAM clock pins        532.4 ps  349.5 ps
-skew across both levels                         75.5 ps   52.3 ps   120 ps
-skew inside a partition, worst instance         53.7 ps   33.4 ps   60 ps
+insertion (``u_bank_5``)                        593.0 ps  384.4 ps  640 ps
+mean arrival at flop and SRAM clock pins        529.5 ps  345.4 ps
+skew across both levels                         112.0 ps  84.9 ps   120 ps
+skew inside a partition, worst instance         45.9 ps   25.5 ps   60 ps
 =============================================== ========= ========= ========
 
-The limits are the specification's. The mean is taken over all 31,141 flop
+The limits are the specification's. The mean is taken over all 31,312 flop
 and SRAM clock pins of the clock table below. The table's CSV files give,
 for each instance, the mean arrival of its pins after its clock port, and
 the block's mean is the average of clock port plus that latency over the
 instances, weighted by their flop and SRAM counts. The worst partition for
-skew is ``u_bank_0`` at SS and ``u_bank_1`` at FF.
+skew is ``u_bank_5`` at SS and ``u_bank_0`` at FF.
 
 The clock table gives, for each instance, the arrival at its clock port,
 the mean latency of its flop and SRAM clock pins after that port, and the
 arrival at its earliest and latest flop and SRAM clock pin. The top's own
-flops (10,429, of which 126 are spare flops) hang on its tree from ``clk``,
-and each partition holds 2,581 flops (30 spare) and 8 SRAMs. The tables are ``build/measure/clock_ss.rpt`` and
-``clock_ff.rpt``, and ``make clock-table`` writes them.
+flops (10,424, of which 120 are spare flops) hang on its tree from ``clk``,
+and each partition holds 2,603 flops (30 spare) and 8 SRAMs. The tables are
+``build/measure/clock_ss.rpt`` and ``clock_ff.rpt``, and ``make
+clock-table`` writes them.
 
-SS, in ps:
-
-============ ========== ======== ========== ========= ========== =========
-instance     clock port latency  first flop last flop first SRAM last SRAM
-============ ========== ======== ========== ========= ========== =========
-``u_bank_0`` 357.2      182.1    524.6      562.4     508.7      514.0
-``u_bank_1`` 357.5      182.2    525.0      562.8     509.1      514.4
-``u_bank_2`` 362.3      182.2    529.7      567.5     513.9      519.1
-``u_bank_3`` 362.9      182.3    530.5      568.3     514.6      519.9
-``u_bank_4`` 347.5      186.3    519.0      556.8     503.2      508.4
-``u_bank_5`` 347.4      186.1    518.7      556.5     502.8      508.1
-``u_bank_6`` 339.8      184.4    509.4      547.2     493.6      498.9
-``u_bank_7`` 341.5      184.8    511.5      549.3     495.6      500.9
-top          0.0        525.7    497.1      569.1     \-         \-
-============ ========== ======== ========== ========= ========== =========
-
-FF, in ps:
+SS, in ps (run 313):
 
 ============ ========== ======== ========== ========= ========== =========
 instance     clock port latency  first flop last flop first SRAM last SRAM
 ============ ========== ======== ========== ========= ========== =========
-``u_bank_0`` 241.3      112.7    345.4      373.2     339.9      344.8
-``u_bank_1`` 241.5      112.8    345.8      373.6     340.2      345.2
-``u_bank_2`` 244.9      112.7    349.0      376.8     343.5      348.4
-``u_bank_3`` 245.5      112.9    349.8      377.5     344.2      349.2
-``u_bank_4`` 235.5      114.1    341.0      368.8     335.4      340.3
-``u_bank_5`` 235.5      114.0    340.9      368.7     335.3      340.3
-``u_bank_6`` 230.5      113.5    335.4      363.2     329.8      334.8
-``u_bank_7`` 231.4      113.7    336.5      364.3     330.9      335.9
-top          0.0        345.4    325.2      372.6     \-         \-
+``u_bank_0`` 348.1      189.4    527.3      555.8     509.9      521.1
+``u_bank_1`` 347.9      189.3    527.0      555.5     509.6      520.9
+``u_bank_2`` 352.4      189.8    532.0      560.5     514.6      525.8
+``u_bank_3`` 351.3      189.5    530.6      559.1     513.2      524.4
+``u_bank_4`` 367.3      193.3    550.4      578.9     533.0      544.2
+``u_bank_5`` 368.2      193.7    551.7      580.2     534.3      545.6
+``u_bank_6`` 345.7      191.9    527.4      555.9     510.0      521.2
+``u_bank_7`` 346.3      192.2    528.4      556.9     511.0      522.2
+top          0.0        499.5    468.2      567.4     \-         \-
 ============ ========== ======== ========== ========= ========== =========
 
-Each partition's registers come on average 182.1 to 186.3 ps after its clock
-port at SS and 112.7 to 114.1 ps at FF, against the clock-port latency of
+FF, in ps (run 313):
+
+============ ========== ======== ========== ========= ========== =========
+instance     clock port latency  first flop last flop first SRAM last SRAM
+============ ========== ======== ========== ========= ========== =========
+``u_bank_0`` 236.6      116.0    344.2      365.4     339.9      349.0
+``u_bank_1`` 236.5      116.0    343.9      365.1     339.7      348.7
+``u_bank_2`` 239.3      116.3    347.1      368.3     342.9      351.9
+``u_bank_3`` 238.3      115.9    345.8      367.0     341.5      350.5
+``u_bank_4`` 245.8      117.1    354.4      375.6     350.1      359.2
+``u_bank_5`` 246.3      117.3    355.1      376.3     350.8      359.9
+``u_bank_6`` 232.6      116.8    340.9      362.1     336.6      345.7
+``u_bank_7`` 232.9      116.9    341.4      362.6     337.1      346.1
+top          0.0        325.9    298.9      383.8     \-         \-
+============ ========== ======== ========== ========= ========== =========
+
+Each partition's registers come on average 189.3 to 193.7 ps after its clock
+port at SS and 115.9 to 117.3 ps at FF, against the clock-port latency of
 181 ps and 110 ps that the partition budgets and the hand-off budget file use
 (Fleabane-TLB specification, section Clock). The budgets are judged on the
 measured arrivals, and every partition budget is met on this layout in all
-eight copies. The top's side of the crossings takes at most 266.1 ps of the
-300 ps input budget and 157.2 ps of the 400 ps output budget at SS, and the
-earliest input at FF (``u_bank_7``, ``op_data[2]``) comes 25.7 ps after its
-copy's mean clock arrival, against the 20 ps minimum (run 311).
+eight copies. At SS the top's side of the crossings takes at most 248.1 ps
+of the 300 ps input budget (``u_bank_4``, ``cfg_way_en[10]``) and 173.3 ps
+of the 400 ps output budget (``u_bank_4``, ``rsp_valid``). The earliest
+input at FF (``u_bank_5``, ``op_data[17]``) comes 22.0 ps after its copy's
+mean clock arrival, against the 20 ps minimum (run 313).
 
 Reset
 -----
@@ -233,12 +223,12 @@ the request. It must:
 - report a fault with fill status 1, and give the page size with each fill
 
 ``wk_fill_ready`` is low while a command is processed, for up to 80 cycles,
-and the walker must hold its fill until it is taken. From release 1.1 a fault
-of a linear walk also removes translations (Fleabane-TLB interface, section
-Fault removal), and no lookup is granted in the cycle after the fault is
-issued, so the walker should report a fault only for a walk that truly faults. A fill of a walk that an
-invalidation or context switch has made stale is taken and dropped, and the
-requester gets a retry completion.
+and the walker must hold its fill until it is taken. A fault of a linear walk
+also removes translations (Fleabane-TLB interface, section Fault removal),
+and no lookup is granted in the cycle after the fault is issued, so the
+walker should report a fault only for a walk that truly faults. A fill of a
+walk that an invalidation or context switch has made stale is taken and
+dropped, and the requester gets a retry completion.
 
 Command sender
 --------------
@@ -256,11 +246,13 @@ The 80-cycle bound of a VM entry counts from its first beat, so each cycle
 that the second beat is late adds one to it. A first beat followed by anything
 else, or a second beat alone, is dropped without an acknowledge.
 
-From release 2.1, bit 16 of a configuration turns the large-page array off
-(Fleabane-TLB interface, section Configuration). A sender written for release
-2.0, which ignored the bit, must clear it, and bits 57:17 stay ignored. The
-bit is meant to work around a fault in the array in the field, at the cost of
-a walk for every large-page access while it is set.
+Bit 16 of a configuration turns the large-page array off (Fleabane-TLB
+interface, section Configuration). A sender written for release 2.0, which
+ignored the bit, must clear it, and bits 57:17 stay ignored. The bit is meant
+to work around a fault in the array in the field. While it is set every
+access to a 2 MB or 1 GB page misses and walks, since the block keeps no
+large-page fill. A walker that returns such pages as 4 KB entries while the
+bit is set keeps them in the banks.
 
 Port timing
 -----------
@@ -273,11 +265,8 @@ at each corner, and the hand-off constraints name that pin (see `Hand-off
 views`_). An input budget of 360 ps thus means that the input is valid at
 most 360 ps after the clock edge reaches that pin.
 
-In flat timing of both levels the mean lies 532.4 ps after the ``clk`` pin at
-SS and 349.5 ps at FF (clock table, run 311). Sign-off, which times the top
-with the partitions' own timing views, gives its clock arrival figure as
-531.0 ps at SS and 350.9 ps at FF on the same layout (run 311), within
-1.5 ps of the flat figures.
+In flat timing of both levels the mean lies 529.5 ps after the ``clk`` pin at
+SS and 345.4 ps at FF (clock table, run 313).
 
 =================================================== ====== ========= ==========
 ports                                               mode   input max output max
@@ -299,10 +288,9 @@ functional constraints take both as constants and leave ``scan_out``
 untimed, and the shift constraints time all three.
 
 Sign-off's own timing of the top against these budgets passed in both modes
-at every corner on the handed-off layout, with +34.3 ps of setup (SS,
-functional) and +4.7 ps of hold (FF) (run 311). Flat timing of both levels
-on it closes in both modes with +14.8 ps of setup at SS and +9.8 ps of hold
-at FF (run 311).
+at every corner on this layout (run 313). Flat timing of both levels on it
+closes in both modes with +4.3 ps of setup at SS and +9.4 ps of hold at FF
+(run 313).
 
 Scan
 ----
@@ -316,29 +304,27 @@ held at 0 in functional mode and at 1 in shift mode, where the clock runs at
 ======================= ============================ ============ =======
 chains                  flops from                   flops        inverts
 ======================= ============================ ============ =======
-0, 1, 2                 top                          2,576 each   no
-3                       top                          2,575        yes
-4 + 2i, i = 0 to 7      ``u_bank_i``, west half      1,276 each   no
-5 + 2i, i = 0 to 7      ``u_bank_i``, east half      1,275 each   yes
+0 to 3                  top                          2,576 each   no
+4 + 2i, i = 0 to 7      ``u_bank_i``, west half      1,287 each   yes
+5 + 2i, i = 0 to 7      ``u_bank_i``, east half      1,286 each   no
 ======================= ============================ ============ =======
 
-That is 30,711 scan flops, 10,303 in the top and 2,551 in each partition.
+That is 30,888 scan flops, 10,304 in the top and 2,573 in each partition.
 The lengths were traced by ``scripts/scan_chains.py`` through the final
-netlists of both levels (run 311). A chain that inverts gives at
-``scan_out`` the complement of the bit shifted in.
+netlists of both levels, and the scan shift simulation passes through every
+chain (run 313). A chain that inverts gives at ``scan_out`` the complement
+of the bit shifted in.
 
-The spare flops (six in each spare cluster, Fleabane-TLB
-specification, section Spare cells) are not scan flops and are on no chain.
-Their data is tied low and their outputs are open, so they capture a constant
-and launch nothing, and a spare flop that a later fix uses is not tested by
-scan.
+The register of configuration bit 16 is an ordinary scan flop on one of the
+top's chains, and reset clears it (Fleabane-TLB interface, section
+Configuration).
 
-Release 2.1's register for configuration bit 16 is such a spare flop
-(``spare_13_DFFHQNx1_4``, run 312). It is on no chain and is not tested by
-scan, and neither are the spare gates of its logic. Shift clears it, so
-that the large-page array's reset, which it gates, is known in the capture
-that follows. The 20 chains and their lengths are those of release 2.0, and
-the scan shift check passes on the changed top.
+The spare flops (six in each spare cluster, Fleabane-TLB specification,
+section Spare cells) are not scan flops and are on no chain. The top holds
+120 of them and each partition 30, and no spare cell of either level is
+used. Their data is tied low and their outputs are open, so they capture a
+constant and launch nothing, and a spare flop that a later fix uses is not
+tested by scan.
 
 The chains are stitched by location after placement. The top's scan flops
 are split by x into four groups of equal size, chain 0 the westmost, and
@@ -351,97 +337,105 @@ view to use for test.
 Supplies
 --------
 
-The block has one supply and one ground (VDD and VSS). In the final layout
-of run 308 (release 2.0) the top's pins for them are on M9 at both ends of each net's 35 M9
-straps (2 um wide, 25 um apart), on the north and south edges. M8 pins sit at
-both ends of each net's M8 straps (1.6 um wide, 6.25 um apart) on the east
-and west edges, 46 on each edge for VDD and 45 for VSS.
+The block has one supply and one ground (VDD and VSS), and the chip feeds
+both from flip-chip bumps above the block, not at its edges. The top's mesh
+is made of M8 and M9 straps 2 um wide at 1 um spacing, the two nets
+alternating at a pitch of 6 um for each pair, so each net covers a third of
+both layers. The straps end at the core.
 
-The chip must feed each net at a point on every one of its 35 M9 straps at
-least every 50 um along the strap, on the strap's centre line, where the chip
-grid above crosses it (Fleabane-TLB specification, section Power). That is
-210 points a net over the block, one for each 1,240 um2 (about 800 per mm2),
-each carrying 3.4 mA on average at the workload. The signed-off drop below
-holds only with this feed. Fed from flip-chip bumps alone, each on the one
-strap beneath it, the drop is 12.5% on VDD and 16.1% on VSS at a 130 um
-pitch and about 2.0% at 40 um, and fits the top's share at 30 um (run 125,
-estimates on release 1.0's layout; release 2.0 keeps its grid and draws
-0.1% more power). The IR-drop limit of 2% per rail counts from the feed points, so
-the drop of the chip grid down to them belongs to the budget of the chip.
-The limit is shared between the levels, since their drops add, and the IR
-checks fed each level as follows:
+The supply pins are the pieces of each net's M9 straps under the pads of a
+bump array, which the chip must provide:
 
-- The partition's check (run 311) fed each net at its 22 M6 supply pins,
-  which run across the partition's full width 5.4 um apart. The top's grid
-  lands on these pins.
-- The top's check feeds each net at the planned points, on the centre line
-  of every M9 strap at y = 25 to 275 um, as the top's sign-off configuration
-  lists them.
+- copper-pillar bumps at a pitch of 100 um, with the block placed unmirrored
+  and a VDD bump half a pitch from its south-west corner, at (50, 50) um
+- the nets alternating on a checkerboard, which gives 9 columns and 3 rows,
+  14 bumps of VDD and 13 of VSS
+- each pad on the chip's Pad layer above M9, joined through V9 only to the M9
+  straps of its own net under a 40 um square centred on its bump
+
+The bumps, by centre in um from the block's south-west corner:
+
+======== ===== ===== ===== ===== ===== ===== ===== ===== =====
+y \\ x   50    150   250   350   450   550   650   750   850
+======== ===== ===== ===== ===== ===== ===== ===== ===== =====
+250      VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS   VDD
+150      VSS   VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS
+50       VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS   VDD
+======== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Under each pad the pins are seven pieces of M9 strap (six under the east
+column, where the mesh ends), each 40 um long and 2 um wide, or narrower
+where the square's edge cuts a strap (top's final DEF, run 313). The
+specification derives the pitch from the block's current, about 54 mA a
+bump at the workload (Fleabane-TLB specification, section Bump pitch).
+
+The IR-drop limit of 2% per rail counts from the bump pads, so the drop of
+the package and the bumps belongs to the budget of the chip. The limit is
+shared between the levels, since their drops add, and the IR checks feed
+each level as follows:
+
+- The partition's check feeds each net at its 22 M6 supply pins, which run
+  across the partition's full width 5.4 um apart. The top's grid lands on
+  these pins.
+- The top's check feeds each net at its bump pins alone, as listed above,
+  with no other feed point.
 
 At the typical supply of 0.7 V:
 
-============ ====== ========= ==========================================
+============ ====== ========= ==================================================
 level        share  drop      measured
-============ ====== ========= ==========================================
-partition    0.5%   3.5 mV    0.25% (1.74 mV) on VSS and 0.24% on VDD,
-                              run 311
-top          1.5%   10.5 mV   1.15% (8.06 mV) on VDD and 1.04%
-                              (7.30 mV) on VSS, whole block, run 311
+============ ====== ========= ==================================================
+partition    0.5%   3.5 mV    0.25% (1.73 mV), run 313
+top          1.5%   10.5 mV   1.27% (8.92 mV) on VDD and 1.27% (8.89 mV) on VSS,
+                              whole block, run 313
 total        2.0%   14 mV
-============ ====== ========= ==========================================
+============ ====== ========= ==================================================
 
 The top's check draws the current of the whole block, the partitions'
-included, through the top's grid, and its worst drop lies in the spine at the
-centre channel: on VDD at x = 418.1 um, y = 157.7 um, just west of it, and
-on VSS at x = 442.7 um, y = 156.3 um, inside it (run 311). The grid of run 122
-replaced the stacked vias from M6 to the mesh, which broke the kit's design
-rules, with M7 straps (Fleabane-TLB specification, section Power). Both
-figures rest on the SRAM power below, which is an estimate. The feed points
-in the sign-off configuration are written by ``scripts/power_sources.py``
-from the top's final DEF.
+included, through the top's grid. Both figures rest on the SRAM power below,
+which is an estimate.
 
 Power
 -----
 
-The power below is that of the testbench's sustained workload (3,636 ns at
-900 ps), from sign-off's power check on each level's final netlist with
-extracted parasitics, at the typical corner.
+The power below is that of the testbench's sustained workload at 900 ps,
+from sign-off's power check on each level's final netlist with extracted
+parasitics, at the typical corner.
 
-============================== ======= ======== ========= ======= ======= =====
-level                          total   internal switching leakage clock   run
-============================== ======= ======== ========= ======= ======= =====
-``tlb_bank``, one instance     57.8 mW 26.0 mW  6.83 mW   1.06 mW 0.78 mW 311
-``fleabane_tlb``, top logic    32.1 mW 18.3 mW  13.6 mW   0.19 mW 10.7 mW 311
-============================== ======= ======== ========= ======= ======= =====
+============================== ===== ==================
+level                          run   total
+============================== ===== ==================
+``tlb_bank``, one instance     313   58.0 mW
+``fleabane_tlb``, top logic    313   33.3 mW
+whole block                    313   497.2 mW
+============================== ===== ==================
 
-- The partition's activity is that of ``u_bank_0`` in the workload. Its total
-  adds 3 mW for each of its eight SRAMs (24.0 mW), the specification's
-  estimate on an abstract model, to the 33.8 mW that the cell and SRAM models
-  give. The other columns hold the models' figures alone.
+- The partition's activity is that of ``u_bank_0`` in the workload. Its
+  total includes 3 mW for each of its eight SRAMs (24.0 mW), the
+  specification's estimate on an abstract model, beside what the cell and
+  SRAM models give.
 - The top's figure is its own logic. Sign-off counts the eight partitions
-  beside it at 462.7 mW, each at the ``u_bank_0`` figure above (run 311).
-- The clock column is part of the total. Glitch power is left out, since the
-  activity comes from a run without cell delays.
+  beside it, each at the ``u_bank_0`` figure above, and the whole block is
+  the top logic and the eight partitions together.
+- Glitch power is left out, since the activity comes from a run without cell
+  delays.
 
-Eight partitions at the ``u_bank_0`` figure and the top logic add up to
-494.8 mW for the block, as sign-off gives it (run 311). This is an estimate,
-because it rests on the SRAM estimate and on one partition's activity.
+The block's figure is an estimate, because it rests on the SRAM estimate and
+on one partition's activity.
 
 Hand-off views
 --------------
 
-``make handoff`` brings both levels to their final databases and builds the
-views from them into ``build/handoff/``. The top's views come from release
-2.1's layout (``build/fleabane_tlb_eco``) and are proved against the patched
-RTL, and ``HANDOFF_TOP=fleabane_tlb`` gives release 2.0's instead; the views
-keep the module name ``fleabane_tlb`` either way. ``manifest.txt`` opens with the release
-and the build folder and design file of each level, and then lists every view
-and check record with its size and SHA-256. Nothing there is committed.
-With ``HANDOFF_FLOW=`` on the command line the databases are taken as they
-stand and no flow stage runs. Each view is checked on its way out, and a check
-that fails or cannot run fails the target. ``make handoff-selftest`` gives each
-of our own checks a broken copy of a good input from ``tests/cases/handoff``
-and fails unless the check rejects it.
+``make handoff`` brings both levels to their final databases
+(``build/tlb_bank`` and ``build/fleabane_tlb``) and builds the views of
+release 2.2 from them into ``build/handoff/``. ``manifest.txt`` opens with
+``release 2.2`` and the build folder and design file of each level, and then
+lists every view and check record with its size and SHA-256. Nothing there is
+committed. With ``HANDOFF_FLOW=`` on the command line the databases are taken
+as they stand and no flow stage runs. Each view is checked on its way out,
+and a check that fails or cannot run fails the target. ``make
+handoff-selftest`` gives each of our own checks a broken copy of a good input
+from ``tests/cases/handoff`` and fails unless the check rejects it.
 
 Note that both netlists are proved against the RTL of the checkout, so the
 hand-off fails whenever the RTL has moved on from the layout.
@@ -470,8 +464,8 @@ hand-off fails whenever the RTL has moved on from the layout.
      - the partition's GDS
      - antenna data, which the abstract does not carry
    * - ``lef/fleabane_tlb.lef``
-     - the top's abstract: signal pins on M4, M6 and M7, VDD and VSS on M8
-       and M9, and M1 to M9 obstructed
+     - the top's abstract: signal pins on M4, M6 and M7, VDD and VSS on M9
+       under the bump pads (see `Supplies`_), and M1 to M9 obstructed
      - the top's GDS
      - antenna data
    * - ``lib/tlb_bank_{ss,tt,ff}.lib``
@@ -495,9 +489,7 @@ hand-off fails whenever the RTL has moved on from the layout.
        flow writes no netlist with supply connections.
      - equivalence with the RTL (``make equiv``) on the netlist written from
        the same database's DEF, which must hold the same cells and
-       connections apart from the taps; for release 2.1's top, sign-off's
-       ``equiv`` and ``rtl`` checks in place of our own proof, which does
-       not decide on that top (run 312)
+       connections apart from the taps
      - the scan outputs, which equivalence leaves out
    * - ``spef/{tlb_bank,fleabane_tlb}_{ss,ff}.spef``
      - parasitics. SS is the flow's own file, and FF is extracted by the

@@ -315,7 +315,9 @@ masked by the enables. The pseudo-LRU flops are reset, so the choice is known
 from the first fill. With no way enabled the fill is not installed but still
 completes as filled. A fill of a guest-physical walk made with EPT off has no
 root slot to tag its entry with, so fill ordering installs it nowhere and
-completes it as filled without a bank slot. Large-page fills are compared against the 16 entries and
+completes it as filled without a bank slot. That walk was the only legal way for a fill
+to meet its own tag in a valid way, so we know of no input that reaches the
+first choice any more (run 313); it stays as a guard. Large-page fills are compared against the 16 entries and
 overwrite a match, so the array holds no tag twice.
 
 An entry with bad parity in its tag or payload does not match, and the next
@@ -1042,8 +1044,8 @@ Bump pitch
 We take the die to be mounted as a flip chip, so that the block's supply
 comes down from the bumps above it, and derive the array that feeds it:
 
-- The block draws 495.1 mW at the workload (Fleabane-TLB integration notes,
-  section Power, an estimate), which is 707 mA in each of VDD and VSS at
+- The block draws 497.2 mW at the workload (Fleabane-TLB integration notes,
+  section Power, an estimate), which is 710 mA in each of VDD and VSS at
   0.7 V.
 - Its outline of 874.962 x 297.27 um covers A = 0.260 mm2, so it draws
   about 2.7 A/mm2.
@@ -1067,7 +1069,7 @@ and the drop there is about 5 mV even under a bump.
 We therefore take copper-pillar bumps at 100 um, with the nets alternating
 on a checkerboard that starts half a pitch from the block's south-west
 corner, a VDD bump at (50, 50) um. Nine columns and three rows fit, 14 bumps
-of VDD and 13 of VSS, about 54 mA a bump. Each bump's pad lies on the chip's
+of VDD and 13 of VSS, about 55 mA a bump. Each bump's pad lies on the chip's
 Pad layer above M9 and reaches, through V9, only the M9 straps of its own net
 under a 40 um square. Those pieces of strap are the block's supply pins in
 its abstract (Fleabane-TLB integration notes, section Supplies). The chip
@@ -1276,7 +1278,20 @@ runs/.
 - Release 2.1's change on that top (run 312): 10 spares used, 45 nets routed
   again, no cell added, removed, resized or moved; sign-off setup +34.3 ps
   at SS and hold +4.8 ps at FF, flat setup +15.1 ps and hold +9.8 ps, and
-  clock table, budgets, IR drop and power as for release 2.0.
+  clock table, budgets, IR drop and power as for release 2.0. Its IR figure,
+  as every top figure before run 313, was fed at ideal points on the M9
+  straps.
+- The layouts of release 2.2 (run 313): 22,908 cells in the partition (855
+  spares) and 68,607 at the top (3,420 spares, 7.6% SLVT); the partition's
+  clock-port latency 189 to 194 ps at SS by instance; insertion at most 593
+  ps, skew 112.0 ps across both levels and 45.9 ps inside a partition at
+  SS; inputs at most 248 ps and outputs 173 ps at SS, the earliest input at
+  FF 22.0 ps after the copy's mean clock; hold cells 3.0% of the partition's
+  cell area and 6.6% of the top's; sign-off setup +17.4 and +5.6 ps at SS
+  and hold +8.4 and +9.4 ps at FF for the partition and the top, flat setup
+  +4.3 ps and hold +9.4 ps; static IR drop of the partition 0.25% and of the
+  top 1.27% on both nets, fed at its pins under the 100 um bump array, and
+  497.2 mW.
 
 The ordering rules of commands, walks and fills are model-checked before the
 RTL of ``tlb_inval_seq``, ``tlb_fill_order`` and ``tlb_bank_ctrl`` is trusted.

@@ -61,3 +61,7 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 311,tlb_bank,signoff,31.7,0.0,8.3,,0,3042.7,62.8
 311,fleabane_tlb,signoff,34.3,0.0,4.7,,0,9413.2,
 312,fleabane_tlb_eco,signoff,34.3,0.0,4.8,,0,9413.2,
+313,tlb_bank,route,22.4,0.0,10.1,,0,3154.7,63.3
+313,fleabane_tlb,route,-9.9,-11.1,9.4,,0,9861.7,
+313,tlb_bank,signoff,17.4,0.0,8.4,,0,3154.7,63.3
+313,fleabane_tlb,signoff,5.6,0.0,9.4,,0,9861.7,
